@@ -1,0 +1,214 @@
+Design review
+=============
+
+Before design work the plan was worked through case by case, and each row
+below is a fault shown by a failing case, with the fix now in the
+specification and the run that covers it. Rows R1 to R13 are the review of the
+plan. Rows L1 to L7 came up later, while the ports were specified and the link
+protocol was modelled, and were treated the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Every link is quiet. A packet from port 0 to port 5 is granted, but
+       output 5 and ``link_tx[5]`` wake only from port 5's own silent line, so
+       the packet never leaves and output 5 stays locked. An input that owes
+       an FCT on a link quiet both ways deadlocks the same way.
+     - serious
+     - A level "transmit FIFO not empty or FCT owed" passes through an
+       always-clocked link-domain synchronizer and wakes ``link_tx``. A
+       request at an output's arbiter opens that output's core gate, and any
+       wake opens the shared gates.
+     - ``+test=idle``, which ends with a packet to a quiet output and with FCT
+       recovery on a link that went quiet with a full queue
+   * - R2
+     - Output 5 is locked to input 2 mid-packet when port 5 has a link error
+       or is disabled. The lock never ends, and after the restart the tail
+       leaves as a packet without header, routed at the next switch on a
+       payload byte.
+     - serious
+     - ``out_ctrl`` discards up to the end token while its port is disabled
+       and after a link error, the transmit FIFO is cleared, and packets
+       routed to a disabled output are dropped and counted.
+     - error and reset runs: error and disable at an output mid-packet, then
+       the next packet arrives whole
+   * - R3
+     - Input 3 is disabled while output 9 is locked to it. The flush throws
+       away the queue with its EOP, so output 9 never unlocks. A grant one
+       cycle after the flush locks the output with nothing to send.
+     - serious
+     - The flush drops the request, sends one EEP to any output held or
+       granted during the flush, and only then clears the queue.
+     - reset run: disable an input mid-packet and in the cycle of its grant
+   * - R4
+     - After ``rst_n`` the SPI reset synchronizer on ``spi_sck`` needs two
+       clock edges, which come only with the first transfer, so the slave
+       loses the first two bits of the first command.
+     - serious
+     - No synchronizer on ``spi_sck``. The slave is held in reset while
+       ``spi_cs_n`` is high or ``spi_hold`` is set, and ``spi_hold`` changes
+       only while ``spi_cs_n`` is high.
+     - reset run: an SPI write as the first access after each reset
+   * - R5
+     - BIST is started while queues hold packets. March C- overwrites queues
+       and tables, outputs send zeros and stay locked, and every later header
+       is invalid.
+     - serious
+     - A start is accepted only while every link enable is clear, a refused
+       start shows in ``BIST``, and software rewrites the tables before it
+       enables ports.
+     - ``+test=bist``: a start during traffic is refused and traffic is
+       unharmed, then a full run passes, on RTL and on the final netlist
+   * - R6
+     - With read data registered at the pins, every search read costs two
+       cycles. Seven reads take 15 cycles and the latency becomes 23 of 24. A
+       one-cycle loop instead leaves 2.6 ns for wire, a 16-bit compare, the
+       next address and setup.
+     - serious
+     - The limits of entries 15, 31, 47 and 63 are held in flops, so at most
+       five reads of two cycles remain. The planned latency is 20 cycles.
+     - ``+test=latency`` on every input, and placed timing of the table SRAM
+       path
+   * - R7
+     - One-byte headers, random on, random range marked discard. The random
+       search and the real search run one after the other on the last header
+       token, about 39 cycles.
+     - serious
+     - The random header is drawn and searched ahead of its packet, after the
+       previous end token or at link start, and held.
+     - ``+test=latency`` repeated with random on and a discard range
+   * - R8
+     - Back-to-back two-token packets on several inputs of one engine. The
+       second header leaves the receive FIFO at cycle 42 while the first
+       lookup is pending, is queued as a plain token and never gets a route.
+       Two-phase packets lose the real header the same way.
+     - serious
+     - Every header enters the queue as a packet word with an empty route
+       field. Lookups run in packet order per input from two header
+       registers, older headers are read back through port B, and the route
+       is written into the packet word with the bit mask.
+     - ``+test=workload`` with minimum packets on the 16 inputs of one engine,
+       and two-phase packets arriving together
+   * - R9
+     - The east and west SRAMs are turned by 90 degrees, so their Metal4
+       supply pins run parallel to the horizontal Metal5 straps and are never
+       connected.
+     - serious
+     - Metal5 straps serve the north and south SRAMs, vertical TopMetal1
+       straps with via stacks the east and west ones, and every SRAM supply
+       pin is checked connected at the first floorplan.
+     - the flow's floorplan supply check, and the sign-off grid and IR checks
+   * - R10
+     - Where the header is deleted, the first token written is the next one,
+       which leaves the receive FIFO at least 30 cycles after the header, so
+       24 cycles cannot hold.
+     - minor
+     - The figure is taken with the header kept. A deleted header is measured
+       from the next token's own exit from the receive FIFO.
+     - ``+test=latency`` on a terminal output
+   * - R11
+     - A one-cycle round-robin pick over 32 requests with its 44 flops is
+       about 250 cells, not 100, and the named registers alone come to about
+       9,400 flops.
+     - minor
+     - Estimates raised to about 39,900 cells and 10,000 flops, the core to
+       about 2,075 um and the die to about 2,795 um, to be settled at the
+       first synthesis.
+     - the first synthesis count
+   * - R12
+     - A 64-byte packet has 65 credited tokens and needs 8.125 FCTs, which
+       gives 676.5 bits and 31.71 core cycles a data token, a margin of 0.9%.
+     - minor
+     - Figures corrected in the plan.
+     - ``+test=workload``, its token period
+   * - R13
+     - The link codes had no EEP, so a cut packet left the switch ended by
+       EOP or EOM.
+     - minor
+     - ESC EOP carries EEP, and ESC ESC is the error pattern.
+     - error run: a link error mid-packet, seen as EEP at the far output
+   * - L1
+     - Both directions of a link are quiet when the far end is reset. If a
+       port in reset holds its line low, the quiet receiver cannot tell the
+       reset from quiet and keeps its old credit. It later wakes on the
+       second bit of the far end's first NULL and passes a false EOM
+       (1 1 0 1) to its queue before a parity error ends the link.
+     - serious
+     - A port in ``HIGH`` drives its line high for at least 64 bit times and
+       until its receiver has seen 16 ones. The longest legal run of ones is
+       11 bits, and 16 ones in ``RUN`` is an error, so a far end's reset is
+       always seen, quiet or not.
+     - error run: far-end reset while the link is quiet both ways
+   * - L2
+     - A packet's first header hits a discard interval while its search waits
+       behind others. Its next header has already been queued as payload, so
+       nothing looks it up, and the head register waits forever at a packet
+       word whose route is never filled.
+     - serious
+     - A discard result makes the header unit take the packet's next one or
+       two tokens as its header, from its header registers or read back
+       through port B. The new route is written into the packet word, and the
+       head register skips the deleted header.
+     - ``+test=latency`` and ``+test=workload`` with random on and a discard
+       range, with the engine loaded
+   * - L3
+     - A random input holds a draw and its route ahead of its next packet.
+       Software then rewrites the range, a table entry or the link enables,
+       and the packet leaves with a header outside the new range or towards
+       a disabled output.
+     - serious
+     - A write to a table entry, ``RANDOM_RANGE``, ``RANDOM`` or
+       ``LINK_ENABLE`` pulses ``cfg_changed``, which voids every held draw
+       and its result. They are drawn and searched again. A packet whose first
+       token has arrived keeps its draw.
+     - ``+test=config``: range and table rewritten between packets of a
+       random input
+   * - L4
+     - ``rst_n`` falls while a frame is in progress. The slave, reset only by
+       ``spi_cs_n``, finishes the frame into a core just out of reset, and
+       the write lands although a reset cut it.
+     - serious
+     - ``spi_hold`` is set at once by ``rst_n`` low and cleared only when the
+       core is out of reset and ``spi_cs_n`` is high. The request toggle and
+       the answer synchronizer are reset with ``spi_hold`` only, since a
+       toggle cleared between frames looks like a request.
+     - reset run: ``rst_n`` in each bit of a write frame, then a write and a
+       read as the first accesses
+   * - L5
+     - EEP took no credit. A transmitter sends EEP at its last credit, the
+       receiver takes one token more than it granted and overruns its queue.
+       The EEP that an input writes itself on a cut packet has no room
+       either.
+     - serious
+     - Data, EOP, EOM and EEP each use one credit at both ends, NULL, QUIET
+       and FCT none. An input keeps one token out of the credit it grants
+       for its own EEP.
+     - the link model (``make model``), and an error run with a packet cut at
+       the last credit
+   * - L6
+     - Port 7 reaches ``STARTED`` while its far end is disabled. The far end
+       is then enabled and waits in ``HIGH`` for 16 ones, but the line now
+       carries NULLs, and port 7 waits for a NULL on a line held high. The
+       link never starts.
+     - serious
+     - A port in ``STARTED`` returns to ``HIGH`` on 16 consecutive ones. The
+       search for a NULL counts only bits received in ``STARTED``, and a port
+       entering ``RUN`` finishes its NULL, so the far end always gets one
+       whole NULL while searching.
+     - the link model, and a reset run that enables the two ends of a link
+       at different times
+   * - L7
+     - With ``FIFO_DEPTH`` 2 the transmit FIFO can never take three more
+       tokens, so ``out_ready`` never rises and every output stays locked.
+     - minor
+     - ``FIFO_DEPTH`` is kept from 3 to 6 while ``out_ready`` asks for three
+       places. A depth of 2 needs ``out_ready`` to count the tokens already
+       on their way.
+     - the first synthesis, which sets ``FIFO_DEPTH``
