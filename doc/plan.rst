@@ -1,0 +1,537 @@
+Design plan
+===========
+
+Lamoni-PRS is built as one flat chip in IHP SG13G2. The top module
+``lamoni_chip`` holds a ring of 91 pads and one instance ``u_core`` of
+``lamoni_core``, which contains all the logic and ten SRAM macros. The core
+runs at 120 MHz, the links at 40 MHz and the SPI port at up to 10 MHz, and the
+three clocks are asynchronous to each other. The chip is signed off as one
+level, ``lamoni``.
+
+What is seen at the pins and registers is specified in Ports and registers. The unit boundaries are fixed in the note on unit interfaces.
+This plan gives the structure behind them and derives the main sizes and
+margins.
+
+Data flow
+---------
+
+A packet arrives bit by bit on a link input and is assembled into tokens in
+the link domain by ``link_rx``. Each token crosses into the core through the
+port's receive FIFO. The header unit of the port takes the header, asks the
+port's lookup engine for the output, and writes the packet into the port's
+queue. The queue lives in a two-port SRAM shared with three neighbouring
+ports. As soon as the route is in the queue, the port requests the output's
+round-robin arbiter. Once granted, the packet moves token by token through the
+crossbar into the output's transmit FIFO, and ``link_tx`` sends it out bit by
+bit. The output stays locked to that input until the end token has passed.
+
+A core token has 9 bits, a flag and a byte. Data tokens have flag 0. Control
+tokens have flag 1 and one of EOP, EOM or EEP, and the receive FIFO also
+carries the link-up and link-down markers.
+
+Units
+-----
+
+We estimate the cells of each unit below and correct the figures at the
+first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 48 8 8
+
+   * - unit
+     - count
+     - clock
+     - role
+     - cells each
+     - cells
+   * - ``link_rx``
+     - 32
+     - link
+     - pad input flop, token alignment, parity and decode, link state, FCT
+       receipt, quiet and wake
+     - 90
+     - 2,880
+   * - ``link_tx``
+     - 32
+     - link
+     - serializer, pad output flop, credit counter, FCT and NULL insertion,
+       quiet and wake
+     - 110
+     - 3,520
+   * - ``cdc_fifo``
+     - 64
+     - both
+     - receive and transmit FIFOs of 9-bit tokens with Gray pointers, depth
+       ``FIFO_DEPTH``
+     - 75
+     - 4,800
+   * - ``hdr_unit``
+     - 32
+     - core
+     - header capture, random header, header deletion, lookup requests
+     - 120
+     - 3,840
+   * - ``lookup``
+     - 2
+     - core
+     - 16-way request arbiter, binary search, random draw, table access from
+       SPI
+     - 400
+     - 800
+   * - ``buf_ctrl``
+     - 32
+     - core
+     - packer, queue pointers, head register, tail-to-head bypass, credit
+     - 180
+     - 5,760
+   * - ``buf_group``
+     - 8
+     - core
+     - SRAM port scheduling for four ``buf_ctrl``, BIST compare
+     - 200
+     - 1,600
+   * - ``out_arb``
+     - 32
+     - core
+     - round-robin arbiter over 32 inputs with wormhole lock
+     - 250
+     - 8,000
+   * - ``xbar``
+     - 1
+     - core
+     - 9-bit 32x32 crossbar with registered outputs
+     - 3,500
+     - 3,500
+   * - ``out_ctrl``
+     - 32
+     - core
+     - transmit FIFO writes, FCT requests and wake towards ``link_tx``,
+       discard while the output is down
+     - 70
+     - 2,240
+   * - ``spi_port``, ``regfile``
+     - 1
+     - spi, core
+     - SPI slave, registers and counters, handshake crossing
+     - 1,500
+     - 1,500
+   * - ``mbist``
+     - 1
+     - core
+     - March C- sequencer for the ten SRAMs
+     - 1,200
+     - 1,200
+   * - clocks, resets, test
+     - 1
+     - all
+     - reset synchronizers, clock muxes, port resets
+     - 300
+     - 300
+
+The sum is about 39,900 cells, of which about 10,000 are flip-flops, against
+the 33,000 planned. The largest single item is the arbiter, because a
+one-cycle round-robin pick over 32 requests with its pointer and lock takes
+about 250 cells per output. The crossbar is about 288 registered outputs fed
+by 32:1 multiplexers built from four-input multiplexer cells. The first
+synthesis counts the cells, ``FIFO_DEPTH`` is then set within its range to
+come nearest 33,000, and if the count is still off the planned size is
+corrected.
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through their
+wrappers (``sram_2p_512x32``, ``sram_1p_64x64``, ``clock_gate``,
+``clock_mux``, ``sync_2ff``, ``reset_sync``).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 36 18 30
+
+   * - memory
+     - count
+     - kit macro
+     - size (um)
+     - use
+   * - input buffer
+     - 8
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - queues of four inputs, 128 words each, three tokens a word
+   * - lookup table
+     - 2
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 64 sorted intervals for 16 inputs
+
+The signal pins of both macros lie on Metal2 along one long edge, and their
+supply pins are on Metal4. Metal1 to Metal4 are blocked over each macro. At
+the slow corner read data arrives 6.6 ns (two-port) and 5.2 ns (single-port)
+after the clock, which leaves too little of the 8.333 ns period for logic, so
+every read data bit goes straight into a flop placed at the pins. A_DLY and
+B_DLY are tied to 1. In each buffer SRAM, port A writes and port B reads.
+
+Link protocol
+-------------
+
+The link line protocol is specified in Ports and registers.
+In short, every port sends one bit per link cycle, as 10-bit data tokens and
+4-bit control tokens with odd parity. Credit runs in FCTs of 8 tokens with at
+most 56 outstanding. A link starts by driving its line high, then sends NULLs
+until it has found one from the far end. An idle transmitter sends QUIET and
+holds its line low until it wakes with a single 1 bit. Every error restarts
+both ends and voids all credit.
+
+Throughput
+~~~~~~~~~~
+
+At full load an output link carries, for every 64-byte packet, 64 data tokens,
+one EOP and the FCTs for the 65 credited tokens that its own input receives in
+the same time.
+
+* 64 data tokens of 10 bits give 640 bits.
+* One EOP gives 4 bits.
+* 65 credited tokens need 65 / 8 = 8.125 FCTs of 4 bits, 32.5 bits.
+
+That is 676.5 bits per 64 data tokens, or 10.57 link cycles and 31.71 core
+cycles per data token. The requirement is 32, a margin of 0.9%. The margin is
+smaller than one QUIET and wake (9 bits) per packet, which would give
+685.5 bits and 32.13 cycles, so the transmitter must never leave a gap while
+its FIFO holds a token and it has credit.
+
+A header waits for its lookup, so the first token of every packet reaches the
+output about a lookup time later than its data tokens would. After the first
+packet the outputs therefore run from a backlog of about one lookup time, the
+next packet is routed while the previous one drains, and no output goes quiet
+between packets.
+
+The 56 credits are far more than one credit round trip, which is a token time
+plus the pipeline of a few link and core cycles, so credit does not throttle a
+busy link.
+
+This rate holds for packets of six tokens or more. With five reads of two
+cycles a search keeps the table busy for 10 core cycles, provided the
+arbitration and the held-limit compare of the next search overlap the reads of
+the current one. An engine then serves its 16 inputs in 160 core cycles. A
+packet of n tokens takes 10n - 6 bits plus its share of FCTs, about
+10.5n - 6 bits or 31.5n - 18 core cycles on its line, which is at least 160
+from n = 6. A random input needs two searches per packet, and its line rate
+holds from 11 tokens. Shorter packets are limited by the lookup rate, and
+credit throttles their links.
+
+Header handling and lookup
+--------------------------
+
+* The header is one or two bytes, chosen chip-wide in ``CONFIG``.
+* A table entry holds the interval's upper limit (16 bits), the output port
+  and a discard bit. The limits of entries 15, 31, 47 and 63 are also kept in
+  flops, written together with the table, so one compare against them picks
+  the quarter of the table without a read. Within the quarter the search takes
+  at most five reads of two cycles, because read data goes into a flop at the
+  pins before the compare.
+* A header above every limit is invalid, and the packet is dropped up to its
+  end token and counted.
+* Lookups run in packet order for each input. Every header enters the queue as
+  it arrives, in a packet word that holds the header tokens and an empty route
+  field. The header unit keeps the two oldest unrouted headers in registers and
+  reads any older one back through port B. When the search returns, the route
+  is written into the packet word with the SRAM's bit mask. The head register
+  waits at a packet word until its route is filled.
+* A discard result deletes the header and makes the header unit take the
+  packet's next one or two tokens as its header, from its registers or read
+  back through port B. The new route is written into the same packet word,
+  and the head register skips the deleted header. A second discard drops the
+  packet.
+* An input with its random bit set draws a header in [random_lo, random_hi]
+  from its engine's LFSR and puts it in front of the packet. The draw and its
+  search are made ahead of the packet, when the previous end token leaves the
+  receive FIFO or when the link starts, and the result is held. A write to a
+  table, the random range, a random bit or a link enable voids every held draw
+  and result (``cfg_changed``), and they are made again.
+* Each output has a terminal bit, and packets routed to a terminal output lose
+  the header that routed them.
+* A packet routed to a disabled output is dropped and counted at lookup. If the
+  output goes down later, the output discards it.
+* An SPI access to a table waits until its engine is between searches and
+  then goes ahead of the next search, so it is served within one search time.
+
+The discard bit marks this switch as the packet's intermediate destination in
+two-phase random routing. The full-load test marks the random range as discard
+intervals, so random headers are drawn, looked up and deleted while the
+packets still form a permutation.
+
+Input buffer
+------------
+
+The receive FIFO is drained at line rate whatever the lookup engine is doing,
+since ``link_rx`` never waits for the core. Tokens that arrive while a lookup
+is pending go into the queue behind their packet word.
+
+* ``buf_ctrl`` keeps a tail register that packs three tokens into a word, the
+  queue of 128 words in its group's SRAM and a head register that unpacks.
+* While its SRAM queue is empty, tokens move straight from the tail to the
+  head, so an uncontended packet never waits for a word to fill.
+* Credit is counted in words, and one word is reserved for every credited
+  token until it arrives. At most 56 words of the 128 are reserved at once.
+  One token of space is kept out of the credit for the EEP that ``link_rx``
+  writes on a cut packet.
+* The four ports of a group share the SRAM's write port and read port. An
+  input at line rate fills a word every 90 core cycles, so the group's ports
+  are lightly loaded and serve packet words, routes and read-backs in the
+  gaps.
+* Clearing an input's link enable first ends the packet that the input is
+  sending. ``buf_ctrl`` drops its request, sends one EEP to any output it holds
+  or that grants it during the flush, and only then clears its queue.
+
+Arbitration and crossbar
+------------------------
+
+Each output has a round-robin arbiter over 32 requests. A request carries the
+output number and is registered at the arbiter. The grant and the pointer
+update complete in one core cycle, which is the chip's tightest loop because
+requests and grants cross the whole core. The output stays locked to the
+granted input until EOP, EOM or EEP has passed its crossbar output register.
+
+Round robin gives every input the same share of an output without any
+priority, which is what a switch of equal links needs. We need none of the
+weighted schemes (fixed priority, TDMA, lottery) that "Performance Analysis of
+Bandwidth-Aware Bus Arbitration" sets beside it in its section I.
+
+The crossbar is a 32:1 multiplexer of 9 bits for each output, followed by a
+register.
+
+Latency budget
+--------------
+
+Uncontended and with the header kept, the budget counts core cycles from the
+last header token leaving the receive FIFO to the first token written into
+the output's transmit FIFO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10
+
+   * - step
+     - cycles
+   * - header register
+     - 1
+   * - lookup arbitration
+     - 1
+   * - compare against the four held limits
+     - 1
+   * - five reads of two cycles and the result register
+     - 11
+   * - route written into the packet word
+     - 1
+   * - output request registered at the arbiter
+     - 1
+   * - grant registered
+     - 1
+   * - head register loaded through the bypass
+     - 1
+   * - crossbar output register
+     - 1
+   * - transmit FIFO write
+     - 1
+   * - total
+     - 20
+
+The requirement is 24, a margin of 4 cycles. Without the held limits the
+search would need seven reads, 15 cycles, and 23 cycles in all. Where the
+header is deleted at a terminal output, the first token written is the next
+one, which arrives 30 cycles later on the link, so that case is measured from
+that token's own exit from the receive FIFO. A random header is searched ahead
+of its packet and adds no cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 50
+
+   * - clock
+     - pad
+     - period (ns)
+     - reaches
+   * - ``clk_core``
+     - ``clk_core``
+     - 8.333
+     - inside the SRAM ring
+   * - ``clk_link``
+     - ``clk_link``
+     - 25
+     - the periphery band and the link sides of the FIFOs
+   * - ``clk_spi``
+     - ``spi_sck``
+     - 100
+     - the SPI slave next to its pads
+
+The core clock enters at the lower-left corner. Its insertion delay from the
+pad is held to 3.5 ns and its skew to 0.6 ns, because on-chip variation on a
+longer tree would eat the margin of the one-cycle arbiter loop, and the clock
+gating levels must reach the far edge inside that insertion.
+
+The chip reset ``rst_n`` is asserted asynchronously and released through a
+two-flop synchronizer in the core and link domains. The SPI slave has no
+synchronizer on ``spi_sck``, which does not run between transfers. It is held
+in reset while ``spi_cs_n`` is high or the core flag ``spi_hold`` is set, and
+``spi_hold`` follows the core reset but changes only while ``spi_cs_n`` is
+high, so the slave always leaves reset at the fall of ``spi_cs_n``. Clearing a
+port's link enable resets that port's link logic and both FIFO sides of the
+port, and flushes its queue. The lengths and effects of the three resets are
+given in Ports and registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 60
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - all three as above
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_core`` at 50 ns, which the clock muxes send to every register
+   * - ``bist``
+     - 0
+     - 0
+     - functional clocks, BIST select held at 1
+
+Scan has 32 chains, chain k running from ``link_rx[k]`` to ``link_tx[k]``,
+stitched by location after synthesis. The integrated clock gates
+(sg13g2_slgcp_1) take ``scan_en`` as their test enable. In test mode the reset
+synchronizers are bypassed from ``rst_n``.
+
+BIST is started and read over SPI. It runs March C- on all ten SRAMs through
+their BIST pins and compares read data at each SRAM, so no read data crosses
+the core. A start is accepted only while every link enable is clear. BIST
+leaves the tables cleared, and software writes them again before it enables
+the ports.
+
+Floorplan
+---------
+
+The die is square and the core is flat. The core edge is set by 53%
+utilization, counting cells and macros, at the first floorplan.
+
+* The eight buffer SRAMs cover 8 x 685.49 x 219.77 um, 1.205 mm2, and the two
+  table SRAMs 2 x 784.48 x 64.36 um, 0.101 mm2, together 1.306 mm2.
+* We take the 39,900 estimated cells as about 0.98 mm2 (about 24.5 um2 a
+  cell on average), to be replaced by the first synthesis's area.
+* At 53% the core then needs (1.306 + 0.98) / 0.53 = 4.31 mm2, an edge of
+  about 2,075 um.
+* Around it, the bond pad and seal offset (140 um), the pads (180 um) and the
+  core ring (about 40 um) add 360 um a side, so the die is about 2,795 um.
+
+Each edge holds eight link ports in port order, counter-clockwise from the
+lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 8
+
+   * - edge
+     - pads
+     - count
+   * - south, left to right
+     - ``clk_core``, ``test_mode``, ``scan_en``, ports 0 to 7, VDD, VSS,
+       IOVDD, IOVSS
+     - 23
+   * - east, bottom to top
+     - ports 8 to 15, ``clk_link`` in the middle, VDD x2, VSS x2, IOVDD,
+       IOVSS
+     - 23
+   * - north, right to left
+     - ports 16 to 23, ``rst_n``, VDD, VSS, IOVDD, IOVSS x2
+     - 22
+   * - west, top to bottom
+     - ports 24 to 31, VDD, VSS, IOVDD, then ``spi_miso``, ``spi_mosi``,
+       ``spi_cs_n``, ``spi_sck`` at the corner
+     - 23
+
+A port takes two pads, ``link_rx[k]`` and ``link_tx[k]``. The supply pads are
+spread along each edge between the ports. The core clock pad sits at the
+lower-left corner next to the carrier board's oscillator, with the SPI and
+test pads beside it.
+
+The core has three zones.
+
+* A periphery band about 150 um deep holds ``link_rx``, ``link_tx``, the
+  receive FIFO storage and the SPI slave, next to their pads.
+* The eight buffer SRAMs form a pinwheel ring, two a side, pins facing the
+  centre. Group g serves ports 4g to 4g+3 and sits behind them. Inside the
+  band, a side is about 1,775 um long, and its two SRAMs take 1,371 um of it,
+  which leaves about 400 um for the opening between them and the one at the
+  corner. The ``clk_core`` trunk enters through the lower-left opening.
+* Inside the ring, a square of about 1,335 um holds ``buf_ctrl`` at the SRAM
+  pins, the header units, the transmit FIFO storage, the lookup engines with
+  their table SRAMs (engine 0, for ports 0 to 15, toward the south-east and
+  engine 1 toward the north-west), the arbiters and crossbar in the centre,
+  the register file and ``mbist``.
+
+Only link-clock and crossing nets cross the ring, so the 120 MHz tree stays
+inside it. The receive FIFO storage sits with its writer in the band and the
+transmit FIFO storage with its writer inside the ring, so only Gray pointers
+and FIFO read data cross between the zones. They are constrained by
+set_max_delay to one core period (8.333 ns).
+
+Power
+-----
+
+The grid uses TopMetal1 and TopMetal2 straps fed from the five VDD and five VSS
+pads, with Metal1 rails under the cells. The SRAMs' Metal4 supply pins run
+vertically on the north and south SRAMs and horizontally on the turned east
+and west ones. Horizontal Metal5 straps cross the pins of the north and south
+SRAMs, and vertical TopMetal1 straps with via stacks reach the pins of the east
+and west SRAMs. Every SRAM supply pin is checked connected at the first
+floorplan. Signals use Metal1 to Metal5.
+
+We hold static IR drop to 1.6% per rail at full-load power. Static drop scales
+with current, so this is the 2% allowed at 1.25 times full-load power
+(2% / 1.25 = 1.6%). The chip is one level, so the whole budget belongs to it.
+
+Idle means every link enabled and quiet, with no packet. Idle power is held
+down by clock gating, not by slower clocks.
+
+* Each port's core logic, each lookup engine, each buffer group, and the
+  arbiters and crossbar sit behind coarse clock gates near the root of the
+  tree, with fine gates below them. The target is 85% of flops behind a gate.
+* A quiet link clocks only its wake sampler and its core-to-link wake
+  synchronizer. One always-on synchronizer per port wakes the port's core
+  gate from the line.
+* A request at an output's arbiter opens that output's core gate, and any
+  port's wake opens the lookup, arbiter and crossbar gates about 30 core
+  cycles before its header can need them (the wake bit comes at least ten bit
+  times before the first token).
+* No SRAM enable is asserted while idle.
+
+The targets are idle power at most 15% and eight busy links at most 40% of
+full-load standard-cell power. Idle, eight-busy and full-load power are
+computed at the typical corner from netlist simulations of the testbench's
+runs.
+
+Crossing FIFO depth
+-------------------
+
+``FIFO_DEPTH`` moves the size more than any other parameter (64 FIFOs of
+9-bit tokens). It is planned at 4 and may be set from 2 to 6 with throughput
+unchanged.
+
+* Receive side: the core pops every token within two cycles of seeing it,
+  and tokens arrive no closer than one 4-bit control token, 12 core cycles.
+  A freed place is seen by the writer about three link cycles later, well
+  inside the 10 link cycles of a data token, so two places are enough.
+* Transmit side: ``out_ready`` is registered and three tokens can be on their
+  way when it falls, so it asks for three free places. The FIFO must
+  therefore have at least three places, and with four a refill takes about
+  16 core cycles, well inside the 30 of a data token.
+* Depth 2 is open for the receive FIFOs. For the transmit FIFOs it needs
+  ``out_ready`` to count the tokens already on their way, and until then the
+  range there is 3 to 6.
