@@ -62,7 +62,7 @@ Supplies
    * - VDD, VSS
      - 5 + 5
      - 1.2 V
-     - core logic and SRAMs; timed from 1.08 V (slow corner) to 1.32 V
+     - core logic and SRAMs, timed from 1.08 V (slow corner) to 1.32 V
        (fast corner)
    * - IOVDD, IOVSS
      - 4 + 4
@@ -86,8 +86,8 @@ Clocks
      - source
    * - ``clk_core``
      - 120 MHz
-     - the carrier board's oscillator at the lower-left corner; 20 MHz from
-       the tester in scan shift
+     - the carrier board's oscillator at the lower-left corner, or 20 MHz
+       from the tester in scan shift
    * - ``clk_link``
      - 40 MHz
      - the board clock shared with every far end of the links, since the

@@ -27,7 +27,7 @@ Pins
      - use
    * - ``clk_core``
      - in
-     - core clock, 120 MHz; scan shift clock at 20 MHz in ``shift``
+     - core clock, 120 MHz, and scan shift clock at 20 MHz in ``shift``
    * - ``clk_link``
      - in
      - link bit clock, 40 MHz
@@ -54,10 +54,10 @@ Pins
      - SPI data out, always driven, 0 outside read data
    * - ``link_rx[31:0]``
      - in
-     - link data in of port k; scan input of chain k
+     - link data in of port k, scan input of chain k
    * - ``link_tx[31:0]``
      - out
-     - link data out of port k; scan output of chain k
+     - link data out of port k, scan output of chain k
 
 The pad ring adds ten core supply pads and eight I/O supply pads, 91 pads in
 all. Their order on each edge is given in the integration notes.
@@ -83,14 +83,14 @@ assumed anywhere in the chip.
    * - ``clk_link``
      - 40 MHz
      - 25 ns
-     - ``link_rx`` valid from 12 ns after a rising edge to 2 ns after the
-       next; ``link_tx`` must be valid 13 ns before the next rising edge,
-       into 10 pF
+     - ``link_rx`` is valid from 12 ns after a rising edge to 2 ns after
+       the next. ``link_tx`` must be valid 13 ns before the next rising edge,
+       into 10 pF.
    * - ``spi_sck``
      - up to 10 MHz
      - 100 ns or more
-     - ``spi_cs_n`` and ``spi_mosi`` arrive up to 40 ns after an edge;
-       ``spi_miso`` must be valid 40 ns before the sampling edge, into 5 pF
+     - ``spi_cs_n`` and ``spi_mosi`` arrive up to 40 ns after an edge.
+       ``spi_miso`` must be valid 40 ns before the sampling edge, into 5 pF.
 
 ``clk_core`` and ``clk_link`` must run whenever the chip is used, reset
 included. ``spi_sck`` runs only while ``spi_cs_n`` is low.
@@ -113,14 +113,14 @@ Modes
    * - ``shift``
      - 1
      - 1
-     - ``clk_core`` at 50 ns, sent by the clock muxes to every register;
-       ``clk_link`` and ``spi_sck`` are not used; every reset follows
-       ``rst_n`` directly
+     - ``clk_core`` at 50 ns, sent by the clock muxes to every register.
+       ``clk_link`` and ``spi_sck`` are not used, and every reset follows
+       ``rst_n`` directly.
    * - ``bist``
      - 0
      - 0
-     - functional clocks while a memory test started over SPI runs; the BIST
-       select of the SRAMs is held at 1 for the whole run
+     - functional clocks while a memory test started over SPI runs, with the
+       BIST select of the SRAMs held at 1 for the whole run
 
 ``test_mode`` and ``scan_en`` are static in ``func`` and ``bist``. The
 combination ``test_mode`` 1 with ``scan_en`` 0 is the capture state of scan and
@@ -170,8 +170,8 @@ Header rules
   software keeps random_hi below 256.
 * The draw for a random input and its search are made ahead of the packet,
   when the previous end token leaves the receive FIFO or when the link starts,
-  and are held until the packet's first token arrives. From then on the packet
-  keeps that draw and its route.
+  and are held until the packet's first token leaves the receive FIFO. From
+  then on the packet keeps that draw and its route.
 
 Output and order
 ~~~~~~~~~~~~~~~~
@@ -278,16 +278,16 @@ Link states
      - ignores the line
      - ``HIGH`` when the link enable is set and the port's reset has ended
    * - ``HIGH``
-     - line high; drains and discards its FIFO; drops owed FCTs
+     - drives the line high, drains and discards its FIFO, and drops owed FCTs
      - counts consecutive ones
      - ``STARTED`` after at least 64 bit times in ``HIGH``, once 16
-       consecutive ones have been seen and the core has finished with the
+       consecutive ones have been seen since entering it and the core has finished with the
        previous run (link-down marker and every token before it taken, no
        FCT request in flight, the output side told)
    * - ``STARTED``
      - NULLs, back to back
      - searches the bits received since entering ``STARTED`` for a NULL
-     - ``RUN`` at the last bit of the first NULL found; ``HIGH`` on 16
+     - ``RUN`` at the last bit of the first NULL found, or ``HIGH`` on 16
        consecutive ones
    * - ``RUN``
      - FCTs, tokens, QUIET
@@ -337,8 +337,8 @@ sending, up to and including its end token, and counts it in ``DISCARDS``.
 Packets that wait for that output stay queued until the link runs again. The
 line high in ``HIGH`` makes the far end see 16 ones, so both ends restart.
 
-A far end that is disabled, in reset or restarting drives its line high, so it
-is always seen as an error, even while this end's receiver is quiet.
+A far end that is disabled, in reset or restarting drives its line high, so a
+port in ``RUN`` always sees it as an error, even while its receiver is quiet.
 Transitions from ``STARTED`` to ``HIGH`` are not errors and are not counted.
 
 SPI port
@@ -360,7 +360,7 @@ frame starts at the fall of ``spi_cs_n`` and carries one access.
      - effect
    * - write
      - ``1``, address [14:0], data [31:0] (48 bits)
-     - done after the 48th rising edge; later bits are ignored
+     - done after the 48th rising edge, and later bits are ignored
    * - read
      - ``0``, address [14:0], then 8 dummy bits
      - 32 data bits on ``spi_miso``, the first driven at the falling edge
@@ -438,23 +438,23 @@ Registers
      - ``ERRORS``
      - rw
      - 0
-     - [15:0] link errors; a write clears
+     - [15:0] link errors, cleared by a write
    * - 0x00B
      - ``DROPS``
      - rw
      - 0
-     - [15:0] packets dropped at inputs; a write clears
+     - [15:0] packets dropped at inputs, cleared by a write
    * - 0x00C
      - ``DISCARDS``
      - rw
      - 0
-     - [15:0] packets cut at outputs; a write clears
+     - [15:0] packets cut at outputs, cleared by a write
    * - 0x020 + k
      - ``PORT_STATUS``
      - rw
      - 0
-     - [0] link up, [1] error seen, [2] drop seen, [3] discard seen;
-       sticky, a write of 1 clears the bit
+     - [0] link up, [1] error seen, [2] drop seen, [3] discard seen, each
+       sticky and cleared by writing 1
    * - 0x100 + j
      - table 0 entry j
      - rw
@@ -493,8 +493,8 @@ Counters and status
      - every packet of which an output discarded all or the rest, while the
        output was disabled or after its link error
    * - ``PORT_STATUS`` [0]
-     - set while link k is in ``RUN`` (core view); reads 1 again at once after
-       a clear while the link stays up
+     - set while link k is in ``RUN`` (core view), so it reads 1 again at
+       once after a clear while the link stays up
    * - ``PORT_STATUS`` [3:1]
      - set by the port's own link error, drop at input k and discard at
        output k
@@ -547,7 +547,7 @@ in reset.
    * - port reset (link enable k cleared)
      - the port's link side, both sides of its two FIFOs, its header unit and
        its queue
-     - none; hardware holds the reset as long as needed
+     - none, since hardware holds the reset as long as needed
    * - SPI reset (``spi_cs_n`` high, or ``spi_hold``)
      - the frame logic of the SPI slave
      - 200 ns of ``spi_cs_n`` high between frames
@@ -555,11 +555,12 @@ in reset.
 Chip reset
 ~~~~~~~~~~
 
-``rst_n`` is asserted asynchronously, so every register is reset when it
-falls. Its release is synchronized through two flops in the core domain and in
-the link domain. Held low for 100 ns with both clocks running, it leaves every
-register of every domain in its reset state, with margin over the two link
-cycles of the slower release synchronizer.
+``rst_n`` is asserted asynchronously, so every register is reset as soon as
+it falls. Its release is synchronized through two flops in the core domain and
+in the link domain. The minimum of 100 ns (4 ``clk_link`` and 12 ``clk_core``
+cycles) spans the release synchronizers of both domains twice over. Held low
+that long with both clocks running, ``rst_n`` leaves every register of every
+domain in its reset state.
 
 * ``LINK_ENABLE`` is 0, so every port is ``DISABLED`` and every ``link_tx``
   is high from the fall of ``rst_n`` on. A far end sees this as an error.
@@ -591,6 +592,8 @@ Clearing bit k of ``LINK_ENABLE`` resets port k alone:
   dropped and counted.
 * A packet that output k has begun to discard is discarded to its end token,
   even if the port is enabled again meanwhile.
+* Other ports, the configuration, the tables and the counters are not
+  touched.
 
 The hardware holds the port in reset until the flush and the link side's
 reset are done, and for at least 8 core cycles. Setting the bit again releases
@@ -608,6 +611,11 @@ or ``spi_hold`` is set, and leaves reset at the fall of ``spi_cs_n`` with
 ``spi_cs_n`` is high. A frame cut by ``spi_cs_n`` or by ``rst_n`` has no
 effect. While ``spi_hold`` is set, ``spi_miso`` is 0.
 
+An SPI reset alone touches nothing in the core. The slave's request toggle,
+the request it holds for the core and its answer synchronizer are reset only
+with ``spi_hold``, because a toggle cleared between frames would look like a
+new request.
+
 Where requests meet
 -------------------
 
@@ -621,18 +629,19 @@ Where requests meet
      - round-robin grant, each packet whole, order free between inputs and
        kept for each input
    * - headers of several inputs on one lookup engine
-     - the engine's 16-way round robin; order free between inputs and kept
+     - the engine's 16-way round robin, order free between inputs and kept
        in packet order for each input
    * - SPI table write against a search
-     - the write waits until the engine is between searches and goes ahead
-       of the next search; searches already started use the old entry and
-       later ones the new entry; routes found before the write are kept
+     - The write waits until the engine is between searches and goes ahead
+       of the next search. Searches already started use the old entry, later
+       ones the new entry, and routes found before the write are kept.
    * - SPI table read against a search
-     - as a write; the answer is still in time for the read data
+     - as a write, and the answer is still in time for the read data
    * - write to a table, ``RANDOM_RANGE``, ``RANDOM`` or ``LINK_ENABLE``
        against a held random draw
-     - the held draw and its search are void and are made again with the new
-       configuration; a packet whose first token has arrived keeps its draw
+     - The held draw and its search are void and are made again with the new
+       configuration. A packet whose first token has left the receive FIFO
+       keeps its draw.
    * - write to ``TERMINAL`` against a packet in flight
      - a packet uses the bit as it stood when its route was found
    * - BIST start against traffic
@@ -646,23 +655,23 @@ Where requests meet
    * - port disable against a grant to that input
      - the output granted during the flush gets one EEP and is released
    * - port disable against a packet in flight to that output
-     - the output discards the rest and counts it; the locked input is
-       released after its end token as usual
+     - The output discards the rest and counts it. The lock is released
+       after the end token as usual.
    * - link error against a packet in flight at either side
-     - the input closes it with EEP; the output discards the rest
+     - the input closes it with EEP and the output discards the rest
    * - chip reset against anything
-     - chip reset wins; every register is reset and every link enable is
-       cleared
+     - Chip reset wins. Every register is reset and every link enable is
+       cleared.
    * - port disable during a chip reset
-     - the port leaves chip reset disabled; an unfinished flush is ended by
-       the chip reset
+     - The port leaves chip reset disabled. An unfinished flush is ended by
+       the chip reset.
    * - link enable set during the port's own reset
      - the port is released only once its flush, its link side's reset and 8
        core cycles are done
    * - SPI reset against chip reset
-     - chip reset wins; ``spi_hold`` keeps the slave in reset until the core
+     - Chip reset wins. ``spi_hold`` keeps the slave in reset until the core
        is out of reset and ``spi_cs_n`` is high, and the cut frame has no
-       effect
+       effect.
    * - counter clear against an event
      - the event is counted after the clear
    * - sticky bit clear against its event
