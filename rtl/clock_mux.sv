@@ -6,4 +6,11 @@ module clock_mux (
   output logic clk_out
 );
 
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (sel),
+    .X  (clk_out)
+  );
+
 endmodule

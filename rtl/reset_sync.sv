@@ -6,4 +6,20 @@ module reset_sync (
   output logic rst_out_n
 );
 
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // scan shift drives the flops, so the reset comes straight from the pad
+  assign rst_out_n = test_mode ? rst_n : stage2_q;
+
 endmodule
