@@ -1,0 +1,138 @@
+// SPI slave of the register port, in mode 0, on the SPI clock.
+module spi_port (
+  input  logic        spi_clk,                   // spi_sck, or clk_core in test mode
+  input  logic        spi_cs_n,
+  input  logic        spi_mosi,
+  output logic        spi_miso,
+
+  // RESETS
+  input  logic        rst_n,                     // chip reset, used in test mode
+  input  logic        test_mode,
+  input  logic        spi_hold,                  // core flag, changes only while spi_cs_n is high
+
+  // REQUEST TO REGFILE
+  output logic        req_toggle,
+  output logic        req_write,
+  output logic [14:0] req_addr,
+  output logic [31:0] req_wdata,
+
+  // ANSWER FROM REGFILE
+  input  logic        ack_toggle,
+  input  logic [31:0] ack_rdata
+);
+
+  // RESETS
+  // The frame logic is reset while spi_cs_n is high. The request toggle, the
+  // held request and the answer synchronizer are reset only with spi_hold,
+  // because a toggle cleared between frames would look like a new request.
+  logic frame_rst_n;
+  logic session_rst_n;
+
+  assign frame_rst_n   = test_mode ? rst_n : ~(spi_cs_n | spi_hold);
+  assign session_rst_n = test_mode ? rst_n : ~spi_hold;
+
+  // BIT COUNT AND SHIFT IN
+  logic [5:0]  bit_count;                         // rising edges in this frame
+  logic [45:0] shift_in;
+  logic        is_write;
+
+  always_ff @(posedge spi_clk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      bit_count <= '0;
+      shift_in  <= '0;
+      is_write  <= 1'b0;
+    end
+    else begin
+      if (bit_count != 6'd63) begin
+        bit_count <= bit_count + 6'd1;
+      end
+      shift_in <= {shift_in[44:0], spi_mosi};
+      if (bit_count == 6'd15) begin
+        is_write <= shift_in[14];
+      end
+    end
+  end
+
+  // HELD REQUEST
+  // A read is issued after bit 16 and a write after bit 48.
+  logic read_issue;
+  logic write_issue;
+
+  assign read_issue  = (bit_count == 6'd15) & ~shift_in[14];
+  assign write_issue = (bit_count == 6'd47) & is_write;
+
+  always_ff @(posedge spi_clk or negedge session_rst_n) begin
+    if (!session_rst_n) begin
+      req_toggle <= 1'b0;
+      req_write  <= 1'b0;
+      req_addr   <= '0;
+      req_wdata  <= '0;
+    end
+    else if (read_issue) begin
+      req_toggle <= ~req_toggle;
+      req_write  <= 1'b0;
+      req_addr   <= {shift_in[13:0], spi_mosi};
+    end
+    else if (write_issue) begin
+      req_toggle <= ~req_toggle;
+      req_write  <= 1'b1;
+      req_addr   <= shift_in[45:31];
+      req_wdata  <= {shift_in[30:0], spi_mosi};
+    end
+  end
+
+  // ANSWER SYNCHRONIZER
+  logic ack_sync;
+
+  sync_2ff #(.WIDTH(1)) u_ack_sync (
+    .clk   (spi_clk),
+    .rst_n (session_rst_n),
+    .d     (ack_toggle),
+    .q     (ack_sync)
+  );
+
+  // READ DATA
+  // The answer is loaded once during the eight dummy bits and shifted out
+  // from the falling edge after rising edge 24.
+  logic        reading;
+  logic        loaded;
+  logic [31:0] out_shift;
+  logic        answered;
+
+  assign answered = (ack_sync == req_toggle);
+
+  always_ff @(posedge spi_clk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      reading   <= 1'b0;
+      loaded    <= 1'b0;
+      out_shift <= '0;
+    end
+    else begin
+      if (read_issue) begin
+        reading <= 1'b1;
+      end
+      if (reading & ~loaded & answered & (bit_count >= 6'd16) & (bit_count <= 6'd23)) begin
+        loaded    <= 1'b1;
+        out_shift <= ack_rdata;
+      end
+      else if (bit_count >= 6'd24) begin
+        out_shift <= {out_shift[30:0], 1'b0};
+      end
+    end
+  end
+
+  // MISO ON THE FALLING EDGE
+  logic miso_q;
+
+  always_ff @(negedge spi_clk or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      miso_q <= 1'b0;
+    end
+    else begin
+      miso_q <= reading & (bit_count >= 6'd24) & (bit_count <= 6'd55) & out_shift[31];
+    end
+  end
+
+  assign spi_miso = miso_q;
+
+endmodule
