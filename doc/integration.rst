@@ -123,7 +123,10 @@ Reset and bring-up
 #. Write all 64 entries of both tables, with the limits in ascending order.
    Table contents are not defined after a chip reset.
 #. Set the link enables in ``LINK_ENABLE``. Each enabled port starts its link
-   on its own, and ``LINK_STATUS`` shows the links that run.
+   on its own, and ``LINK_STATUS`` shows the links that run. A port without a
+   far end is left disabled, because packets routed to an enabled output wait
+   for its link and hold back the inputs that send them, while packets routed
+   to a disabled output are dropped and counted.
 #. Clear ``ERRORS``, ``DROPS`` and ``DISCARDS`` once the links run, to count
    from a known point.
 
