@@ -8,9 +8,9 @@ runs at 120 MHz, the links at 40 MHz and the SPI port at up to 10 MHz, and the
 three clocks are asynchronous to each other. The chip is signed off as one
 level, ``lamoni``.
 
-What is seen at the pins and registers is specified in Ports and registers. The unit boundaries are fixed in the note on unit interfaces.
-This plan gives the structure behind them and derives the main sizes and
-margins.
+What is seen at the pins and registers is specified in Ports and registers,
+and the unit boundaries are fixed in the note on unit interfaces. This plan
+gives the structure behind them and derives the main sizes and margins.
 
 Data flow
 ---------
@@ -175,8 +175,8 @@ B_DLY are tied to 1. In each buffer SRAM, port A writes and port B reads.
 Link protocol
 -------------
 
-The link line protocol is specified in Ports and registers.
-In short, every port sends one bit per link cycle, as 10-bit data tokens and
+The link line protocol is specified in Ports and registers. In short, every
+port sends one bit per link cycle, as 10-bit data tokens and
 4-bit control tokens with odd parity. Credit runs in FCTs of 8 tokens with at
 most 56 outstanding. A link starts by driving its line high, then sends NULLs
 until it has found one from the far end. An idle transmitter sends QUIET and
@@ -274,8 +274,8 @@ is pending go into the queue behind their packet word.
   head, so an uncontended packet never waits for a word to fill.
 * Credit is counted in words, and one word is reserved for every credited
   token until it arrives. At most 56 words of the 128 are reserved at once.
-  One token of space is kept out of the credit for the EEP that ``link_rx``
-  writes on a cut packet.
+  One word is kept out of the credit for the EEP that ``link_rx`` writes on a
+  cut packet.
 * The four ports of a group share the SRAM's write port and read port. An
   input at line rate fills a word every 90 core cycles, so the group's ports
   are lightly loaded and serve packet words, routes and read-backs in the
