@@ -27,7 +27,8 @@ protocol was modelled, and were treated the same way.
        request at an output's arbiter opens that output's core gate, and any
        wake opens the shared gates.
      - ``+test=idle``, which ends with a packet to a quiet output and with FCT
-       recovery on a link that went quiet with a full queue
+       recovery on a link that went quiet with a full queue, and
+       ``+test=busy8``, with 24 links quiet beside the eight busy ones
    * - R2
      - Output 5 is locked to input 2 mid-packet when port 5 has a link error
        or is disabled. The lock never ends, and after the restart the tail
