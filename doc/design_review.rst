@@ -209,7 +209,8 @@ protocol was modelled, and were treated the same way.
      - With ``FIFO_DEPTH`` 2 the transmit FIFO can never take three more
        tokens, so ``out_ready`` never rises and every output stays locked.
      - minor
-     - ``FIFO_DEPTH`` is kept from 3 to 6 while ``out_ready`` asks for three
-       places. A depth of 2 needs ``out_ready`` to count the tokens already
-       on their way.
-     - the first synthesis, which sets ``FIFO_DEPTH``
+     - ``out_ready`` asks for room for one token plus those already on their
+       way (at most two), so one free place is enough when none is in
+       flight and every depth from 2 to 6 works.
+     - the unit testbench of ``out_ctrl`` at depth 2, and the first synthesis,
+       which sets ``FIFO_DEPTH``

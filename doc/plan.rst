@@ -528,10 +528,9 @@ unchanged.
   and tokens arrive no closer than one 4-bit control token, 12 core cycles.
   A freed place is seen by the writer about three link cycles later, well
   inside the 10 link cycles of a data token, so two places are enough.
-* Transmit side: ``out_ready`` is registered and three tokens can be on their
-  way when it falls, so it asks for three free places. The FIFO must
-  therefore have at least three places, and with four a refill takes about
-  16 core cycles, well inside the 30 of a data token.
-* Depth 2 is open for the receive FIFOs. For the transmit FIFOs it needs
-  ``out_ready`` to count the tokens already on their way, and until then the
-  range there is 3 to 6.
+* Transmit side: ``out_ready`` is registered, and a token granted while it
+  is high is written two cycles later. It therefore asks for room for one
+  token plus those already on their way, at most two. A fixed demand of three
+  free places would never be met at depth 2. A refill, from ``link_tx``
+  taking a token to the next one written, takes about 16 core cycles, well
+  inside the 30 of a data token, so two places are enough here too.
