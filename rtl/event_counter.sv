@@ -1,48 +1,66 @@
-// Saturating 16-bit count of events from 32 ports, one counted per cycle.
+// Saturating 16-bit count of the events of 32 ports, every event counted.
 module event_counter
   import lamoni_pkg::*;
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic [NPORTS-1:0] event_rise,            // one-cycle event per port
+  input  logic [NPORTS-1:0] event_rise,          // one-cycle event per port
   input  logic              clear,
   output logic [15:0]       count
 );
 
-  // PENDING EVENTS
-  // Events of several ports in one cycle wait here and are counted one a
-  // cycle, lowest port first. A port's events are far more than 32 cycles
-  // apart, so none is lost.
-  logic [NPORTS-1:0] pending;
-  logic [NPORTS-1:0] pending_lower;
-  logic [NPORTS-1:0] first;
+  // The population count is split over two register stages to keep each
+  // cycle shallow. Events still in the pipeline when a clear lands are
+  // counted after it.
 
-  prefix_or u_prefix (
-    .value  (pending),
-    .lower  (pending_lower)
-  );
-
-  assign first = pending & ~pending_lower;
+  // BYTE COUNTS
+  logic [3:0][3:0] byte_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending <= '0;
+      byte_count <= '0;
     end
     else begin
-      pending <= (pending & ~first) | event_rise;
+      for (int b = 0; b < 4; b++) begin
+        logic [3:0] sum;
+        sum = '0;
+        for (int j = 0; j < 8; j++) begin
+          sum = sum + 4'(event_rise[8 * b + j]);
+        end
+        byte_count[b] <= sum;
+      end
     end
   end
 
-  // COUNT
+  // WORD COUNT
+  logic [5:0] added;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      added <= '0;
+    end
+    else begin
+      added <= 6'(byte_count[0]) + 6'(byte_count[1]) + 6'(byte_count[2]) + 6'(byte_count[3]);
+    end
+  end
+
+  // SATURATING COUNT
+  logic [16:0] total;
+
+  assign total = 17'(count) + 17'(added);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end
     else if (clear) begin
-      count <= '0;
+      count <= 16'(added);
     end
-    else if ((|pending) && (count != 16'hFFFF)) begin
-      count <= count + 16'd1;
+    else if (total[16]) begin
+      count <= 16'hFFFF;
+    end
+    else begin
+      count <= total[15:0];
     end
   end
 

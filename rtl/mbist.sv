@@ -150,11 +150,16 @@ module mbist (
   end
 
   // STATUS
+  // The fail bits are taken once, at the end of the run, so that a read
+  // during a run never shows the sticky bits of the run before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
     end
-    else begin
+    else if ((state == IDLE) && start) begin
+      fail <= '0;
+    end
+    else if ((state == DRAIN) && (drain == 4'd0)) begin
       fail <= sram_fail;
     end
   end

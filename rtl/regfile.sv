@@ -144,7 +144,16 @@ module regfile
           end
         end
         EXEC: begin
-          if (cmd_table) begin
+          // While BIST owns the SRAMs a table read returns 0 and a table
+          // write is dropped, both at once.
+          if (cmd_table && bist_busy) begin
+            if (!cmd_write) begin
+              ack_rdata <= '0;
+            end
+            ack_toggle <= seen;
+            state      <= IDLE;
+          end
+          else if (cmd_table) begin
             tbl_req <= cmd_engine;
             state   <= TABLE;
           end
@@ -198,8 +207,10 @@ module regfile
       if (reg_write) begin
         case (cmd_addr)
           ADDR_LINK_ENABLE: begin
-            link_enable <= cmd_wdata;
-            cfg_changed <= 1'b1;
+            if (!bist_busy) begin
+              link_enable <= cmd_wdata;
+              cfg_changed <= 1'b1;
+            end
           end
           ADDR_TERMINAL: begin
             terminal <= cmd_wdata;
@@ -209,7 +220,9 @@ module regfile
             cfg_changed <= 1'b1;
           end
           ADDR_CONFIG: begin
-            hdr_two_byte <= cmd_wdata[0];
+            if (link_enable == '0) begin
+              hdr_two_byte <= cmd_wdata[0];
+            end
           end
           ADDR_RANDOM_RANGE: begin
             random_lo   <= cmd_wdata[15:0];
@@ -240,7 +253,8 @@ module regfile
 
   // STATUS EVENTS
   // Events are taken on their rising edge, because a pulse from a gated
-  // unit can stay high while its gate is closed.
+  // unit can stay high while its gate is closed. Events of one port are
+  // always at least two cycles apart.
   logic [NPORTS-1:0] error_last;
   logic [NPORTS-1:0] drop_last;
   logic [NPORTS-1:0] discard_last;

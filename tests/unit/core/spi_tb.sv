@@ -179,6 +179,7 @@ module spi_tb;
 
   // BIST STAND-IN
   int bist_starts = 0;
+  int bist_cycles = 50;
   logic [9:0] bist_inject = '0;
 
   always_ff @(posedge clk) begin
@@ -189,7 +190,7 @@ module spi_tb;
       bist_fail <= '0;
       fork
         begin
-          repeat (50) @(posedge clk);
+          repeat (bist_cycles) @(posedge clk);
           bist_busy <= 1'b0;
           bist_done <= 1'b1;
           bist_fail <= bist_inject;
@@ -225,6 +226,7 @@ module spi_tb;
 
   // SPI MASTER
   real sck_half = 50.0;
+  real cs_gap = 200.0;                      // shortest spi_cs_n high time
   bit  miso_outside_ok;
 
   task automatic spi_bit(logic mosi_value, output logic miso_value);
@@ -247,7 +249,7 @@ module spi_tb;
     end
     #(sck_half);
     spi_cs_n = 1'b1;
-    #(sck_half);
+    #(cs_gap);
   endtask
 
   // A write whose spi_cs_n rises 8 ns after the last rising edge.
@@ -266,7 +268,7 @@ module spi_tb;
     #8;
     spi_cs_n = 1'b1;
     spi_sck = 1'b0;
-    #(sck_half);
+    #(cs_gap);
   endtask
 
   task automatic spi_write(logic [14:0] addr, logic [31:0] data);
@@ -312,6 +314,7 @@ module spi_tb;
     logic [31:0] data;
     logic [55:0] m;
     int          pulses;
+    int          writes;
 
     fork
       begin
@@ -325,20 +328,22 @@ module spi_tb;
     // Reset, then the first access one SPI period after its release.
     #100;
     rst_n = 1'b1;
-    #100;
+    #200;
     expect_read(15'h000, 32'h4C505253, "ID as the first access after reset");
     expect_read(15'h001, 32'h0, "LINK_ENABLE reset value");
 
     // Configuration registers.
     pulses = cfg_pulses;
+    spi_write(15'h004, 32'hFFFF_FFFF);
+    check(hdr_two_byte == 1'b1, "hdr_two_byte output");
     spi_write(15'h001, 32'hA5A5_0F0F);
     check(link_enable == 32'hA5A5_0F0F, "link_enable output");
     spi_write(15'h002, 32'h1234_5678);
     check(terminal == 32'h1234_5678, "terminal output");
     spi_write(15'h003, 32'h8000_0001);
     check(random_en == 32'h8000_0001, "random_en output");
-    spi_write(15'h004, 32'hFFFF_FFFF);
-    check(hdr_two_byte == 1'b1, "hdr_two_byte output");
+    spi_write(15'h004, 32'h0);
+    check(hdr_two_byte == 1'b1, "CONFIG written while links are enabled");
     spi_write(15'h005, 32'h00F0_0010);
     check(random_lo == 16'h0010 && random_hi == 16'h00F0, "random range outputs");
     check(cfg_pulses - pulses == 3, "cfg_changed after LINK_ENABLE, RANDOM and RANDOM_RANGE only");
@@ -395,6 +400,24 @@ module spi_tb;
     spi_write(15'h009, 32'h0);
     check(bist_starts == 2, "BIST started by a write of 0");
 
+    // While BIST is busy: starts, link enables and table accesses.
+    bist_cycles = 6000;
+    bist_inject = 10'h000;
+    spi_write(15'h009, 32'h1);
+    check(bist_starts == 3, "third BIST start");
+    expect_read(15'h009, 32'h0000_0001, "BIST busy");
+    spi_write(15'h009, 32'h1);
+    check(bist_starts == 3, "BIST start while busy not ignored");
+    spi_write(15'h001, 32'h0000_0003);
+    check(link_enable == 32'h0, "LINK_ENABLE written while BIST is busy");
+    writes = table_writes;
+    spi_write(15'h105, 32'h0012_3456);
+    check(table_writes == writes, "table written while BIST is busy");
+    expect_read(15'h107, 32'h0, "table read while BIST is busy");
+    wait (bist_done);
+    expect_read(15'h009, 32'h0000_0006, "BIST done after the busy window");
+    expect_read(15'h107, 32'(22'h3F_0000 ^ 22'(7 * 977)), "table 0 entry 7 after BIST");
+
     // Counters and port status.
     pulse_events(0, 32'hFFFF_FFFF);
     pulse_events(1, 32'h0000_0101);
@@ -426,10 +449,17 @@ module spi_tb;
     expect_read(15'h00A, 32'd0, "ERRORS cleared by a write");
     expect_read(15'h00B, 32'd3, "DROPS kept");
 
+    // Every event counts, all 32 ports every second cycle.
+    spi_write(15'h00A, 32'h0);
+    for (int n = 0; n < 100; n++) begin
+      pulse_events(0, 32'hFFFF_FFFF);
+    end
+    repeat (64) @(posedge clk);
+    expect_read(15'h00A, 32'd3200, "ERRORS after 3200 events in 200 cycles");
+
     // Saturation at 0xFFFF.
     for (int n = 0; n < 2060; n++) begin
       pulse_events(2, 32'hFFFF_FFFF);
-      repeat (32) @(posedge clk);
     end
     expect_read(15'h00C, 32'h0000_FFFF, "DISCARDS saturated");
     spi_write(15'h00C, 32'h0);
@@ -450,7 +480,7 @@ module spi_tb;
     end
     #(sck_half);
     spi_cs_n = 1'b1;
-    #(sck_half);
+    #(cs_gap);
     check(terminal == 32'h0, "terminal reset by the chip reset");
     expect_read(15'h7FFF, 32'h0, "frame after a reset in mid-frame");
     expect_read(15'h002, 32'h0, "TERMINAL after a reset in mid-frame");
