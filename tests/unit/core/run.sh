@@ -44,9 +44,26 @@ run_bench() {
 }
 
 run_bench arb_tb rtl/lamoni_pkg.sv rtl/prefix_or.sv rtl/round_robin.sv rtl/out_arb.sv rtl/xbar.sv
-run_bench spi_tb rtl/lamoni_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/prefix_or.sv rtl/event_counter.sv \
+run_bench spi_tb rtl/lamoni_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/event_counter.sv \
   rtl/spi_port.sv rtl/regfile.sv
 run_bench mbist_tb rtl/mbist.sv
+
+# The chip bench needs the kit's cell, pad and SRAM models.
+if [ -z "${PDK_ROOT:-}" ]; then
+  echo "FAIL chip_tb: PDK_ROOT is not set"
+  failed=$((failed + 1))
+else
+  KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
+  run_bench chip_tb -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -f rtl/files.f \
+    -v "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+    -v "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    -v "$KIT/sg13g2_io/verilog/sg13g2_io.v" \
+    -v "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+    -v "$KIT/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    -v "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+    -v "$KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    tests/unit/core/link_end.sv
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
