@@ -144,7 +144,7 @@ module lamoni_core
     logic flush_done;
     logic link_rst_req;
     logic link_rst_ack;
-    logic link_allow;
+    logic link_reset_in_n;
 
     port_reset u_port_reset (
       .clk          (clk_core),
@@ -158,21 +158,22 @@ module lamoni_core
       .link_rst_ack (link_rst_ack)
     );
 
-    // The request is synchronized inverted, so the link side stays in reset
-    // from the chip reset until the first link clock edges after it.
-    sync_2ff #(.WIDTH(1)) u_link_reset_sync (
-      .clk   (clk_link_mux),
-      .rst_n (link_rst_n),
-      .d     (~link_rst_req),
-      .q     (link_allow)
-    );
+    // The link side enters reset at once on the request and leaves it two
+    // link edges after the request falls. The acknowledge is that reset seen
+    // in the core domain.
+    assign link_reset_in_n = test_mode ? link_rst_n : (link_rst_n & ~link_rst_req);
 
-    assign port_link_rst_n = test_mode ? link_rst_n : link_allow;
+    reset_sync u_link_reset_sync (
+      .clk       (clk_link_mux),
+      .rst_n     (link_reset_in_n),
+      .test_mode (test_mode),
+      .rst_out_n (port_link_rst_n)
+    );
 
     sync_2ff #(.WIDTH(1)) u_link_ack_sync (
       .clk   (clk_core),
       .rst_n (core_rst_n),
-      .d     (~link_allow),
+      .d     (~port_link_rst_n),
       .q     (link_rst_ack)
     );
 
