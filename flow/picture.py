@@ -1,0 +1,26 @@
+# LAYOUT PICTURE
+# Reads the placed DEF with the kit's LEF views and draws the whole die, cells,
+# macros and pads, into a small PNG. Run as: klayout -zz -r flow/picture.py
+# with -rd placed=FILE -rd lefs="FILE ..." -rd layers=FILE.lyp -rd out=FILE.png
+import pya
+
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lefs.split()
+config.produce_cell_outlines = True
+config.cell_outline_layer = "OUTLINE (200/0)"
+config.read_lef_with_def = False
+config.macro_resolution_mode = 1
+
+layout = pya.Layout()
+layout.read(placed, options)
+
+view = pya.LayoutView()
+view.show_layout(layout, False)
+view.load_layer_props(layers)
+view.add_missing_layers()
+view.max_hier()
+view.zoom_fit()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.save_image(out, 900, 900)
