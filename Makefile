@@ -1,0 +1,177 @@
+# DESIGN
+TOP       := lamoni_chip
+DESIGN    := lamoni
+FILELIST  := rtl/files.f
+BUILD     := build/$(DESIGN)
+THREADS   ?= 8
+KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIGNOFF   := signoff/$(DESIGN).toml
+MODES     := func shift bist
+SYNTH_SDC := flow/constraints/func.sdc
+
+SHELL       := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(FILELIST) 2>/dev/null | grep -v '^\s*+' | tr -s ' \t' '\n')
+
+SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+        $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+        $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+        $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+# CONTENT KEYS
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage's stamp is named by a hash of its inputs and of the stage before.
+key = $(firstword $(shell (cat $(2) 2>/dev/null; echo '$(1)') | sha256sum))
+
+SYNTH_INPUTS := $(FILELIST) $(RTL_FILES) rtl/lamoni_pkg.sv tools/synth.tcl tools/tools.mk $(SYNTH_SDC)
+FLOOR_INPUTS := flow/config.mk flow/floorplan.tcl flow/padring.tcl flow/scan_swap.tcl flow/macros.tcl \
+                flow/check_macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supplies.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/write_placed.tcl flow/check_sdc.tcl flow/report_timing.tcl \
+                $(foreach mode,$(MODES),flow/constraints/$(mode).sdc)
+
+SYNTH_KEY := $(call key,synth,$(SYNTH_INPUTS))
+FLOOR_KEY := $(call key,floorplan $(SYNTH_KEY),$(FLOOR_INPUTS))
+PLACE_KEY := $(call key,place $(FLOOR_KEY),$(PLACE_INPUTS))
+
+STAMPS      := $(BUILD)/stamps
+SYNTH_STAMP := $(STAMPS)/synth.$(SYNTH_KEY)
+FLOOR_STAMP := $(STAMPS)/floorplan.$(FLOOR_KEY)
+PLACE_STAMP := $(STAMPS)/place.$(PLACE_KEY)
+
+SYNTH_DIR := $(BUILD)/synth
+FLOW_WORK := $(BUILD)/flow
+RESULTS   := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+LOGS      := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+REPORTS   := $(BUILD)/reports
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/$(FLOW_WORK) LAMONI_NETLIST=$(CURDIR)/$(SYNTH_DIR)/synth.v NUM_CORES=$(THREADS) \
+       $(FLOW_TOOL_VARS)
+
+# Warnings of the timer that a constraint names nothing.
+UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
+
+help:
+	@echo "make synth | synth-units | floorplan | place | check-floorplan | check-floorplan-fails"
+	@echo "     eqcheck | early | timing | picture | bench | ci | model"
+	@echo "     route | gds | signoff | views (not built yet)"
+
+# SYNTHESIS
+synth: $(SYNTH_STAMP)
+
+$(STAMPS)/synth.%:
+	@test -s $(FILELIST) || { echo "synth: $(FILELIST) is missing or empty"; exit 1; }
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR) $(STAMPS)
+	LAMONI_OUT=$(SYNTH_DIR) LAMONI_UNITS= $(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@test -s $(SYNTH_DIR)/synth.v
+	rm -f $(STAMPS)/synth.* && touch $@
+
+# Cells by unit, from a build that keeps the units apart; for the records, not for the flow.
+UNITS := link_rx link_tx cdc_fifo hdr_unit lookup buf_ctrl buf_group out_arb xbar out_ctrl \
+         spi_port regfile mbist port_reset reset_sync sync_2ff clock_gate clock_mux \
+         sram_2p_512x32 sram_1p_64x64
+synth-units:
+	rm -rf $(BUILD)/units && mkdir -p $(BUILD)/units
+	LAMONI_OUT=$(BUILD)/units LAMONI_UNITS="$(UNITS)" $(SYNTHESIZE) > $(BUILD)/units/synth.log 2>&1
+	python3 scripts/count_cells.py $(BUILD)/units/synth.v $(TOP) $(SLOW_LIBS) | tee $(BUILD)/units/by_unit.txt
+
+# FLOORPLAN
+# Pad ring, die size, scan flops, SRAM ring, rows and power grid.
+floorplan: $(FLOOR_STAMP)
+
+$(STAMPS)/floorplan.%: | $(SYNTH_STAMP)
+	rm -rf $(FLOW_WORK) && mkdir -p $(RESULTS) $(REPORTS)
+	cp $(SYNTH_DIR)/synth.v $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+	@! grep -E '$(UNMATCHED)' $(LOGS)/1_synth.log $(LOGS)/2_*.log
+	rm -f $(STAMPS)/floorplan.* && touch $@
+
+# PLACEMENT
+# Scan chains stitched after a first placement, then global placement; the
+# placed design is written as DEF and netlist and its constraints checked in
+# every mode.
+place: $(PLACE_STAMP)
+
+$(STAMPS)/place.%: | $(FLOOR_STAMP)
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb LAMONI_DEF=$(BUILD)/placed.def LAMONI_NETLIST=$(BUILD)/placed.v \
+	  $(PNR_RUN) flow/write_placed.tcl > $(REPORTS)/write_placed.log 2>&1
+	for mode in $(MODES); do \
+	  LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb \
+	  LAMONI_MODE_SDC=flow/constraints/$$mode.sdc LAMONI_REPORT=$(REPORTS)/check_setup_$$mode.txt \
+	    $(PNR_RUN) flow/check_sdc.tcl > $(REPORTS)/check_sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(REPORTS)/check_sdc_$$mode.log; exit 1; }; \
+	  if grep -E '$(UNMATCHED)' $(REPORTS)/check_sdc_$$mode.log; then exit 1; fi; \
+	done
+	$(MAKE) --no-print-directory timing
+	rm -f $(STAMPS)/place.* && touch $@
+
+# Setup at the slow corner in func on the placed design.
+timing:
+	LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb LAMONI_MODE_SDC=flow/constraints/func.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/timing_func.txt 2>&1
+	@grep '^timing ' $(REPORTS)/timing_func.txt
+
+# CHECKS
+check-floorplan: $(PLACE_STAMP)
+	LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb LAMONI_SIZE=$(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/base/floorplan_size.txt \
+	$(FLOW_SETTINGS) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt | grep -v '^read '
+
+# The same check on a design with known faults must fail and name each one.
+check-floorplan-fails: $(PLACE_STAMP)
+	LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb LAMONI_SIZE=$(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/base/floorplan_size.txt \
+	LAMONI_FAULTS=tests/cases/floorplan_faults.tcl $(FLOW_SETTINGS) \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan_faults.txt 2>&1 \
+	  && { echo "check-floorplan passed a design with planted faults"; exit 1; } || true
+	@for fault in $$(sed -n 's/^# EXPECT //p' tests/cases/floorplan_faults.tcl); do \
+	  grep -q "^FAIL .*$$fault" $(REPORTS)/check_floorplan_faults.txt \
+	    || { echo "check-floorplan missed the planted fault: $$fault"; exit 1; }; \
+	done
+	@echo "check-floorplan failed on every planted fault, as it must"
+
+FLOW_SETTINGS = $(foreach name,CORE_UTILIZATION_TARGET MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
+                  $(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/config.mk))
+
+eqcheck: $(PLACE_STAMP)
+	TOP=$(TOP) FILELIST=$(FILELIST) THREADS=$(THREADS) HINTS=$(SYNTH_DIR)/hints \
+	  $(EQUIVALENCE) $(BUILD)/placed.v $(BUILD)/eqcheck
+
+early: $(PLACE_STAMP)
+	signoff run $(SIGNOFF) --early $(BUILD)/placed.def
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench
+
+# LAYOUT PICTURE
+# The committed picture is written by this target from the placed DEF.
+picture: $(PLACE_STAMP)
+	klayout -zz -r flow/picture.py -rd placed=$(BUILD)/placed.def -rd lefs="$(LEFS)" \
+	  -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=doc/layout.png
+
+# CONTINUOUS INTEGRATION
+ci: bench place check-floorplan check-floorplan-fails eqcheck early
+
+# MODELS
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model: model/model.mk is missing"; exit 1
+endif
+
+# LATER STAGES
+route gds signoff views:
+	@echo "make $@: not built yet; the flow ends at global placement (make place)"; exit 1
+
+.PHONY: help synth synth-units floorplan place timing check-floorplan check-floorplan-fails eqcheck \
+        early bench picture ci model route gds signoff views
