@@ -102,10 +102,17 @@ Link line protocol
   - ``DISABLED``: the transmitter drives the line high.
   - ``HIGH``: entered when the port leaves reset or after an error. The
     transmitter drives the line high for at least 64 bit times and until the
-    port's receiver has seen 16 consecutive ones. Pending FCT requests are
-    discarded and the transmit FIFO is drained and discarded.
+    port's receiver has seen 16 consecutive ones in ``HIGH``, the markers of
+    the error have been written and the receive FIFO has since been seen
+    empty, two more link cycles have passed for the FCT count synchronizer,
+    and the transmit FIFO is empty. FCT requests are discarded in every state
+    but ``RUN`` (the synchronized count is taken as the count sent), and the
+    transmit FIFO is drained and discarded.
   - ``STARTED``: the transmitter sends NULLs. The receiver searches the bit
-    stream for the NULL pattern.
+    stream for the NULL pattern. A port that finds no NULL within 256 bit
+    times goes back to ``HIGH``; this is no link error, so no marker is
+    written and no counter moves. Without it a port enabled before its far
+    end would send NULLs while the far end waits in ``HIGH`` for ones.
   - ``RUN``: entered when the receiver finds a NULL. ``link_rx`` writes
     ``TOK_LINK_UP``. The transmitter finishes the token in progress and then
     sends FCTs as requested and tokens from its FIFO as credit allows.
@@ -185,7 +192,8 @@ signal              dir  use
 
 ``out_ctrl`` discards every token from the crossbar, up to and including the
 end token, while ``flush`` is high and after ``link_up`` falls until the packet
-in progress has ended. While ``link_up`` is low and no packet is being
+in progress has ended. A discard, once begun, runs to the end token even if
+``flush`` falls first. While ``link_up`` is low and no packet is being
 discarded, ``out_ready`` is low. ``link_tx`` keeps the synchronizers of
 ``fct_gray`` and of the wake level in its always-clocked part.
 
