@@ -35,7 +35,11 @@ module link_rx #(
 
   localparam int HIGH_BITS    = 64;    // line held high at least this long
   localparam int ERROR_ONES   = 16;    // ones that end RUN; a legal stream has at most 11
-  localparam int STARTED_ONES = 127;   // ones that send STARTED back to HIGH
+  // STARTED goes back to HIGH only on a run longer than a far end's HIGH can
+  // leave after this end has started (49 bits). With 16, two ends whose HIGH
+  // phases are offset by about 20 bits send each other back to HIGH for ever.
+  localparam int STARTED_ONES = 80;
+  localparam int ONES_MAX     = 127;
 
   // NULL as the last eight bits, newest bit on the left
   localparam logic [7:0] NULL_BITS = 8'b0010_1110;
@@ -100,7 +104,7 @@ module link_rx #(
   logic [6:0] bits_q;
   logic       null_seen;
 
-  assign ones_next = !in_q ? 7'd0 : (ones_q == 7'(STARTED_ONES)) ? ones_q : ones_q + 7'd1;
+  assign ones_next = !in_q ? 7'd0 : (ones_q == 7'(ONES_MAX)) ? ones_q : ones_q + 7'd1;
   assign null_seen = ({in_q, bits_q} == NULL_BITS);
 
   // TOKEN ALIGNMENT
@@ -194,9 +198,12 @@ module link_rx #(
   logic       enter_run;
 
   // HIGH also waits until every marker has been written and the core has taken
-  // all of the receive FIFO, TOK_LINK_DOWN included, so that no FCT request of
-  // the old run can reach link_tx after the restart.
-  assign high_done = (high_count_q == 7'(HIGH_BITS)) && ones_seen_q && !pend_any && fifo_empty;
+  // all of the receive FIFO, TOK_LINK_DOWN included, and then four more bit
+  // times, so that no FCT request of the old run can reach link_tx after the
+  // restart.
+  logic [2:0] drained_q;
+
+  assign high_done = (high_count_q == 7'(HIGH_BITS)) && ones_seen_q && (drained_q == 3'd4);
   assign enter_run = (state_q == ST_STARTED) && null_seen;
 
   always_comb begin
@@ -207,7 +214,7 @@ module link_rx #(
       ST_STARTED: begin
         if (enter_run) begin
           state_next = ST_RUN;
-        end else if (ones_next == 7'(STARTED_ONES)) begin
+        end else if (ones_next >= 7'(STARTED_ONES)) begin
           state_next = ST_HIGH;
         end
       end
@@ -221,17 +228,33 @@ module link_rx #(
       link_run     <= 1'b0;
       high_count_q <= '0;
       ones_seen_q  <= 1'b0;
+      drained_q    <= '0;
       ones_q       <= '0;
       bits_q       <= '1;
     end else begin
       state_q  <= state_next;
       link_run <= (state_next == ST_RUN);
-      ones_q   <= ones_next;
-      bits_q   <= {in_q, bits_q[6:1]};
+      // each state counts the ones it has received itself
+      if (state_next != state_q) begin
+        ones_q <= '0;
+      end else begin
+        ones_q <= ones_next;
+      end
+      // the NULL search takes only bits received in STARTED
+      if (state_next == ST_STARTED && state_q != ST_STARTED) begin
+        bits_q <= '1;
+      end else begin
+        bits_q <= {in_q, bits_q[6:1]};
+      end
       if (state_next != ST_HIGH || state_q != ST_HIGH) begin
         high_count_q <= '0;
       end else if (high_count_q != 7'(HIGH_BITS)) begin
         high_count_q <= high_count_q + 7'd1;
+      end
+      if (state_q != ST_HIGH || pend_any || !fifo_empty) begin
+        drained_q <= '0;
+      end else if (drained_q != 3'd4) begin
+        drained_q <= drained_q + 3'd1;
       end
       if (state_next != ST_HIGH) begin
         ones_seen_q <= 1'b0;

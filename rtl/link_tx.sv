@@ -96,14 +96,12 @@ module link_tx (
   logic       send_tok;
   logic       send_wake;
   logic       wake_cond;
-  logic [1:0] tail_q;
 
   assign boundary   = (left_q == 4'd0);
   assign wake_cond  = fct_owed || (next_valid_q && has_credit);
-  assign send_wake  = running && boundary && (tail_q == 2'd0) && quiet_q && wake_cond;
-  assign send_fct   = running && boundary && (tail_q == 2'd0) && !quiet_q && fct_owed;
-  assign send_tok   = running && boundary && (tail_q == 2'd0) && !quiet_q && !fct_owed
-                      && next_valid_q && has_credit;
+  assign send_wake  = running && boundary && quiet_q && wake_cond;
+  assign send_fct   = running && boundary && !quiet_q && fct_owed;
+  assign send_tok   = running && boundary && !quiet_q && !fct_owed && next_valid_q && has_credit;
 
   // FIFO drained and discarded outside STARTED and RUN
   logic draining;
@@ -165,7 +163,8 @@ module link_tx (
       out_q   <= shift_q[0];
       shift_q <= {1'b0, shift_q[9:1]};
       left_q  <= left_q - 4'd1;
-    end else if (!running || tail_q != 2'd0) begin
+    end else if (!running) begin
+      // STARTED sends NULLs, and RUN begins once the NULL in progress is out
       out_q   <= UNIT_NULL[0];
       shift_q <= UNIT_NULL >> 1;
       left_q  <= 4'd7;
@@ -189,21 +188,6 @@ module link_tx (
   end
 
   assign link_out = out_q;
-
-  // RUN ENTRY
-  // After the NULL in progress two more NULLs go out, so a far end still in
-  // STARTED finds one before the first FCT, token or QUIET.
-  always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      tail_q <= '0;
-    end else begin
-      if (!running) begin
-        tail_q <= 2'd2;
-      end else if (boundary && tail_q != 2'd0) begin
-        tail_q <= tail_q - 2'd1;
-      end
-    end
-  end
 
   // CREDIT AND FCT COUNT
   always_ff @(posedge gclk or negedge rst_n) begin

@@ -310,7 +310,15 @@ module port_slice #(
   bit  woke             = 0;
   int  monitor_errors   = 0;
 
+  bit trace = 0;
+  initial trace = $test$plusargs("TRACE");
+  int bit_time = 0;
+
   always @(posedge clk_link) begin
+    bit_time++;
+    if (trace && u_rx.state_next != u_rx.state_q) begin
+      $display("%0t %m: bit %0d state %0d to %0d", $time, bit_time, u_rx.state_q, u_rx.state_next);
+    end
     if (u_rx.accept && !u_rx.write_new) begin
       pend_uses++;
     end

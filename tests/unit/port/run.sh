@@ -74,7 +74,9 @@ fi
 
 if want port_reset; then
   if build_bench port_reset tb_port_reset 4 "$here/tb_port_reset.sv"; then
-    run_bench port_reset tb_port_reset
+    run_bench port_reset tb_port_reset +LINK_PS=25000
+    run_bench port_reset tb_port_reset +LINK_PS=23000
+    run_bench port_reset tb_port_reset +LINK_PS=27100
   fi
 fi
 
@@ -89,7 +91,7 @@ fi
 if want loop; then
   for depth in 2 4 5 6; do
     if build_bench loop_$depth tb_link_loop $depth "$here/port_slice.sv" "$here/tb_link_loop.sv"; then
-      for test in startup data credit quiet errors eep disable throughput; do
+      for test in startup data credit quiet errors eep disable restart throughput; do
         run_bench loop_$depth tb_link_loop +TEST=$test
       done
       run_bench loop_$depth tb_link_loop +TEST=latency +LINK_PS=25370

@@ -478,6 +478,40 @@ module tb_link_loop;
     compare_stream("B to A after reset", B.written_log, 0, A.rx_log, 0);
   endtask
 
+  // one end disabled and enabled again at every phase of the far end's restart cycle
+  task automatic test_restart();
+    int worst = 0;
+    startup();
+    for (int i = 0; i < 120; i++) begin
+      int waited = 0;
+      if (i % 2 == 0) begin
+        enable_a = 1'b0;
+      end else begin
+        enable_b = 1'b0;
+      end
+      link_cycles(150 + (i * 37) % 163);
+      enable_a = 1'b1;
+      enable_b = 1'b1;
+      link_cycles(10);
+      while (!both_up && waited < 5000) begin
+        @(posedge clk_link);
+        waited++;
+      end
+      if (!both_up) begin
+        fail($sformatf("restart %0d: links not up after 5000 bit times", i));
+        break;
+      end
+      if (waited > worst) worst = waited;
+    end
+    $display("restart: worst %0d bit times from enable to both links up", worst + 10);
+    clear_logs();
+    push_packet(1'b1, 20, TOK_EOP, 1);
+    push_packet(1'b0, 20, TOK_EOP, 2);
+    wait_delivered(20000);
+    compare_stream("A to B after restarts", A.written_log, 0, B.rx_log, 0);
+    compare_stream("B to A after restarts", B.written_log, 0, A.rx_log, 0);
+  endtask
+
   // TRANSMIT MONITOR OF A
   // Between the first and the last data token of a burst, A must never send
   // QUIET, a wake bit or a NULL.
@@ -492,7 +526,7 @@ module tb_link_loop;
   always @(posedge clk_link) link_edge_count++;
 
   always @(posedge clk_link) begin
-    if (monitor_on && A.u_tx.running && A.u_tx.boundary && A.u_tx.tail_q == 0) begin
+    if (monitor_on && A.u_tx.running && A.u_tx.boundary) begin
       if (A.u_tx.send_tok) begin
         if (units == 0) begin
           first_edge = link_edge_count;
@@ -684,6 +718,7 @@ module tb_link_loop;
       "eep":        test_eep();
       "disable":    test_disable();
       "throughput": test_throughput();
+      "restart":    test_restart();
       "latency":    test_latency();
       default:      fail({"unknown test ", test});
     endcase
