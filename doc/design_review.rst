@@ -4,8 +4,8 @@ Design review
 Before design work the plan was worked through case by case, and each row
 below is a fault shown by a failing case, with the fix now in the
 specification and the run that covers it. Rows R1 to R13 are the review of the
-plan. Rows L1 to L7 came up later, while the ports were specified and the link
-protocol was modelled, and were treated the same way.
+plan. Rows L1 to L11 came up later, while the ports were specified and the link
+protocol and the input buffer were modelled, and were treated the same way.
 
 .. list-table::
    :header-rows: 1
@@ -153,12 +153,12 @@ protocol was modelled, and were treated the same way.
        nothing looks it up, and the head register waits forever at a packet
        word whose route is never filled.
      - serious
-     - A discard result makes the header unit take the packet's next one or
-       two tokens as its header, from its header registers or read back
-       through port B. The new route is written into the packet word, and the
-       head register skips the deleted header.
-     - ``+test=latency`` and ``+test=workload`` with random on and a discard
-       range, with the engine loaded
+     - The token after every header gets a packet word of its own, the
+       candidate word. A discard makes the candidate the next search, and a
+       route marks it as data without a search. The head register drops the
+       discarded header's word and waits at a candidate until it is marked.
+     - the buffer model (``make model``), and ``+test=latency`` and
+       ``+test=workload`` with random on and a discard range
    * - L3
      - A random input holds a draw and its route ahead of its next packet.
        Software then rewrites the range, a table entry or the link enables,
@@ -191,20 +191,19 @@ protocol was modelled, and were treated the same way.
      - Data, EOP, EOM and EEP each use one credit at both ends, NULL, QUIET
        and FCT none. An input keeps one token out of the credit it grants
        for its own EEP.
-     - the link model (``make model``), and an error run with a packet cut at
-       the last credit
+     - the link model, and ``model_link_cut_eep_room.txt``
    * - L6
      - Port 7 reaches ``STARTED`` while its far end is disabled. The far end
        is then enabled and waits in ``HIGH`` for 16 ones, but the line now
        carries NULLs, and port 7 waits for a NULL on a line held high. The
        link never starts.
      - serious
-     - A port in ``STARTED`` returns to ``HIGH`` on 16 consecutive ones. The
-       search for a NULL counts only bits received in ``STARTED``, and a port
-       entering ``RUN`` finishes its NULL, so the far end always gets one
-       whole NULL while searching.
-     - the link model, and a reset run that enables the two ends of a link
-       at different times
+     - A port in ``STARTED`` that finds no NULL within 256 bit times returns
+       to ``HIGH``. A return on 16 ones received was rejected, since two ends
+       leaving ``HIGH`` 16 to 48 bit times apart would then send each other
+       back forever. The NULL search counts only bits received in
+       ``STARTED``, and a port entering ``RUN`` finishes its NULL.
+     - the link model (``make model``), and ``model_link_enable_order.txt``
    * - L7
      - With ``FIFO_DEPTH`` 2 the transmit FIFO can never take three more
        tokens, so ``out_ready`` never rises and every output stays locked.
@@ -214,3 +213,38 @@ protocol was modelled, and were treated the same way.
        flight and every depth from 2 to 6 works.
      - the unit testbench of ``out_ctrl`` at depth 2, and the first synthesis,
        which sets ``FIFO_DEPTH``
+   * - L8
+     - ``buf_ctrl`` requests an FCT just before a link error reaches it. The
+       link restarts before ``TOK_LINK_DOWN`` is popped, the old request is
+       sent in the new run, and the same space is granted again after
+       ``TOK_LINK_UP``, so the far end holds more credit than was reserved.
+     - serious
+     - ``HIGH`` lasts until ``TOK_LINK_DOWN`` has been taken, the FCT request
+       count has settled and the transmit FIFO is empty, besides its 64 bit
+       times and 16 ones. ``link_tx`` discards FCT requests outside ``RUN``.
+     - the link model, and ``model_link_fct_around_error.txt``
+   * - L9
+     - Output k is disabled mid-packet and enabled again before the end token
+       has come through the crossbar. The discard stops with ``flush``, and
+       the tail of the packet leaves after the restart without its header.
+     - serious
+     - Once ``out_ctrl`` has begun to discard a packet it discards up to and
+       including the end token, even if ``flush`` falls first.
+     - the link model, and ``model_link_discard_latch.txt``
+   * - L10
+     - With the queue empty, a packet word passes the SRAM to the head
+       register, or sits in the read data flop, when its search returns. The
+       masked write into the SRAM misses it and the head waits forever.
+     - serious
+     - A route is written wherever its packet word is, in the SRAM through
+       the bit mask, the read data flop or the head register.
+     - the buffer model, and ``model_buffer_route_bypass.txt``
+   * - L11
+     - A packet of header, data and end token leaves two tokens in the tail
+       register. The next header needs a packet word of its own, and port A
+       has two writes in one cycle.
+     - serious
+     - The tail register writes its word, full or not, with every end token.
+       A route write waits in a one-entry register for a cycle without a
+       token write on port A.
+     - the buffer model, and ``model_buffer_tail_flush.txt``

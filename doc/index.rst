@@ -10,5 +10,6 @@ Lamoni-PRS is a 32-port wormhole packet routing switch in IHP SG13G2, with a
    plan
    interface
    units
+   models
    integration
    design_review

@@ -280,15 +280,16 @@ Link states
    * - ``HIGH``
      - drives the line high, drains and discards its FIFO, and drops owed FCTs
      - counts consecutive ones
-     - ``STARTED`` after at least 64 bit times in ``HIGH``, once 16
-       consecutive ones have been seen since entering it and the core has finished with the
-       previous run (link-down marker and every token before it taken, no
-       FCT request in flight, the output side told)
+     - ``STARTED`` once all of these hold: 64 bit times in ``HIGH``, 16
+       consecutive ones received in ``HIGH``, the link-down marker (and any
+       EEP before it) written and the receive FIFO since seen empty, two
+       more link cycles for the FCT request count to settle, and the transmit
+       FIFO empty
    * - ``STARTED``
      - NULLs, back to back
      - searches the bits received since entering ``STARTED`` for a NULL
-     - ``RUN`` at the last bit of the first NULL found, or ``HIGH`` on 16
-       consecutive ones
+     - ``RUN`` at the last bit of the first NULL found, or ``HIGH`` when no
+       NULL has been found within 256 bit times
    * - ``RUN``
      - FCTs, tokens, QUIET
      - decodes tokens from the bit after that NULL
@@ -300,9 +301,11 @@ Link states
 * In ``RUN`` the transmitter sends an owed FCT first, or else a token if its
   FIFO holds one and it has credit. With neither it sends QUIET and holds the
   line low.
-* ``STARTED`` returns to ``HIGH`` on 16 ones so that a far end enabled later,
-  which waits in ``HIGH`` for a run of ones, is never left waiting on a line
-  that carries NULLs.
+* The time-out of ``STARTED`` lets a far end enabled later, which waits in
+  ``HIGH`` for a run of ones, see one. It is not a link error, and no marker
+  is written and no counter moves. It is a time-out rather than a return on
+  16 ones received, because with that rule two ends that leave ``HIGH`` 16 to
+  48 bit times apart send each other back to ``HIGH`` forever.
 * NULL is legal in ``RUN`` and is ignored.
 
 Quiet and wake
@@ -336,6 +339,11 @@ received before the error. The output discards the rest of any packet it was
 sending, up to and including its end token, and counts it in ``DISCARDS``.
 Packets that wait for that output stay queued until the link runs again. The
 line high in ``HIGH`` makes the far end see 16 ones, so both ends restart.
+
+Tokens received before the error keep their place in the input's queue, and
+the void of credit reaches the core behind them. No FCT requested before the
+error is sent after the restart, so the FCTs of the new run grant only space
+that is free when it starts.
 
 A far end that is disabled, in reset or restarting drives its line high, so a
 port in ``RUN`` always sees it as an error, even while its receiver is quiet.

@@ -183,6 +183,16 @@ until it has found one from the far end. An idle transmitter sends QUIET and
 holds its line low until it wakes with a single 1 bit. Every error restarts
 both ends and voids all credit.
 
+A restarting port stays in ``HIGH`` for at least 64 bit times. That time
+covers the far end's detection of 16 ones, the tokens it sent before it
+reacted and the ``link_up`` synchronizer of ``out_ctrl``. ``HIGH`` also waits
+until the core has taken the link-down marker and the FCT request count has
+settled, so no FCT request of the old run reaches the new one. A port in
+``STARTED`` that finds no NULL within 256 bit times returns to ``HIGH``, which
+lets a far end enabled later see its run of ones. The protocol models
+(Protocol models) check these rules, and the design review lists the cases
+that forced them.
+
 Throughput
 ~~~~~~~~~~
 
@@ -238,11 +248,16 @@ Header handling and lookup
   reads any older one back through port B. When the search returns, the route
   is written into the packet word with the SRAM's bit mask. The head register
   waits at a packet word until its route is filled.
-* A discard result deletes the header and makes the header unit take the
-  packet's next one or two tokens as its header, from its registers or read
-  back through port B. The new route is written into the same packet word,
-  and the head register skips the deleted header. A second discard drops the
-  packet.
+* The token after every header gets a packet word of its own, the candidate
+  word, with its own entry in the header registers. Searches run in packet
+  order over packet words. A discard result makes the candidate the next
+  search, as the packet's header. A route instead marks the candidate as data
+  without a search. The head register drops a discarded header's word, waits
+  at a candidate until it is marked, and sends a data candidate as an
+  ordinary token. A candidate has no candidate of its own, because a second
+  discard drops the packet.
+* A route is written wherever its packet word is at the time, in the SRAM
+  through the bit mask, in the read data flop or in the head register.
 * An input with its random bit set draws a header in [random_lo, random_hi]
   from its engine's LFSR and puts it in front of the packet. The draw and its
   search are made ahead of the packet, when the previous end token leaves the
@@ -270,19 +285,31 @@ is pending go into the queue behind their packet word.
 
 * ``buf_ctrl`` keeps a tail register that packs three tokens into a word, the
   queue of 128 words in its group's SRAM and a head register that unpacks.
+  The tail writes its word, full or not, with every end token, so it is empty
+  when the next header's packet word is written. A route write waits in a
+  one-entry register for a cycle without a token write on port A.
 * While its SRAM queue is empty, tokens move straight from the tail to the
   head, so an uncontended packet never waits for a word to fill.
-* Credit is counted in words, and one word is reserved for every credited
-  token until it arrives. At most 56 words of the 128 are reserved at once.
-  One word is kept out of the credit for the EEP that ``link_rx`` writes on a
-  cut packet.
+* Credit is counted in words: the SRAM words in use, one word for a tail
+  register that is not empty, and one word for every credited token not yet
+  arrived. The head register and the read data flop are outside the count. At
+  most 56 words of the 128 are reserved for credit at once. One word is kept
+  out of the credit for the EEP that ``link_rx`` writes on a cut packet.
+* FCTs are requested only between popping ``TOK_LINK_UP`` and popping
+  ``TOK_LINK_DOWN``. At ``TOK_LINK_DOWN`` the words reserved for credit not
+  yet received are freed. Tokens ahead of it still use their reservations, so
+  the void reaches the core after them.
 * The four ports of a group share the SRAM's write port and read port. An
   input at line rate fills a word every 90 core cycles, so the group's ports
   are lightly loaded and serve packet words, routes and read-backs in the
   gaps.
+* ``req_valid`` falls in the cycle that the end token is sent, so the
+  registered request is low when the output becomes free.
 * Clearing an input's link enable first ends the packet that the input is
-  sending. ``buf_ctrl`` drops its request, sends one EEP to any output it holds
-  or that grants it during the flush, and only then clears its queue.
+  sending. ``buf_ctrl`` drops its request at once. An output that it holds,
+  or that grants from the registered request in the first flush cycle, gets
+  one EEP when ready. The queue is cleared once the output is unlocked and the
+  registered request is low.
 
 Arbitration and crossbar
 ------------------------
