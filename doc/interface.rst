@@ -278,11 +278,13 @@ Link states
      - ignores the line
      - ``HIGH`` when the link enable is set and the port's reset has ended
    * - ``HIGH``
-     - drives the line high, drains and discards its FIFO, and drops owed FCTs
+     - drives the line high, drains and discards its FIFO, and drops every
+       FCT request, as in every state but ``RUN``
      - counts consecutive ones
      - ``STARTED`` once all of these hold: 64 bit times in ``HIGH``, 16
-       consecutive ones received in ``HIGH``, the link-down marker (and any
-       EEP before it) written and the receive FIFO since seen empty, two
+       consecutive ones received in ``HIGH``, after an error the link-down
+       marker (and any EEP before it) written and the receive FIFO since seen
+       empty, two
        more link cycles for the FCT request count to settle, and the transmit
        FIFO empty
    * - ``STARTED``
@@ -318,7 +320,8 @@ Quiet and wake
   restarts on the bit after it.
 * A quiet link clocks only its wake sampler and the synchronizers of its
   transmit wake level and FCT count.
-* Note that a line stuck low is seen as a quiet link. There is no time-out.
+* Note that a line stuck low is seen as a quiet link. ``RUN`` has no
+  time-out.
 
 Errors
 ~~~~~~
