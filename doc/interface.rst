@@ -532,8 +532,8 @@ BIST
 * The run takes about 5,800 core cycles and ends within 6,000. ``busy`` then
   clears, ``done`` sets, and ``pass`` reads 1 if no fail bit is set. Fail bits
   0 to 7 are the buffer groups, 8 and 9 the tables of engines 0 and 1.
-* While BIST is busy a table read returns 0 and a table write is ignored, both
-  at once.
+* While BIST is busy a table write is ignored and a table read returns no
+  defined value, both at once.
 * BIST leaves both tables cleared (every entry 0), and software writes them
   again before it sets a link enable.
 
@@ -662,7 +662,7 @@ Where requests meet
    * - write to ``LINK_ENABLE`` while BIST is busy
      - ignored
    * - SPI table access while BIST is busy
-     - read returns 0, write ignored
+     - write ignored, read value not defined
    * - port disable against a grant to that input
      - the output granted during the flush gets one EEP and is released
    * - port disable against a packet in flight to that output
