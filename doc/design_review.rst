@@ -26,9 +26,9 @@ protocol and the input buffer were modelled, and were treated the same way.
        always-clocked link-domain synchronizer and wakes ``link_tx``. A
        request at an output's arbiter opens that output's core gate, and any
        wake opens the shared gates.
-     - ``+test=idle``, which ends with a packet to a quiet output and with FCT
-       recovery on a link that went quiet with a full queue, and
-       ``+test=busy8``, with 24 links quiet beside the eight busy ones
+     - ``+test=flow`` (packets to quiet outputs, FCTs returning after both
+       directions of a link went quiet with a full queue), ``+test=idle`` and
+       ``+test=busy8``
    * - R2
      - Output 5 is locked to input 2 mid-packet when port 5 has a link error
        or is disabled. The lock never ends, and after the restart the tail
@@ -38,8 +38,8 @@ protocol and the input buffer were modelled, and were treated the same way.
      - ``out_ctrl`` discards up to the end token while its port is disabled
        and after a link error, the transmit FIFO is cleared, and packets
        routed to a disabled output are dropped and counted.
-     - error and reset runs: error and disable at an output mid-packet, then
-       the next packet arrives whole
+     - ``+test=errors`` and ``+test=resets``: error and disable at an output
+       mid-packet, then the next packet arrives whole
    * - R3
      - Input 3 is disabled while output 9 is locked to it. The flush throws
        away the queue with its EOP, so output 9 never unlocks. A grant one
@@ -47,7 +47,8 @@ protocol and the input buffer were modelled, and were treated the same way.
      - serious
      - The flush drops the request, sends one EEP to any output held or
        granted during the flush, and only then clears the queue.
-     - reset run: disable an input mid-packet and in the cycle of its grant
+     - ``+test=resets``: disable an input mid-packet and in the cycle of its
+       grant
    * - R4
      - After ``rst_n`` the SPI reset synchronizer on ``spi_sck`` needs two
        clock edges, which come only with the first transfer, so the slave
@@ -56,7 +57,7 @@ protocol and the input buffer were modelled, and were treated the same way.
      - No synchronizer on ``spi_sck``. The slave is held in reset while
        ``spi_cs_n`` is high or ``spi_hold`` is set, and ``spi_hold`` changes
        only while ``spi_cs_n`` is high.
-     - reset run: an SPI write as the first access after each reset
+     - ``+test=resets``: an SPI write as the first access after each reset
    * - R5
      - BIST is started while queues hold packets. March C- overwrites queues
        and tables, outputs send zeros and stay locked, and every later header
@@ -95,8 +96,8 @@ protocol and the input buffer were modelled, and were treated the same way.
        field. Lookups run in packet order per input from two header
        registers, older headers are read back through port B, and the route
        is written into the packet word with the bit mask.
-     - ``+test=workload`` with minimum packets on the 16 inputs of one engine,
-       and two-phase packets arriving together
+     - ``+test=flow``: sustained minimum packets on the 16 inputs of one
+       engine, and two-phase packets arriving together
    * - R9
      - The east and west SRAMs are turned by 90 degrees, so their Metal4
        supply pins run parallel to the horizontal Metal5 straps and are never
@@ -134,7 +135,8 @@ protocol and the input buffer were modelled, and were treated the same way.
        EOP or EOM.
      - minor
      - ESC EOP carries EEP, and ESC ESC is the error pattern.
-     - error run: a link error mid-packet, seen as EEP at the far output
+     - ``+test=errors``: a link error mid-packet, seen as EEP at the far
+       output
    * - L1
      - Both directions of a link are quiet when the far end is reset. If a
        port in reset holds its line low, the quiet receiver cannot tell the
@@ -146,7 +148,8 @@ protocol and the input buffer were modelled, and were treated the same way.
        until its receiver has seen 16 ones. The longest legal run of ones is
        11 bits, and 16 ones in ``RUN`` is an error, so a far end's reset is
        always seen, quiet or not.
-     - error run: far-end reset while the link is quiet both ways
+     - ``+test=flow``: a far end resets on its own while both directions are
+       quiet
    * - L2
      - A packet's first header hits a discard interval while its search waits
        behind others. Its next header has already been queued as payload, so
@@ -157,8 +160,8 @@ protocol and the input buffer were modelled, and were treated the same way.
        candidate word. A discard makes the candidate the next search, and a
        route marks it as data without a search. The head register drops the
        discarded header's word and waits at a candidate until it is marked.
-     - the buffer model (``make model``), and ``+test=latency`` and
-       ``+test=workload`` with random on and a discard range
+     - the buffer model (``make model``), ``+test=review`` (a random header
+       discarded ahead of the real one) and ``+test=latency`` with random on
    * - L3
      - A random input holds a draw and its route ahead of its next packet.
        Software then rewrites the range, a table entry or the link enables,
@@ -169,8 +172,8 @@ protocol and the input buffer were modelled, and were treated the same way.
        ``LINK_ENABLE`` pulses ``cfg_changed``, which voids every held draw
        and its result. They are drawn and searched again. A packet whose first
        token has arrived keeps its draw.
-     - ``+test=config``: range and table rewritten between packets of a
-       random input
+     - ``+test=review``: a held draw whose output is enabled later or whose
+       table entry changes while the input is idle
    * - L4
      - ``rst_n`` falls while a frame is in progress. The slave, reset only by
        ``spi_cs_n``, finishes the frame into a core just out of reset, and
@@ -180,8 +183,8 @@ protocol and the input buffer were modelled, and were treated the same way.
        core is out of reset and ``spi_cs_n`` is high. The request toggle and
        the answer synchronizer are reset with ``spi_hold`` only, since a
        toggle cleared between frames looks like a request.
-     - reset run: ``rst_n`` in each bit of a write frame, then a write and a
-       read as the first accesses
+     - ``+test=resets``: ``rst_n`` in each bit of a write frame, then a write
+       and a read as the first accesses
    * - L5
      - EEP took no credit. A transmitter sends EEP at its last credit, the
        receiver takes one token more than it granted and overruns its queue.
@@ -211,8 +214,8 @@ protocol and the input buffer were modelled, and were treated the same way.
      - ``out_ready`` asks for room for one token plus those already on their
        way (at most two), so one free place is enough when none is in
        flight and every depth from 2 to 6 works.
-     - the unit testbench of ``out_ctrl`` at depth 2, and the first synthesis,
-       which sets ``FIFO_DEPTH``
+     - the unit testbench of ``out_ctrl`` at each depth, and the first
+       synthesis, which sets ``FIFO_DEPTH``
    * - L8
      - ``buf_ctrl`` requests an FCT just before a link error reaches it. The
        link restarts before ``TOK_LINK_DOWN`` is popped, the old request is
