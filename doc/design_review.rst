@@ -47,8 +47,8 @@ protocol and the input buffer were modelled, and were treated the same way.
      - serious
      - The flush drops the request, sends one EEP to any output held or
        granted during the flush, and only then clears the queue.
-     - ``+test=resets``: disable an input mid-packet and in the cycle of its
-       grant
+     - ``+test=resets`` (disable in mid-packet) and ``+test=errors``
+       (disable near the grant cycle)
    * - R4
      - After ``rst_n`` the SPI reset synchronizer on ``spi_sck`` needs two
        clock edges, which come only with the first transfer, so the slave
@@ -183,8 +183,8 @@ protocol and the input buffer were modelled, and were treated the same way.
        core is out of reset and ``spi_cs_n`` is high. The request toggle and
        the answer synchronizer are reset with ``spi_hold`` only, since a
        toggle cleared between frames looks like a request.
-     - ``+test=resets``: ``rst_n`` in each bit of a write frame, then a write
-       and a read as the first accesses
+     - ``+test=resets``: ``rst_n`` during an SPI write has no effect, and the
+       next frame is taken
    * - L5
      - EEP took no credit. A transmitter sends EEP at its last credit, the
        receiver takes one token more than it granted and overruns its queue.
@@ -194,7 +194,8 @@ protocol and the input buffer were modelled, and were treated the same way.
      - Data, EOP, EOM and EEP each use one credit at both ends, NULL, QUIET
        and FCT none. An input keeps one token out of the credit it grants
        for its own EEP.
-     - the link model, and ``model_link_cut_eep_room.txt``
+     - the link model, ``model_link_cut_eep_room.txt`` and ``+test=errors``
+       (EEP at the last credit)
    * - L6
      - Port 7 reaches ``STARTED`` while its far end is disabled. The far end
        is then enabled and waits in ``HIGH`` for 16 ones, but the line now
