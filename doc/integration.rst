@@ -192,5 +192,5 @@ by a ``make`` target, whose name is set by the flow.
      - constraints for each mode (``func``, ``shift``, ``bist``)
 
 The pinout, the idle, eight-busy and full-load power figures and the BIST
-simulation of the final netlist are delivered with these views. No view has
-been built yet, and these notes give no measured result.
+simulation of the final netlist are delivered with these views. These notes
+give no measured result.
