@@ -192,7 +192,7 @@ protocol and the input buffer were modelled, and were treated the same way.
        either.
      - serious
      - Data, EOP, EOM and EEP each use one credit at both ends, NULL, QUIET
-       and FCT none. An input keeps one token out of the credit it grants
+       and FCT none. An input keeps one word out of the credit it grants
        for its own EEP.
      - the link model, ``model_link_cut_eep_room.txt`` and ``+test=errors``
        (EEP at the last credit)

@@ -259,7 +259,7 @@ Credit
 * A receiver sends an FCT for every 8 tokens of free buffer space that it has
   not yet granted, with at most 56 credits outstanding. An empty input grants
   the full 56 (7 FCTs) when its link starts.
-* An input keeps one token of its buffer out of the credit it grants, so the
+* An input keeps one word of its buffer out of the credit it grants, so the
   EEP that it writes itself on a cut packet always has room.
 
 Link states
