@@ -59,9 +59,11 @@ module out_arb
   end
 
   // PER-OUTPUT ARBITERS
+  // An output arbitrates only while it is free, so a pick is always a grant.
   logic [NPORTS-1:0]             locked_q;
   logic [NPORTS-1:0][PORT_W-1:0] last_q;
   logic [NPORTS-1:0]             release_now;
+  logic [NPORTS-1:0]             free;
   logic [NPORTS-1:0]             take;
   logic [NPORTS-1:0][NPORTS-1:0] win;         // [output][input]
   logic [NPORTS-1:0][PORT_W-1:0] win_index;
@@ -69,7 +71,6 @@ module out_arb
 
   for (genvar k = 0; k < NPORTS; k++) begin : g_output
     logic [NPORTS-1:0] request;
-    logic              any;
 
     always_comb begin
       for (int i = 0; i < NPORTS; i++) begin
@@ -77,18 +78,17 @@ module out_arb
       end
     end
 
-    assign request = wanted_by[k] & eligible;
+    assign release_now[k] = locked_q[k] & end_seen[k];
+    assign free[k]        = ~locked_q[k] | release_now[k];
+    assign request        = wanted_by[k] & eligible & {NPORTS{free[k]}};
 
     round_robin u_round_robin (
       .request    (request),
       .last       (last_q[k]),
-      .any        (any),
+      .any        (take[k]),
       .pick       (win[k]),
       .pick_index (win_index[k])
     );
-
-    assign release_now[k] = locked_q[k] & end_seen[k];
-    assign take[k]        = any & (~locked_q[k] | release_now[k]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -117,7 +117,7 @@ module out_arb
       logic won;
       won = 1'b0;
       for (int k = 0; k < NPORTS; k++) begin
-        won = won | (take[k] & win[k][i]);
+        won = won | win[k][i];
       end
       grant_next[i] = won | (grant_q[i] & ~release_now[grant_port_q[i]]);
     end
