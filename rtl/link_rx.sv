@@ -34,12 +34,8 @@ module link_rx #(
   localparam logic [1:0] ST_RUN      = 2'd3;
 
   localparam int HIGH_BITS    = 64;    // line held high at least this long
+  localparam int STARTED_BITS = 256;   // STARTED without a NULL goes back to HIGH
   localparam int ERROR_ONES   = 16;    // ones that end RUN; a legal stream has at most 11
-  // STARTED goes back to HIGH only on a run longer than a far end's HIGH can
-  // leave after this end has started (49 bits). With 16, two ends whose HIGH
-  // phases are offset by about 20 bits send each other back to HIGH for ever.
-  localparam int STARTED_ONES = 80;
-  localparam int ONES_MAX     = 127;
 
   // NULL as the last eight bits, newest bit on the left
   localparam logic [7:0] NULL_BITS = 8'b0010_1110;
@@ -99,12 +95,12 @@ module link_rx #(
   assign fifo_empty = (wr_free == COUNT_W'(DEPTH));
 
   // LINE COUNTERS
-  logic [6:0] ones_q;
-  logic [6:0] ones_next;
+  logic [4:0] ones_q;
+  logic [4:0] ones_next;
   logic [6:0] bits_q;
   logic       null_seen;
 
-  assign ones_next = !in_q ? 7'd0 : (ones_q == 7'(ONES_MAX)) ? ones_q : ones_q + 7'd1;
+  assign ones_next = !in_q ? 5'd0 : (ones_q == 5'(ERROR_ONES)) ? ones_q : ones_q + 5'd1;
   assign null_seen = ({in_q, bits_q} == NULL_BITS);
 
   // TOKEN ALIGNMENT
@@ -164,7 +160,7 @@ module link_rx #(
   assign err_parity = tok_done && !parity_ok;
   assign err_credit = credited && (rx_out_q == 6'd0);
   assign err_fct    = got_fct && (tx_credit > 6'd48);
-  assign err_ones   = (state_q == ST_RUN) && (ones_next >= 7'(ERROR_ONES));
+  assign err_ones   = (state_q == ST_RUN) && (ones_next == 5'(ERROR_ONES));
   assign link_error = (state_q == ST_RUN)
                       && (err_parity || bad_code || err_credit || err_fct || err_ones);
 
@@ -191,7 +187,7 @@ module link_rx #(
   end
 
   // LINK STATE MACHINE
-  logic [6:0] high_count_q;
+  logic [8:0] state_time_q;
   logic       ones_seen_q;
   logic [1:0] state_next;
   logic       high_done;
@@ -203,7 +199,7 @@ module link_rx #(
   // restart.
   logic [2:0] drained_q;
 
-  assign high_done = (high_count_q == 7'(HIGH_BITS)) && ones_seen_q && (drained_q == 3'd4);
+  assign high_done = (state_time_q >= 9'(HIGH_BITS)) && ones_seen_q && (drained_q == 3'd4);
   assign enter_run = (state_q == ST_STARTED) && null_seen;
 
   always_comb begin
@@ -214,7 +210,7 @@ module link_rx #(
       ST_STARTED: begin
         if (enter_run) begin
           state_next = ST_RUN;
-        end else if (ones_next >= 7'(STARTED_ONES)) begin
+        end else if (state_time_q == 9'(STARTED_BITS - 1)) begin
           state_next = ST_HIGH;
         end
       end
@@ -226,7 +222,7 @@ module link_rx #(
     if (!rst_n) begin
       state_q      <= ST_DISABLED;
       link_run     <= 1'b0;
-      high_count_q <= '0;
+      state_time_q <= '0;
       ones_seen_q  <= 1'b0;
       drained_q    <= '0;
       ones_q       <= '0;
@@ -246,10 +242,10 @@ module link_rx #(
       end else begin
         bits_q <= {in_q, bits_q[6:1]};
       end
-      if (state_next != ST_HIGH || state_q != ST_HIGH) begin
-        high_count_q <= '0;
-      end else if (high_count_q != 7'(HIGH_BITS)) begin
-        high_count_q <= high_count_q + 7'd1;
+      if (state_next != state_q) begin
+        state_time_q <= '0;
+      end else if (state_time_q != 9'(STARTED_BITS)) begin
+        state_time_q <= state_time_q + 9'd1;
       end
       if (state_q != ST_HIGH || pend_any || !fifo_empty) begin
         drained_q <= '0;
@@ -258,7 +254,7 @@ module link_rx #(
       end
       if (state_next != ST_HIGH) begin
         ones_seen_q <= 1'b0;
-      end else if (ones_next >= 7'(ERROR_ONES)) begin
+      end else if (ones_next == 5'(ERROR_ONES)) begin
         ones_seen_q <= 1'b1;
       end
     end

@@ -103,10 +103,12 @@ module link_tx (
   assign send_fct   = running && boundary && !quiet_q && fct_owed;
   assign send_tok   = running && boundary && !quiet_q && !fct_owed && next_valid_q && has_credit;
 
-  // FIFO drained and discarded outside STARTED and RUN
+  // FIFO drained and discarded in every state but RUN. Draining through
+  // STARTED stands in for waiting in HIGH until the FIFO is empty, since
+  // out_ctrl writes nothing between its link_up falling and the next RUN.
   logic draining;
 
-  assign draining = (link_state != ST_RUN) && (link_state != ST_STARTED);
+  assign draining = (link_state != ST_RUN);
   assign tx_rd_en = tx_rd_valid && (draining || (running && (!next_valid_q || send_tok)));
 
   always_ff @(posedge gclk or negedge rst_n) begin

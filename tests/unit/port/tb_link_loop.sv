@@ -482,14 +482,15 @@ module tb_link_loop;
   task automatic test_restart();
     int worst = 0;
     startup();
-    for (int i = 0; i < 120; i++) begin
+    // 331 offsets of stride 7 cover every phase of the 321-bit HIGH and STARTED cycle
+    for (int i = 0; i < 331; i++) begin
       int waited = 0;
       if (i % 2 == 0) begin
         enable_a = 1'b0;
       end else begin
         enable_b = 1'b0;
       end
-      link_cycles(150 + (i * 37) % 163);
+      link_cycles(150 + (i * 7) % 331);
       enable_a = 1'b1;
       enable_b = 1'b1;
       link_cycles(10);
