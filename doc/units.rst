@@ -12,21 +12,21 @@ Chip ports
 ``lamoni_chip`` holds the 91 pads and one instance ``u_core`` of
 ``lamoni_core``.
 
-================  =====  ==========================================================
-port              dir    use
-================  =====  ==========================================================
-``clk_core``      in     core clock, 120 MHz (scan shift clock, 20 MHz, in ``shift``)
-``clk_link``      in     link bit clock, 40 MHz
-``rst_n``         in     chip reset, asynchronous assertion
-``test_mode``     in     1 in ``shift``
-``scan_en``       in     1 in ``shift``; test enable of every clock gate
-``spi_sck``       in     SPI clock, at most 10 MHz, idle low (mode 0)
-``spi_cs_n``      in     SPI select
-``spi_mosi``      in     SPI data in
-``spi_miso``      out    SPI data out
-``link_rx[31:0]`` in     link data in, one per port; scan input of chain k
-``link_tx[31:0]`` out    link data out, one per port; scan output of chain k
-================  =====  ==========================================================
+=================  =====  ==========================================================
+port               dir    use
+=================  =====  ==========================================================
+``clk_core``       in     core clock, 120 MHz (scan shift clock, 20 MHz, in ``shift``)
+``clk_link``       in     link bit clock, 40 MHz
+``rst_n``          in     chip reset, asynchronous assertion
+``test_mode``      in     1 in ``shift``
+``scan_en``        in     1 in ``shift``; test enable of every clock gate
+``spi_sck``        in     SPI clock, at most 10 MHz, idle low (mode 0)
+``spi_cs_n``       in     SPI select
+``spi_mosi``       in     SPI data in
+``spi_miso``       out    SPI data out
+``link_rx[31:0]``  in     link data in, one per port; scan input of chain k
+``link_tx[31:0]``  out    link data out, one per port; scan output of chain k
+=================  =====  ==========================================================
 
 ``lamoni_core`` has the same ports, named alike, without the pads.
 
@@ -48,16 +48,16 @@ Clocks and resets inside the core
 Wrappers
 --------
 
-=================  ==================================================================
-module             ports
-=================  ==================================================================
-``clock_gate``     ``clk``, ``en``, ``test_en``, ``gclk``; sg13g2_slgcp_1 inside
-``clock_mux``      ``clk0``, ``clk1``, ``sel``, ``clk_out`` (``clk1`` when ``sel``)
-``sync_2ff``       ``#(WIDTH)``; ``clk``, ``rst_n``, ``d``, ``q``; two flops, reset to 0
-``reset_sync``     ``clk``, ``rst_n``, ``test_mode``, ``rst_out_n``
-``sram_2p_512x32`` see Buffer SRAM below
-``sram_1p_64x64``  see Table SRAM below
-=================  ==================================================================
+==================  ==================================================================
+module              ports
+==================  ==================================================================
+``clock_gate``      ``clk``, ``en``, ``test_en``, ``gclk``; sg13g2_slgcp_1 inside
+``clock_mux``       ``clk0``, ``clk1``, ``sel``, ``clk_out`` (``clk1`` when ``sel``)
+``sync_2ff``        ``#(WIDTH)``; ``clk``, ``rst_n``, ``d``, ``q``; two flops, reset to 0
+``reset_sync``      ``clk``, ``rst_n``, ``test_mode``, ``rst_out_n``
+``sram_2p_512x32``  see Buffer SRAM below
+``sram_1p_64x64``   see Buffer SRAM below
+==================  ==================================================================
 
 Scan chain k starts at the flop that samples ``link_rx[k]`` and ends at the flop
 that drives ``link_tx[k]``, so the link pads need no scan multiplexer. Chains
@@ -361,26 +361,26 @@ address and data held in the SPI domain; the answer returns the same way, and
 the SPI slave loads its output register only once the synchronized answer
 toggle has arrived (it always has within the eight dummy bits at 10 MHz).
 
-=======  ===============  ====  ==================================================
-address  name             acc   fields
-=======  ===============  ====  ==================================================
-0x000    ``ID``           r     0x4C505253
-0x001    ``LINK_ENABLE``  rw    bit k enables port k; reset 0
-0x002    ``TERMINAL``     rw    bit k: output k is terminal (headers deleted)
-0x003    ``RANDOM``       rw    bit k: input k prepends a random header
-0x004    ``CONFIG``       rw    bit 0: two-byte headers
-0x005    ``RANDOM_RANGE`` rw    [15:0] random_lo, [31:16] random_hi
-0x008    ``LINK_STATUS``  r     bit k: link k in ``RUN`` (core view)
-0x009    ``BIST``         rw    write bit 0 = 1: start. Read: [0] busy, [1] done,
-                                [2] pass, [3] refused, [13:4] fail per SRAM
-0x00A    ``ERRORS``       rw    [15:0] link errors, saturating; a write clears
-0x00B    ``DROPS``        rw    [15:0] packets dropped at inputs; a write clears
-0x00C    ``DISCARDS``     rw    [15:0] packets cut at outputs; a write clears
-0x020+k  ``PORT_STATUS``  rw    [0] link up, [1] error seen, [2] drop seen,
-                                [3] discard seen; sticky bits, a write of 1 clears
-0x100+j  table 0 entry j  rw    [15:0] limit, [20:16] port, [21] discard
-0x140+j  table 1 entry j  rw    as table 0
-=======  ===============  ====  ==================================================
+=======  ================  ====  ==================================================
+address  name              acc   fields
+=======  ================  ====  ==================================================
+0x000    ``ID``            r     0x4C505253
+0x001    ``LINK_ENABLE``   rw    bit k enables port k; reset 0
+0x002    ``TERMINAL``      rw    bit k: output k is terminal (headers deleted)
+0x003    ``RANDOM``        rw    bit k: input k prepends a random header
+0x004    ``CONFIG``        rw    bit 0: two-byte headers
+0x005    ``RANDOM_RANGE``  rw    [15:0] random_lo, [31:16] random_hi
+0x008    ``LINK_STATUS``   r     bit k: link k in ``RUN`` (core view)
+0x009    ``BIST``          rw    write bit 0 = 1: start. Read: [0] busy, [1] done,
+                                 [2] pass, [3] refused, [13:4] fail per SRAM
+0x00A    ``ERRORS``        rw    [15:0] link errors, saturating; a write clears
+0x00B    ``DROPS``         rw    [15:0] packets dropped at inputs; a write clears
+0x00C    ``DISCARDS``      rw    [15:0] packets cut at outputs; a write clears
+0x020+k  ``PORT_STATUS``   rw    [0] link up, [1] error seen, [2] drop seen,
+                                 [3] discard seen; sticky bits, a write of 1 clears
+0x100+j  table 0 entry j   rw    [15:0] limit, [20:16] port, [21] discard
+0x140+j  table 1 entry j   rw    as table 0
+=======  ================  ====  ==================================================
 
 Reads of unlisted addresses return 0 and writes to them are ignored. A start
 written to ``BIST`` while any link enable is set is refused: ``refused`` is set
