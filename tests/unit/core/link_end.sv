@@ -28,7 +28,7 @@ module link_end (
   int         ones = 0;
   int         high_bits = 0;
   bit         ones_seen = 1'b0;
-  int         high_extra = 0;                     // HIGH beyond its 64 bits, drawn anew each time
+  int         started_bits = 0;
   bit         aligned = 1'b0;
   bit         quiet = 1'b0;
   logic [9:0] rx_bits;
@@ -126,7 +126,6 @@ module link_end (
           state = S_HIGH;
           high_bits = 0;
           ones_seen = 1'b0;
-          high_extra = $urandom_range(15);
         end
       end
       S_HIGH: begin
@@ -136,8 +135,9 @@ module link_end (
         if (ones >= 16) begin
           ones_seen = 1'b1;
         end
-        if (high_bits >= 64 + high_extra && ones_seen) begin
+        if (high_bits >= 64 && ones_seen) begin
           state = S_STARTED;
+          started_bits = 0;
           window = '1;
           tx_left = 0;
         end
@@ -155,12 +155,13 @@ module link_end (
           taken = 0;
           extra_null = 1'b1;
         end
-        else if (ones >= 16) begin
+        else if (started_bits >= 256) begin
+          // no NULL found: back to HIGH, so that a far end waiting there sees ones
           state = S_HIGH;
           high_bits = 0;
           ones_seen = 1'b0;
-          high_extra = $urandom_range(15);
         end
+        started_bits++;
       end
       S_RUN: begin
         if (ones >= 16) begin
@@ -168,7 +169,6 @@ module link_end (
           state = S_HIGH;
           high_bits = 0;
           ones_seen = 1'b0;
-          high_extra = $urandom_range(15);
         end
         else if (quiet) begin
           if (b) begin
