@@ -390,6 +390,43 @@ module arb_tb;
       $display("random pass %0d (late %0d, ready %0d%%): %0d packets", pass, late, ready_pct, delivered);
     end
 
+    // Chip reset in mid-traffic, then a request in the first cycle after it.
+    reset_all();
+    late      = 1'b0;
+    ready_pct = 70;
+    fixed_dest = -1;
+    for (int i = 0; i < NPORTS; i++) begin
+      pkt_left[i] = 40;
+    end
+    repeat (300) @(posedge clk);
+    #1;
+    if (!(|lock_valid)) begin
+      $display("ERROR: no output locked in mid-traffic");
+      errors++;
+    end
+    rst_n = 1'b0;
+    #1;
+    if ((|lock_valid) || (|grant) || (|xo_valid) || busy) begin
+      $display("ERROR: lock, grant or crossbar state survives the reset");
+      errors++;
+    end
+    reset_all();
+    directed = 1'b1;
+    #1;
+    force req_valid[7] = 1'b1;
+    force req_port[7] = 5'd30;
+    @(posedge clk);
+    @(posedge clk);
+    #1;
+    if (!grant[7] || !lock_valid[30] || lock_input[30] != 5'd7) begin
+      $display("ERROR: request in the first cycle after reset not granted two cycles later");
+      errors++;
+    end
+    release req_valid[7];
+    release req_port[7];
+    directed = 1'b0;
+    reset_all();
+
     // Every input to output 0: round-robin order.
     reset_all();
     late       = 1'b1;

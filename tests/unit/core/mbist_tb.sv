@@ -267,6 +267,22 @@ module mbist_tb;
     alias_mem = -1;
     run(10'h000, "clean run after faults");
 
+    // Chip reset in the middle of a run, then a start in the first cycle after it.
+    @(posedge clk);
+    #1 start = 1'b1;
+    @(posedge clk);
+    #1 start = 1'b0;
+    repeat (3000) @(posedge clk);
+    #1 rst_n = 1'b0;
+    #1;
+    if (busy || done || bist_active || bist_wr || bist_rd) begin
+      $display("ERROR: BIST state survives the reset");
+      errors++;
+    end
+    @(posedge clk);
+    #1 rst_n = 1'b1;
+    run(10'h000, "run started in the first cycle after a reset");
+
     if (errors == 0) begin
       $display("TEST PASS mbist_tb");
     end
