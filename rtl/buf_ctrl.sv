@@ -69,4 +69,543 @@ module buf_ctrl
   output logic        in_busy
 );
 
+  // PACKET WORD FIELDS
+  localparam int PW_LEN2     = 16;
+  localparam int PW_FILLED   = 17;
+  localparam int PW_DROP     = 18;
+  localparam int PW_DEL1     = 19;
+  localparam int PW_DEL2     = 20;
+  localparam int PW_PORT     = 21;
+  localparam int WORDS       = QUEUE_WORDS;
+  localparam int CREDIT_MAX  = 56;
+  localparam int SPARE_WORDS = 2;            // own EEP and a random packet word
+
+  function automatic logic is_end(input logic [8:0] t);
+    is_end = t[8] & (t[7:2] == 6'd0) & (t[1:0] != 2'd3);
+  endfunction
+
+  // STATE
+  logic        flushing;
+  logic [2:0]  flush_timer;
+  logic        eep_sent;
+
+  logic [6:0]  alloc_addr;
+  logic        tail_open;
+  logic [6:0]  tail_addr;
+  logic [26:0] tail_slots;
+  logic [1:0]  tail_count;
+
+  logic [1:0]  wq_valid;
+  logic [6:0]  wq_addr  [2];
+  logic [31:0] wq_data  [2];
+
+  logic [7:0]  sram_words;
+  logic [6:0]  fetch_addr;
+
+  logic        hd_valid;
+  logic        hd_in_tail;
+  logic        hd_pw;
+  logic        hd_hdr;
+  logic [31:0] hd_data;
+  logic [6:0]  hd_addr;
+  logic [1:0]  hd_index;
+  logic [1:0]  hd_count;
+
+  logic        rd_busy;
+  logic        rd_kind_back;
+  logic [6:0]  rd_addr_q;
+
+  logic        rb_valid;
+  logic [6:0]  rb_addr;
+  logic [31:0] rb_data;
+  logic [31:0] rb_mask;
+
+  logic        at_start;
+  logic        pkt_drop;
+  logic [1:0]  skip;
+  logic        just_ended;
+
+  logic [7:0]  used_words;
+  logic [5:0]  credit;
+
+  // INPUT QUALIFIERS
+  logic flush_mode;
+  logic pw_in;
+  logic tok_in;
+  logic route_in;
+
+  assign flush_mode = flush | flushing;
+  assign pw_in      = word_valid & ~flush_mode;
+  assign tok_in     = push_valid & ~flush_mode;
+  assign route_in   = route_valid & ~flush_mode & ~rb_valid;
+  assign word_addr  = alloc_addr;
+
+  // TAIL CLOSE
+  logic [1:0]  tok_slot;
+  logic [26:0] tail_next_slots;
+  logic        tok_closes;
+  logic        close_valid;
+  logic [6:0]  close_addr;
+  logic [31:0] close_data;
+
+  assign tok_slot   = tail_open ? tail_count : 2'd0;
+  assign tok_closes = tok_in & ((tok_slot == 2'd2) | is_end(push_tok));
+
+  always_comb begin
+    tail_next_slots = tail_open ? tail_slots : 27'd0;
+    tail_next_slots[9*tok_slot +: 9] = push_tok;
+  end
+
+  assign close_valid = pw_in | tok_closes;
+  assign close_addr  = pw_in ? alloc_addr : (tail_open ? tail_addr : alloc_addr);
+  assign close_data  = pw_in ? word_data : {5'd0, tail_next_slots};
+
+  // HEAD WORD SOURCE
+  logic       head_free;
+  logic       head_wait_read;
+  logic       bypass_close;
+  logic       copy_close;
+  logic       enter_tail;
+
+  assign head_wait_read = rd_busy & ~rd_kind_back;
+  assign head_free      = ~hd_valid & ~hd_in_tail & ~head_wait_read & ~flush_mode;
+  assign bypass_close   = head_free & (sram_words == 8'd0) & ~wq_valid[0] & close_valid & (close_addr == fetch_addr);
+  assign copy_close     = hd_in_tail & tok_closes & tail_open & (tail_addr == hd_addr);
+  assign enter_tail     = head_free & (sram_words == 8'd0) & ~wq_valid[0] & ~close_valid & tail_open & (tail_addr == fetch_addr);
+
+  // ROUTE PATCHES
+  logic        landing_head;
+  logic [31:0] landing_data;
+
+  assign landing_head = rd_valid & rd_busy & ~rd_kind_back;
+
+  always_comb begin
+    landing_data = rd_data;
+    if (rb_valid && (rb_addr == rd_addr_q)) begin
+      landing_data = (landing_data & ~rb_mask) | (rb_data & rb_mask);
+    end
+    if (route_in && (route_addr == rd_addr_q)) begin
+      landing_data = (landing_data & ~route_mask) | (route_data & route_mask);
+    end
+  end
+
+  logic route_to_head;
+
+  assign route_to_head = route_in & hd_valid & hd_pw & (hd_addr == route_addr);
+  assign route_take    = ~rb_valid | flush_mode;
+
+  // HEAD TOKEN
+  logic [8:0] head_tok;
+  logic       head_avail;
+  logic       head_is_end;
+  logic       pw_ready;
+  logic       send;
+  logic       consume;
+  logic       word_done;
+  logic       eep_send;
+
+  always_comb begin
+    head_tok   = hd_in_tail ? tail_slots[9*hd_index +: 9] : hd_data[9*hd_index +: 9];
+    head_avail = 1'b0;
+    if (hd_valid && !hd_pw) begin
+      head_avail = (hd_index < hd_count);
+    end
+    if (hd_in_tail) begin
+      head_avail = (hd_index < tail_count);
+    end
+  end
+
+  assign head_is_end = is_end(head_tok);
+  assign pw_ready    = hd_valid & hd_pw & hd_data[PW_FILLED] & ~flush_mode;
+  assign eep_send    = flush_mode & grant & ready & ~just_ended & ~eep_sent;
+
+  always_comb begin
+    send    = 1'b0;
+    consume = 1'b0;
+    if (head_avail && !flush_mode) begin
+      if (skip != 2'd0 && !hd_hdr) begin
+        consume = 1'b1;
+      end else if (pkt_drop) begin
+        consume = 1'b1;
+      end else if (req_valid && grant && ready && !just_ended) begin
+        consume = 1'b1;
+        send    = 1'b1;
+      end
+    end
+  end
+
+  assign word_done = consume & hd_valid & (head_is_end | (hd_index == hd_count - 2'd1));
+  assign tok_valid = send | eep_send;
+  assign tok       = eep_send ? TOK_EEP : head_tok;
+
+  // SRAM WRITE PORT
+  logic rb_blocked;
+  logic wq_write;
+  logic rb_write;
+
+  assign rb_blocked = head_wait_read & (rd_addr_q == rb_addr);
+  assign wr_req     = ~flush_mode & (wq_valid[0] | (rb_valid & ~rb_blocked));
+  assign wr_addr    = wq_valid[0] ? wq_addr[0] : rb_addr;
+  assign wr_data    = wq_valid[0] ? wq_data[0] : rb_data;
+  assign wr_mask    = wq_valid[0] ? 32'hFFFF_FFFF : rb_mask;
+  assign wq_write   = wr_take & wr_req & wq_valid[0];
+  assign rb_write   = wr_take & wr_req & ~wq_valid[0];
+
+  // SRAM READ PORT
+  logic       fetch_ok;
+  logic [6:0] back_offset;
+  logic       back_ok;
+  logic       fetch_read;
+  logic       back_read;
+
+  assign back_offset = back_addr - fetch_addr;
+  assign fetch_ok    = head_free & (sram_words != 8'd0) & ~(rb_valid & (rb_addr == fetch_addr));
+  // A deferred packet word may already wait in the head register; its SRAM copy is kept current.
+  assign back_ok     = back_req & (({1'b0, back_offset} < sram_words) | (hd_valid & hd_pw & (hd_addr == back_addr)))
+                     & ~(rb_valid & (rb_addr == back_addr));
+  assign rd_req      = ~rd_busy & ~flush_mode & (fetch_ok | back_ok);
+  assign rd_addr     = fetch_ok ? fetch_addr : back_addr;
+  assign fetch_read  = rd_take & rd_req & fetch_ok;
+  assign back_read   = rd_take & rd_req & ~fetch_ok;
+  assign back_take   = back_read | (flush_mode & back_req & ~rd_busy);
+  assign back_valid  = rd_valid & rd_busy & rd_kind_back;
+  assign back_data   = rd_data;
+
+  // CREDIT
+  logic [7:0] free_words;
+  logic       fct_ok;
+
+  assign free_words = 8'(WORDS) - used_words;
+  assign fct_ok     = link_up & ~flush_mode & (credit <= 6'(CREDIT_MAX - 8)) & (free_words >= {2'b00, credit} + 8'(8 + SPARE_WORDS));
+
+  // QUEUE AND HEAD REGISTERS
+  logic alloc_step;
+  logic free_step;
+
+  assign alloc_step = pw_in | (tok_in & ~tail_open);
+  assign free_step  = word_done | (pw_ready & (hd_data[PW_DROP] | hd_data[PW_DEL1]));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_addr <= '0;
+      tail_open  <= 1'b0;
+      tail_addr  <= '0;
+      tail_slots <= '0;
+      tail_count <= '0;
+    end else if (flush_mode) begin
+      alloc_addr <= '0;
+      tail_open  <= 1'b0;
+      tail_count <= '0;
+    end else begin
+      if (alloc_step) begin
+        alloc_addr <= alloc_addr + 7'd1;
+      end
+      if (tok_in) begin
+        tail_slots <= tail_next_slots;
+        if (tok_closes) begin
+          tail_open  <= 1'b0;
+          tail_count <= 2'd0;
+        end else begin
+          tail_open  <= 1'b1;
+          tail_count <= tok_slot + 2'd1;
+          if (!tail_open) begin
+            tail_addr <= alloc_addr;
+          end
+        end
+      end
+    end
+  end
+
+  // WRITE QUEUE
+  logic wq_push;
+
+  assign wq_push = close_valid & ~bypass_close & ~copy_close;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wq_valid   <= '0;
+      wq_addr[0] <= '0;
+      wq_addr[1] <= '0;
+      wq_data[0] <= '0;
+      wq_data[1] <= '0;
+    end else if (flush_mode) begin
+      wq_valid <= '0;
+    end else begin
+      case ({wq_push, wq_write})
+        2'b01: begin
+          wq_valid   <= {1'b0, wq_valid[1]};
+          wq_addr[0] <= wq_addr[1];
+          wq_data[0] <= wq_data[1];
+        end
+        2'b10: begin
+          if (!wq_valid[0]) begin
+            wq_valid[0] <= 1'b1;
+            wq_addr[0]  <= close_addr;
+            wq_data[0]  <= close_data;
+          end else begin
+            wq_valid[1] <= 1'b1;
+            wq_addr[1]  <= close_addr;
+            wq_data[1]  <= close_data;
+          end
+        end
+        2'b11: begin
+          if (wq_valid[1]) begin
+            wq_addr[0] <= wq_addr[1];
+            wq_data[0] <= wq_data[1];
+            wq_addr[1] <= close_addr;
+            wq_data[1] <= close_data;
+          end else begin
+            wq_addr[0] <= close_addr;
+            wq_data[0] <= close_data;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ROUTE BUFFER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_valid <= 1'b0;
+      rb_addr  <= '0;
+      rb_data  <= '0;
+      rb_mask  <= '0;
+    end else if (flush_mode) begin
+      rb_valid <= 1'b0;
+    end else if (route_in) begin
+      rb_valid <= 1'b1;
+      rb_addr  <= route_addr;
+      rb_data  <= route_data;
+      rb_mask  <= route_mask;
+    end else if (rb_write) begin
+      rb_valid <= 1'b0;
+    end
+  end
+
+  // READ TRACKING
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_busy      <= 1'b0;
+      rd_kind_back <= 1'b0;
+      rd_addr_q    <= '0;
+    end else if (rd_take && rd_req) begin
+      rd_busy      <= 1'b1;
+      rd_kind_back <= ~fetch_ok;
+      rd_addr_q    <= rd_addr;
+    end else if (rd_valid) begin
+      rd_busy <= 1'b0;
+    end
+  end
+
+  // SRAM WORD COUNT AND FETCH POINTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_words <= '0;
+      fetch_addr <= '0;
+    end else if (flush_mode) begin
+      sram_words <= '0;
+      fetch_addr <= '0;
+    end else begin
+      case ({wq_write, fetch_read})
+        2'b10: sram_words <= sram_words + 8'd1;
+        2'b01: sram_words <= sram_words - 8'd1;
+        default: begin
+        end
+      endcase
+      if (fetch_read || bypass_close || enter_tail) begin
+        fetch_addr <= fetch_addr + 7'd1;
+      end
+    end
+  end
+
+  // HEAD REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hd_valid   <= 1'b0;
+      hd_in_tail <= 1'b0;
+      hd_pw      <= 1'b0;
+      hd_hdr     <= 1'b0;
+      hd_data    <= '0;
+      hd_addr    <= '0;
+      hd_index   <= '0;
+      hd_count   <= '0;
+    end else if (flush_mode) begin
+      hd_valid   <= 1'b0;
+      hd_in_tail <= 1'b0;
+    end else if (landing_head) begin
+      hd_valid <= 1'b1;
+      hd_pw    <= at_start;
+      hd_hdr   <= 1'b0;
+      hd_data  <= landing_data;
+      hd_addr  <= rd_addr_q;
+      hd_index <= 2'd0;
+      hd_count <= 2'd3;
+    end else if (bypass_close) begin
+      hd_valid <= 1'b1;
+      hd_pw    <= at_start;
+      hd_hdr   <= 1'b0;
+      hd_data  <= close_data;
+      hd_addr  <= close_addr;
+      hd_index <= 2'd0;
+      hd_count <= 2'd3;
+    end else if (enter_tail) begin
+      hd_in_tail <= 1'b1;
+      hd_pw      <= 1'b0;
+      hd_hdr     <= 1'b0;
+      hd_addr    <= tail_addr;
+      hd_index   <= 2'd0;
+      hd_count   <= 2'd3;
+    end else if (pw_ready) begin
+      if (hd_data[PW_DROP] || hd_data[PW_DEL1]) begin
+        hd_valid <= 1'b0;
+      end else begin
+        hd_pw    <= 1'b0;
+        hd_hdr   <= 1'b1;
+        hd_data  <= {5'd0, 9'd0, 1'b0, hd_data[15:8], 1'b0, hd_data[7:0]};
+        hd_index <= 2'd0;
+        hd_count <= hd_data[PW_LEN2] ? 2'd2 : 2'd1;
+      end
+    end else begin
+      if (route_to_head) begin
+        hd_data <= (hd_data & ~route_mask) | (route_data & route_mask);
+      end
+      if (copy_close) begin
+        hd_in_tail <= 1'b0;
+        hd_valid   <= 1'b1;
+        hd_data    <= close_data;
+        hd_count   <= 2'd3;
+      end
+      if (consume) begin
+        hd_index <= hd_index + 2'd1;
+      end
+      if (word_done) begin
+        hd_valid <= 1'b0;
+      end
+    end
+  end
+
+  // PACKET STATE AND REQUEST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      at_start   <= 1'b1;
+      pkt_drop   <= 1'b0;
+      skip       <= '0;
+      just_ended <= 1'b0;
+      req_valid  <= 1'b0;
+      req_port   <= '0;
+    end else if (flush_mode) begin
+      at_start   <= 1'b1;
+      pkt_drop   <= 1'b0;
+      skip       <= '0;
+      req_valid  <= 1'b0;
+      just_ended <= eep_send;
+    end else begin
+      just_ended <= send & head_is_end;
+      if (pw_ready) begin
+        at_start <= 1'b0;
+        if (hd_data[PW_DROP]) begin
+          pkt_drop <= 1'b1;
+        end else begin
+          req_valid <= 1'b1;
+          req_port  <= hd_data[PW_PORT +: 5];
+          skip      <= hd_data[PW_DEL2] ? (hd_data[PW_LEN2] ? 2'd2 : 2'd1) : 2'd0;
+        end
+      end else if (consume) begin
+        if (skip != 2'd0 && !hd_hdr) begin
+          skip <= skip - 2'd1;
+        end else if (head_is_end) begin
+          at_start  <= 1'b1;
+          pkt_drop  <= 1'b0;
+          req_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // USED WORDS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      used_words <= '0;
+    end else if (flush_mode) begin
+      used_words <= '0;
+    end else begin
+      case ({alloc_step, free_step})
+        2'b10: used_words <= used_words + 8'd1;
+        2'b01: used_words <= used_words - 8'd1;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // CREDIT AND LINK STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_up       <= 1'b0;
+      credit        <= '0;
+      fct_req       <= 1'b0;
+      ev_link_error <= 1'b0;
+    end else if (flush_mode) begin
+      link_up       <= 1'b0;
+      credit        <= '0;
+      fct_req       <= 1'b0;
+      ev_link_error <= 1'b0;
+    end else begin
+      fct_req       <= fct_ok;
+      ev_link_error <= link_stop & link_up;
+      if (link_stop) begin
+        link_up <= 1'b0;
+        credit  <= '0;
+      end else begin
+        if (link_start) begin
+          link_up <= 1'b1;
+        end
+        case ({fct_ok, credit_used && credit != 6'd0})
+          2'b10: credit <= credit + 6'd8;
+          2'b01: credit <= credit - 6'd1;
+          2'b11: credit <= credit + 6'd7;
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // FLUSH
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushing    <= 1'b0;
+      flush_timer <= '0;
+      eep_sent    <= 1'b0;
+      flush_done  <= 1'b0;
+    end else if (!flush) begin
+      flushing    <= 1'b0;
+      flush_timer <= '0;
+      eep_sent    <= 1'b0;
+      flush_done  <= 1'b0;
+    end else begin
+      flushing <= 1'b1;
+      if (eep_send) begin
+        eep_sent <= 1'b1;
+      end else if (!grant) begin
+        eep_sent <= 1'b0;
+      end
+      if (flush_timer != 3'd7) begin
+        flush_timer <= flush_timer + 3'd1;
+      end else if (!grant && !just_ended && !rd_busy) begin
+        flush_done <= 1'b1;
+      end
+    end
+  end
+
+  // CLOCK GATE
+  assign in_busy = hdr_busy | tail_open | (used_words != 8'd0) | wq_valid[0] | rb_valid | rd_busy | req_valid
+                 | just_ended | fct_ok | fct_req | ev_link_error | (flush & ~flush_done) | (flushing & ~flush);
+
+  // random_en is taken by the word reserve above: SPARE_WORDS covers a random packet word in any mode
+  logic unused_random;
+  assign unused_random = random_en;
+
 endmodule

@@ -59,4 +59,895 @@ module hdr_unit
   output logic        ev_drop
 );
 
+  // PACKET WORD FIELDS
+  localparam int PW_LEN2     = 16;
+  localparam int PW_FILLED   = 17;
+  localparam int PW_DROP     = 18;
+  localparam int PW_DEL1     = 19;
+  localparam int PW_DEL2     = 20;
+  localparam int PW_PORT     = 21;
+  localparam int PW_DEFERRED = 26;
+  localparam int PW_DRAW     = 27;
+  localparam logic [31:0] ROUTE_MASK  = 32'h03FE_0000;
+  localparam logic [31:0] HEADER_MASK = 32'h0801_FFFF;
+
+  localparam logic [1:0] RS_EMPTY = 2'd0;
+  localparam logic [1:0] RS_REQ   = 2'd1;
+  localparam logic [1:0] RS_RUN   = 2'd2;
+  localparam logic [1:0] RS_HELD  = 2'd3;
+
+  localparam logic [1:0] BACK_FILL = 2'd0;
+  localparam logic [1:0] BACK_WALK = 2'd1;
+  localparam logic [1:0] BACK_F2   = 2'd2;
+
+  typedef struct packed {
+    logic        valid;
+    logic        await_addr;                 // packet word address not yet known
+    logic [6:0]  addr;
+    logic        rs_bound;                   // first search is the random draw in flight
+    logic        draw_needed;                // first search draws its own random header
+    logic        late_f1;                    // header bytes go with the route write
+    logic        len2;
+    logic [15:0] f1;
+    logic        stage;                      // 1: first header discarded
+    logic        is_current;                 // second header comes from the capture below
+    logic [15:0] f2;
+    logic [1:0]  f2_count;
+    logic        f2_end;
+    logic        f2_need_read;
+  } entry_t;
+
+  function automatic logic is_end(input logic [8:0] t);
+    is_end = t[8] & (t[7:2] == 6'd0) & (t[1:0] != 2'd3);
+  endfunction
+
+  function automatic logic [16:0] word_header(input logic len2, input logic [15:0] value);
+    word_header = len2 ? {1'b1, value[7:0], value[15:8]} : {9'd0, value[7:0]};
+  endfunction
+
+  function automatic logic [15:0] header_value(input logic len2, input logic [7:0] first, input logic [7:0] second);
+    header_value = len2 ? {first, second} : {8'd0, first};
+  endfunction
+
+  // STATE
+  logic        link_active;
+  logic        in_packet;
+  logic        hdr_wait;                     // two-byte header, first byte held
+  logic [7:0]  hdr_first;
+  logic        header_done;                  // field one complete in this packet
+
+  logic [7:0]  cap_first;
+  logic [7:0]  cap_second;
+  logic [1:0]  cap_count;
+  logic        cap_end;
+  logic        cap_len2;
+  logic        cur_stale;
+  logic [6:0]  cur_pw_addr;
+
+  logic [1:0]  pf_valid;
+  logic [1:0]  pf_word;
+  logic [31:0] pf_data [2];
+
+  entry_t      entry [2];
+
+  logic        srch_wait;
+  logic        srch_owner_rs;
+
+  logic [1:0]  rs_state;
+  logic        rs_void;
+  logic        rs_bound;
+  logic        rs_bound_deferred;
+  logic        rs_await;
+  logic [6:0]  rs_bound_addr;
+  logic [15:0] rs_value;
+  logic        rs_drop;
+  logic        rs_discard;
+  logic        rs_term;
+  logic [4:0]  rs_port;
+
+  logic [6:0]  defer_count;
+  logic        defer_next_valid;
+  logic [6:0]  defer_next;
+  logic        defer_await;
+  logic        walk_active;
+  logic        walk_pw;
+  logic [6:0]  walk_addr;
+
+  logic        bk_wait;
+  logic [1:0]  bk_purpose;
+
+  logic [1:0]  rq_valid;
+  logic [6:0]  rq_addr [2];
+  logic [31:0] rq_data [2];
+  logic [31:0] rq_mask [2];
+
+  // NEXT STATE
+  logic        link_active_n;
+  logic        in_packet_n;
+  logic        hdr_wait_n;
+  logic [7:0]  hdr_first_n;
+  logic        header_done_n;
+  logic [7:0]  cap_first_n;
+  logic [7:0]  cap_second_n;
+  logic [1:0]  cap_count_n;
+  logic        cap_end_n;
+  logic        cap_len2_n;
+  logic        cur_stale_n;
+  logic [6:0]  cur_pw_addr_n;
+  logic [1:0]  pf_valid_n;
+  logic [1:0]  pf_word_n;
+  logic [31:0] pf_data_n [2];
+  entry_t      entry_n [2];
+  logic        search_req_n;
+  logic        search_draw_n;
+  logic [15:0] search_header_n;
+  logic        srch_wait_n;
+  logic        srch_owner_rs_n;
+  logic [1:0]  rs_state_n;
+  logic        rs_void_n;
+  logic        rs_bound_n;
+  logic        rs_bound_deferred_n;
+  logic        rs_await_n;
+  logic [6:0]  rs_bound_addr_n;
+  logic [15:0] rs_value_n;
+  logic        rs_drop_n;
+  logic        rs_discard_n;
+  logic        rs_term_n;
+  logic [4:0]  rs_port_n;
+  logic [6:0]  defer_count_n;
+  logic        defer_next_valid_n;
+  logic [6:0]  defer_next_n;
+  logic        defer_await_n;
+  logic        walk_active_n;
+  logic        walk_pw_n;
+  logic [6:0]  walk_addr_n;
+  logic        back_req_n;
+  logic [6:0]  back_addr_n;
+  logic        bk_wait_n;
+  logic [1:0]  bk_purpose_n;
+  logic [1:0]  rq_valid_n;
+  logic [6:0]  rq_addr_n [2];
+  logic [31:0] rq_data_n [2];
+  logic [31:0] rq_mask_n [2];
+  logic        ev_drop_n;
+  logic [1:0]  drop_backlog;
+  logic [1:0]  drop_backlog_n;
+  logic        drop_result;
+  logic        drop_stream;
+  logic        credit_used_n;
+  logic        link_start_n;
+  logic        link_stop_n;
+
+  // ROUTE BYPASS
+  logic        new_route;
+  logic [6:0]  new_route_addr;
+  logic [31:0] new_route_data;
+  logic [31:0] new_route_mask;
+
+  assign route_valid = rq_valid[0] | new_route;
+  assign route_addr  = rq_valid[0] ? rq_addr[0] : new_route_addr;
+  assign route_data  = rq_valid[0] ? rq_data[0] : new_route_data;
+  assign route_mask  = rq_valid[0] ? rq_mask[0] : new_route_mask;
+
+  // PUSH FIFO OUTPUT
+  assign word_valid = pf_valid[0] & pf_word[0];
+  assign push_valid = pf_valid[0] & ~pf_word[0];
+  assign word_data  = pf_data[0];
+  assign push_tok   = pf_data[0][8:0];
+
+  // RECEIVE POP
+  assign rx_pop = rx_valid & ~pf_valid[1];
+
+  // RESULT DECISION
+  logic        res_drop;
+  logic [31:0] res_route_s0;
+  logic [31:0] res_route_s1;
+
+  always_comb begin
+    res_drop  = result_invalid | (~result_discard & ~link_enable[result_port]);
+    res_route_s0 = 32'd0;
+    res_route_s0[PW_FILLED] = 1'b1;
+    res_route_s0[PW_DROP]   = res_drop;
+    res_route_s0[PW_DEL1]   = terminal[result_port];
+    res_route_s0[PW_PORT +: 5] = result_port;
+    res_route_s1 = 32'd0;
+    res_route_s1[PW_FILLED] = 1'b1;
+    res_route_s1[PW_DROP]   = res_drop | result_discard;
+    res_route_s1[PW_DEL1]   = 1'b1;
+    res_route_s1[PW_DEL2]   = terminal[result_port];
+    res_route_s1[PW_PORT +: 5] = result_port;
+  end
+
+  // SECOND HEADER OF AN ENTRY
+  function automatic logic f2_ready(input logic is_current, input logic need_read, input logic [1:0] own_count,
+                                    input logic [1:0] count, input logic [1:0] need);
+    f2_ready = is_current ? (count == need) : (~need_read & (own_count == need));
+  endfunction
+
+  always_comb begin
+    logic        pop;
+    logic [8:0]  t;
+    logic        t_data;
+    logic        t_end;
+    logic        len2;
+    logic [1:0]  need;
+    logic        new_packet;
+    logic        new_entry;
+    entry_t      fresh;
+    logic [31:0] pw;
+    logic        pw_push;
+    logic        tok_push;
+    logic        route_taken_direct;
+    logic        push_route;
+    logic [6:0]  push_route_addr;
+    logic [31:0] push_route_data;
+    logic [31:0] push_route_mask;
+    logic        done_e0;
+    logic        done_rs;
+    logic        remove0;
+    logic        remove1;
+    logic        searching;
+    logic        e0_can;
+    logic [15:0] e0_header;
+    logic [1:0]  free_slots;
+    logic        back_busy;
+    logic [6:0]  parsed_next;
+
+    // defaults
+    link_active_n       = link_active;
+    in_packet_n         = in_packet;
+    hdr_wait_n          = hdr_wait;
+    hdr_first_n         = hdr_first;
+    header_done_n       = header_done;
+    cap_first_n         = cap_first;
+    cap_second_n        = cap_second;
+    cap_count_n         = cap_count;
+    cap_end_n           = cap_end;
+    cap_len2_n          = cap_len2;
+    cur_stale_n         = cur_stale;
+    cur_pw_addr_n       = cur_pw_addr;
+    pf_valid_n          = pf_valid;
+    pf_word_n           = pf_word;
+    pf_data_n[0]        = pf_data[0];
+    pf_data_n[1]        = pf_data[1];
+    entry_n[0]          = entry[0];
+    entry_n[1]          = entry[1];
+    search_req_n        = search_req & ~search_ack;
+    search_draw_n       = search_draw;
+    search_header_n     = search_header;
+    srch_wait_n         = srch_wait | (search_req & search_ack);
+    srch_owner_rs_n     = srch_owner_rs;
+    rs_state_n          = rs_state;
+    rs_void_n           = rs_void;
+    rs_bound_n          = rs_bound;
+    rs_bound_deferred_n = rs_bound_deferred;
+    rs_await_n          = rs_await;
+    rs_bound_addr_n     = rs_bound_addr;
+    rs_value_n          = rs_value;
+    rs_drop_n           = rs_drop;
+    rs_discard_n        = rs_discard;
+    rs_term_n           = rs_term;
+    rs_port_n           = rs_port;
+    defer_count_n       = defer_count;
+    defer_next_valid_n  = defer_next_valid;
+    defer_next_n        = defer_next;
+    defer_await_n       = defer_await;
+    walk_active_n       = walk_active;
+    walk_pw_n           = walk_pw;
+    walk_addr_n         = walk_addr;
+    back_req_n          = back_req & ~back_take;
+    back_addr_n         = back_addr;
+    bk_wait_n           = bk_wait | (back_req & back_take);
+    bk_purpose_n        = bk_purpose;
+    rq_valid_n          = rq_valid;
+    rq_addr_n[0]        = rq_addr[0];
+    rq_addr_n[1]        = rq_addr[1];
+    rq_data_n[0]        = rq_data[0];
+    rq_data_n[1]        = rq_data[1];
+    rq_mask_n[0]        = rq_mask[0];
+    rq_mask_n[1]        = rq_mask[1];
+    ev_drop_n           = 1'b0;
+    drop_result         = 1'b0;
+    drop_stream         = 1'b0;
+    credit_used_n       = 1'b0;
+    link_start_n        = 1'b0;
+    link_stop_n         = 1'b0;
+    new_route           = 1'b0;
+    new_route_addr      = '0;
+    new_route_data      = '0;
+    new_route_mask      = '0;
+    remove0             = 1'b0;
+    remove1             = 1'b0;
+
+    // PUSH FIFO DRAIN
+    if (pf_valid[0]) begin
+      pf_valid_n   = {1'b0, pf_valid[1]};
+      pf_word_n    = {1'b0, pf_word[1]};
+      pf_data_n[0] = pf_data[1];
+    end
+
+    // PACKET WORD ADDRESS
+    if (word_valid) begin
+      cur_pw_addr_n = word_addr;
+      cur_stale_n   = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (entry[k].await_addr) begin
+          entry_n[k].await_addr = 1'b0;
+          entry_n[k].addr       = word_addr;
+        end
+      end
+      if (rs_await) begin
+        rs_await_n      = 1'b0;
+        rs_bound_addr_n = word_addr;
+      end
+      if (defer_await) begin
+        defer_await_n      = 1'b0;
+        defer_next_n       = word_addr;
+        defer_next_valid_n = 1'b1;
+      end
+    end
+
+    // ROUTE QUEUE DRAIN
+    route_taken_direct = 1'b0;
+    if (route_take && rq_valid[0]) begin
+      rq_valid_n   = {1'b0, rq_valid[1]};
+      rq_addr_n[0] = rq_addr[1];
+      rq_data_n[0] = rq_data[1];
+      rq_mask_n[0] = rq_mask[1];
+    end
+
+    // SEARCH RESULTS
+    push_route      = 1'b0;
+    push_route_addr = '0;
+    push_route_data = '0;
+    push_route_mask = '0;
+    done_e0         = search_done & srch_wait & ~srch_owner_rs;
+    done_rs         = search_done & srch_wait & srch_owner_rs;
+    if (search_done && srch_wait) begin
+      srch_wait_n = 1'b0;
+    end
+
+    if (done_e0) begin
+      if (entry[0].draw_needed) begin
+        entry_n[0].draw_needed = 1'b0;
+        entry_n[0].f1          = hdr_two_byte ? result_header : {8'd0, result_header[7:0]};
+      end
+      if (entry[0].stage == 1'b0 && result_discard && !result_invalid) begin
+        entry_n[0].stage = 1'b1;
+      end else begin
+        push_route      = 1'b1;
+        push_route_addr = entry[0].addr;
+        push_route_data = (entry[0].stage ? res_route_s1 : res_route_s0)
+                        | {15'd0, word_header(entry[0].len2, entry[0].draw_needed ? result_header : entry[0].f1)};
+        push_route_mask = ROUTE_MASK | (entry[0].late_f1 ? HEADER_MASK : 32'd0);
+        drop_result     = entry[0].stage ? (res_drop | result_discard) : res_drop;
+        remove0         = 1'b1;
+      end
+    end
+
+    if (done_rs) begin
+      rs_void_n = 1'b0;
+      if (rs_void) begin
+        rs_state_n = rs_bound ? RS_REQ : RS_EMPTY;
+      end else if (!rs_bound) begin
+        rs_state_n   = RS_HELD;
+        rs_value_n   = hdr_two_byte ? result_header : {8'd0, result_header[7:0]};
+        rs_drop_n    = res_drop;
+        rs_discard_n = result_discard & ~result_invalid;
+        rs_term_n    = terminal[result_port];
+        rs_port_n    = result_port;
+      end else begin
+        rs_state_n = RS_EMPTY;
+        rs_bound_n = 1'b0;
+        for (int k = 0; k < 2; k++) begin
+          if (entry[k].valid && entry[k].rs_bound) begin
+            entry_n[k].rs_bound = 1'b0;
+            entry_n[k].f1       = hdr_two_byte ? result_header : {8'd0, result_header[7:0]};
+            entry_n[k].late_f1  = 1'b1;
+            if (result_discard && !result_invalid) begin
+              entry_n[k].stage = 1'b1;
+            end else begin
+              push_route      = 1'b1;
+              push_route_addr = entry[k].addr;
+              push_route_data = res_route_s0 | {15'd0, word_header(hdr_two_byte, result_header)};
+              push_route_mask = ROUTE_MASK | HEADER_MASK;
+              drop_result     = res_drop;
+              if (k == 0) begin
+                remove0 = 1'b1;
+              end else begin
+                remove1 = 1'b1;
+              end
+            end
+          end
+        end
+        if (rs_bound_deferred) begin
+          rs_bound_deferred_n = 1'b0;
+          push_route          = 1'b1;
+          push_route_addr     = rs_bound_addr;
+          push_route_mask     = ROUTE_MASK | HEADER_MASK;
+          drop_result         = res_drop;
+          if (result_discard && !result_invalid) begin
+            push_route_data = {15'd0, word_header(hdr_two_byte, result_header)};
+            push_route_data[PW_DEL1] = 1'b1;
+          end else begin
+            push_route_data = res_route_s0 | {15'd0, word_header(hdr_two_byte, result_header)};
+          end
+        end
+      end
+    end
+
+    // PACKET ENDED BEFORE ITS SECOND HEADER
+    if (!search_done && entry[0].valid && entry[0].stage && !entry[0].rs_bound && !srch_wait && !search_req
+        && (entry[0].is_current ? cap_end : (~entry[0].f2_need_read & entry[0].f2_end))) begin
+      push_route      = 1'b1;
+      push_route_addr = entry[0].addr;
+      push_route_data = {15'd0, word_header(entry[0].len2, entry[0].f1)};
+      push_route_data[PW_FILLED] = 1'b1;
+      push_route_data[PW_DROP]   = 1'b1;
+      push_route_mask = ROUTE_MASK | (entry[0].late_f1 ? HEADER_MASK : 32'd0);
+      drop_result     = 1'b1;
+      remove0         = 1'b1;
+    end
+
+    // ROUTE QUEUE FILL
+    if (push_route) begin
+      if (!rq_valid[0]) begin
+        new_route      = 1'b1;
+        new_route_addr = push_route_addr;
+        new_route_data = push_route_data;
+        new_route_mask = push_route_mask;
+        route_taken_direct = route_take;
+      end
+      if (!route_taken_direct) begin
+        if (!rq_valid_n[0]) begin
+          rq_valid_n[0] = 1'b1;
+          rq_addr_n[0]  = push_route_addr;
+          rq_data_n[0]  = push_route_data;
+          rq_mask_n[0]  = push_route_mask;
+        end else begin
+          rq_valid_n[1] = 1'b1;
+          rq_addr_n[1]  = push_route_addr;
+          rq_data_n[1]  = push_route_data;
+          rq_mask_n[1]  = push_route_mask;
+        end
+      end
+    end
+
+    // ENTRY REMOVAL
+    if (remove0) begin
+      entry_n[0] = entry_n[1];
+      entry_n[1] = '0;
+    end else if (remove1) begin
+      entry_n[1] = '0;
+    end
+
+    // BACK READ RESULTS
+    if (back_valid && bk_wait) begin
+      bk_wait_n = 1'b0;
+      case (bk_purpose)
+        BACK_FILL: begin
+          defer_count_n      = defer_count_n - 7'd1;
+          defer_next_valid_n = 1'b0;
+          if (defer_count != 7'd1) begin
+            walk_active_n = 1'b1;
+            walk_pw_n     = 1'b0;
+            walk_addr_n   = defer_next + 7'd1;
+          end
+          if (!back_data[PW_FILLED]) begin
+            fresh              = '0;
+            fresh.valid        = 1'b1;
+            fresh.addr         = defer_next;
+            fresh.len2         = back_data[PW_LEN2];
+            fresh.f1           = header_value(back_data[PW_LEN2], back_data[7:0], back_data[15:8]);
+            fresh.stage        = back_data[PW_DEL1];
+            fresh.draw_needed  = back_data[PW_DRAW];
+            fresh.late_f1      = back_data[PW_DRAW];
+            fresh.is_current   = ~cur_stale & (cur_pw_addr == defer_next);
+            fresh.f2_need_read = ~fresh.is_current;
+            if (!entry_n[0].valid) begin
+              entry_n[0] = fresh;
+            end else begin
+              entry_n[1] = fresh;
+            end
+          end
+        end
+        BACK_WALK: begin
+          parsed_next = walk_addr + 7'd1;
+          walk_addr_n = parsed_next;
+          if (walk_pw) begin
+            if (back_data[PW_DEFERRED]) begin
+              walk_active_n      = 1'b0;
+              defer_next_n       = walk_addr;
+              defer_next_valid_n = 1'b1;
+            end else begin
+              walk_pw_n = 1'b0;
+            end
+          end else if (is_end(back_data[8:0]) || is_end(back_data[17:9]) || is_end(back_data[26:18])) begin
+            walk_pw_n = 1'b1;
+          end
+        end
+        default: begin
+          if (entry_n[0].valid && entry_n[0].f2_need_read) begin
+            entry_n[0].f2_need_read = 1'b0;
+            entry_n[0].f2           = header_value(entry_n[0].len2, back_data[7:0], back_data[16:9]);
+            entry_n[0].f2_count     = entry_n[0].len2 ? 2'd2 : 2'd1;
+            entry_n[0].f2_end       = is_end(back_data[8:0]) | (entry_n[0].len2 & is_end(back_data[17:9]));
+          end
+        end
+      endcase
+    end
+
+    // RECEIVED TOKEN
+    pop        = rx_pop;
+    t          = rx_tok;
+    t_data     = ~t[8];
+    t_end      = is_end(t);
+    len2       = hdr_two_byte;
+    need       = len2 ? 2'd2 : 2'd1;
+    new_packet = 1'b0;
+    new_entry  = 1'b0;
+    pw_push    = 1'b0;
+    tok_push   = 1'b0;
+    pw         = '0;
+    fresh      = '0;
+
+    if (pop) begin
+      credit_used_n = t_data | t_end;
+      if (t == TOK_LINK_UP) begin
+        link_start_n  = 1'b1;
+        link_active_n = 1'b1;
+      end
+      if (t == TOK_LINK_DOWN) begin
+        link_stop_n   = 1'b1;
+        link_active_n = 1'b0;
+      end
+      if (t_data || t_end) begin
+        if (!in_packet) begin
+          if (t_end) begin
+            drop_stream = 1'b1;
+          end else if (random_en) begin
+            new_packet    = 1'b1;
+            in_packet_n   = 1'b1;
+            header_done_n = 1'b1;
+            pw_push       = 1'b1;
+            tok_push      = 1'b1;
+            cap_first_n   = t[7:0];
+            cap_count_n   = 2'd1;
+            pw[PW_LEN2]   = len2;
+            if (rs_state_n == RS_HELD) begin
+              pw[16:0]   = word_header(len2, rs_value_n);
+              rs_state_n = RS_EMPTY;
+              if (rs_drop_n) begin
+                pw[PW_FILLED] = 1'b1;
+                pw[PW_DROP]   = 1'b1;
+                drop_stream   = 1'b1;
+              end else if (!rs_discard_n) begin
+                pw[PW_FILLED]      = 1'b1;
+                pw[PW_DEL1]        = rs_term_n;
+                pw[PW_PORT +: 5]   = rs_port_n;
+              end else begin
+                pw[PW_DEL1] = 1'b1;
+                new_entry   = 1'b1;
+                fresh.f1    = rs_value_n;
+                fresh.stage = 1'b1;
+              end
+            end else if (rs_bound_n) begin
+              // the draw is still owed to an earlier packet, so this one draws its own when its turn comes
+              new_entry         = 1'b1;
+              fresh.draw_needed = 1'b1;
+              pw[PW_DRAW]       = 1'b1;
+            end else begin
+              new_entry      = 1'b1;
+              fresh.rs_bound = 1'b1;
+              rs_bound_n     = 1'b1;
+              if (rs_state_n == RS_EMPTY) begin
+                rs_state_n = RS_REQ;
+              end
+            end
+          end else if (len2) begin
+            in_packet_n = 1'b1;
+            hdr_wait_n  = 1'b1;
+            hdr_first_n = t[7:0];
+            new_packet  = 1'b1;
+          end else begin
+            new_packet    = 1'b1;
+            in_packet_n   = 1'b1;
+            header_done_n = 1'b1;
+            pw_push       = 1'b1;
+            pw[7:0]       = t[7:0];
+            new_entry     = 1'b1;
+            fresh.f1      = {8'd0, t[7:0]};
+          end
+        end else if (hdr_wait) begin
+          hdr_wait_n = 1'b0;
+          if (t_end) begin
+            in_packet_n = 1'b0;
+            drop_stream = 1'b1;
+          end else begin
+            header_done_n = 1'b1;
+            pw_push       = 1'b1;
+            pw[7:0]       = hdr_first;
+            pw[15:8]      = t[7:0];
+            pw[PW_LEN2]   = 1'b1;
+            new_entry     = 1'b1;
+            fresh.f1      = {hdr_first, t[7:0]};
+          end
+        end else begin
+          tok_push = 1'b1;
+          if (header_done && !cap_end && cap_count != need) begin
+            if (t_end) begin
+              cap_end_n = 1'b1;
+            end else if (cap_count == 2'd0) begin
+              cap_first_n = t[7:0];
+              cap_count_n = 2'd1;
+            end else begin
+              cap_second_n = t[7:0];
+              cap_count_n  = 2'd2;
+            end
+          end
+          if (t_end) begin
+            in_packet_n   = 1'b0;
+            header_done_n = 1'b0;
+          end
+        end
+      end
+    end
+
+    // CONFIGURATION CHANGE AND LINK STOP VOID A HELD DRAW
+    if (cfg_changed || (link_active && !link_active_n)) begin
+      if (rs_state_n == RS_HELD) begin
+        rs_state_n = RS_EMPTY;
+      end else if ((rs_state_n == RS_REQ || rs_state_n == RS_RUN) && !rs_bound_n) begin
+        rs_void_n = 1'b1;
+      end
+    end
+
+    // NEW PACKET: FREEZE THE SECOND HEADER OF THE LAST ONE
+    if (new_packet) begin
+      for (int k = 0; k < 2; k++) begin
+        if (entry_n[k].is_current) begin
+          entry_n[k].is_current = 1'b0;
+          entry_n[k].f2         = header_value(cap_len2, cap_first, cap_second);
+          entry_n[k].f2_count   = cap_count;
+          entry_n[k].f2_end     = cap_end;
+        end
+      end
+      cap_len2_n = len2;
+      cur_stale_n = 1'b1;
+      if (!(random_en && pop && !in_packet)) begin
+        cap_first_n = '0;
+        cap_count_n = 2'd0;
+      end
+      cap_second_n = '0;
+      cap_end_n    = 1'b0;
+    end
+
+    // NEW ENTRY PLACEMENT
+    if (new_entry) begin
+      fresh.valid      = 1'b1;
+      fresh.await_addr = 1'b1;
+      fresh.len2       = len2;
+      fresh.late_f1    = fresh.rs_bound | fresh.draw_needed;
+      fresh.is_current = 1'b1;
+      if (defer_count_n == 7'd0 && !entry_n[0].valid) begin
+        entry_n[0] = fresh;
+      end else if (defer_count_n == 7'd0 && !entry_n[1].valid) begin
+        entry_n[1] = fresh;
+      end else begin
+        pw[PW_DEFERRED] = 1'b1;
+        if (defer_count_n == 7'd0 && !walk_active_n && !defer_next_valid_n) begin
+          defer_await_n = 1'b1;
+        end
+        defer_count_n = defer_count_n + 7'd1;
+        if (fresh.rs_bound) begin
+          rs_bound_deferred_n = 1'b1;
+        end
+      end
+      if (fresh.rs_bound) begin
+        rs_await_n = 1'b1;
+      end
+    end
+
+    // PUSH FIFO FILL
+    // The FIFO is empty after its drain whenever a token is popped.
+    if (pw_push) begin
+      pf_valid_n[0] = 1'b1;
+      pf_word_n[0]  = 1'b1;
+      pf_data_n[0]  = pw;
+    end
+    if (tok_push) begin
+      pf_valid_n[pw_push ? 1 : 0] = 1'b1;
+      pf_word_n[pw_push ? 1 : 0]  = 1'b0;
+      pf_data_n[pw_push ? 1 : 0]  = {23'd0, t};
+    end
+
+    // RANDOM DRAW REQUEST
+    if (rs_state_n == RS_EMPTY && random_en && link_active_n && !in_packet_n) begin
+      rs_state_n = RS_REQ;
+    end
+
+    // SEARCH ISSUE
+    searching = search_req_n | srch_wait_n;
+    e0_can    = entry_n[0].valid & ~entry_n[0].rs_bound
+              & ((entry_n[0].stage == 1'b0) | entry_n[0].draw_needed
+                 | f2_ready(entry_n[0].is_current, entry_n[0].f2_need_read, entry_n[0].f2_count, cap_count_n, entry_n[0].len2 ? 2'd2 : 2'd1) & ~(entry_n[0].is_current ? cap_end_n : entry_n[0].f2_end));
+    e0_header = entry_n[0].stage
+              ? (entry_n[0].is_current ? header_value(entry_n[0].len2, cap_first_n, cap_second_n) : entry_n[0].f2)
+              : entry_n[0].f1;
+    if (!searching && !rq_valid_n[1]) begin
+      if (e0_can) begin
+        search_req_n    = 1'b1;
+        search_draw_n   = entry_n[0].draw_needed;
+        search_header_n = e0_header;
+        srch_owner_rs_n = 1'b0;
+      end else if (rs_state_n == RS_REQ) begin
+        search_req_n    = 1'b1;
+        search_draw_n   = 1'b1;
+        search_header_n = '0;
+        srch_owner_rs_n = 1'b1;
+        rs_state_n      = RS_RUN;
+      end
+    end
+
+    // DROP EVENTS
+    // Two drops can fall in one cycle, one from a search result and one from the stream, and the
+    // second is sent a cycle later.
+    begin
+      logic [2:0] drops;
+      drops = {1'b0, drop_backlog} + {2'b00, drop_result} + {2'b00, drop_stream};
+      ev_drop_n = drops != 3'd0;
+      drop_backlog_n = (drops == 3'd0) ? 2'd0 : 2'(drops - 3'd1);
+    end
+
+    // BACK READS
+    free_slots = {1'b0, ~entry_n[0].valid} + {1'b0, ~entry_n[1].valid};
+    back_busy  = back_req_n | bk_wait_n;
+    if (!back_busy) begin
+      if (entry_n[0].valid && entry_n[0].stage && entry_n[0].f2_need_read && !entry_n[0].await_addr) begin
+        back_req_n   = 1'b1;
+        back_addr_n  = entry_n[0].addr + 7'd1;
+        bk_purpose_n = BACK_F2;
+      end else if (defer_count_n != 7'd0 && defer_next_valid_n && free_slots != 2'd0 && !defer_await_n && !rq_valid_n[0]
+                   && !(rs_bound_deferred_n && rs_bound_addr_n == defer_next_n)) begin
+        back_req_n   = 1'b1;
+        back_addr_n  = defer_next_n;
+        bk_purpose_n = BACK_FILL;
+      end else if (walk_active_n) begin
+        back_req_n   = 1'b1;
+        back_addr_n  = walk_addr_n;
+        bk_purpose_n = BACK_WALK;
+      end
+    end
+  end
+
+  // REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_active       <= 1'b0;
+      in_packet         <= 1'b0;
+      hdr_wait          <= 1'b0;
+      hdr_first         <= '0;
+      header_done       <= 1'b0;
+      cap_first         <= '0;
+      cap_second        <= '0;
+      cap_count         <= '0;
+      cap_end           <= 1'b0;
+      cap_len2          <= 1'b0;
+      cur_stale         <= 1'b1;
+      cur_pw_addr       <= '0;
+      pf_valid          <= '0;
+      pf_word           <= '0;
+      pf_data[0]        <= '0;
+      pf_data[1]        <= '0;
+      entry[0]          <= '0;
+      entry[1]          <= '0;
+      search_req        <= 1'b0;
+      search_draw       <= 1'b0;
+      search_header     <= '0;
+      srch_wait         <= 1'b0;
+      srch_owner_rs     <= 1'b0;
+      rs_state          <= RS_EMPTY;
+      rs_void           <= 1'b0;
+      rs_bound          <= 1'b0;
+      rs_bound_deferred <= 1'b0;
+      rs_await          <= 1'b0;
+      rs_bound_addr     <= '0;
+      rs_value          <= '0;
+      rs_drop           <= 1'b0;
+      rs_discard        <= 1'b0;
+      rs_term           <= 1'b0;
+      rs_port           <= '0;
+      defer_count       <= '0;
+      defer_next_valid  <= 1'b0;
+      defer_next        <= '0;
+      defer_await       <= 1'b0;
+      walk_active       <= 1'b0;
+      walk_pw           <= 1'b0;
+      walk_addr         <= '0;
+      back_req          <= 1'b0;
+      back_addr         <= '0;
+      bk_wait           <= 1'b0;
+      bk_purpose        <= '0;
+      rq_valid          <= '0;
+      rq_addr[0]        <= '0;
+      rq_addr[1]        <= '0;
+      rq_data[0]        <= '0;
+      rq_data[1]        <= '0;
+      rq_mask[0]        <= '0;
+      rq_mask[1]        <= '0;
+      ev_drop           <= 1'b0;
+      drop_backlog      <= '0;
+      credit_used       <= 1'b0;
+      link_start        <= 1'b0;
+      link_stop         <= 1'b0;
+    end else begin
+      link_active       <= link_active_n;
+      in_packet         <= in_packet_n;
+      hdr_wait          <= hdr_wait_n;
+      hdr_first         <= hdr_first_n;
+      header_done       <= header_done_n;
+      cap_first         <= cap_first_n;
+      cap_second        <= cap_second_n;
+      cap_count         <= cap_count_n;
+      cap_end           <= cap_end_n;
+      cap_len2          <= cap_len2_n;
+      cur_stale         <= cur_stale_n;
+      cur_pw_addr       <= cur_pw_addr_n;
+      pf_valid          <= pf_valid_n;
+      pf_word           <= pf_word_n;
+      pf_data[0]        <= pf_data_n[0];
+      pf_data[1]        <= pf_data_n[1];
+      entry[0]          <= entry_n[0];
+      entry[1]          <= entry_n[1];
+      search_req        <= search_req_n;
+      search_draw       <= search_draw_n;
+      search_header     <= search_header_n;
+      srch_wait         <= srch_wait_n;
+      srch_owner_rs     <= srch_owner_rs_n;
+      rs_state          <= rs_state_n;
+      rs_void           <= rs_void_n;
+      rs_bound          <= rs_bound_n;
+      rs_bound_deferred <= rs_bound_deferred_n;
+      rs_await          <= rs_await_n;
+      rs_bound_addr     <= rs_bound_addr_n;
+      rs_value          <= rs_value_n;
+      rs_drop           <= rs_drop_n;
+      rs_discard        <= rs_discard_n;
+      rs_term           <= rs_term_n;
+      rs_port           <= rs_port_n;
+      defer_count       <= defer_count_n;
+      defer_next_valid  <= defer_next_valid_n;
+      defer_next        <= defer_next_n;
+      defer_await       <= defer_await_n;
+      walk_active       <= walk_active_n;
+      walk_pw           <= walk_pw_n;
+      walk_addr         <= walk_addr_n;
+      back_req          <= back_req_n;
+      back_addr         <= back_addr_n;
+      bk_wait           <= bk_wait_n;
+      bk_purpose        <= bk_purpose_n;
+      rq_valid          <= rq_valid_n;
+      rq_addr[0]        <= rq_addr_n[0];
+      rq_addr[1]        <= rq_addr_n[1];
+      rq_data[0]        <= rq_data_n[0];
+      rq_data[1]        <= rq_data_n[1];
+      rq_mask[0]        <= rq_mask_n[0];
+      rq_mask[1]        <= rq_mask_n[1];
+      ev_drop           <= ev_drop_n;
+      drop_backlog      <= drop_backlog_n;
+      credit_used       <= credit_used_n;
+      link_start        <= link_start_n;
+      link_stop         <= link_stop_n;
+    end
+  end
+
+  // CLOCK GATE
+  // The cfg_changed term reaches the latch of the port's clock gate in the same cycle, so a held draw
+  // sees the pulse even while the port is otherwise idle.
+  assign hdr_busy = pf_valid[0] | entry[0].valid | entry[1].valid | search_req | srch_wait
+                  | (rs_state == RS_REQ) | (rs_state == RS_RUN) | back_req | bk_wait | walk_active
+                  | (defer_count != 7'd0) | rq_valid[0] | ev_drop | (drop_backlog != 2'd0) | credit_used | link_start | link_stop
+                  | (cfg_changed & (rs_state == RS_HELD))
+                  | ((rs_state == RS_EMPTY) & random_en & link_active & ~in_packet);
+
 endmodule
