@@ -679,7 +679,7 @@ module buf_tb;
       e.random_prefix = 1'b1;
       ref_route(prefix_lo, invalid, out_port, discard);
       e.out_port = out_port;
-      if (broken && test_name == "random_keep") begin
+      if (broken && (test_name == "random_keep" || test_name == "random_keep2")) begin
         e.prefix_hi = prefix_lo;
       end
       foreach (bytes[k]) begin
