@@ -98,6 +98,7 @@ module lamoni_core
   logic [NPORTS-1:0][PORT_W-1:0] lock_input;
   logic [NPORTS-1:0]             xo_valid;
   logic [NPORTS-1:0][TOK_W-1:0]  xo_tok;
+  logic [NPORTS-1:0]             xo_end;
   logic [NPORTS-1:0]             out_ready;
   logic [NPORTS-1:0]             out_wanted;
   logic                          arb_busy;
@@ -495,8 +496,7 @@ module lamoni_core
     .req_port   (req_port),
     .grant      (grant),
     .grant_port (grant_port),
-    .xo_valid   (xo_valid),
-    .xo_tok     (xo_tok),
+    .xo_end     (xo_end),
     .lock_valid (lock_valid),
     .lock_input (lock_input),
     .out_wanted (out_wanted),
@@ -515,7 +515,8 @@ module lamoni_core
     .grant_port (grant_port),
     .out_ready  (out_ready),
     .xo_valid   (xo_valid),
-    .xo_tok     (xo_tok)
+    .xo_tok     (xo_tok),
+    .xo_end     (xo_end)
   );
 
   // REGISTER PORT

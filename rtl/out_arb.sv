@@ -12,8 +12,7 @@ module out_arb
   output logic [NPORTS-1:0][PORT_W-1:0]  grant_port,   // output held by each input
 
   // CROSSBAR OUTPUT REGISTERS
-  input  logic [NPORTS-1:0]              xo_valid,
-  input  logic [NPORTS-1:0][TOK_W-1:0]   xo_tok,
+  input  logic [NPORTS-1:0]              xo_end,       // holds an end token
 
   // LOCK STATE
   output logic [NPORTS-1:0]              lock_valid,
@@ -49,15 +48,6 @@ module out_arb
 
   assign eligible = req_valid_q & ~grant_q & ~grant_prev;
 
-  // END TOKEN AT EACH OUTPUT
-  logic [NPORTS-1:0] end_seen;
-
-  always_comb begin
-    for (int k = 0; k < NPORTS; k++) begin
-      end_seen[k] = xo_valid[k] & xo_tok[k][8] & (xo_tok[k][7:2] == 6'd0) & ~(xo_tok[k][1] & xo_tok[k][0]);
-    end
-  end
-
   // PER-OUTPUT ARBITERS
   // An output arbitrates only while it is free, so a pick is always a grant.
   logic [NPORTS-1:0]             locked_q;
@@ -78,7 +68,7 @@ module out_arb
       end
     end
 
-    assign release_now[k] = locked_q[k] & end_seen[k];
+    assign release_now[k] = locked_q[k] & xo_end[k];
     assign free[k]        = ~locked_q[k] | release_now[k];
     assign request        = wanted_by[k] & eligible & {NPORTS{free[k]}};
 
@@ -107,8 +97,8 @@ module out_arb
   end
 
   // GRANTS PER INPUT
-  // A new grant comes from the one output that the input requests; a held
-  // grant ends when that output sees the end token.
+  // A new grant can only come from the output that the input requests. A
+  // held grant ends when its output sees the end token.
   logic [NPORTS-1:0]             grant_next;
   logic [NPORTS-1:0][PORT_W-1:0] grant_port_q;
 

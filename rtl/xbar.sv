@@ -19,7 +19,8 @@ module xbar
   // OUTPUT SIDE
   input  logic [NPORTS-1:0]              out_ready,
   output logic [NPORTS-1:0]              xo_valid,
-  output logic [NPORTS-1:0][TOK_W-1:0]   xo_tok
+  output logic [NPORTS-1:0][TOK_W-1:0]   xo_tok,
+  output logic [NPORTS-1:0]              xo_end        // xo_tok is EOP, EOM or EEP
 );
 
   // READY OF THE HELD OUTPUT
@@ -30,19 +31,25 @@ module xbar
   end
 
   // OUTPUT REGISTERS
+  // The end flag is decoded before the register, so that the release of the
+  // lock in out_arb starts from a flop and stays out of the arbiter's loop.
   for (genvar k = 0; k < NPORTS; k++) begin : g_output
     logic             valid_next;
     logic [TOK_W-1:0] tok_next;
+    logic             end_next;
 
     assign valid_next = lock_valid[k] & tok_valid[lock_input[k]];
     assign tok_next   = tok[lock_input[k]];
+    assign end_next   = valid_next & tok_next[8] & (tok_next[7:2] == 6'd0) & ~(tok_next[1] & tok_next[0]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         xo_valid[k] <= 1'b0;
+        xo_end[k]   <= 1'b0;
       end
       else begin
         xo_valid[k] <= valid_next;
+        xo_end[k]   <= end_next;
       end
     end
 

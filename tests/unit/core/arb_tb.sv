@@ -17,6 +17,7 @@ module arb_tb;
   logic [NPORTS-1:0][PORT_W-1:0] grant_port;
   logic [NPORTS-1:0]             xo_valid;
   logic [NPORTS-1:0][TOK_W-1:0]  xo_tok;
+  logic [NPORTS-1:0]             xo_end;
   logic [NPORTS-1:0]             lock_valid;
   logic [NPORTS-1:0][PORT_W-1:0] lock_input;
   logic [NPORTS-1:0]             out_wanted;
@@ -33,8 +34,7 @@ module arb_tb;
     .req_port   (req_port),
     .grant      (grant),
     .grant_port (grant_port),
-    .xo_valid   (xo_valid),
-    .xo_tok     (xo_tok),
+    .xo_end     (xo_end),
     .lock_valid (lock_valid),
     .lock_input (lock_input),
     .out_wanted (out_wanted),
@@ -53,7 +53,8 @@ module arb_tb;
     .grant_port (grant_port),
     .out_ready  (out_ready),
     .xo_valid   (xo_valid),
-    .xo_tok     (xo_tok)
+    .xo_tok     (xo_tok),
+    .xo_end     (xo_end)
   );
 
   // SOURCES
@@ -229,6 +230,10 @@ module arb_tb;
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int k = 0; k < NPORTS; k++) begin
+        if (xo_end[k] != (xo_valid[k] && (xo_tok[k] inside {TOK_EOP, TOK_EOM, TOK_EEP}))) begin
+          $display("ERROR: output %0d end flag %b with token %h valid %b", k, xo_end[k], xo_tok[k], xo_valid[k]);
+          errors++;
+        end
         if (lock_valid[k] && !grant[lock_input[k]]) begin
           $display("ERROR: output %0d locked to input %0d without its grant", k, lock_input[k]);
           errors++;

@@ -363,7 +363,7 @@ module spi_tb;
     expect_read(15'h7FFF, 32'h0, "unlisted 0x7FFF");
     expect_read(15'h001, 32'hA5A5_0F0F, "LINK_ENABLE after unlisted writes");
 
-    // An incomplete write has no effect; an incomplete read harms nothing.
+    // Cut frames: a write has no effect, and a read harms nothing.
     spi_frame({1'b1, 15'h001, 32'h0000_0000, 8'd0}, 47, m);
     expect_read(15'h001, 32'hA5A5_0F0F, "LINK_ENABLE after a 47-bit write");
     spi_frame({1'b0, 15'h000, 8'd0, 32'd0}, 20, m);
