@@ -120,6 +120,7 @@ module buf_ctrl
   logic [31:0] rb_data;
   logic [31:0] rb_mask;
 
+  logic        request;                    // registered request, cut by a flush at once
   logic        at_start;
   logic        pkt_drop;
   logic [1:0]  skip;
@@ -227,7 +228,7 @@ module buf_ctrl
         consume = 1'b1;
       end else if (pkt_drop) begin
         consume = 1'b1;
-      end else if (req_valid && grant && ready && !just_ended) begin
+      end else if (request && grant && ready && !just_ended) begin
         consume = 1'b1;
         send    = 1'b1;
       end
@@ -493,13 +494,13 @@ module buf_ctrl
       pkt_drop   <= 1'b0;
       skip       <= '0;
       just_ended <= 1'b0;
-      req_valid  <= 1'b0;
+      request    <= 1'b0;
       req_port   <= '0;
     end else if (flush_mode) begin
       at_start   <= 1'b1;
       pkt_drop   <= 1'b0;
       skip       <= '0;
-      req_valid  <= 1'b0;
+      request    <= 1'b0;
       just_ended <= eep_send;
     end else begin
       just_ended <= send & head_is_end;
@@ -508,7 +509,7 @@ module buf_ctrl
         if (hd_data[PW_DROP]) begin
           pkt_drop <= 1'b1;
         end else begin
-          req_valid <= 1'b1;
+          request   <= 1'b1;
           req_port  <= hd_data[PW_PORT +: 5];
           skip      <= hd_data[PW_DEL2] ? (hd_data[PW_LEN2] ? 2'd2 : 2'd1) : 2'd0;
         end
@@ -518,7 +519,7 @@ module buf_ctrl
         end else if (head_is_end) begin
           at_start  <= 1'b1;
           pkt_drop  <= 1'b0;
-          req_valid <= 1'b0;
+          request   <= 1'b0;
         end
       end
     end
@@ -601,7 +602,8 @@ module buf_ctrl
   end
 
   // CLOCK GATE
-  assign in_busy = hdr_busy | tail_open | (used_words != 8'd0) | wq_valid[0] | rb_valid | rd_busy | req_valid
+  assign req_valid = request & ~flush;
+  assign in_busy = hdr_busy | tail_open | (used_words != 8'd0) | wq_valid[0] | rb_valid | rd_busy | request
                  | just_ended | fct_ok | fct_req | ev_link_error | (flush & ~flush_done) | (flushing & ~flush);
 
   // random_en is taken by the word reserve above: SPARE_WORDS covers a random packet word in any mode
