@@ -50,6 +50,10 @@ module lamoni_chip (
   logic [31:0] link_rx_in;
   logic [31:0] link_tx_out;
 
+  // Every output takes the 30 mA driver. Its Liberty limit at the slow corner
+  // is 2.6 pF, against 10 pF on the links and 5 pF on spi_miso, and the
+  // 16 mA driver has only 2.1 pF.
+
   // CLOCK, RESET, TEST AND SPI PADS
   sg13g2_IOPadIn u_pad_clk_core (.iovdd(), .iovss(), .vdd(), .vss(), .pad(clk_core_pad), .p2c(clk_core_in));
   sg13g2_IOPadIn u_pad_clk_link (.iovdd(), .iovss(), .vdd(), .vss(), .pad(clk_link_pad), .p2c(clk_link_in));
@@ -59,7 +63,7 @@ module lamoni_chip (
   sg13g2_IOPadIn u_pad_spi_sck (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_sck_pad), .p2c(spi_sck_in));
   sg13g2_IOPadIn u_pad_spi_cs_n (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_cs_n_pad), .p2c(spi_cs_n_in));
   sg13g2_IOPadIn u_pad_spi_mosi (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_mosi_pad), .p2c(spi_mosi_in));
-  sg13g2_IOPadOut16mA u_pad_spi_miso (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_miso), .c2p(spi_miso_out));
+  sg13g2_IOPadOut30mA u_pad_spi_miso (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_miso), .c2p(spi_miso_out));
 
   // LINK INPUT PADS
   sg13g2_IOPadIn u_pad_link_rx_0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(link_rx_pad[0]), .p2c(link_rx_in[0]));
@@ -96,7 +100,6 @@ module lamoni_chip (
   sg13g2_IOPadIn u_pad_link_rx_31 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(link_rx_pad[31]), .p2c(link_rx_in[31]));
 
   // LINK OUTPUT PADS
-  // The 30 mA drivers are for the 10 pF board load of every link output.
   sg13g2_IOPadOut30mA u_pad_link_tx_0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(link_tx[0]), .c2p(link_tx_out[0]));
   sg13g2_IOPadOut30mA u_pad_link_tx_1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(link_tx[1]), .c2p(link_tx_out[1]));
   sg13g2_IOPadOut30mA u_pad_link_tx_2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(link_tx[2]), .c2p(link_tx_out[2]));
