@@ -274,6 +274,7 @@ module hdr_unit
     logic        new_packet;
     logic        new_entry;
     entry_t      fresh;
+    entry_t      loaded;
     logic [31:0] pw;
     logic        pw_push;
     logic        tok_push;
@@ -292,8 +293,36 @@ module hdr_unit
     logic [1:0]  free_slots;
     logic        back_busy;
     logic [6:0]  parsed_next;
+    logic [6:0]  defer_count_after_fill;
 
     // defaults
+    pop                    = 1'b0;
+    t                      = '0;
+    t_data                 = 1'b0;
+    t_end                  = 1'b0;
+    len2                   = 1'b0;
+    need                   = '0;
+    new_packet             = 1'b0;
+    new_entry              = 1'b0;
+    fresh                  = '0;
+    loaded                 = '0;
+    pw                     = '0;
+    pw_push                = 1'b0;
+    tok_push               = 1'b0;
+    route_taken_direct     = 1'b0;
+    push_route             = 1'b0;
+    push_route_addr        = '0;
+    push_route_data        = '0;
+    push_route_mask        = '0;
+    done_e0                = 1'b0;
+    done_rs                = 1'b0;
+    searching              = 1'b0;
+    e0_can                 = 1'b0;
+    e0_header              = '0;
+    free_slots             = '0;
+    back_busy              = 1'b0;
+    parsed_next            = '0;
+    defer_count_after_fill = '0;
     link_active_n       = link_active;
     in_packet_n         = in_packet;
     hdr_wait_n          = hdr_wait;
@@ -526,7 +555,7 @@ module hdr_unit
       bk_wait_n = 1'b0;
       case (bk_purpose)
         BACK_FILL: begin
-          defer_count_n      = defer_count_n - 7'd1;
+          defer_count_n      = defer_count - 7'd1;
           defer_next_valid_n = 1'b0;
           if (defer_count != 7'd1) begin
             walk_active_n = 1'b1;
@@ -534,20 +563,20 @@ module hdr_unit
             walk_addr_n   = defer_next + 7'd1;
           end
           if (!back_data[PW_FILLED]) begin
-            fresh              = '0;
-            fresh.valid        = 1'b1;
-            fresh.addr         = defer_next;
-            fresh.len2         = back_data[PW_LEN2];
-            fresh.f1           = header_value(back_data[PW_LEN2], back_data[7:0], back_data[15:8]);
-            fresh.stage        = back_data[PW_DEL1];
-            fresh.draw_needed  = back_data[PW_DRAW];
-            fresh.late_f1      = back_data[PW_DRAW];
-            fresh.is_current   = ~cur_stale & (cur_pw_addr == defer_next);
-            fresh.f2_need_read = ~fresh.is_current;
+            loaded              = '0;
+            loaded.valid        = 1'b1;
+            loaded.addr         = defer_next;
+            loaded.len2         = back_data[PW_LEN2];
+            loaded.f1           = header_value(back_data[PW_LEN2], back_data[7:0], back_data[15:8]);
+            loaded.stage        = back_data[PW_DEL1];
+            loaded.draw_needed  = back_data[PW_DRAW];
+            loaded.late_f1      = back_data[PW_DRAW];
+            loaded.is_current   = ~cur_stale & (cur_pw_addr == defer_next);
+            loaded.f2_need_read = ~loaded.is_current;
             if (!entry_n[0].valid) begin
-              entry_n[0] = fresh;
+              entry_n[0] = loaded;
             end else begin
-              entry_n[1] = fresh;
+              entry_n[1] = loaded;
             end
           end
         end
@@ -723,6 +752,7 @@ module hdr_unit
     end
 
     // NEW ENTRY PLACEMENT
+    defer_count_after_fill = defer_count_n;
     if (new_entry) begin
       fresh.valid      = 1'b1;
       fresh.await_addr = 1'b1;
@@ -738,7 +768,7 @@ module hdr_unit
         if (defer_count_n == 7'd0 && !walk_active_n && !defer_next_valid_n) begin
           defer_await_n = 1'b1;
         end
-        defer_count_n = defer_count_n + 7'd1;
+        defer_count_n = defer_count_after_fill + 7'd1;
         if (fresh.rs_bound) begin
           rs_bound_deferred_n = 1'b1;
         end
