@@ -56,11 +56,14 @@ module cdc_fifo #(
     return (addr == ADDR_W'(DEPTH - 1)) ? '0 : addr + 1'b1;
   endfunction
 
+  // CROSSING POINTERS
+  logic [PTR_W-1:0]  wr_gray_q;
+  logic [PTR_W-1:0]  rd_gray_q;
+
   // WRITE SIDE
   logic [WIDTH-1:0]  mem [DEPTH];
   logic [PTR_W-1:0]  wr_index;
   logic [ADDR_W-1:0] wr_addr;
-  logic [PTR_W-1:0]  wr_gray_q;
   logic [PTR_W-1:0]  rd_gray_wr;
   logic [PTR_W-1:0]  rd_index_wr;
   logic [PTR_W-1:0]  used_wr;
@@ -104,7 +107,6 @@ module cdc_fifo #(
   // READ SIDE
   logic [PTR_W-1:0]  rd_index;
   logic [ADDR_W-1:0] rd_addr;
-  logic [PTR_W-1:0]  rd_gray_q;
   logic [PTR_W-1:0]  wr_gray_rd;
 
   sync_2ff #(.WIDTH(PTR_W)) u_wr_ptr_sync (

@@ -226,7 +226,7 @@ module link_rx #(
       ones_seen_q  <= 1'b0;
       drained_q    <= '0;
       ones_q       <= '0;
-      bits_q       <= '1;
+      bits_q       <= '0;
     end else begin
       state_q  <= state_next;
       link_run <= (state_next == ST_RUN);

@@ -88,13 +88,19 @@ if want out_ctrl; then
   done
 fi
 
+loop_depths=${LOOP_DEPTHS:-2 4 5 6}
+loop_tests=${LOOP_TESTS:-startup data credit quiet errors eep disable restart throughput latency}
 if want loop; then
-  for depth in 2 4 5 6; do
+  for depth in $loop_depths; do
     if build_bench loop_$depth tb_link_loop $depth "$here/port_slice.sv" "$here/tb_link_loop.sv"; then
-      for test in startup data credit quiet errors eep disable restart throughput; do
-        run_bench loop_$depth tb_link_loop +TEST=$test
+      for test in $loop_tests; do
+        if [ "$test" = latency ]; then
+          # a link clock 1.5% slow sweeps the phase between the two clocks
+          run_bench loop_$depth tb_link_loop +TEST=latency +LINK_PS=25370
+        else
+          run_bench loop_$depth tb_link_loop +TEST=$test
+        fi
       done
-      run_bench loop_$depth tb_link_loop +TEST=latency +LINK_PS=25370
     fi
   done
 fi

@@ -88,6 +88,7 @@ module tb_port_reset;
   logic last_core_rst_n = 1'b0;
   logic last_enable     = 1'b0;
   logic last_flush_done = 1'b0;
+  logic last_ack        = 1'b0;
 
   always @(posedge clk) begin
     if (core_rst_n && !test_mode) begin
@@ -103,6 +104,7 @@ module tb_port_reset;
       end
       if (last_core_rst_n && !port_core_rst_n) begin
         core_resets++;
+        if (!last_ack) fail("core side reset before the link side acknowledged");
       end
       if (!last_enable && !flush) begin
         fail("flush low one cycle after enable was clear");
@@ -112,6 +114,7 @@ module tb_port_reset;
     last_core_rst_n = port_core_rst_n;
     last_enable     = enable;
     last_flush_done = flush_done;
+    last_ack        = link_rst_ack;
   end
 
   logic last_link_rst_n = 1'b0;
