@@ -79,6 +79,8 @@ module buf_ctrl
   localparam int WORDS       = QUEUE_WORDS;
   localparam int CREDIT_MAX  = 56;
   localparam int SPARE_WORDS = 2;            // own EEP and a random packet word
+  localparam logic [31:0] ROUTE_MASK  = 32'h03FE_0000;
+  localparam logic [31:0] HEADER_MASK = 32'h0801_FFFF;
 
   function automatic logic is_end(input logic [8:0] t);
     is_end = t[8] & (t[7:2] == 6'd0) & (t[1:0] != 2'd3);
@@ -117,7 +119,8 @@ module buf_ctrl
 
   logic        rb_valid;
   logic [6:0]  rb_addr;
-  logic [31:0] rb_data;
+  logic [25:0] rb_data;
+  logic        rb_header;                  // the write carries the header bytes too
   logic [31:0] rb_mask;
 
   logic        request;                    // registered request, cut by a flush at once
@@ -136,6 +139,7 @@ module buf_ctrl
   logic route_in;
 
   assign flush_mode = flush | flushing;
+  assign rb_mask    = ROUTE_MASK | (rb_header ? HEADER_MASK : 32'd0);
   assign pw_in      = word_valid & ~flush_mode;
   assign tok_in     = push_valid & ~flush_mode;
   assign route_in   = route_valid & ~flush_mode & ~rb_valid;
@@ -183,7 +187,7 @@ module buf_ctrl
   always_comb begin
     landing_data = rd_data;
     if (rb_valid && (rb_addr == rd_addr_q)) begin
-      landing_data = (landing_data & ~rb_mask) | (rb_data & rb_mask);
+      landing_data = (landing_data & ~rb_mask) | ({6'd0, rb_data} & rb_mask);
     end
     if (route_in && (route_addr == rd_addr_q)) begin
       landing_data = (landing_data & ~route_mask) | (route_data & route_mask);
@@ -247,7 +251,7 @@ module buf_ctrl
   assign rb_blocked = head_wait_read & (rd_addr_q == rb_addr);
   assign wr_req     = ~flush_mode & (wq_valid[0] | (rb_valid & ~rb_blocked));
   assign wr_addr    = wq_valid[0] ? wq_addr[0] : rb_addr;
-  assign wr_data    = wq_valid[0] ? wq_data[0] : rb_data;
+  assign wr_data    = wq_valid[0] ? wq_data[0] : {6'd0, rb_data};
   assign wr_mask    = wq_valid[0] ? 32'hFFFF_FFFF : rb_mask;
   assign wq_write   = wr_take & wr_req & wq_valid[0];
   assign rb_write   = wr_take & wr_req & ~wq_valid[0];
@@ -369,17 +373,17 @@ module buf_ctrl
   // ROUTE BUFFER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rb_valid <= 1'b0;
-      rb_addr  <= '0;
-      rb_data  <= '0;
-      rb_mask  <= '0;
+      rb_valid  <= 1'b0;
+      rb_addr   <= '0;
+      rb_data   <= '0;
+      rb_header <= 1'b0;
     end else if (flush_mode) begin
       rb_valid <= 1'b0;
     end else if (route_in) begin
-      rb_valid <= 1'b1;
-      rb_addr  <= route_addr;
-      rb_data  <= route_data;
-      rb_mask  <= route_mask;
+      rb_valid  <= 1'b1;
+      rb_addr   <= route_addr;
+      rb_data   <= route_data[25:0];
+      rb_header <= route_mask[0];
     end else if (rb_write) begin
       rb_valid <= 1'b0;
     end

@@ -126,7 +126,8 @@ module hdr_unit
 
   logic [1:0]  pf_valid;
   logic [1:0]  pf_word;
-  logic [31:0] pf_data [2];
+  logic [31:0] pf_data;                      // first entry: packet word or token
+  logic [8:0]  pf_tok;                       // second entry: always a token
 
   entry_t      entry [2];
 
@@ -158,8 +159,8 @@ module hdr_unit
 
   logic [1:0]  rq_valid;
   logic [6:0]  rq_addr [2];
-  logic [31:0] rq_data [2];
-  logic [31:0] rq_mask [2];
+  logic [25:0] rq_data [2];
+  logic [1:0]  rq_header;                    // the write carries the header bytes too
 
   // NEXT STATE
   logic        link_active_n;
@@ -176,7 +177,8 @@ module hdr_unit
   logic [6:0]  cur_pw_addr_n;
   logic [1:0]  pf_valid_n;
   logic [1:0]  pf_word_n;
-  logic [31:0] pf_data_n [2];
+  logic [31:0] pf_data_n;
+  logic [8:0]  pf_tok_n;
   entry_t      entry_n [2];
   logic        search_req_n;
   logic        search_draw_n;
@@ -207,8 +209,8 @@ module hdr_unit
   logic [1:0]  bk_purpose_n;
   logic [1:0]  rq_valid_n;
   logic [6:0]  rq_addr_n [2];
-  logic [31:0] rq_data_n [2];
-  logic [31:0] rq_mask_n [2];
+  logic [25:0] rq_data_n [2];
+  logic [1:0]  rq_header_n;
   logic        ev_drop_n;
   logic [1:0]  drop_backlog;
   logic [1:0]  drop_backlog_n;
@@ -226,14 +228,14 @@ module hdr_unit
 
   assign route_valid = rq_valid[0] | new_route;
   assign route_addr  = rq_valid[0] ? rq_addr[0] : new_route_addr;
-  assign route_data  = rq_valid[0] ? rq_data[0] : new_route_data;
-  assign route_mask  = rq_valid[0] ? rq_mask[0] : new_route_mask;
+  assign route_data  = rq_valid[0] ? {6'd0, rq_data[0]} : new_route_data;
+  assign route_mask  = rq_valid[0] ? (ROUTE_MASK | (rq_header[0] ? HEADER_MASK : 32'd0)) : new_route_mask;
 
   // PUSH FIFO OUTPUT
   assign word_valid = pf_valid[0] & pf_word[0];
   assign push_valid = pf_valid[0] & ~pf_word[0];
-  assign word_data  = pf_data[0];
-  assign push_tok   = pf_data[0][8:0];
+  assign word_data  = pf_data;
+  assign push_tok   = pf_data[8:0];
 
   // RECEIVE POP
   assign rx_pop = rx_valid & ~pf_valid[1];
@@ -337,8 +339,8 @@ module hdr_unit
     cur_pw_addr_n       = cur_pw_addr;
     pf_valid_n          = pf_valid;
     pf_word_n           = pf_word;
-    pf_data_n[0]        = pf_data[0];
-    pf_data_n[1]        = pf_data[1];
+    pf_data_n           = pf_data;
+    pf_tok_n            = pf_tok;
     entry_n[0]          = entry[0];
     entry_n[1]          = entry[1];
     search_req_n        = search_req & ~search_ack;
@@ -373,8 +375,7 @@ module hdr_unit
     rq_addr_n[1]        = rq_addr[1];
     rq_data_n[0]        = rq_data[0];
     rq_data_n[1]        = rq_data[1];
-    rq_mask_n[0]        = rq_mask[0];
-    rq_mask_n[1]        = rq_mask[1];
+    rq_header_n         = rq_header;
     ev_drop_n           = 1'b0;
     drop_result         = 1'b0;
     drop_stream         = 1'b0;
@@ -390,9 +391,9 @@ module hdr_unit
 
     // PUSH FIFO DRAIN
     if (pf_valid[0]) begin
-      pf_valid_n   = {1'b0, pf_valid[1]};
-      pf_word_n    = {1'b0, pf_word[1]};
-      pf_data_n[0] = pf_data[1];
+      pf_valid_n = {1'b0, pf_valid[1]};
+      pf_word_n  = 2'b00;
+      pf_data_n  = {23'd0, pf_tok};
     end
 
     // PACKET WORD ADDRESS
@@ -420,9 +421,9 @@ module hdr_unit
     route_taken_direct = 1'b0;
     if (route_take && rq_valid[0]) begin
       rq_valid_n   = {1'b0, rq_valid[1]};
-      rq_addr_n[0] = rq_addr[1];
-      rq_data_n[0] = rq_data[1];
-      rq_mask_n[0] = rq_mask[1];
+      rq_addr_n[0]   = rq_addr[1];
+      rq_data_n[0]   = rq_data[1];
+      rq_header_n[0] = rq_header[1];
     end
 
     // SEARCH RESULTS
@@ -529,15 +530,15 @@ module hdr_unit
       end
       if (!route_taken_direct) begin
         if (!rq_valid_n[0]) begin
-          rq_valid_n[0] = 1'b1;
-          rq_addr_n[0]  = push_route_addr;
-          rq_data_n[0]  = push_route_data;
-          rq_mask_n[0]  = push_route_mask;
+          rq_valid_n[0]  = 1'b1;
+          rq_addr_n[0]   = push_route_addr;
+          rq_data_n[0]   = push_route_data[25:0];
+          rq_header_n[0] = push_route_mask[0];
         end else begin
-          rq_valid_n[1] = 1'b1;
-          rq_addr_n[1]  = push_route_addr;
-          rq_data_n[1]  = push_route_data;
-          rq_mask_n[1]  = push_route_mask;
+          rq_valid_n[1]  = 1'b1;
+          rq_addr_n[1]   = push_route_addr;
+          rq_data_n[1]   = push_route_data[25:0];
+          rq_header_n[1] = push_route_mask[0];
         end
       end
     end
@@ -783,12 +784,15 @@ module hdr_unit
     if (pw_push) begin
       pf_valid_n[0] = 1'b1;
       pf_word_n[0]  = 1'b1;
-      pf_data_n[0]  = pw;
+      pf_data_n     = pw;
     end
-    if (tok_push) begin
-      pf_valid_n[pw_push ? 1 : 0] = 1'b1;
-      pf_word_n[pw_push ? 1 : 0]  = 1'b0;
-      pf_data_n[pw_push ? 1 : 0]  = {23'd0, t};
+    if (tok_push && pw_push) begin
+      pf_valid_n[1] = 1'b1;
+      pf_tok_n      = t;
+    end else if (tok_push) begin
+      pf_valid_n[0] = 1'b1;
+      pf_word_n[0]  = 1'b0;
+      pf_data_n     = {23'd0, t};
     end
 
     // RANDOM DRAW REQUEST
@@ -867,8 +871,8 @@ module hdr_unit
       cur_pw_addr       <= '0;
       pf_valid          <= '0;
       pf_word           <= '0;
-      pf_data[0]        <= '0;
-      pf_data[1]        <= '0;
+      pf_data           <= '0;
+      pf_tok            <= '0;
       entry[0]          <= '0;
       entry[1]          <= '0;
       search_req        <= 1'b0;
@@ -903,8 +907,7 @@ module hdr_unit
       rq_addr[1]        <= '0;
       rq_data[0]        <= '0;
       rq_data[1]        <= '0;
-      rq_mask[0]        <= '0;
-      rq_mask[1]        <= '0;
+      rq_header         <= '0;
       ev_drop           <= 1'b0;
       drop_backlog      <= '0;
       credit_used       <= 1'b0;
@@ -925,8 +928,8 @@ module hdr_unit
       cur_pw_addr       <= cur_pw_addr_n;
       pf_valid          <= pf_valid_n;
       pf_word           <= pf_word_n;
-      pf_data[0]        <= pf_data_n[0];
-      pf_data[1]        <= pf_data_n[1];
+      pf_data           <= pf_data_n;
+      pf_tok            <= pf_tok_n;
       entry[0]          <= entry_n[0];
       entry[1]          <= entry_n[1];
       search_req        <= search_req_n;
@@ -961,8 +964,7 @@ module hdr_unit
       rq_addr[1]        <= rq_addr_n[1];
       rq_data[0]        <= rq_data_n[0];
       rq_data[1]        <= rq_data_n[1];
-      rq_mask[0]        <= rq_mask_n[0];
-      rq_mask[1]        <= rq_mask_n[1];
+      rq_header         <= rq_header_n;
       ev_drop           <= ev_drop_n;
       drop_backlog      <= drop_backlog_n;
       credit_used       <= credit_used_n;
