@@ -177,7 +177,7 @@ module chip_tb;
 
     fork
       begin
-        #3ms;
+        #6ms;
         $display("ERROR: watchdog");
         $display("TEST FAIL chip_tb");
         $finish;
@@ -275,6 +275,101 @@ module chip_tb;
     queue(2, '{9'h005, 9'h0DE, 9'h0AD, 9'h100});
     expect_tokens(1, '{9'h0DE, 9'h0AD, 9'h100}, "packet to terminal output 5");
 
+    // Output 5 disabled in mid-packet: the rest is discarded and counted, and
+    // the output works again once enabled.
+    spi_write(15'h002, 32'h0);
+    packet = '{9'h005};
+    for (int i = 0; i < 120; i++) begin
+      packet.push_back(9'(i));
+    end
+    packet.push_back(9'h100);
+    queue(0, packet);
+    wait (g_end[1].u_end.received.size() >= 20);
+    g_end[1].u_end.tolerate = 1'b1;
+    spi_write(15'h001, 32'h0010_0001);
+    wait (g_end[0].u_end.send_queue.size() == 0);
+    repeat (2000) @(posedge clk_core);
+    check(g_end[1].u_end.received.size() < 122, "output 5 sent the whole packet though disabled");
+    expect_read(15'h00C, 32'd1, "DISCARDS after disabling output 5 in mid-packet");
+    expect_read(15'h025, 32'h9, "PORT_STATUS 5: link up seen, discard seen");
+    g_end[1].u_end.received.delete();
+    g_end[1].u_end.tolerate = 1'b0;
+    spi_write(15'h001, 32'h0010_0021);
+    polls = 0;
+    do begin
+      spi_read(15'h008, data);
+      polls++;
+    end while (data != 32'h0010_0021 && polls < 40);
+    check(data == 32'h0010_0021, "link 5 in RUN again");
+    queue(0, '{9'h005, 9'h0C1, 9'h0C2, 9'h101});
+    expect_tokens(1, '{9'h005, 9'h0C1, 9'h0C2, 9'h101}, "packet to output 5 after its restart");
+
+    // Input 20 disabled in mid-packet: its output ends the packet with EEP.
+    packet = '{9'h000};
+    for (int i = 0; i < 120; i++) begin
+      packet.push_back(9'(8'h80 ^ 8'(i)));
+    end
+    packet.push_back(9'h100);
+    queue(2, packet);
+    wait (g_end[0].u_end.received.size() >= 20);
+    g_end[2].u_end.tolerate = 1'b1;
+    spi_write(15'h001, 32'h0000_0021);
+    repeat (4000) @(posedge clk_core);
+    g_end[2].u_end.send_queue.delete();
+    begin
+      int n;
+      n = g_end[0].u_end.received.size();
+      check(n < 122 && n >= 21, "output 0 got part of the packet of input 20");
+      if (n > 0) begin
+        check(g_end[0].u_end.received[n - 1] == 9'h102, "packet of the disabled input 20 ends with EEP");
+      end
+    end
+    g_end[0].u_end.received.delete();
+    g_end[2].u_end.tolerate = 1'b0;
+    spi_write(15'h001, 32'h0010_0021);
+    polls = 0;
+    do begin
+      spi_read(15'h008, data);
+      polls++;
+    end while (data != 32'h0010_0021 && polls < 40);
+    check(data == 32'h0010_0021, "link 20 in RUN again");
+
+    // A parity error on input 20 in mid-packet: counted, EEP at the output,
+    // and the link restarts.
+    spi_write(15'h00A, 32'h0);
+    packet = '{9'h000};
+    for (int i = 0; i < 60; i++) begin
+      packet.push_back(9'(8'h33 ^ 8'(i)));
+    end
+    packet.push_back(9'h100);
+    g_end[2].u_end.restarts = 0;
+    queue(2, packet);
+    wait (g_end[0].u_end.received.size() >= 10);
+    g_end[2].u_end.tolerate = 1'b1;
+    g_end[2].u_end.bad_parity = 1'b1;
+    wait (g_end[2].u_end.restarts > 0);
+    g_end[2].u_end.send_queue.delete();
+    repeat (4000) @(posedge clk_core);
+    begin
+      int n;
+      n = g_end[0].u_end.received.size();
+      if (n > 0) begin
+        check(g_end[0].u_end.received[n - 1] == 9'h102, "packet cut by a parity error ends with EEP");
+      end
+    end
+    expect_read(15'h00A, 32'd1, "ERRORS after one parity error");
+    expect_read(15'h034, 32'h3, "PORT_STATUS 20: link up, error seen");
+    g_end[0].u_end.received.delete();
+    g_end[2].u_end.tolerate = 1'b0;
+    polls = 0;
+    do begin
+      spi_read(15'h008, data);
+      polls++;
+    end while (data != 32'h0010_0021 && polls < 40);
+    check(data == 32'h0010_0021, "link 20 in RUN after the error");
+    queue(2, '{9'h000, 9'h0E1, 9'h100});
+    expect_tokens(0, '{9'h000, 9'h0E1, 9'h100}, "packet from input 20 after its restart");
+
     for (int n = 0; n < NEND; n++) begin
       int e;
       case (n)
@@ -284,8 +379,8 @@ module chip_tb;
       endcase
       errors += e;
     end
-    expect_read(15'h00A, 32'd0, "ERRORS");
-    expect_read(15'h00C, 32'd0, "DISCARDS");
+    expect_read(15'h00A, 32'd1, "ERRORS at the end");
+    expect_read(15'h00C, 32'd1, "DISCARDS at the end");
 
     if (errors == 0) begin
       $display("TEST PASS chip_tb");

@@ -13,6 +13,9 @@ module link_end (
   state_t state = S_DISABLED;
   int     errors = 0;
   int     port = -1;
+  bit     tolerate = 1'b0;                        // line faults expected: restart without an error
+  bit     bad_parity = 1'b0;                      // send the next data token with wrong parity
+  int     restarts = 0;
 
   // Tokens to send and tokens received, 9-bit core form.
   logic [8:0] send_queue [$];
@@ -54,8 +57,10 @@ module link_end (
   endfunction
 
   task automatic link_error(string what);
-    $display("ERROR: far end of port %0d: %s", port, what);
-    errors++;
+    if (!tolerate) begin
+      $display("ERROR: far end of port %0d: %s", port, what);
+      errors++;
+    end
   endtask
 
   task automatic got_token(logic [8:0] value);
@@ -169,6 +174,7 @@ module link_end (
           state = S_HIGH;
           high_bits = 0;
           ones_seen = 1'b0;
+          restarts++;
         end
         else if (quiet) begin
           if (b) begin
@@ -219,6 +225,10 @@ module link_end (
             if (!t[8]) begin
               tx_bits = data_bits(t[7:0]);
               tx_left = 10;
+              if (bad_parity) begin
+                tx_bits[0] = ~tx_bits[0];
+                bad_parity = 1'b0;
+              end
             end
             else if (t == 9'h102) begin
               // ESC EOP
