@@ -640,6 +640,148 @@ task automatic test_idle();
   final_checks();
 endtask
 
+// Table access against a constant search load: each access is served within one search time.
+task automatic test_table_busy();
+  int bytes [$];
+  int start;
+  int wait_cycles;
+  int worst;
+  int search_start [NIN];
+  int search_worst;
+  for (int j = 0; j < 64; j++) begin
+    table_write(j, 4 * (j + 1) - 1, $urandom_range(0, NOUT - 1), 1'b0);
+  end
+  start_links(NIN);
+  for (int n = 0; n < 60; n++) begin
+    for (int i = 0; i < NIN; i++) begin
+      bytes.delete();
+      bytes.push_back($urandom_range(0, 255));
+      send_packet(i, bytes, TOK_EOP, 0, 0, 0);
+    end
+  end
+  repeat (300) @(posedge clk);
+  worst = 0;
+  for (int n = 0; n < 40; n++) begin
+    @(negedge clk);
+    tbl_req  = 1'b1;
+    tbl_we   = 1'b0;
+    tbl_addr = 6'($urandom_range(0, 63));
+    start = cycle;
+    do @(posedge clk); while (!tbl_ack);
+    wait_cycles = cycle - start;
+    if (tbl_rdata != {ref_discard[tbl_addr], 5'(ref_port[tbl_addr]), 16'(ref_limit[tbl_addr])}) begin
+      fail($sformatf("table read of entry %0d under load gave %h", tbl_addr, tbl_rdata));
+    end
+    if (wait_cycles > worst) begin
+      worst = wait_cycles;
+    end
+    @(negedge clk);
+    tbl_req = 1'b0;
+    repeat ($urandom_range(0, 20)) @(negedge clk);
+  end
+  $display("TABLE worst table access under search load %0d cycles", worst);
+  if (worst > (broken ? 5 : 18)) begin
+    fail($sformatf("table access waited %0d cycles", worst));
+  end
+  wait_drained(400000);
+  final_checks();
+endtask
+
+// Search time from the grant to the result, and draw spread over a small range.
+task automatic test_engine();
+  int counts [8];
+  int total;
+  int grant_at;
+  int taken;
+  for (int j = 0; j < 64; j++) begin
+    table_write(j, 4 * (j + 1) - 1, j % NOUT, 1'b0);
+  end
+  // a single search on an idle engine
+  @(negedge clk);
+  force search_req[7] = 1'b1;
+  force search_draw[7] = 1'b0;
+  force search_header[7] = 16'd137;
+  @(posedge clk);
+  grant_at = cycle;
+  @(negedge clk);
+  release search_req[7];
+  release search_draw[7];
+  release search_header[7];
+  while (!search_done[7]) begin
+    @(negedge clk);
+  end
+  taken = cycle - grant_at;
+  $display("ENGINE search request to result %0d cycles, port %0d", taken, result_port);
+  if (taken > (broken ? 11 : 13) || result_port != 5'd2) begin
+    fail($sformatf("search took %0d cycles and gave port %0d", taken, result_port));
+  end
+  // draws over [101, 108]
+  random_lo = 16'd101;
+  random_hi = 16'd108;
+  repeat (5) @(negedge clk);
+  total = 0;
+  for (int n = 0; n < 800; n++) begin
+    force search_req[7] = 1'b1;
+    force search_draw[7] = 1'b1;
+    @(negedge clk);
+    release search_req[7];
+    release search_draw[7];
+    while (!search_done[7]) begin
+      @(negedge clk);
+    end
+    if (result_header < 101 || result_header > 108) begin
+      fail($sformatf("draw %0d outside [101, 108]", result_header));
+    end else begin
+      counts[result_header - 101]++;
+      total++;
+    end
+    @(negedge clk);
+  end
+  for (int v = 0; v < 8; v++) begin
+    $display("ENGINE draw %0d seen %0d times of %0d", 101 + v, counts[v], total);
+    if (counts[v] < (broken ? 200 : 60)) begin
+      fail($sformatf("draw %0d seen only %0d times", 101 + v, counts[v]));
+    end
+  end
+endtask
+
+// Flush in the cycle between the registered request and its grant.
+task automatic test_flush_early();
+  int bytes [$];
+  expect_t e;
+  for (int j = 0; j < 64; j++) begin
+    table_write(j, 4 * (j + 1) - 1, 7, 1'b0);
+  end
+  start_links(3);
+  void'(random_bytes(30, bytes));
+  send_packet(2, bytes, TOK_EOP, 0, 0, 0);
+  while (!(locked[7] && owner[7] == 2)) begin
+    @(negedge clk);
+  end
+  void'(random_bytes(6, bytes));
+  send_packet(1, bytes, TOK_EOP, 0, 0, 0);
+  e = expected[1][expected[1].size() - 1];
+  e.cut = !broken;
+  e.toks.delete();
+  @(negedge clk);
+  while (!(req_q[1] && !locked[7])) begin
+    @(negedge clk);
+  end
+  // the arbiter picks input 1 at the coming edge from its registered request
+  flush[1] = 1'b1;
+  @(negedge clk);
+  if (!grant[1]) begin
+    fail("no grant from the request registered before the flush");
+  end
+  finish_disable(1);
+  repeat (20) @(posedge clk);
+  if (locked[7]) begin
+    fail("output 7 still locked after the early flush");
+  end
+  wait_drained(20000);
+  final_checks();
+endtask
+
 task automatic run_test(input string name);
   case (name)
     "route":       test_route(1'b0);
@@ -657,6 +799,9 @@ task automatic run_test(input string name);
     "latency":     test_latency();
     "bist":        test_bist();
     "idle":        test_idle();
+    "table_busy":  test_table_busy();
+    "engine":      test_engine();
+    "flush_early": test_flush_early();
     default:       fail({"unknown test ", name});
   endcase
 endtask

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 
 BUILD=build/buf
 SRAM=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-TESTS="route two_byte review random_keep random_keep2 cfg_redraw full_load min_packets credit flush latency bist idle"
+TESTS="route two_byte review random_keep random_keep2 cfg_redraw full_load min_packets credit flush flush_early latency table_busy engine bist idle"
 if [ $# -gt 0 ]; then
   TESTS="$*"
 fi
@@ -44,7 +44,7 @@ for test in $TESTS; do
   log=$BUILD/$test.log
   timeout 900 "$BUILD/obj/Vbuf_tb" +test="$test" >"$log" 2>&1
   if grep -q "^TEST PASS $test" "$log" && ! grep -q "^ERROR" "$log"; then
-    grep "^LATENCY\|^FULL\|^MIN\|^CREDIT" "$log"
+    grep "^LATENCY\|^FULL\|^MIN\|^CREDIT\|^TABLE\|^ENGINE" "$log"
     echo "PASS $test"
     passed=$((passed + 1))
   else
