@@ -7,6 +7,9 @@ foreach lib $::env(LAMONI_SLOW_LIBS) {
 }
 read_db $::env(LAMONI_ODB)
 read_sdc $::env(LAMONI_MODE_SDC)
+if {[info exists ::env(LAMONI_EXTRA_SDC)]} {
+  read_sdc $::env(LAMONI_EXTRA_SDC)
+}
 
 set report $::env(LAMONI_REPORT)
 check_setup -verbose > $report

@@ -1,9 +1,3 @@
-# CORE SUPPLIES
-# Any cell or SRAM left off the grid stops the flow here.
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
-}
-
 # SRAM SUPPLY PINS
 # Every Metal4 supply bar of every SRAM must carry at least one via of its own
 # net from the grid above.
@@ -82,4 +76,10 @@ puts "check_supplies: $checked SRAM supply bars checked, [llength $open] without
 if {[llength $open] > 0} {
   foreach line [lrange $open 0 19] { puts "  open: $line" }
   utl::error FLW 920 "check_supplies: [llength $open] SRAM supply bars are not connected"
+}
+
+# CORE SUPPLIES
+# Any cell or SRAM left off the grid stops the flow here.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
 }

@@ -43,6 +43,7 @@ export MACRO_HALO          = 20
 export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
 export PERIPHERY_BAND      = 150
 export MIN_OPENING         = 60
+export OPENING_CHANNEL     = 60
 export TABLE_SETBACK       = 100
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl

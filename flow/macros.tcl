@@ -95,19 +95,31 @@ foreach {slot x y orient} $ring {
 }
 
 # OPENINGS
-# Soft blockages keep the placer's logic out of the openings, which carry the
-# link-clock and crossing nets; buffers may still be legalized there.
+# A soft blockage down the middle of each opening keeps a channel of
+# OPENING_CHANNEL um clear of the placer's logic for the link-clock and
+# crossing nets that pass the ring; buffers may still be legalized there.
 set h $::env(MACRO_HALO)
+set channel [expr {min($::env(OPENING_CHANNEL), $opening - 2 * $h)}]
+set south_middle [expr {$near + $length + $opening / 2.0}]
+set south_corner [expr {$second + $length + $opening / 2.0}]
+set north_middle [expr {$far_second + $length + $opening / 2.0}]
+set north_corner [expr {$near + $depth + $opening / 2.0}]
 set openings [list \
-  [expr {$near + $length + $h}] $near [expr {$second - $h}] [expr {$near + $depth}] \
-  [expr {$second + $length + $h}] $near [expr {$far - $h}] [expr {$near + $depth}] \
-  $far [expr {$near + $length + $h}] [expr {$far + $depth}] [expr {$second - $h}] \
-  $far [expr {$second + $length + $h}] [expr {$far + $depth}] [expr {$far - $h}] \
-  [expr {$far_second + $length + $h}] $far [expr {$far_first - $h}] [expr {$far + $depth}] \
-  [expr {$near + $depth + $h}] $far [expr {$far_second - $h}] [expr {$far + $depth}] \
-  $near [expr {$far_second + $length + $h}] [expr {$near + $depth}] [expr {$far_first - $h}] \
-  $near [expr {$near + $depth + $h}] [expr {$near + $depth}] [expr {$far_second - $h}]]
-foreach {x0 y0 x1 y1} $openings {
+  x $south_middle $near \
+  x $south_corner $near \
+  y $far $south_middle \
+  y $far $south_corner \
+  x $north_middle $far \
+  x $north_corner $far \
+  y $near $north_middle \
+  y $near $north_corner]
+foreach {across x y} $openings {
+  if {$across eq "x"} {
+    set box [list [expr {$x - $channel / 2.0}] $y [expr {$x + $channel / 2.0}] [expr {$y + $depth}]]
+  } else {
+    set box [list $x [expr {$y - $channel / 2.0}] [expr {$x + $depth}] [expr {$y + $channel / 2.0}]]
+  }
+  lassign $box x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $block \
     [expr {round(($core_x + $x0) * $dbu)}] [expr {round(($core_y + $y0) * $dbu)}] \
     [expr {round(($core_x + $x1) * $dbu)}] [expr {round(($core_y + $y1) * $dbu)}]]

@@ -1,7 +1,6 @@
 # LAYOUT PICTURE
-# Reads the placed DEF with the kit's LEF views and draws the whole die, cells,
-# macros and pads, into a small PNG. Run as: klayout -zz -r flow/picture.py
-# with -rd placed=FILE -rd lefs="FILE ..." -rd layers=FILE.lyp -rd out=FILE.png
+# Draws the placed DEF with the kit's LEF views into a small PNG of the whole
+# die: pads, SRAMs, cells and the grid. make picture gives the file names.
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -23,4 +22,5 @@ view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.save_image(out, 900, 900)

@@ -1,8 +1,9 @@
 # PLACED TIMING
 # Setup at the slow corner in one mode, on the placed database with wires
 # estimated from placement, ideal clocks, the mode's derates and uncertainty.
-# The report then buffers and sizes the nets in this session only, as the
-# flow's repair after placement will, and reports again.
+# The report then repairs the design in this session only, first the nets'
+# slew and load and then setup, as the flow's later stages will, and reports
+# after each; nothing is written back.
 foreach lib $::env(LAMONI_SLOW_LIBS) {
   read_liberty $lib
 }
@@ -28,3 +29,10 @@ estimate_parasitics -placement
 summary repaired
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3
+
+puts "\n=== after setup repair in this session ==="
+repair_timing -setup -setup_margin 0
+estimate_parasitics -placement
+summary "setup repaired"
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3
