@@ -61,7 +61,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
 
 help:
-	@echo "make synth | synth-units | floorplan | place | check-floorplan | check-floorplan-fails"
+	@echo "make synth | synth-units | floorplan | place | check-floorplan | check-floorplan-fails | check-flow-fails"
 	@echo "     eqcheck | early | timing | picture | bench | ci | model"
 	@echo "     route | gds | signoff | views (not built yet)"
 
@@ -113,11 +113,10 @@ $(STAMPS)/place.%: | $(FLOOR_STAMP)
 	    || { tail -20 $(REPORTS)/check_sdc_$$mode.log; exit 1; }; \
 	  if grep -E '$(UNMATCHED)' $(REPORTS)/check_sdc_$$mode.log; then exit 1; fi; \
 	done
-	$(MAKE) --no-print-directory timing
 	rm -f $(STAMPS)/place.* && touch $@
 
-# Setup at the slow corner in func on the placed design.
-timing:
+# Setup at the slow corner in func on the placed design, before and after repairs made in the report's session.
+timing: $(PLACE_STAMP)
 	LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb LAMONI_MODE_SDC=flow/constraints/func.sdc \
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/timing_func.txt 2>&1
 	@grep '^timing ' $(REPORTS)/timing_func.txt
@@ -139,6 +138,22 @@ check-floorplan-fails: $(PLACE_STAMP)
 	done
 	@echo "check-floorplan failed on every planted fault, as it must"
 
+# The flow's own checks, each on a stage with one planted fault, must stop it.
+FAULT_LOG = $(REPORTS)/check_flow_faults
+check-flow-fails: $(PLACE_STAMP)
+	LAMONI_ODB=$(RESULTS)/2_2_floorplan_macro.odb LAMONI_FAULT=macro LAMONI_CHECK=flow/check_macros.tcl $(FLOW_SETTINGS) \
+	  $(PNR_RUN) tests/cases/apply_fault.tcl > $(FAULT_LOG)_macro.txt 2>&1 \
+	  && { echo "check_macros passed an illegal macro"; exit 1; } || grep -q 'illegal macro' $(FAULT_LOG)_macro.txt
+	LAMONI_ODB=$(RESULTS)/2_4_floorplan_pdn.odb LAMONI_FAULT=supply LAMONI_CHECK=flow/check_supplies.tcl $(FLOW_SETTINGS) \
+	  $(PNR_RUN) tests/cases/apply_fault.tcl > $(FAULT_LOG)_supply.txt 2>&1 \
+	  && { echo "check_supplies passed an unconnected SRAM"; exit 1; } || grep -q 'FLW-0920' $(FAULT_LOG)_supply.txt
+	LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb LAMONI_MODE_SDC=flow/constraints/func.sdc \
+	LAMONI_EXTRA_SDC=tests/cases/unmatched.sdc LAMONI_REPORT=$(FAULT_LOG)_setup.txt \
+	  $(PNR_RUN) flow/check_sdc.tcl > $(FAULT_LOG)_sdc.txt 2>&1 \
+	  && { echo "check_sdc passed an unconstrained output"; exit 1; } || grep -q 'FLW-0950' $(FAULT_LOG)_sdc.txt
+	grep -Eq '$(UNMATCHED)' $(FAULT_LOG)_sdc.txt || { echo "a constraint that names nothing went unseen"; exit 1; }
+	@echo "the flow's checks stopped an illegal macro, an unconnected SRAM, an unconstrained output and an unmatched name"
+
 FLOW_SETTINGS = $(foreach name,CORE_UTILIZATION_TARGET MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
                   $(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/config.mk))
 
@@ -156,10 +171,10 @@ bench:
 # The committed picture is written by this target from the placed DEF.
 picture: $(PLACE_STAMP)
 	klayout -zz -r flow/picture.py -rd placed=$(BUILD)/placed.def -rd lefs="$(LEFS)" \
-	  -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=doc/layout.png
+	  -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=runs/placed.png
 
 # CONTINUOUS INTEGRATION
-ci: bench place check-floorplan check-floorplan-fails eqcheck early
+ci: bench place check-floorplan check-floorplan-fails check-flow-fails eqcheck early
 
 # MODELS
 ifneq ($(wildcard model/model.mk),)
@@ -173,5 +188,5 @@ endif
 route gds signoff views:
 	@echo "make $@: not built yet; the flow ends at global placement (make place)"; exit 1
 
-.PHONY: help synth synth-units floorplan place timing check-floorplan check-floorplan-fails eqcheck \
+.PHONY: help synth synth-units floorplan place timing check-floorplan check-floorplan-fails check-flow-fails eqcheck \
         early bench picture ci model route gds signoff views

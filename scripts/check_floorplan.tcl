@@ -245,31 +245,39 @@ proc pad_net {port pin} {
   return NULL
 }
 proc reaches_pad {net target} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    if {$net eq $target} { return 1 }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-        foreach out [[$iterm getInst] getITerms] {
-          if {[$out isOutputSignal]} { set next [$out getNet] }
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set further {}
+    foreach net $nets {
+      if {$net eq $target} { return 1 }
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
+          }
         }
       }
     }
-    if {$next eq "NULL"} { return 0 }
-    set net $next
+    set nets $further
   }
   return 0
 }
 
-# Scan data inputs on a net, or behind the buffers and inverters that repair put on it.
+# Scan data inputs on a net, or anywhere in the tree of buffers and inverters
+# that repair builds on it.
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  set seen [dict create]
+  while {[llength $nets]} {
     set further {}
     foreach net $nets {
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -313,6 +321,7 @@ for {set k 0} {$k < 32} {incr k} {
       break
     }
     dict set seen [$next getName] $k
+    set last $next
     incr length
     set net [[$next findITerm Q] getNet]
     if {$net ne "NULL" && [reaches_pad $net $tx]} {
@@ -321,7 +330,7 @@ for {set k 0} {$k < 32} {incr k} {
     }
   }
   if {!$ended} {
-    fault "chain $k does not end at the flop that drives link_tx\[$k\] ($length flops)"
+    fault "chain $k does not end at the flop that drives link_tx\[$k\] ($length flops, the last [expr {$length ? [$last getName] : {none}}])"
     incr chain_faults
   }
   lappend lengths $length
