@@ -89,7 +89,7 @@ if want out_ctrl; then
 fi
 
 loop_depths=${LOOP_DEPTHS:-2 4 5 6}
-loop_tests=${LOOP_TESTS:-startup data credit quiet errors eep disable restart throughput latency}
+loop_tests=${LOOP_TESTS:-startup data credit quiet errors eep fct_error disable restart throughput latency}
 if want loop; then
   for depth in $loop_depths; do
     if build_bench loop_$depth tb_link_loop $depth "$here/port_slice.sv" "$here/tb_link_loop.sv"; then

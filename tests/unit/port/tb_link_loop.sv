@@ -478,6 +478,41 @@ module tb_link_loop;
     compare_stream("B to A after reset", B.written_log, 0, A.rx_log, 0);
   endtask
 
+  // a link error at B in each cycle around an FCT request of B's core; the
+  // restart must not carry an FCT of the old run into the new one
+  task automatic test_fct_error();
+    logic [9:0] bad;
+    bad = data_bits(8'h0F, 1'b0);
+    for (int delay = 0; delay < 9; delay++) begin
+      startup();
+      clear_logs();
+      B.consume_en = 0;
+      push_packet(1'b1, 80, TOK_EOP, delay);
+      `WAIT_UNTIL(A.u_tx.quiet_q && A.u_tx.credit_q == 0, 20000, "A out of credit")
+      B.consume_en = 1;
+      `WAIT_UNTIL(B.fct_req, 4000, "an FCT request at B")
+      repeat (delay) @(posedge B.in_clk);
+      inject({22'b0, bad}, 10);
+      `WAIT_UNTIL(both_up, 4000, "both links up")
+      link_cycles(400);
+      A.tx_queue.delete();
+      link_cycles(100);
+      check_markers($sformatf("delay %0d at B", delay), B.rx_log,
+                    '{TOK_EEP, TOK_LINK_DOWN, TOK_LINK_UP});
+      if (A.core_errors + B.core_errors != 0) begin
+        fail($sformatf("delay %0d: core model saw a protocol fault", delay));
+      end
+      if (B.u_rx.rx_out_q > 6'(B.buf_size - B.stored)) begin
+        fail($sformatf("delay %0d: B granted %0d on %0d free places", delay, B.u_rx.rx_out_q,
+                       B.buf_size - B.stored));
+      end
+      clear_logs();
+      push_packet(1'b1, 60, TOK_EOP, 5);
+      wait_delivered(20000);
+      compare_stream($sformatf("delay %0d after restart", delay), A.written_log, 0, B.rx_log, 0);
+    end
+  endtask
+
   // one end disabled and enabled again at every phase of the far end's restart cycle
   task automatic test_restart();
     int worst = 0;
@@ -720,6 +755,7 @@ module tb_link_loop;
       "disable":    test_disable();
       "throughput": test_throughput();
       "restart":    test_restart();
+      "fct_error":  test_fct_error();
       "latency":    test_latency();
       default:      fail({"unknown test ", test});
     endcase

@@ -80,6 +80,8 @@ module tb_out_ctrl;
   bit         source_on = 1;
   int         discards  = 0;
   int         overflows = 0;
+  int         writes    = 0;
+  int         writes_then;
 
   always @(posedge clk) begin
     if (u_dut.wr_en && u_dut.wr_free == 0) begin
@@ -88,6 +90,7 @@ module tb_out_ctrl;
     end
     if (u_dut.wr_en) begin
       expected.push_back(xo_tok);
+      writes++;
     end
     if (discard_event) begin
       discards++;
@@ -210,6 +213,27 @@ module tb_out_ctrl;
     flush = 1'b0;
     if (discards != 1) fail($sformatf("flush mid-packet gave %0d discard events", discards));
     packet(10, TOK_EOP, 50);
+    drain(20000);
+
+    // A DISCARD OUTLIVES A SHORT FLUSH
+    discards = 0;
+    source_on = 0;
+    packet(30, TOK_EOP, 0);
+    source_on = 1;
+    while (source.size() > 20) @(posedge clk);
+    source_on = 0;
+    cycles(4);
+    @(negedge clk);
+    flush = 1'b1;
+    writes_then = writes;
+    cycles(3);
+    @(negedge clk);
+    flush = 1'b0;
+    source_on = 1;
+    drain(20000);
+    if (discards != 1) fail($sformatf("short flush mid-packet gave %0d discard events", discards));
+    if (writes != writes_then) fail($sformatf("%0d tokens of a cut packet written", writes - writes_then));
+    packet(6, TOK_EOP, 70);
     drain(20000);
 
     // LINK DOWN MID-PACKET, UP AGAIN BEFORE THE REST
