@@ -39,7 +39,7 @@ build_bench() {
 run_bench() {
   local name=$1 top=$2
   shift 2
-  local log=$build/$name/$(echo "$*" | tr ' +=/' '____').log
+  local log=$build/$name/run$(echo "$*" | tr ' +=/' '____').log
   timeout 600 "$build/$name/obj/V$top" "$@" > "$log" 2>&1
   local rc=$?
   if [ $rc -eq 0 ] && grep -q "^PASS" "$log" && ! grep -q "FAIL" "$log"; then
