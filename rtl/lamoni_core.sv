@@ -521,11 +521,11 @@ module lamoni_core
 
   // REGISTER PORT
   logic        spi_hold;
-  logic        req_toggle;
+  logic [1:0]  req_count;
   logic        req_write;
   logic [14:0] req_addr;
   logic [31:0] req_wdata;
-  logic        ack_toggle;
+  logic [1:0]  ack_count;
   logic [31:0] ack_rdata;
 
   spi_port u_spi_port (
@@ -536,11 +536,11 @@ module lamoni_core
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .spi_hold   (spi_hold),
-    .req_toggle (req_toggle),
+    .req_count  (req_count),
     .req_write  (req_write),
     .req_addr   (req_addr),
     .req_wdata  (req_wdata),
-    .ack_toggle (ack_toggle),
+    .ack_count  (ack_count),
     .ack_rdata  (ack_rdata)
   );
 
@@ -549,11 +549,11 @@ module lamoni_core
     .rst_n         (core_rst_n),
     .spi_cs_n      (spi_cs_n),
     .spi_hold      (spi_hold),
-    .req_toggle    (req_toggle),
+    .req_count     (req_count),
     .req_write     (req_write),
     .req_addr      (req_addr),
     .req_wdata     (req_wdata),
-    .ack_toggle    (ack_toggle),
+    .ack_count     (ack_count),
     .ack_rdata     (ack_rdata),
     .link_enable   (link_enable),
     .terminal      (terminal),

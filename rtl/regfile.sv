@@ -10,11 +10,11 @@ module regfile
   output logic                          spi_hold,
 
   // REQUEST FROM SPI_PORT (HELD IN THE SPI DOMAIN)
-  input  logic                          req_toggle,
+  input  logic [1:0]                    req_count,    // Gray count of requests
   input  logic                          req_write,
   input  logic [14:0]                   req_addr,
   input  logic [31:0]                   req_wdata,
-  output logic                          ack_toggle,
+  output logic [1:0]                    ack_count,    // Gray count answered
   output logic [31:0]                   ack_rdata,
 
   // CONFIGURATION
@@ -83,12 +83,14 @@ module regfile
   end
 
   // REQUEST CROSSING
-  logic req_sync;
+  // The held request belongs to the latest count. Should the SPI slave
+  // issue two requests while one waits here, the first of them is lost.
+  logic [1:0] req_sync;
 
-  sync_2ff #(.WIDTH(1)) u_req_sync (
+  sync_2ff #(.WIDTH(2)) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (req_toggle),
+    .d     (req_count),
     .q     (req_sync)
   );
 
@@ -100,7 +102,7 @@ module regfile
   } state_t;
 
   state_t      state;
-  logic        seen;
+  logic [1:0]  seen;
   logic        cmd_write;
   logic [14:0] cmd_addr;
   logic [31:0] cmd_wdata;
@@ -124,12 +126,12 @@ module regfile
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state      <= IDLE;
-      seen       <= 1'b0;
+      seen       <= '0;
       cmd_write  <= 1'b0;
       cmd_addr   <= '0;
       cmd_wdata  <= '0;
       tbl_req    <= '0;
-      ack_toggle <= 1'b0;
+      ack_count  <= '0;
       ack_rdata  <= '0;
     end
     else begin
@@ -150,7 +152,7 @@ module regfile
             if (!cmd_write) begin
               ack_rdata <= '0;
             end
-            ack_toggle <= seen;
+            ack_count  <= seen;
             state      <= IDLE;
           end
           else if (cmd_table) begin
@@ -161,7 +163,7 @@ module regfile
             if (!cmd_write) begin
               ack_rdata <= read_value;
             end
-            ack_toggle <= seen;
+            ack_count  <= seen;
             state      <= IDLE;
           end
         end
@@ -171,7 +173,7 @@ module regfile
             if (!cmd_write) begin
               ack_rdata <= {{(32 - ENTRY_W){1'b0}}, table_rdata};
             end
-            ack_toggle <= seen;
+            ack_count  <= seen;
             state      <= IDLE;
           end
         end

@@ -11,20 +11,20 @@ module spi_port (
   input  logic        spi_hold,                  // core flag, changes only while spi_cs_n is high
 
   // REQUEST TO REGFILE
-  output logic        req_toggle,
+  output logic [1:0]  req_count,                 // Gray count of requests
   output logic        req_write,
   output logic [14:0] req_addr,
   output logic [31:0] req_wdata,
 
   // ANSWER FROM REGFILE
-  input  logic        ack_toggle,
+  input  logic [1:0]  ack_count,                 // Gray count of requests answered
   input  logic [31:0] ack_rdata
 );
 
   // RESETS
-  // The frame logic is reset while spi_cs_n is high. The request toggle, the
+  // The frame logic is reset while spi_cs_n is high. The request count, the
   // held request and the answer synchronizer are reset only with spi_hold,
-  // because a toggle cleared between frames would look like a new request.
+  // because a count cleared between frames would look like a new request.
   logic frame_rst_n;
   logic session_rst_n;
 
@@ -54,27 +54,32 @@ module spi_port (
   end
 
   // HELD REQUEST
-  // A read is issued after bit 16 and a write after bit 48.
-  logic read_issue;
-  logic write_issue;
+  // A read is issued after bit 16 and a write after bit 48. The request
+  // crosses as a two-bit Gray count rather than a toggle, so that a read
+  // issued while a table write is still waiting in the core is answered
+  // only after both.
+  logic       read_issue;
+  logic       write_issue;
+  logic [1:0] count_next;
 
   assign read_issue  = (bit_count == 6'd15) & ~shift_in[14];
   assign write_issue = (bit_count == 6'd47) & is_write;
+  assign count_next  = {req_count[0], ~req_count[1]};
 
   always_ff @(posedge spi_clk or negedge session_rst_n) begin
     if (!session_rst_n) begin
-      req_toggle <= 1'b0;
+      req_count  <= '0;
       req_write  <= 1'b0;
       req_addr   <= '0;
       req_wdata  <= '0;
     end
     else if (read_issue) begin
-      req_toggle <= ~req_toggle;
+      req_count  <= count_next;
       req_write  <= 1'b0;
       req_addr   <= {shift_in[13:0], spi_mosi};
     end
     else if (write_issue) begin
-      req_toggle <= ~req_toggle;
+      req_count  <= count_next;
       req_write  <= 1'b1;
       req_addr   <= shift_in[45:31];
       req_wdata  <= {shift_in[30:0], spi_mosi};
@@ -82,12 +87,12 @@ module spi_port (
   end
 
   // ANSWER SYNCHRONIZER
-  logic ack_sync;
+  logic [1:0] ack_sync;
 
-  sync_2ff #(.WIDTH(1)) u_ack_sync (
+  sync_2ff #(.WIDTH(2)) u_ack_sync (
     .clk   (spi_clk),
     .rst_n (session_rst_n),
-    .d     (ack_toggle),
+    .d     (ack_count),
     .q     (ack_sync)
   );
 
@@ -99,7 +104,7 @@ module spi_port (
   logic [31:0] out_shift;
   logic        answered;
 
-  assign answered = (ack_sync == req_toggle);
+  assign answered = (ack_sync == req_count);
 
   always_ff @(posedge spi_clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin

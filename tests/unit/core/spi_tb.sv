@@ -27,11 +27,11 @@ module spi_tb;
 
   // DUT
   logic        spi_hold;
-  logic        req_toggle;
+  logic [1:0]  req_count;
   logic        req_write;
   logic [14:0] req_addr;
   logic [31:0] req_wdata;
-  logic        ack_toggle;
+  logic [1:0]  ack_count;
   logic [31:0] ack_rdata;
 
   logic [NPORTS-1:0] link_enable;
@@ -67,11 +67,11 @@ module spi_tb;
     .rst_n      (rst_n),
     .test_mode  (1'b0),
     .spi_hold   (spi_hold),
-    .req_toggle (req_toggle),
+    .req_count  (req_count),
     .req_write  (req_write),
     .req_addr   (req_addr),
     .req_wdata  (req_wdata),
-    .ack_toggle (ack_toggle),
+    .ack_count  (ack_count),
     .ack_rdata  (ack_rdata)
   );
 
@@ -80,11 +80,11 @@ module spi_tb;
     .rst_n         (core_rst_n),
     .spi_cs_n      (spi_cs_n),
     .spi_hold      (spi_hold),
-    .req_toggle    (req_toggle),
+    .req_count     (req_count),
     .req_write     (req_write),
     .req_addr      (req_addr),
     .req_wdata     (req_wdata),
-    .ack_toggle    (ack_toggle),
+    .ack_count     (ack_count),
     .ack_rdata     (ack_rdata),
     .link_enable   (link_enable),
     .terminal      (terminal),
@@ -124,6 +124,7 @@ module spi_tb;
   int                 table_wait [NENGINES];
   int                 table_writes = 0;
   int                 max_wait = 40;
+  int                 min_wait = 1;
 
   for (genvar e = 0; e < NENGINES; e++) begin : g_engine
     logic req_last;
@@ -143,7 +144,7 @@ module spi_tb;
         end
         if (tbl_req[e] && !tbl_ack[e]) begin
           if (table_wait[e] == 0) begin
-            table_wait[e] <= $urandom_range(max_wait, 1);
+            table_wait[e] <= $urandom_range(max_wait, min_wait);
           end
           else if (table_wait[e] == 1) begin
             tbl_ack[e]    <= 1'b1;
@@ -485,6 +486,23 @@ module spi_tb;
     expect_read(15'h7FFF, 32'h0, "frame after a reset in mid-frame");
     expect_read(15'h002, 32'h0, "TERMINAL after a reset in mid-frame");
     expect_read(15'h000, 32'h4C505253, "ID after a reset in mid-frame");
+
+    // A table write that the engine holds for longer than the next frame
+    // needs: the read behind it still returns its own data.
+    // The read is issued about 216 core cycles after the write and must be
+    // answered within 96 more.
+    min_wait = 255;
+    max_wait = 265;
+    spi_write(15'h002, 32'h0000_5A5A);
+    expect_read(15'h000, 32'h4C505253, "ID to set the answer register");
+    writes = table_writes;
+    spi_write(15'h13E, 32'h0011_2233);
+    expect_read(15'h002, 32'h0000_5A5A, "TERMINAL read behind a slow table write");
+    #5000;
+    min_wait = 1;
+    max_wait = 40;
+    check(table_writes == writes + 1, "slow table write done");
+    expect_read(15'h13E, 32'h0011_2233, "table 0 entry 62 after a slow write");
 
     // A write whose select rises right after the last bit still takes effect.
     spi_write_short(15'h002, 32'h0BAD_F00D);
