@@ -34,7 +34,7 @@ key = $(firstword $(shell (cat $(2) 2>/dev/null; echo '$(1)') | sha256sum))
 
 SYNTH_INPUTS := $(FILELIST) $(RTL_FILES) rtl/lamoni_pkg.sv tools/synth.tcl tools/tools.mk $(SYNTH_SDC)
 FLOOR_INPUTS := flow/config.mk flow/floorplan.tcl flow/padring.tcl flow/scan_swap.tcl flow/macros.tcl \
-                flow/check_macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_supplies.tcl
+                flow/check_macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/check_supplies.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/write_placed.tcl flow/check_sdc.tcl flow/report_timing.tcl \
                 $(foreach mode,$(MODES),flow/constraints/$(mode).sdc)
 
@@ -157,6 +157,10 @@ check-flow-fails: $(PLACE_STAMP)
 FLOW_SETTINGS = $(foreach name,CORE_UTILIZATION_TARGET MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
                   $(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/config.mk))
 
+# Feed points at the core supply pads for the [power] sources of the sign-off configuration.
+power-sources: $(PLACE_STAMP)
+	LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb $(PNR_RUN) flow/power_sources.tcl 2>&1 | grep '^sources'
+
 eqcheck: $(PLACE_STAMP)
 	TOP=$(TOP) FILELIST=$(FILELIST) THREADS=$(THREADS) HINTS=$(SYNTH_DIR)/hints \
 	  $(EQUIVALENCE) $(BUILD)/placed.v $(BUILD)/eqcheck
@@ -189,4 +193,4 @@ route gds signoff views:
 	@echo "make $@: not built yet; the flow ends at global placement (make place)"; exit 1
 
 .PHONY: help synth synth-units floorplan place timing check-floorplan check-floorplan-fails check-flow-fails eqcheck \
-        early bench picture ci model route gds signoff views
+        power-sources early bench picture ci model route gds signoff views
