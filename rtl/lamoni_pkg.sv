@@ -5,7 +5,7 @@ package lamoni_pkg;
   localparam int NPORTS     = 32;
   localparam int PORT_W     = 5;
   localparam int TOK_W      = 9;
-  localparam int FIFO_DEPTH = 4;   // crossing FIFO depth, 2 to 6
+  localparam int FIFO_DEPTH = 2;   // crossing FIFO depth, 2 to 6; 2 is nearest the planned size
   localparam int NGROUPS    = 8;
   localparam int NENGINES   = 2;
   localparam int QUEUE_WORDS = 128;
