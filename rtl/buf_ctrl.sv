@@ -93,13 +93,11 @@ module buf_ctrl
 
   logic [6:0]  alloc_addr;
   logic        tail_open;
-  logic [6:0]  tail_addr;
   logic [26:0] tail_slots;
   logic [1:0]  tail_count;
 
   logic [1:0]  wq_valid;
-  logic [6:0]  wq_addr  [2];
-  logic [31:0] wq_data  [2];
+  logic [27:0] wq_data  [2];
 
   logic [7:0]  sram_words;
   logic [6:0]  fetch_addr;
@@ -108,14 +106,12 @@ module buf_ctrl
   logic        hd_in_tail;
   logic        hd_pw;
   logic        hd_hdr;
-  logic [31:0] hd_data;
-  logic [6:0]  hd_addr;
+  logic [26:0] hd_data;
   logic [1:0]  hd_index;
   logic [1:0]  hd_count;
 
   logic        rd_busy;
   logic        rd_kind_back;
-  logic [6:0]  rd_addr_q;
 
   logic        rb_valid;
   logic [6:0]  rb_addr;
@@ -145,13 +141,27 @@ module buf_ctrl
   assign route_in   = route_valid & ~flush_mode & ~rb_valid;
   assign word_addr  = alloc_addr;
 
+  // DERIVED ADDRESSES
+  // Words are allocated, written and fetched in order, so the open tail word is the last one
+  // allocated, the head word (and a head read in flight) the last one fetched, and the first
+  // write queue entry the word after those in the SRAM.
+  logic [6:0] tail_addr;
+  logic [6:0] hd_addr;
+  logic [6:0] rd_addr_q;
+  logic [6:0] wq_addr;
+
+  assign tail_addr = alloc_addr - 7'd1;
+  assign hd_addr   = fetch_addr - 7'd1;
+  assign rd_addr_q = hd_addr;
+  assign wq_addr   = fetch_addr + sram_words[6:0];
+
   // TAIL CLOSE
   logic [1:0]  tok_slot;
   logic [26:0] tail_next_slots;
   logic        tok_closes;
   logic        close_valid;
   logic [6:0]  close_addr;
-  logic [31:0] close_data;
+  logic [27:0] close_data;
 
   assign tok_slot   = tail_open ? tail_count : 2'd0;
   assign tok_closes = tok_in & ((tok_slot == 2'd2) | is_end(push_tok));
@@ -163,7 +173,7 @@ module buf_ctrl
 
   assign close_valid = pw_in | tok_closes;
   assign close_addr  = pw_in ? alloc_addr : (tail_open ? tail_addr : alloc_addr);
-  assign close_data  = pw_in ? word_data : {5'd0, tail_next_slots};
+  assign close_data  = pw_in ? word_data[27:0] : {1'b0, tail_next_slots};
 
   // HEAD WORD SOURCE
   logic       head_free;
@@ -180,17 +190,17 @@ module buf_ctrl
 
   // ROUTE PATCHES
   logic        landing_head;
-  logic [31:0] landing_data;
+  logic [26:0] landing_data;
 
   assign landing_head = rd_valid & rd_busy & ~rd_kind_back;
 
   always_comb begin
-    landing_data = rd_data;
+    landing_data = rd_data[26:0];
     if (rb_valid && (rb_addr == rd_addr_q)) begin
-      landing_data = (landing_data & ~rb_mask) | ({6'd0, rb_data} & rb_mask);
+      landing_data = (landing_data & ~rb_mask[26:0]) | ({1'b0, rb_data} & rb_mask[26:0]);
     end
     if (route_in && (route_addr == rd_addr_q)) begin
-      landing_data = (landing_data & ~route_mask) | (route_data & route_mask);
+      landing_data = (landing_data & ~route_mask[26:0]) | (route_data[26:0] & route_mask[26:0]);
     end
   end
 
@@ -250,8 +260,8 @@ module buf_ctrl
 
   assign rb_blocked = head_wait_read & (rd_addr_q == rb_addr);
   assign wr_req     = ~flush_mode & (wq_valid[0] | (rb_valid & ~rb_blocked));
-  assign wr_addr    = wq_valid[0] ? wq_addr[0] : rb_addr;
-  assign wr_data    = wq_valid[0] ? wq_data[0] : {6'd0, rb_data};
+  assign wr_addr    = wq_valid[0] ? wq_addr : rb_addr;
+  assign wr_data    = wq_valid[0] ? {4'd0, wq_data[0]} : {6'd0, rb_data};
   assign wr_mask    = wq_valid[0] ? 32'hFFFF_FFFF : rb_mask;
   assign wq_write   = wr_take & wr_req & wq_valid[0];
   assign rb_write   = wr_take & wr_req & ~wq_valid[0];
@@ -294,7 +304,6 @@ module buf_ctrl
     if (!rst_n) begin
       alloc_addr <= '0;
       tail_open  <= 1'b0;
-      tail_addr  <= '0;
       tail_slots <= '0;
       tail_count <= '0;
     end else if (flush_mode) begin
@@ -313,9 +322,6 @@ module buf_ctrl
         end else begin
           tail_open  <= 1'b1;
           tail_count <= tok_slot + 2'd1;
-          if (!tail_open) begin
-            tail_addr <= alloc_addr;
-          end
         end
       end
     end
@@ -329,8 +335,6 @@ module buf_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wq_valid   <= '0;
-      wq_addr[0] <= '0;
-      wq_addr[1] <= '0;
       wq_data[0] <= '0;
       wq_data[1] <= '0;
     end else if (flush_mode) begin
@@ -339,28 +343,22 @@ module buf_ctrl
       case ({wq_push, wq_write})
         2'b01: begin
           wq_valid   <= {1'b0, wq_valid[1]};
-          wq_addr[0] <= wq_addr[1];
           wq_data[0] <= wq_data[1];
         end
         2'b10: begin
           if (!wq_valid[0]) begin
             wq_valid[0] <= 1'b1;
-            wq_addr[0]  <= close_addr;
             wq_data[0]  <= close_data;
           end else begin
             wq_valid[1] <= 1'b1;
-            wq_addr[1]  <= close_addr;
             wq_data[1]  <= close_data;
           end
         end
         2'b11: begin
           if (wq_valid[1]) begin
-            wq_addr[0] <= wq_addr[1];
             wq_data[0] <= wq_data[1];
-            wq_addr[1] <= close_addr;
             wq_data[1] <= close_data;
           end else begin
-            wq_addr[0] <= close_addr;
             wq_data[0] <= close_data;
           end
         end
@@ -394,11 +392,9 @@ module buf_ctrl
     if (!rst_n) begin
       rd_busy      <= 1'b0;
       rd_kind_back <= 1'b0;
-      rd_addr_q    <= '0;
     end else if (rd_take && rd_req) begin
       rd_busy      <= 1'b1;
       rd_kind_back <= ~fetch_ok;
-      rd_addr_q    <= rd_addr;
     end else if (rd_valid) begin
       rd_busy <= 1'b0;
     end
@@ -433,7 +429,6 @@ module buf_ctrl
       hd_pw      <= 1'b0;
       hd_hdr     <= 1'b0;
       hd_data    <= '0;
-      hd_addr    <= '0;
       hd_index   <= '0;
       hd_count   <= '0;
     end else if (flush_mode) begin
@@ -444,22 +439,19 @@ module buf_ctrl
       hd_pw    <= at_start;
       hd_hdr   <= 1'b0;
       hd_data  <= landing_data;
-      hd_addr  <= rd_addr_q;
       hd_index <= 2'd0;
       hd_count <= 2'd3;
     end else if (bypass_close) begin
       hd_valid <= 1'b1;
       hd_pw    <= at_start;
       hd_hdr   <= 1'b0;
-      hd_data  <= close_data;
-      hd_addr  <= close_addr;
+      hd_data  <= close_data[26:0];
       hd_index <= 2'd0;
       hd_count <= 2'd3;
     end else if (enter_tail) begin
       hd_in_tail <= 1'b1;
       hd_pw      <= 1'b0;
       hd_hdr     <= 1'b0;
-      hd_addr    <= tail_addr;
       hd_index   <= 2'd0;
       hd_count   <= 2'd3;
     end else if (pw_ready) begin
@@ -468,18 +460,18 @@ module buf_ctrl
       end else begin
         hd_pw    <= 1'b0;
         hd_hdr   <= 1'b1;
-        hd_data  <= {5'd0, 9'd0, 1'b0, hd_data[15:8], 1'b0, hd_data[7:0]};
+        hd_data  <= {9'd0, 1'b0, hd_data[15:8], 1'b0, hd_data[7:0]};
         hd_index <= 2'd0;
         hd_count <= hd_data[PW_LEN2] ? 2'd2 : 2'd1;
       end
     end else begin
       if (route_to_head) begin
-        hd_data <= (hd_data & ~route_mask) | (route_data & route_mask);
+        hd_data <= (hd_data & ~route_mask[26:0]) | (route_data[26:0] & route_mask[26:0]);
       end
       if (copy_close) begin
         hd_in_tail <= 1'b0;
         hd_valid   <= 1'b1;
-        hd_data    <= close_data;
+        hd_data    <= close_data[26:0];
         hd_count   <= 2'd3;
       end
       if (consume) begin
@@ -613,5 +605,9 @@ module buf_ctrl
   // random_en is taken by the word reserve above: SPARE_WORDS covers a random packet word in any mode
   logic unused_random;
   assign unused_random = random_en;
+
+  // UNUSED WORD BITS
+  logic unused_bits;
+  assign unused_bits = ^{word_data[31:28], route_data[31:27], route_mask[31:27]};
 
 endmodule
