@@ -622,9 +622,9 @@ or ``spi_hold`` is set, and leaves reset at the fall of ``spi_cs_n`` with
 ``spi_cs_n`` is high. A frame cut by ``spi_cs_n`` or by ``rst_n`` has no
 effect. While ``spi_hold`` is set, ``spi_miso`` is 0.
 
-An SPI reset alone touches nothing in the core. The slave's request toggle,
+An SPI reset alone touches nothing in the core. The slave's request count,
 the request it holds for the core and its answer synchronizer are reset only
-with ``spi_hold``, because a toggle cleared between frames would look like a
+with ``spi_hold``, because a count cleared between frames would look like a
 new request.
 
 Where requests meet

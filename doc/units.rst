@@ -356,10 +356,12 @@ frame has no effect.
   ``spi_miso``, the first of them driven after the falling edge that follows
   the 24th rising edge. ``spi_miso`` is 0 outside the data bits.
 
-The request crosses into the core by a toggle through ``sync_2ff`` and the
-address and data held in the SPI domain; the answer returns the same way, and
-the SPI slave loads its output register only once the synchronized answer
-toggle has arrived (it always has within the eight dummy bits at 10 MHz).
+The request crosses into the core as a two-bit Gray count through
+``sync_2ff``, with the address and data held in the SPI domain. The answer
+returns the same way, and the SPI slave loads its output register only once
+the synchronized answer count has moved (it always has within the eight dummy
+bits at 10 MHz). A count, unlike a toggle, lets a read issued while a table
+write still waits in the core return its own data.
 
 =======  ================  ====  ==================================================
 address  name              acc   fields
