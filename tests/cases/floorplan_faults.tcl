@@ -1,5 +1,5 @@
-# Faults planted in the placed design for make check-floorplan-fails. Each
-# EXPECT word must appear in one of the check's FAIL lines.
+# Faults planted in the placed design for make check-floorplan-fails. The
+# word after each EXPECT must appear in one of the check's FAIL lines.
 
 # EXPECT holds
 # Two pads of the south edge trade places.
@@ -30,10 +30,26 @@ foreach inst [$block getInsts] {
 }
 
 # EXPECT chain
-# The first flop of chain 5 loses its scan input.
+# The first flop of chain 5 loses its scan input, behind any buffers that
+# repair put on the pad's net.
 set rx [pad_on "link_rx\[5\]"]
-foreach iterm [[[$rx findITerm p2c] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SCD"} { $iterm disconnect }
+set nets [list [[$rx findITerm p2c] getNet]]
+while {[llength $nets]} {
+  set further {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        $iterm disconnect
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
+        }
+      }
+    }
+  }
+  set nets $further
 }
 
 # EXPECT strap
