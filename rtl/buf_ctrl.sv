@@ -79,8 +79,6 @@ module buf_ctrl
   localparam int WORDS       = QUEUE_WORDS;
   localparam int CREDIT_MAX  = 56;
   localparam int SPARE_WORDS = 2;            // own EEP and a random packet word
-  localparam logic [31:0] ROUTE_MASK  = 32'h03FE_0000;
-  localparam logic [31:0] HEADER_MASK = 32'h0801_FFFF;
 
   function automatic logic is_end(input logic [8:0] t);
     is_end = t[8] & (t[7:2] == 6'd0) & (t[1:0] != 2'd3);
@@ -107,17 +105,13 @@ module buf_ctrl
   logic        hd_pw;
   logic        hd_hdr;
   logic [26:0] hd_data;
+  logic [6:0]  hd_addr;                      // always fetch_addr - 1, kept as a register for the route compare
   logic [1:0]  hd_index;
   logic [1:0]  hd_count;
 
   logic        rd_busy;
   logic        rd_kind_back;
 
-  logic        rb_valid;
-  logic [6:0]  rb_addr;
-  logic [25:0] rb_data;
-  logic        rb_header;                  // the write carries the header bytes too
-  logic [31:0] rb_mask;
 
   logic        request;                    // registered request, cut by a flush at once
   logic        at_start;
@@ -135,10 +129,9 @@ module buf_ctrl
   logic route_in;
 
   assign flush_mode = flush | flushing;
-  assign rb_mask    = ROUTE_MASK | (rb_header ? HEADER_MASK : 32'd0);
   assign pw_in      = word_valid & ~flush_mode;
   assign tok_in     = push_valid & ~flush_mode;
-  assign route_in   = route_valid & ~flush_mode & ~rb_valid;
+  assign route_in   = route_valid & ~flush_mode;
   assign word_addr  = alloc_addr;
 
   // DERIVED ADDRESSES
@@ -146,12 +139,10 @@ module buf_ctrl
   // allocated, the head word (and a head read in flight) the last one fetched, and the first
   // write queue entry the word after those in the SRAM.
   logic [6:0] tail_addr;
-  logic [6:0] hd_addr;
   logic [6:0] rd_addr_q;
   logic [6:0] wq_addr;
 
   assign tail_addr = alloc_addr - 7'd1;
-  assign hd_addr   = fetch_addr - 7'd1;
   assign rd_addr_q = hd_addr;
   assign wq_addr   = fetch_addr + sram_words[6:0];
 
@@ -196,18 +187,18 @@ module buf_ctrl
 
   always_comb begin
     landing_data = rd_data[26:0];
-    if (rb_valid && (rb_addr == rd_addr_q)) begin
-      landing_data = (landing_data & ~rb_mask[26:0]) | ({1'b0, rb_data} & rb_mask[26:0]);
-    end
     if (route_in && (route_addr == rd_addr_q)) begin
       landing_data = (landing_data & ~route_mask[26:0]) | (route_data[26:0] & route_mask[26:0]);
     end
   end
 
-  logic route_to_head;
+  // A route stays at the header unit until port A writes it. Meanwhile it patches the word landing
+  // in the head register, and the packet word waiting there is taken as routed in the same cycle.
+  logic        route_to_head;
+  logic [26:0] pw_word;
 
   assign route_to_head = route_in & hd_valid & hd_pw & (hd_addr == route_addr);
-  assign route_take    = ~rb_valid | flush_mode;
+  assign pw_word       = route_to_head ? ((hd_data & ~route_mask[26:0]) | (route_data[26:0] & route_mask[26:0])) : hd_data;
 
   // HEAD TOKEN
   logic [8:0] head_tok;
@@ -231,7 +222,7 @@ module buf_ctrl
   end
 
   assign head_is_end = is_end(head_tok);
-  assign pw_ready    = hd_valid & hd_pw & hd_data[PW_FILLED] & ~flush_mode;
+  assign pw_ready    = hd_valid & hd_pw & pw_word[PW_FILLED] & ~flush_mode;
   assign eep_send    = flush_mode & grant & ready & ~just_ended & ~eep_sent;
 
   always_comb begin
@@ -254,17 +245,18 @@ module buf_ctrl
   assign tok       = eep_send ? TOK_EEP : head_tok;
 
   // SRAM WRITE PORT
-  logic rb_blocked;
+  logic route_blocked;
   logic wq_write;
-  logic rb_write;
+  logic route_write;
 
-  assign rb_blocked = head_wait_read & (rd_addr_q == rb_addr);
-  assign wr_req     = ~flush_mode & (wq_valid[0] | (rb_valid & ~rb_blocked));
-  assign wr_addr    = wq_valid[0] ? wq_addr : rb_addr;
-  assign wr_data    = wq_valid[0] ? {4'd0, wq_data[0]} : {6'd0, rb_data};
-  assign wr_mask    = wq_valid[0] ? 32'hFFFF_FFFF : rb_mask;
+  assign route_blocked = head_wait_read & (rd_addr_q == route_addr);
+  assign wr_req     = ~flush_mode & (wq_valid[0] | (route_valid & ~route_blocked));
+  assign wr_addr    = wq_valid[0] ? wq_addr : route_addr;
+  assign wr_data    = wq_valid[0] ? {4'd0, wq_data[0]} : {4'd0, route_data[27:0]};
+  assign wr_mask    = wq_valid[0] ? 32'hFFFF_FFFF : {4'd0, route_mask[27:0]};
+  assign route_take = route_write | flush_mode;
   assign wq_write   = wr_take & wr_req & wq_valid[0];
-  assign rb_write   = wr_take & wr_req & ~wq_valid[0];
+  assign route_write   = wr_take & wr_req & ~wq_valid[0];
 
   // SRAM READ PORT
   logic       fetch_ok;
@@ -274,10 +266,10 @@ module buf_ctrl
   logic       back_read;
 
   assign back_offset = back_addr - fetch_addr;
-  assign fetch_ok    = head_free & (sram_words != 8'd0) & ~(rb_valid & (rb_addr == fetch_addr));
+  assign fetch_ok    = head_free & (sram_words != 8'd0) & ~(route_valid & (route_addr == fetch_addr));
   // A deferred packet word may already wait in the head register; its SRAM copy is kept current.
   assign back_ok     = back_req & (({1'b0, back_offset} < sram_words) | (hd_valid & hd_pw & (hd_addr == back_addr)))
-                     & ~(rb_valid & (rb_addr == back_addr));
+                     & ~(route_valid & (route_addr == back_addr));
   assign rd_req      = ~rd_busy & ~flush_mode & (fetch_ok | back_ok);
   assign rd_addr     = fetch_ok ? fetch_addr : back_addr;
   assign fetch_read  = rd_take & rd_req & fetch_ok;
@@ -298,7 +290,7 @@ module buf_ctrl
   logic free_step;
 
   assign alloc_step = pw_in | (tok_in & ~tail_open);
-  assign free_step  = word_done | (pw_ready & (hd_data[PW_DROP] | hd_data[PW_DEL1]));
+  assign free_step  = word_done | (pw_ready & (pw_word[PW_DROP] | pw_word[PW_DEL1]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -368,25 +360,6 @@ module buf_ctrl
     end
   end
 
-  // ROUTE BUFFER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rb_valid  <= 1'b0;
-      rb_addr   <= '0;
-      rb_data   <= '0;
-      rb_header <= 1'b0;
-    end else if (flush_mode) begin
-      rb_valid <= 1'b0;
-    end else if (route_in) begin
-      rb_valid  <= 1'b1;
-      rb_addr   <= route_addr;
-      rb_data   <= route_data[25:0];
-      rb_header <= route_mask[0];
-    end else if (rb_write) begin
-      rb_valid <= 1'b0;
-    end
-  end
-
   // READ TRACKING
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -405,9 +378,11 @@ module buf_ctrl
     if (!rst_n) begin
       sram_words <= '0;
       fetch_addr <= '0;
+      hd_addr    <= 7'h7F;
     end else if (flush_mode) begin
       sram_words <= '0;
       fetch_addr <= '0;
+      hd_addr    <= 7'h7F;
     end else begin
       case ({wq_write, fetch_read})
         2'b10: sram_words <= sram_words + 8'd1;
@@ -417,6 +392,7 @@ module buf_ctrl
       endcase
       if (fetch_read || bypass_close || enter_tail) begin
         fetch_addr <= fetch_addr + 7'd1;
+        hd_addr    <= fetch_addr;
       end
     end
   end
@@ -455,18 +431,18 @@ module buf_ctrl
       hd_index   <= 2'd0;
       hd_count   <= 2'd3;
     end else if (pw_ready) begin
-      if (hd_data[PW_DROP] || hd_data[PW_DEL1]) begin
+      if (pw_word[PW_DROP] || pw_word[PW_DEL1]) begin
         hd_valid <= 1'b0;
       end else begin
         hd_pw    <= 1'b0;
         hd_hdr   <= 1'b1;
-        hd_data  <= {9'd0, 1'b0, hd_data[15:8], 1'b0, hd_data[7:0]};
+        hd_data  <= {9'd0, 1'b0, pw_word[15:8], 1'b0, pw_word[7:0]};
         hd_index <= 2'd0;
-        hd_count <= hd_data[PW_LEN2] ? 2'd2 : 2'd1;
+        hd_count <= pw_word[PW_LEN2] ? 2'd2 : 2'd1;
       end
     end else begin
       if (route_to_head) begin
-        hd_data <= (hd_data & ~route_mask[26:0]) | (route_data[26:0] & route_mask[26:0]);
+        hd_data <= pw_word;
       end
       if (copy_close) begin
         hd_in_tail <= 1'b0;
@@ -502,12 +478,12 @@ module buf_ctrl
       just_ended <= send & head_is_end;
       if (pw_ready) begin
         at_start <= 1'b0;
-        if (hd_data[PW_DROP]) begin
+        if (pw_word[PW_DROP]) begin
           pkt_drop <= 1'b1;
         end else begin
           request   <= 1'b1;
-          req_port  <= hd_data[PW_PORT +: 5];
-          skip      <= hd_data[PW_DEL2] ? (hd_data[PW_LEN2] ? 2'd2 : 2'd1) : 2'd0;
+          req_port  <= pw_word[PW_PORT +: 5];
+          skip      <= pw_word[PW_DEL2] ? (pw_word[PW_LEN2] ? 2'd2 : 2'd1) : 2'd0;
         end
       end else if (consume) begin
         if (skip != 2'd0 && !hd_hdr) begin
@@ -599,7 +575,7 @@ module buf_ctrl
 
   // CLOCK GATE
   assign req_valid = request & ~flush;
-  assign in_busy = hdr_busy | tail_open | (used_words != 8'd0) | wq_valid[0] | rb_valid | rd_busy | request
+  assign in_busy = hdr_busy | tail_open | (used_words != 8'd0) | wq_valid[0] | rd_busy | request
                  | just_ended | fct_ok | fct_req | ev_link_error | (flush & ~flush_done) | (flushing & ~flush);
 
   // random_en is taken by the word reserve above: SPARE_WORDS covers a random packet word in any mode
@@ -608,6 +584,6 @@ module buf_ctrl
 
   // UNUSED WORD BITS
   logic unused_bits;
-  assign unused_bits = ^{word_data[31:28], route_data[31:27], route_mask[31:27]};
+  assign unused_bits = ^{word_data[31:28], route_data[31:28], route_mask[31:28]};
 
 endmodule

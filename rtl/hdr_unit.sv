@@ -157,10 +157,10 @@ module hdr_unit
   logic        bk_wait;
   logic [1:0]  bk_purpose;
 
-  logic [1:0]  rq_valid;
-  logic [6:0]  rq_addr [2];
-  logic [25:0] rq_data [2];
-  logic [1:0]  rq_header;                    // the write carries the header bytes too
+  logic        rt_valid;
+  logic [6:0]  rt_addr;
+  logic [25:0] rt_data;
+  logic        rt_header;                    // the write carries the header bytes too
 
   // NEXT STATE
   logic        link_active_n;
@@ -207,10 +207,7 @@ module hdr_unit
   logic [6:0]  back_addr_n;
   logic        bk_wait_n;
   logic [1:0]  bk_purpose_n;
-  logic [1:0]  rq_valid_n;
-  logic [6:0]  rq_addr_n [2];
-  logic [25:0] rq_data_n [2];
-  logic [1:0]  rq_header_n;
+  logic        rt_valid_n;
   logic        ev_drop_n;
   logic [1:0]  drop_backlog;
   logic [1:0]  drop_backlog_n;
@@ -220,16 +217,16 @@ module hdr_unit
   logic        link_start_n;
   logic        link_stop_n;
 
-  // ROUTE BYPASS
-  logic        new_route;
-  logic [6:0]  new_route_addr;
-  logic [31:0] new_route_data;
-  logic [31:0] new_route_mask;
+  // ROUTE WRITE
+  logic        push_route;
+  logic [6:0]  push_route_addr;
+  logic [25:0] push_route_data;
+  logic        push_route_header;
 
-  assign route_valid = rq_valid[0] | new_route;
-  assign route_addr  = rq_valid[0] ? rq_addr[0] : new_route_addr;
-  assign route_data  = rq_valid[0] ? {6'd0, rq_data[0]} : new_route_data;
-  assign route_mask  = rq_valid[0] ? (ROUTE_MASK | (rq_header[0] ? HEADER_MASK : 32'd0)) : new_route_mask;
+  assign route_valid = rt_valid;
+  assign route_addr  = rt_addr;
+  assign route_data  = {6'd0, rt_data};
+  assign route_mask  = ROUTE_MASK | (rt_header ? HEADER_MASK : 32'd0);
 
   // PUSH FIFO OUTPUT
   assign word_valid = pf_valid[0] & pf_word[0];
@@ -242,17 +239,17 @@ module hdr_unit
 
   // RESULT DECISION
   logic        res_drop;
-  logic [31:0] res_route_s0;
-  logic [31:0] res_route_s1;
+  logic [25:0] res_route_s0;
+  logic [25:0] res_route_s1;
 
   always_comb begin
     res_drop  = result_invalid | (~result_discard & ~link_enable[result_port]);
-    res_route_s0 = 32'd0;
+    res_route_s0 = 26'd0;
     res_route_s0[PW_FILLED] = 1'b1;
     res_route_s0[PW_DROP]   = res_drop;
     res_route_s0[PW_DEL1]   = terminal[result_port];
     res_route_s0[PW_PORT +: 5] = result_port;
-    res_route_s1 = 32'd0;
+    res_route_s1 = 26'd0;
     res_route_s1[PW_FILLED] = 1'b1;
     res_route_s1[PW_DROP]   = res_drop | result_discard;
     res_route_s1[PW_DEL1]   = 1'b1;
@@ -280,11 +277,6 @@ module hdr_unit
     logic [31:0] pw;
     logic        pw_push;
     logic        tok_push;
-    logic        route_taken_direct;
-    logic        push_route;
-    logic [6:0]  push_route_addr;
-    logic [31:0] push_route_data;
-    logic [31:0] push_route_mask;
     logic        done_e0;
     logic        done_rs;
     logic        remove0;
@@ -311,11 +303,10 @@ module hdr_unit
     pw                     = '0;
     pw_push                = 1'b0;
     tok_push               = 1'b0;
-    route_taken_direct     = 1'b0;
     push_route             = 1'b0;
     push_route_addr        = '0;
     push_route_data        = '0;
-    push_route_mask        = '0;
+    push_route_header      = 1'b0;
     done_e0                = 1'b0;
     done_rs                = 1'b0;
     searching              = 1'b0;
@@ -370,22 +361,12 @@ module hdr_unit
     back_addr_n         = back_addr;
     bk_wait_n           = bk_wait | (back_req & back_take);
     bk_purpose_n        = bk_purpose;
-    rq_valid_n          = rq_valid;
-    rq_addr_n[0]        = rq_addr[0];
-    rq_addr_n[1]        = rq_addr[1];
-    rq_data_n[0]        = rq_data[0];
-    rq_data_n[1]        = rq_data[1];
-    rq_header_n         = rq_header;
     ev_drop_n           = 1'b0;
     drop_result         = 1'b0;
     drop_stream         = 1'b0;
     credit_used_n       = 1'b0;
     link_start_n        = 1'b0;
     link_stop_n         = 1'b0;
-    new_route           = 1'b0;
-    new_route_addr      = '0;
-    new_route_data      = '0;
-    new_route_mask      = '0;
     remove0             = 1'b0;
     remove1             = 1'b0;
 
@@ -417,20 +398,11 @@ module hdr_unit
       end
     end
 
-    // ROUTE QUEUE DRAIN
-    route_taken_direct = 1'b0;
-    if (route_take && rq_valid[0]) begin
-      rq_valid_n   = {1'b0, rq_valid[1]};
-      rq_addr_n[0]   = rq_addr[1];
-      rq_data_n[0]   = rq_data[1];
-      rq_header_n[0] = rq_header[1];
-    end
-
     // SEARCH RESULTS
     push_route      = 1'b0;
     push_route_addr = '0;
     push_route_data = '0;
-    push_route_mask = '0;
+    push_route_header = 1'b0;
     done_e0         = search_done & srch_wait & ~srch_owner_rs;
     done_rs         = search_done & srch_wait & srch_owner_rs;
     if (search_done && srch_wait) begin
@@ -448,8 +420,8 @@ module hdr_unit
         push_route      = 1'b1;
         push_route_addr = entry[0].addr;
         push_route_data = (entry[0].stage ? res_route_s1 : res_route_s0)
-                        | {15'd0, word_header(entry[0].len2, entry[0].draw_needed ? result_header : entry[0].f1)};
-        push_route_mask = ROUTE_MASK | (entry[0].late_f1 ? HEADER_MASK : 32'd0);
+                        | {9'd0, word_header(entry[0].len2, entry[0].draw_needed ? result_header : entry[0].f1)};
+        push_route_header = entry[0].late_f1;
         drop_result     = entry[0].stage ? (res_drop | result_discard) : res_drop;
         remove0         = 1'b1;
       end
@@ -479,8 +451,8 @@ module hdr_unit
             end else begin
               push_route      = 1'b1;
               push_route_addr = entry[k].addr;
-              push_route_data = res_route_s0 | {15'd0, word_header(hdr_two_byte, result_header)};
-              push_route_mask = ROUTE_MASK | HEADER_MASK;
+              push_route_data = res_route_s0 | {9'd0, word_header(hdr_two_byte, result_header)};
+              push_route_header = 1'b1;
               drop_result     = res_drop;
               if (k == 0) begin
                 remove0 = 1'b1;
@@ -494,54 +466,35 @@ module hdr_unit
           rs_bound_deferred_n = 1'b0;
           push_route          = 1'b1;
           push_route_addr     = rs_bound_addr;
-          push_route_mask     = ROUTE_MASK | HEADER_MASK;
+          push_route_header   = 1'b1;
           drop_result         = res_drop;
           if (result_discard && !result_invalid) begin
-            push_route_data = {15'd0, word_header(hdr_two_byte, result_header)};
+            push_route_data = {9'd0, word_header(hdr_two_byte, result_header)};
             push_route_data[PW_DEL1] = 1'b1;
           end else begin
-            push_route_data = res_route_s0 | {15'd0, word_header(hdr_two_byte, result_header)};
+            push_route_data = res_route_s0 | {9'd0, word_header(hdr_two_byte, result_header)};
           end
         end
       end
     end
 
     // PACKET ENDED BEFORE ITS SECOND HEADER
-    if (!search_done && entry[0].valid && entry[0].stage && !entry[0].rs_bound && !srch_wait && !search_req
+    if (!search_done && !rt_valid && entry[0].valid && entry[0].stage && !entry[0].rs_bound && !srch_wait && !search_req
         && (entry[0].is_current ? cap_end : (~entry[0].f2_need_read & entry[0].f2_end))) begin
       push_route      = 1'b1;
       push_route_addr = entry[0].addr;
-      push_route_data = {15'd0, word_header(entry[0].len2, entry[0].f1)};
+      push_route_data = {9'd0, word_header(entry[0].len2, entry[0].f1)};
       push_route_data[PW_FILLED] = 1'b1;
       push_route_data[PW_DROP]   = 1'b1;
-      push_route_mask = ROUTE_MASK | (entry[0].late_f1 ? HEADER_MASK : 32'd0);
+      push_route_header = entry[0].late_f1;
       drop_result     = 1'b1;
       remove0         = 1'b1;
     end
 
-    // ROUTE QUEUE FILL
-    if (push_route) begin
-      if (!rq_valid[0]) begin
-        new_route      = 1'b1;
-        new_route_addr = push_route_addr;
-        new_route_data = push_route_data;
-        new_route_mask = push_route_mask;
-        route_taken_direct = route_take;
-      end
-      if (!route_taken_direct) begin
-        if (!rq_valid_n[0]) begin
-          rq_valid_n[0]  = 1'b1;
-          rq_addr_n[0]   = push_route_addr;
-          rq_data_n[0]   = push_route_data[25:0];
-          rq_header_n[0] = push_route_mask[0];
-        end else begin
-          rq_valid_n[1]  = 1'b1;
-          rq_addr_n[1]   = push_route_addr;
-          rq_data_n[1]   = push_route_data[25:0];
-          rq_header_n[1] = push_route_mask[0];
-        end
-      end
-    end
+    // ROUTE REGISTER
+    // A search is issued only while the route register is free, and a route comes only from a search
+    // result or, with no search out, from a packet that ended early, so a new route always finds it free.
+    rt_valid_n = push_route | (rt_valid & ~route_take);
 
     // ENTRY REMOVAL
     if (remove0) begin
@@ -808,7 +761,7 @@ module hdr_unit
     e0_header = entry_n[0].stage
               ? (entry_n[0].is_current ? header_value(entry_n[0].len2, cap_first_n, cap_second_n) : entry_n[0].f2)
               : entry_n[0].f1;
-    if (!searching && !rq_valid_n[1]) begin
+    if (!searching && !rt_valid_n) begin
       if (e0_can) begin
         search_req_n    = 1'b1;
         search_draw_n   = entry_n[0].draw_needed;
@@ -841,7 +794,7 @@ module hdr_unit
         back_req_n   = 1'b1;
         back_addr_n  = entry_n[0].addr + 7'd1;
         bk_purpose_n = BACK_F2;
-      end else if (defer_count_n != 7'd0 && defer_next_valid_n && free_slots != 2'd0 && !defer_await_n && !rq_valid_n[0]
+      end else if (defer_count_n != 7'd0 && defer_next_valid_n && free_slots != 2'd0 && !defer_await_n && !rt_valid_n
                    && !(rs_bound_deferred_n && rs_bound_addr_n == defer_next_n)) begin
         back_req_n   = 1'b1;
         back_addr_n  = defer_next_n;
@@ -902,12 +855,6 @@ module hdr_unit
       back_addr         <= '0;
       bk_wait           <= 1'b0;
       bk_purpose        <= '0;
-      rq_valid          <= '0;
-      rq_addr[0]        <= '0;
-      rq_addr[1]        <= '0;
-      rq_data[0]        <= '0;
-      rq_data[1]        <= '0;
-      rq_header         <= '0;
       ev_drop           <= 1'b0;
       drop_backlog      <= '0;
       credit_used       <= 1'b0;
@@ -959,12 +906,6 @@ module hdr_unit
       back_addr         <= back_addr_n;
       bk_wait           <= bk_wait_n;
       bk_purpose        <= bk_purpose_n;
-      rq_valid          <= rq_valid_n;
-      rq_addr[0]        <= rq_addr_n[0];
-      rq_addr[1]        <= rq_addr_n[1];
-      rq_data[0]        <= rq_data_n[0];
-      rq_data[1]        <= rq_data_n[1];
-      rq_header         <= rq_header_n;
       ev_drop           <= ev_drop_n;
       drop_backlog      <= drop_backlog_n;
       credit_used       <= credit_used_n;
@@ -973,12 +914,29 @@ module hdr_unit
     end
   end
 
+  // ROUTE REGISTER
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rt_valid  <= 1'b0;
+      rt_addr   <= '0;
+      rt_data   <= '0;
+      rt_header <= 1'b0;
+    end else if (push_route) begin
+      rt_valid  <= 1'b1;
+      rt_addr   <= push_route_addr;
+      rt_data   <= push_route_data;
+      rt_header <= push_route_header;
+    end else if (route_take) begin
+      rt_valid <= 1'b0;
+    end
+  end
+
   // CLOCK GATE
   // The cfg_changed term reaches the latch of the port's clock gate in the same cycle, so a held draw
   // sees the pulse even while the port is otherwise idle.
   assign hdr_busy = pf_valid[0] | entry[0].valid | entry[1].valid | search_req | srch_wait
                   | (rs_state == RS_REQ) | (rs_state == RS_RUN) | back_req | bk_wait | walk_active
-                  | (defer_count != 7'd0) | rq_valid[0] | ev_drop | (drop_backlog != 2'd0) | credit_used | link_start | link_stop
+                  | (defer_count != 7'd0) | rt_valid | ev_drop | (drop_backlog != 2'd0) | credit_used | link_start | link_stop
                   | (cfg_changed & (rs_state == RS_HELD))
                   | ((rs_state == RS_EMPTY) & random_en & link_active & ~in_packet);
 

@@ -809,7 +809,7 @@ always @(posedge clk) begin
   if (debug && cycle >= 419 && cycle <= 452 && trace_port == 4) begin
     $display("%0d e0 v%0d st%0d cur%0d rsb%0d cap %0d/%h end%0d req%0d wait%0d rs%0d rq%b", cycle, port[4].u_hdr.entry[0].valid, port[4].u_hdr.entry[0].stage,
       port[4].u_hdr.entry[0].is_current, port[4].u_hdr.entry[0].rs_bound, port[4].u_hdr.cap_count, port[4].u_hdr.cap_first, port[4].u_hdr.cap_end,
-      search_req[4], port[4].u_hdr.srch_wait, port[4].u_hdr.rs_state, port[4].u_hdr.rq_valid);
+      search_req[4], port[4].u_hdr.srch_wait, port[4].u_hdr.rs_state, port[4].u_hdr.rt_valid);
   end
 end
 final begin
@@ -819,6 +819,6 @@ final begin
       port[5].u_hdr.entry[0].is_current, port[5].u_hdr.entry[0].f2_need_read, port[5].u_hdr.entry[0].f2_count, port[5].u_hdr.entry[0].addr,
       port[5].u_hdr.entry[1].valid, port[5].u_hdr.defer_count, port[5].u_hdr.defer_next_valid, port[5].u_hdr.defer_next, port[5].u_hdr.defer_await,
       port[5].u_hdr.walk_active, port[5].u_hdr.walk_addr, port[5].u_hdr.back_req, port[5].u_hdr.bk_wait, port[5].u_hdr.rs_state,
-      port[5].u_hdr.rs_bound, port[5].u_hdr.rs_bound_deferred, port[5].u_hdr.rq_valid, search_req[5], port[5].u_hdr.srch_wait);
+      port[5].u_hdr.rs_bound, port[5].u_hdr.rs_bound_deferred, port[5].u_hdr.rt_valid, search_req[5], port[5].u_hdr.srch_wait);
   end
 end
