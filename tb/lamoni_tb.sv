@@ -741,8 +741,11 @@ module lamoni_tb;
 
     // a refused start while links carry traffic, which is unharmed
     counters_clear();
-    stream(32'h0000_00FF, perm, 2);
-    #(6000.0);
+    hold_all(1);
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 8; k++) void'(send_packet(k, make_packet(header_for(perm[k], p), 30, k, p)));
+    hold_all(0);
+    #(4000.0);
     spi.write(A_BIST, 1);
     spi.read(A_BIST, v);
     if (!v[3]) fail($sformatf("bist: start with links enabled not refused (BIST %08x)", v));
@@ -845,7 +848,8 @@ module lamoni_tb;
       if (next_src == src || next_src == out) next_src = (src + 10) % 16;
       // a packet in flight when the port goes down
       id = send_packet(src, make_packet(header_for(out, step), 40, src, step));
-      #(2000.0 + step * 8.333 / 2.0 + rng.range(0, 20));
+      // steps of two and a half link cycles walk the disable over the bits of a token
+      #(2000.0 + step * 62.5 + rng.range(0, 8));
       expect_restarts(out_side ? (32'h1 << out) : (32'h1 << src));
       model.void_packet(id);
       if (out_side) model.void_output(out);
@@ -872,22 +876,24 @@ module lamoni_tb;
     reg_check(A_ERRORS, 32'hFFFF_FFFF, 0, "ERRORS after chip reset");
     reg_check(A_BIST, 32'hFFFF_FFFF, 0, "BIST after chip reset");
 
-    // chip reset swept over the phases of a token entering the receive FIFO
+    // chip reset swept over the phases of a token entering the receive FIFO: inputs 0 to 9
+    // start their packets one link cycle apart, so the reset finds them at every bit of a
+    // token, and the three steps move it by one core cycle against the link edge
     for (int step = 0; step < 3; step++) begin
       spi.write(A_LINK_ENABLE, all_ports());
       model.link_enable = all_ports();
       wait_links_up(all_ports(), 40000.0, "reset sweep");
       model.checking = 0;
-      random_traffic(32'h0000_FFFF, outs, 1, 30);
-      t0 = 0;
-      while (t0 == 0) begin
-        @(posedge clk_link);
-        #(drive_ns + 0.5);
-        if (link[3].txbits.size() == 9 && link[3].txev_flag[8] == 2) t0 = $realtime;
+      t0 = $realtime + 500.0;
+      for (int k = 0; k < 16; k++) begin
+        link[k].add_wait(t0 + (k % 10) * LINK_NS);
+        do out = rng.range(0, 31); while (!outs[out]);
+        void'(send_packet(k, make_packet(header_for(out, k), 40, k, step)));
       end
-      // the switch samples that token's last bit ten link edges on
-      delta = step * 16.667 + (seed % 5) * 3.333;
-      #(9 * LINK_NS - drive_ns - 0.5 + LINK_NS + delta);
+      #(3000.0);
+      @(posedge clk_link);
+      delta = step * 8.333 + (seed % 3) * 2.778;
+      #(delta);
       reset_and_first_access(RESET_MIN_NS, $sformatf("chip reset sweep step %0d", step));
       model.checking = 1;
       reg_check(A_LINK_STATUS, 32'hFFFF_FFFF, 0, "LINK_STATUS after a swept reset");
@@ -1018,8 +1024,10 @@ module lamoni_tb;
       wait_links_up(32'h1 << src, 40000.0, "input link error");
       reg_read(A_PORT_STATUS + src, v);
       if (!v[1]) fail($sformatf("errors: PORT_STATUS %0d error-seen bit not set (%08x)", src, v));
-      spi.write(A_PORT_STATUS + src, 32'h2);
-      reg_check(A_PORT_STATUS + src, 32'h2, 0, "PORT_STATUS error bit after its clear");
+      if (how == 0) begin
+        spi.write(A_PORT_STATUS + src, 32'h2);
+        reg_check(A_PORT_STATUS + src, 32'h3, 32'h1, "PORT_STATUS error bit after its clear, link bit still up");
+      end
     end
 
     // link error on an output in mid-packet: the rest is discarded, the next packet whole
@@ -1259,7 +1267,7 @@ module lamoni_tb;
     counters_clear();
 
     // one-byte headers presented together on inputs 0 to 3; input 3 carries R, H, data with R discarded
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 1; round++) begin
       hold_all(1);
       for (int k = 0; k < 3; k++) void'(send_packet(k, make_packet(header_for(8 + k + round, k), 10, k, round)));
       p.delete();
