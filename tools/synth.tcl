@@ -70,6 +70,14 @@ set placed [get_cells -hierarchical -filter "ref_name =~ sg13g2_*"]
 puts "synth: keeping [llength $placed] kit cells that the RTL places"
 set_dont_touch $placed
 
+# The outputs of the reset synchronizers and port resets keep their form.
+# Merged, the test-mode choices let the pad's rst_n gate every port reset
+# straight, so that in functional mode its release was timed, under the
+# one-period bound, across the whole reset tree.
+set resets [concat [get_nets -hierarchical *.rst_out_n] [get_nets -hierarchical *.u_port_reset.core_rst_n]]
+puts "synth: keeping [llength $resets] reset nets"
+set_dont_touch $resets
+
 # BUILD
 synthesize -stages $out/stages -removed $out/removed.txt
 write_hints $out/hints
