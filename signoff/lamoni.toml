@@ -21,8 +21,33 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/bist.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops and their chains from link_rx[k] to link_tx[k] are put in after synthesis, and scan_en low holds them off"
+
+# OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_link_tx_*/pad", "u_pad_spi_miso/pad"]
+reason = "the board loads of 10 pF and 5 pF lie above the output pads' Liberty limits but within the range of their tables"
+
 [files]
-synth = "build/lamoni/synth/lamoni.v"
+synth = "build/lamoni/synth/synth.v"
 def = "build/lamoni/final/lamoni.def"
 gds = "build/lamoni/final/lamoni.gds"
 
