@@ -87,7 +87,6 @@ module hdr_unit
     logic        rs_bound;                   // first search is the random draw in flight
     logic        draw_needed;                // first search draws its own random header
     logic        late_f1;                    // header bytes go with the route write
-    logic        len2;
     logic [15:0] f1;
     logic        stage;                      // 1: first header discarded
     logic        is_current;                 // second header comes from the capture below
@@ -120,13 +119,12 @@ module hdr_unit
   logic [7:0]  cap_second;
   logic [1:0]  cap_count;
   logic        cap_end;
-  logic        cap_len2;
   logic        cur_stale;
-  logic [6:0]  cur_pw_addr;
+  logic        last_deferred;                // the last packet word written was deferred
 
   logic [1:0]  pf_valid;
   logic [1:0]  pf_word;
-  logic [31:0] pf_data;                      // first entry: packet word or token
+  logic [27:0] pf_data;                      // first entry: packet word or token
   logic [8:0]  pf_tok;                       // second entry: always a token
 
   entry_t      entry [2];
@@ -148,11 +146,10 @@ module hdr_unit
 
   logic [6:0]  defer_count;
   logic        defer_next_valid;
-  logic [6:0]  defer_next;
+  logic [6:0]  scan_addr;                    // next deferred packet word, or the walk's next read
   logic        defer_await;
   logic        walk_active;
   logic        walk_pw;
-  logic [6:0]  walk_addr;
 
   logic        bk_wait;
   logic [1:0]  bk_purpose;
@@ -172,17 +169,15 @@ module hdr_unit
   logic [7:0]  cap_second_n;
   logic [1:0]  cap_count_n;
   logic        cap_end_n;
-  logic        cap_len2_n;
   logic        cur_stale_n;
-  logic [6:0]  cur_pw_addr_n;
+  logic        last_deferred_n;
   logic [1:0]  pf_valid_n;
   logic [1:0]  pf_word_n;
-  logic [31:0] pf_data_n;
+  logic [27:0] pf_data_n;
   logic [8:0]  pf_tok_n;
   entry_t      entry_n [2];
   logic        search_req_n;
   logic        search_draw_n;
-  logic [15:0] search_header_n;
   logic        srch_wait_n;
   logic        srch_owner_rs_n;
   logic [1:0]  rs_state_n;
@@ -198,11 +193,10 @@ module hdr_unit
   logic [4:0]  rs_port_n;
   logic [6:0]  defer_count_n;
   logic        defer_next_valid_n;
-  logic [6:0]  defer_next_n;
+  logic [6:0]  scan_addr_n;
   logic        defer_await_n;
   logic        walk_active_n;
   logic        walk_pw_n;
-  logic [6:0]  walk_addr_n;
   logic        back_req_n;
   logic [6:0]  back_addr_n;
   logic        bk_wait_n;
@@ -228,10 +222,18 @@ module hdr_unit
   assign route_data  = {6'd0, rt_data};
   assign route_mask  = ROUTE_MASK | (rt_header ? HEADER_MASK : 32'd0);
 
+  // SEARCH HEADER
+  // Taken by the engine in the cycle of its acknowledge, and the oldest entry does not change while
+  // its request waits, so the header is read from the entry and the capture registers.
+  assign search_header = srch_owner_rs ? 16'd0
+                       : ~entry[0].stage ? entry[0].f1
+                       : entry[0].is_current ? header_value(hdr_two_byte, cap_first, cap_second)
+                       : entry[0].f2;
+
   // PUSH FIFO OUTPUT
   assign word_valid = pf_valid[0] & pf_word[0];
   assign push_valid = pf_valid[0] & ~pf_word[0];
-  assign word_data  = pf_data;
+  assign word_data  = {4'd0, pf_data};
   assign push_tok   = pf_data[8:0];
 
   // RECEIVE POP
@@ -274,7 +276,7 @@ module hdr_unit
     logic        new_entry;
     entry_t      fresh;
     entry_t      loaded;
-    logic [31:0] pw;
+    logic [27:0] pw;
     logic        pw_push;
     logic        tok_push;
     logic        done_e0;
@@ -283,7 +285,6 @@ module hdr_unit
     logic        remove1;
     logic        searching;
     logic        e0_can;
-    logic [15:0] e0_header;
     logic [1:0]  free_slots;
     logic        back_busy;
     logic [6:0]  parsed_next;
@@ -311,7 +312,6 @@ module hdr_unit
     done_rs                = 1'b0;
     searching              = 1'b0;
     e0_can                 = 1'b0;
-    e0_header              = '0;
     free_slots             = '0;
     back_busy              = 1'b0;
     parsed_next            = '0;
@@ -325,9 +325,8 @@ module hdr_unit
     cap_second_n        = cap_second;
     cap_count_n         = cap_count;
     cap_end_n           = cap_end;
-    cap_len2_n          = cap_len2;
     cur_stale_n         = cur_stale;
-    cur_pw_addr_n       = cur_pw_addr;
+    last_deferred_n     = last_deferred;
     pf_valid_n          = pf_valid;
     pf_word_n           = pf_word;
     pf_data_n           = pf_data;
@@ -336,7 +335,6 @@ module hdr_unit
     entry_n[1]          = entry[1];
     search_req_n        = search_req & ~search_ack;
     search_draw_n       = search_draw;
-    search_header_n     = search_header;
     srch_wait_n         = srch_wait | (search_req & search_ack);
     srch_owner_rs_n     = srch_owner_rs;
     rs_state_n          = rs_state;
@@ -352,11 +350,10 @@ module hdr_unit
     rs_port_n           = rs_port;
     defer_count_n       = defer_count;
     defer_next_valid_n  = defer_next_valid;
-    defer_next_n        = defer_next;
+    scan_addr_n         = scan_addr;
     defer_await_n       = defer_await;
     walk_active_n       = walk_active;
     walk_pw_n           = walk_pw;
-    walk_addr_n         = walk_addr;
     back_req_n          = back_req & ~back_take;
     back_addr_n         = back_addr;
     bk_wait_n           = bk_wait | (back_req & back_take);
@@ -374,12 +371,11 @@ module hdr_unit
     if (pf_valid[0]) begin
       pf_valid_n = {1'b0, pf_valid[1]};
       pf_word_n  = 2'b00;
-      pf_data_n  = {23'd0, pf_tok};
+      pf_data_n  = {19'd0, pf_tok};
     end
 
     // PACKET WORD ADDRESS
     if (word_valid) begin
-      cur_pw_addr_n = word_addr;
       cur_stale_n   = 1'b0;
       for (int k = 0; k < 2; k++) begin
         if (entry[k].await_addr) begin
@@ -393,7 +389,7 @@ module hdr_unit
       end
       if (defer_await) begin
         defer_await_n      = 1'b0;
-        defer_next_n       = word_addr;
+        scan_addr_n        = word_addr;
         defer_next_valid_n = 1'b1;
       end
     end
@@ -420,7 +416,7 @@ module hdr_unit
         push_route      = 1'b1;
         push_route_addr = entry[0].addr;
         push_route_data = (entry[0].stage ? res_route_s1 : res_route_s0)
-                        | {9'd0, word_header(entry[0].len2, entry[0].draw_needed ? result_header : entry[0].f1)};
+                        | {9'd0, word_header(hdr_two_byte, entry[0].draw_needed ? result_header : entry[0].f1)};
         push_route_header = entry[0].late_f1;
         drop_result     = entry[0].stage ? (res_drop | result_discard) : res_drop;
         remove0         = 1'b1;
@@ -483,7 +479,7 @@ module hdr_unit
         && (entry[0].is_current ? cap_end : (~entry[0].f2_need_read & entry[0].f2_end))) begin
       push_route      = 1'b1;
       push_route_addr = entry[0].addr;
-      push_route_data = {9'd0, word_header(entry[0].len2, entry[0].f1)};
+      push_route_data = {9'd0, word_header(hdr_two_byte, entry[0].f1)};
       push_route_data[PW_FILLED] = 1'b1;
       push_route_data[PW_DROP]   = 1'b1;
       push_route_header = entry[0].late_f1;
@@ -514,18 +510,17 @@ module hdr_unit
           if (defer_count != 7'd1) begin
             walk_active_n = 1'b1;
             walk_pw_n     = 1'b0;
-            walk_addr_n   = defer_next + 7'd1;
+            scan_addr_n   = scan_addr + 7'd1;
           end
           if (!back_data[PW_FILLED]) begin
             loaded              = '0;
             loaded.valid        = 1'b1;
-            loaded.addr         = defer_next;
-            loaded.len2         = back_data[PW_LEN2];
-            loaded.f1           = header_value(back_data[PW_LEN2], back_data[7:0], back_data[15:8]);
+            loaded.addr         = scan_addr;
+            loaded.f1           = header_value(hdr_two_byte, back_data[7:0], back_data[15:8]);
             loaded.stage        = back_data[PW_DEL1];
             loaded.draw_needed  = back_data[PW_DRAW];
             loaded.late_f1      = back_data[PW_DRAW];
-            loaded.is_current   = ~cur_stale & (cur_pw_addr == defer_next);
+            loaded.is_current   = ~cur_stale & last_deferred & (defer_count == 7'd1);
             loaded.f2_need_read = ~loaded.is_current;
             if (!entry_n[0].valid) begin
               entry_n[0] = loaded;
@@ -535,14 +530,15 @@ module hdr_unit
           end
         end
         BACK_WALK: begin
-          parsed_next = walk_addr + 7'd1;
-          walk_addr_n = parsed_next;
+          parsed_next = scan_addr + 7'd1;
+          if (walk_pw && back_data[PW_DEFERRED]) begin
+            walk_active_n      = 1'b0;
+            defer_next_valid_n = 1'b1;
+          end else begin
+            scan_addr_n = parsed_next;
+          end
           if (walk_pw) begin
-            if (back_data[PW_DEFERRED]) begin
-              walk_active_n      = 1'b0;
-              defer_next_n       = walk_addr;
-              defer_next_valid_n = 1'b1;
-            end else begin
+            if (!back_data[PW_DEFERRED]) begin
               walk_pw_n = 1'b0;
             end
           end else if (is_end(back_data[8:0]) || is_end(back_data[17:9]) || is_end(back_data[26:18])) begin
@@ -552,9 +548,9 @@ module hdr_unit
         default: begin
           if (entry_n[0].valid && entry_n[0].f2_need_read) begin
             entry_n[0].f2_need_read = 1'b0;
-            entry_n[0].f2           = header_value(entry_n[0].len2, back_data[7:0], back_data[16:9]);
-            entry_n[0].f2_count     = entry_n[0].len2 ? 2'd2 : 2'd1;
-            entry_n[0].f2_end       = is_end(back_data[8:0]) | (entry_n[0].len2 & is_end(back_data[17:9]));
+            entry_n[0].f2           = header_value(hdr_two_byte, back_data[7:0], back_data[16:9]);
+            entry_n[0].f2_count     = hdr_two_byte ? 2'd2 : 2'd1;
+            entry_n[0].f2_end       = is_end(back_data[8:0]) | (hdr_two_byte & is_end(back_data[17:9]));
           end
         end
       endcase
@@ -690,13 +686,13 @@ module hdr_unit
       for (int k = 0; k < 2; k++) begin
         if (entry_n[k].is_current) begin
           entry_n[k].is_current = 1'b0;
-          entry_n[k].f2         = header_value(cap_len2, cap_first, cap_second);
+          entry_n[k].f2         = header_value(hdr_two_byte, cap_first, cap_second);
           entry_n[k].f2_count   = cap_count;
           entry_n[k].f2_end     = cap_end;
         end
       end
-      cap_len2_n = len2;
-      cur_stale_n = 1'b1;
+      cur_stale_n     = 1'b1;
+      last_deferred_n = 1'b0;
       if (!(random_en && pop && !in_packet)) begin
         cap_first_n = '0;
         cap_count_n = 2'd0;
@@ -710,7 +706,6 @@ module hdr_unit
     if (new_entry) begin
       fresh.valid      = 1'b1;
       fresh.await_addr = 1'b1;
-      fresh.len2       = len2;
       fresh.late_f1    = fresh.rs_bound | fresh.draw_needed;
       fresh.is_current = 1'b1;
       if (defer_count_n == 7'd0 && !entry_n[0].valid) begin
@@ -719,6 +714,7 @@ module hdr_unit
         entry_n[1] = fresh;
       end else begin
         pw[PW_DEFERRED] = 1'b1;
+        last_deferred_n = 1'b1;
         if (defer_count_n == 7'd0 && !walk_active_n && !defer_next_valid_n) begin
           defer_await_n = 1'b1;
         end
@@ -745,7 +741,7 @@ module hdr_unit
     end else if (tok_push) begin
       pf_valid_n[0] = 1'b1;
       pf_word_n[0]  = 1'b0;
-      pf_data_n     = {23'd0, t};
+      pf_data_n     = {19'd0, t};
     end
 
     // RANDOM DRAW REQUEST
@@ -757,20 +753,15 @@ module hdr_unit
     searching = search_req_n | srch_wait_n;
     e0_can    = entry_n[0].valid & ~entry_n[0].rs_bound
               & ((entry_n[0].stage == 1'b0) | entry_n[0].draw_needed
-                 | f2_ready(entry_n[0].is_current, entry_n[0].f2_need_read, entry_n[0].f2_count, cap_count_n, entry_n[0].len2 ? 2'd2 : 2'd1) & ~(entry_n[0].is_current ? cap_end_n : entry_n[0].f2_end));
-    e0_header = entry_n[0].stage
-              ? (entry_n[0].is_current ? header_value(entry_n[0].len2, cap_first_n, cap_second_n) : entry_n[0].f2)
-              : entry_n[0].f1;
+                 | f2_ready(entry_n[0].is_current, entry_n[0].f2_need_read, entry_n[0].f2_count, cap_count_n, need) & ~(entry_n[0].is_current ? cap_end_n : entry_n[0].f2_end));
     if (!searching && !rt_valid_n) begin
       if (e0_can) begin
         search_req_n    = 1'b1;
         search_draw_n   = entry_n[0].draw_needed;
-        search_header_n = e0_header;
         srch_owner_rs_n = 1'b0;
       end else if (rs_state_n == RS_REQ) begin
         search_req_n    = 1'b1;
         search_draw_n   = 1'b1;
-        search_header_n = '0;
         srch_owner_rs_n = 1'b1;
         rs_state_n      = RS_RUN;
       end
@@ -795,13 +786,13 @@ module hdr_unit
         back_addr_n  = entry_n[0].addr + 7'd1;
         bk_purpose_n = BACK_F2;
       end else if (defer_count_n != 7'd0 && defer_next_valid_n && free_slots != 2'd0 && !defer_await_n && !rt_valid_n
-                   && !(rs_bound_deferred_n && rs_bound_addr_n == defer_next_n)) begin
+                   && !(rs_bound_deferred_n && rs_bound_addr_n == scan_addr_n)) begin
         back_req_n   = 1'b1;
-        back_addr_n  = defer_next_n;
+        back_addr_n  = scan_addr_n;
         bk_purpose_n = BACK_FILL;
       end else if (walk_active_n) begin
         back_req_n   = 1'b1;
-        back_addr_n  = walk_addr_n;
+        back_addr_n  = scan_addr_n;
         bk_purpose_n = BACK_WALK;
       end
     end
@@ -819,9 +810,8 @@ module hdr_unit
       cap_second        <= '0;
       cap_count         <= '0;
       cap_end           <= 1'b0;
-      cap_len2          <= 1'b0;
       cur_stale         <= 1'b1;
-      cur_pw_addr       <= '0;
+      last_deferred     <= 1'b0;
       pf_valid          <= '0;
       pf_word           <= '0;
       pf_data           <= '0;
@@ -830,7 +820,6 @@ module hdr_unit
       entry[1]          <= '0;
       search_req        <= 1'b0;
       search_draw       <= 1'b0;
-      search_header     <= '0;
       srch_wait         <= 1'b0;
       srch_owner_rs     <= 1'b0;
       rs_state          <= RS_EMPTY;
@@ -846,11 +835,10 @@ module hdr_unit
       rs_port           <= '0;
       defer_count       <= '0;
       defer_next_valid  <= 1'b0;
-      defer_next        <= '0;
+      scan_addr         <= '0;
       defer_await       <= 1'b0;
       walk_active       <= 1'b0;
       walk_pw           <= 1'b0;
-      walk_addr         <= '0;
       back_req          <= 1'b0;
       back_addr         <= '0;
       bk_wait           <= 1'b0;
@@ -870,9 +858,8 @@ module hdr_unit
       cap_second        <= cap_second_n;
       cap_count         <= cap_count_n;
       cap_end           <= cap_end_n;
-      cap_len2          <= cap_len2_n;
       cur_stale         <= cur_stale_n;
-      cur_pw_addr       <= cur_pw_addr_n;
+      last_deferred     <= last_deferred_n;
       pf_valid          <= pf_valid_n;
       pf_word           <= pf_word_n;
       pf_data           <= pf_data_n;
@@ -881,7 +868,6 @@ module hdr_unit
       entry[1]          <= entry_n[1];
       search_req        <= search_req_n;
       search_draw       <= search_draw_n;
-      search_header     <= search_header_n;
       srch_wait         <= srch_wait_n;
       srch_owner_rs     <= srch_owner_rs_n;
       rs_state          <= rs_state_n;
@@ -897,11 +883,10 @@ module hdr_unit
       rs_port           <= rs_port_n;
       defer_count       <= defer_count_n;
       defer_next_valid  <= defer_next_valid_n;
-      defer_next        <= defer_next_n;
+      scan_addr         <= scan_addr_n;
       defer_await       <= defer_await_n;
       walk_active       <= walk_active_n;
       walk_pw           <= walk_pw_n;
-      walk_addr         <= walk_addr_n;
       back_req          <= back_req_n;
       back_addr         <= back_addr_n;
       bk_wait           <= bk_wait_n;
