@@ -90,10 +90,7 @@ module hdr_unit
     logic [15:0] f1;
     logic        stage;                      // 1: first header discarded
     logic        is_current;                 // second header comes from the capture below
-    logic [15:0] f2;
-    logic [1:0]  f2_count;
-    logic        f2_end;
-    logic        f2_need_read;
+    logic        f2_need_read;              // second header is read back from the SRAM
   } entry_t;
 
   function automatic logic is_end(input logic [8:0] t);
@@ -128,6 +125,13 @@ module hdr_unit
   logic [8:0]  pf_tok;                       // second entry: always a token
 
   entry_t      entry [2];
+
+  // SECOND HEADER OF THE OLDEST ENTRY
+  // Only the oldest entry is searched, so only it keeps a frozen second header; the other reads its
+  // own back through port B when its turn comes.
+  logic [15:0] f2;
+  logic [1:0]  f2_count;
+  logic        f2_end;
 
   logic        srch_wait;
   logic        srch_owner_rs;
@@ -176,6 +180,9 @@ module hdr_unit
   logic [27:0] pf_data_n;
   logic [8:0]  pf_tok_n;
   entry_t      entry_n [2];
+  logic [15:0] f2_n;
+  logic [1:0]  f2_count_n;
+  logic        f2_end_n;
   logic        search_req_n;
   logic        search_draw_n;
   logic        srch_wait_n;
@@ -228,7 +235,7 @@ module hdr_unit
   assign search_header = srch_owner_rs ? 16'd0
                        : ~entry[0].stage ? entry[0].f1
                        : entry[0].is_current ? header_value(hdr_two_byte, cap_first, cap_second)
-                       : entry[0].f2;
+                       : f2;
 
   // PUSH FIFO OUTPUT
   assign word_valid = pf_valid[0] & pf_word[0];
@@ -333,6 +340,9 @@ module hdr_unit
     pf_tok_n            = pf_tok;
     entry_n[0]          = entry[0];
     entry_n[1]          = entry[1];
+    f2_n                = f2;
+    f2_count_n          = f2_count;
+    f2_end_n            = f2_end;
     search_req_n        = search_req & ~search_ack;
     search_draw_n       = search_draw;
     srch_wait_n         = srch_wait | (search_req & search_ack);
@@ -476,7 +486,7 @@ module hdr_unit
 
     // PACKET ENDED BEFORE ITS SECOND HEADER
     if (!search_done && !rt_valid && entry[0].valid && entry[0].stage && !entry[0].rs_bound && !srch_wait && !search_req
-        && (entry[0].is_current ? cap_end : (~entry[0].f2_need_read & entry[0].f2_end))) begin
+        && (entry[0].is_current ? cap_end : (~entry[0].f2_need_read & f2_end))) begin
       push_route      = 1'b1;
       push_route_addr = entry[0].addr;
       push_route_data = {9'd0, word_header(hdr_two_byte, entry[0].f1)};
@@ -548,9 +558,9 @@ module hdr_unit
         default: begin
           if (entry_n[0].valid && entry_n[0].f2_need_read) begin
             entry_n[0].f2_need_read = 1'b0;
-            entry_n[0].f2           = header_value(hdr_two_byte, back_data[7:0], back_data[16:9]);
-            entry_n[0].f2_count     = hdr_two_byte ? 2'd2 : 2'd1;
-            entry_n[0].f2_end       = is_end(back_data[8:0]) | (hdr_two_byte & is_end(back_data[17:9]));
+            f2_n                    = header_value(hdr_two_byte, back_data[7:0], back_data[16:9]);
+            f2_count_n              = hdr_two_byte ? 2'd2 : 2'd1;
+            f2_end_n                = is_end(back_data[8:0]) | (hdr_two_byte & is_end(back_data[17:9]));
           end
         end
       endcase
@@ -683,13 +693,15 @@ module hdr_unit
 
     // NEW PACKET: FREEZE THE SECOND HEADER OF THE LAST ONE
     if (new_packet) begin
-      for (int k = 0; k < 2; k++) begin
-        if (entry_n[k].is_current) begin
-          entry_n[k].is_current = 1'b0;
-          entry_n[k].f2         = header_value(hdr_two_byte, cap_first, cap_second);
-          entry_n[k].f2_count   = cap_count;
-          entry_n[k].f2_end     = cap_end;
-        end
+      if (entry_n[0].is_current) begin
+        entry_n[0].is_current = 1'b0;
+        f2_n                  = header_value(hdr_two_byte, cap_first, cap_second);
+        f2_count_n            = cap_count;
+        f2_end_n              = cap_end;
+      end
+      if (entry_n[1].is_current) begin
+        entry_n[1].is_current   = 1'b0;
+        entry_n[1].f2_need_read = 1'b1;
       end
       cur_stale_n     = 1'b1;
       last_deferred_n = 1'b0;
@@ -753,7 +765,7 @@ module hdr_unit
     searching = search_req_n | srch_wait_n;
     e0_can    = entry_n[0].valid & ~entry_n[0].rs_bound
               & ((entry_n[0].stage == 1'b0) | entry_n[0].draw_needed
-                 | f2_ready(entry_n[0].is_current, entry_n[0].f2_need_read, entry_n[0].f2_count, cap_count_n, need) & ~(entry_n[0].is_current ? cap_end_n : entry_n[0].f2_end));
+                 | f2_ready(entry_n[0].is_current, entry_n[0].f2_need_read, f2_count_n, cap_count_n, need) & ~(entry_n[0].is_current ? cap_end_n : f2_end_n));
     if (!searching && !rt_valid_n) begin
       if (e0_can) begin
         search_req_n    = 1'b1;
@@ -818,6 +830,9 @@ module hdr_unit
       pf_tok            <= '0;
       entry[0]          <= '0;
       entry[1]          <= '0;
+      f2                <= '0;
+      f2_count          <= '0;
+      f2_end            <= 1'b0;
       search_req        <= 1'b0;
       search_draw       <= 1'b0;
       srch_wait         <= 1'b0;
@@ -866,6 +881,9 @@ module hdr_unit
       pf_tok            <= pf_tok_n;
       entry[0]          <= entry_n[0];
       entry[1]          <= entry_n[1];
+      f2                <= f2_n;
+      f2_count          <= f2_count_n;
+      f2_end            <= f2_end_n;
       search_req        <= search_req_n;
       search_draw       <= search_draw_n;
       srch_wait         <= srch_wait_n;

@@ -816,7 +816,7 @@ final begin
   if (debug) begin
     $display("END port %0d: e0 v%0d st%0d rsb%0d dn%0d cur%0d nr%0d f2c%0d addr%0d | e1 v%0d | defer %0d next %0d/%0d await %0d walk %0d/%0d | bk %0d/%0d | rs %0d bound %0d/%0d | rq %b | srch %0d/%0d",
       trace_port, port[5].u_hdr.entry[0].valid, port[5].u_hdr.entry[0].stage, port[5].u_hdr.entry[0].rs_bound, port[5].u_hdr.entry[0].draw_needed,
-      port[5].u_hdr.entry[0].is_current, port[5].u_hdr.entry[0].f2_need_read, port[5].u_hdr.entry[0].f2_count, port[5].u_hdr.entry[0].addr,
+      port[5].u_hdr.entry[0].is_current, port[5].u_hdr.entry[0].f2_need_read, port[5].u_hdr.f2_count, port[5].u_hdr.entry[0].addr,
       port[5].u_hdr.entry[1].valid, port[5].u_hdr.defer_count, port[5].u_hdr.defer_next_valid, port[5].u_hdr.scan_addr, port[5].u_hdr.defer_await,
       port[5].u_hdr.walk_active, port[5].u_hdr.scan_addr, port[5].u_hdr.back_req, port[5].u_hdr.bk_wait, port[5].u_hdr.rs_state,
       port[5].u_hdr.rs_bound, port[5].u_hdr.rs_bound_deferred, port[5].u_hdr.rt_valid, search_req[5], port[5].u_hdr.srch_wait);
