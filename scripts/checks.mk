@@ -1,0 +1,166 @@
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure: gate share, power ratios,
+# SRAM enables while idle, unknown outputs after reset and the scan shift. Each
+# has a *-fails twin that runs the same check on a known bad input and must see
+# it fail. Netlists are copied into CHECKS first, since the flow rewrites its own.
+CHECKS      ?= build/checks
+CHECK_KIT   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SIM   ?= tools/four_state_sim.sh
+CHECK_JOBS  ?= 4
+
+TYP_LIBS := $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+            $(CHECK_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+            $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib \
+            $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+SRAM_MODELS := $(foreach model,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+                 RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist,\
+                 $(CHECK_KIT)/sg13g2_sram/verilog/$(model).v)
+BENCH_FILES := $(addprefix $(CHECKS)/,tb/ref_model.sv tb/link_agent.sv tb/spi_agent.sv tb/lamoni_tb.sv)
+
+# NETLISTS
+# Taken as the flow left them (make synth, make place). The record beside each
+# copy says whether the flow's stamp still matches the sources.
+stamp_state = $(if $(wildcard $(1)),current,not current: the sources have changed since)
+
+$(CHECKS)/synth.v: build/lamoni/synth/synth.v
+	mkdir -p $(CHECKS)
+	cp $< $@
+	{ git rev-parse HEAD; echo "synthesis $(call stamp_state,$(SYNTH_STAMP))"; \
+	  git status --porcelain -- rtl tools/synth.tcl; } > $(CHECKS)/synth.commit
+
+$(CHECKS)/placed.v: build/lamoni/placed.v
+	mkdir -p $(CHECKS)
+	cp $< $@
+	{ git rev-parse HEAD; echo "placement $(call stamp_state,$(PLACE_STAMP))"; \
+	  git status --porcelain -- rtl flow; } > $(CHECKS)/placed.commit
+
+build/lamoni/synth/synth.v build/lamoni/placed.v:
+	@echo "FAIL: no netlist at $@ (make synth, make place)"; exit 1
+
+# Both runs of the power estimate use one copy of the bench.
+$(CHECKS)/tb/%.sv: tb/%.sv
+	mkdir -p $(CHECKS)/tb
+	cp $< $@
+
+$(CHECKS)/cells.v: scripts/power_ratio.py
+	mkdir -p $(CHECKS)
+	python3 scripts/power_ratio.py models $(filter %stdcell_typ_1p20V_25C.lib %io_typ_1p2V_3p3V_25C.lib,$(TYP_LIBS)) -o $@
+
+# GATE SHARE
+gate-share: $(CHECKS)/synth.v
+	python3 scripts/gate_share.py $< $(TYP_LIBS) | tee $(CHECKS)/gate_share.txt
+
+# The port input gates turned into buffers must bring the share below its target.
+gate-share-fails: $(CHECKS)/synth.v
+	perl -0pe 's/sg13g2_slgcp_1(\s+\\\S*u_gate_in\S*\s+)\(\s*\.GCLK\(([^)]*)\),\s*\.CLK\(([^)]*)\),\s*\.GATE\([^)]*\),\s*\.SCE\([^)]*\)/sg13g2_buf_1$$1(.X($$2), .A($$3)/g' \
+	  $< > $(CHECKS)/synth_ungated.v
+	! python3 scripts/gate_share.py $(CHECKS)/synth_ungated.v $(TYP_LIBS) | tee $(CHECKS)/gate_share_fails.txt
+	@echo "gate-share failed on a netlist without the port input gates, as it must"
+
+# POWER
+# Netlist runs of the bench with a SAIF trace of each run's window. A first run of
+# the same netlist in the four-state simulator with the kit's models gives the
+# window, and the traced run must print the same one.
+POWER_RUNS := idle busy8 workload
+run_args    = $(shell python3 -c "import json,sys; r=[p for p in json.load(open('design.json'))['bench']['plusargs'] if p.split()[0]=='+test=$(1)']; print(r[0] if r else '')")
+run_window  = $(if $(filter workload,$(1)),token_period,$(if $(filter busy8,$(1)),busy8_token_period,idle))
+
+$(CHECKS)/window_files.f: $(CHECKS)/synth.v $(BENCH_FILES)
+	mkdir -p $(CHECKS)
+	{ echo "$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+	  echo "-v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
+	  echo "-v $(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v"; \
+	  for model in $(SRAM_MODELS); do echo "-v $$model"; done; \
+	  echo $(CHECKS)/synth.v; \
+	  for file in $(BENCH_FILES); do echo $$file; done; } > $@
+
+$(CHECKS)/window_%.log: $(CHECKS)/window_files.f
+	@test -n "$(call run_args,$*)" || { echo "FAIL power-estimate: design.json has no run +test=$*"; exit 1; }
+	$(CHECK_SIM) lamoni_tb 1 $< $@ $(call run_args,$*) +period_ns=8.333 || { tail -20 $@; exit 1; }
+	@grep -q '^BENCH PASS' $@ || { echo "FAIL power-estimate: the first netlist run $* did not pass"; grep 'FAIL' $@ | head; exit 1; }
+
+$(CHECKS)/netlist_sim/Vlamoni_tb: $(CHECKS)/synth.v $(CHECKS)/cells.v scripts/power_ratio.cpp $(BENCH_FILES)
+	verilator --cc --exe --build --timing --trace-saif --trace-underscore --x-initial unique --x-assign unique \
+	  -j $(CHECK_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+	  --top-module lamoni_tb -Mdir $(CHECKS)/netlist_sim -o Vlamoni_tb \
+	  $(CHECKS)/cells.v $(SRAM_MODELS) $(CHECKS)/synth.v $(BENCH_FILES) scripts/power_ratio.cpp \
+	  > $(CHECKS)/netlist_sim.log 2>&1 || { grep -m 20 '%Error' $(CHECKS)/netlist_sim.log; exit 1; }
+
+$(CHECKS)/net_%.saif: $(CHECKS)/netlist_sim/Vlamoni_tb $(CHECKS)/window_%.log
+	window="$$(python3 scripts/power_ratio.py window $(CHECKS)/window_$*.log $(call run_window,$*))" \
+	  || { echo "$$window"; exit 1; }; \
+	set -- $$window; \
+	$(CHECKS)/netlist_sim/Vlamoni_tb $(call run_args,$*) +period_ns=8.333 +verilator+rand+reset+2 \
+	  +saif_from_ns=$$1 +saif_to_ns=$$2 +saif_file=$(CHECKS)/net_$*.raw.saif > $(CHECKS)/net_$*.log 2>&1 \
+	  || { tail -20 $(CHECKS)/net_$*.log; echo "FAIL power-estimate: netlist run $* failed"; exit 1; }
+	@grep -q '^BENCH PASS' $(CHECKS)/net_$*.log || { echo "FAIL power-estimate: netlist run $* did not pass its bench"; exit 1; }
+	@diff <(grep '^FIGURE $(call run_window,$*)_' $(CHECKS)/window_$*.log) <(grep '^FIGURE $(call run_window,$*)_' $(CHECKS)/net_$*.log) \
+	  || { echo "FAIL power-estimate: the netlist run $* moved its window"; exit 1; }
+	python3 scripts/power_ratio.py saif $(CHECKS)/net_$*.log $(CHECKS)/net_$*.raw.saif $@
+	rm -f $(CHECKS)/net_$*.raw.saif
+
+$(CHECKS)/power_%.txt: $(CHECKS)/net_%.saif
+	LAMONI_LIBS="$(TYP_LIBS)" LAMONI_NETLIST=$(CHECKS)/synth.v LAMONI_SAIF=$< \
+	LAMONI_WINDOW="$$(python3 scripts/power_ratio.py window $(CHECKS)/window_$*.log $(call run_window,$*))" \
+	  sta -no_splash -exit scripts/power_ratio.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+power-estimate: $(foreach run,$(POWER_RUNS),$(CHECKS)/power_$(run).txt)
+	python3 scripts/power_ratio.py report $(CHECKS)/power_estimate.txt \
+	  $(foreach run,$(POWER_RUNS),$(run)=$(CHECKS)/power_$(run).txt)
+
+# The full-load report given as the idle one, and a missing run, must both fail.
+power-estimate-fails: $(foreach run,$(POWER_RUNS),$(CHECKS)/power_$(run).txt)
+	! python3 scripts/power_ratio.py report $(CHECKS)/power_estimate_fails.txt idle=$(CHECKS)/power_workload.txt \
+	  busy8=$(CHECKS)/power_busy8.txt workload=$(CHECKS)/power_workload.txt
+	! python3 scripts/power_ratio.py report $(CHECKS)/power_estimate_fails.txt idle=$(CHECKS)/power_idle.txt \
+	  busy8=$(CHECKS)/power_busy8.txt
+	@echo "power-estimate failed on full-load activity as idle and on a missing run, as it must"
+
+# SRAM ENABLES WHILE IDLE
+sram-idle: $(CHECKS)/net_idle.saif
+	python3 scripts/sram_idle.py $(CHECKS)/synth.v $< | tee $(CHECKS)/sram_idle.txt
+
+# The full-load run's trace, in which the SRAMs work, must fail.
+sram-idle-fails: $(CHECKS)/net_workload.saif
+	! python3 scripts/sram_idle.py $(CHECKS)/synth.v $< > $(CHECKS)/sram_idle_fails.txt
+	@grep -m 3 FAIL $(CHECKS)/sram_idle_fails.txt
+	@echo "sram-idle failed on the full-load trace, as it must"
+
+# UNKNOWN OUTPUTS AFTER RESET
+# On the RTL and on the synthesized netlist, each with the kit's models.
+xcheck: $(CHECKS)/synth.v
+	XCHECK_SIM=$(CHECK_SIM) bash scripts/xcheck.sh $(CHECKS)/xcheck_rtl $(FILELIST)
+	mkdir -p $(CHECKS)/xcheck_netlist && echo $(CHECKS)/synth.v > $(CHECKS)/xcheck_netlist/files.f
+	XCHECK_SIM=$(CHECK_SIM) bash scripts/xcheck.sh $(CHECKS)/xcheck_netlist $(CHECKS)/xcheck_netlist/files.f
+
+# The netlist with the reset of one link output flop tied off must fail.
+xcheck-fails: $(CHECKS)/synth.v
+	mkdir -p $(CHECKS)/xcheck_fault
+	perl -0pe 's/(u_core\.g_port\[5\]\.u_link_tx\.out_q\S*\s+\((?:[^;]*?))\.RESET_B\([^)]*\)/$$1.RESET_B(1\x27b1)/' \
+	  $< > $(CHECKS)/xcheck_fault/synth.v
+	! cmp -s $< $(CHECKS)/xcheck_fault/synth.v
+	echo $(CHECKS)/xcheck_fault/synth.v > $(CHECKS)/xcheck_fault/files.f
+	! XCHECK_SIM=$(CHECK_SIM) bash scripts/xcheck.sh $(CHECKS)/xcheck_fault $(CHECKS)/xcheck_fault/files.f
+	@echo "xcheck failed on a link output flop without reset, as it must"
+
+# SCAN SHIFT
+scan-shift: $(CHECKS)/placed.v $(CHECKS)/cells.v
+	SCAN_SIM=$(CHECK_SIM) bash scripts/scan_shift.sh $(CHECKS)/placed.v $(CHECKS)/cells.v $(CHECKS)/scan
+
+# Two scan wires of different chains swapped in a copy must fail.
+scan-shift-fails: $(CHECKS)/placed.v $(CHECKS)/cells.v
+	mkdir -p $(CHECKS)/scan_fault
+	perl -e '@l = <>; @i = grep { $$l[$$_] =~ /\.SCD\(/ } 0..$$#l; ($$a, $$b) = @i[1000, 20000]; \
+	  ($$x) = $$l[$$a] =~ /\.SCD\(([^)]*)\)/; ($$y) = $$l[$$b] =~ /\.SCD\(([^)]*)\)/; \
+	  $$l[$$a] =~ s/\.SCD\([^)]*\)/.SCD($$y)/; $$l[$$b] =~ s/\.SCD\([^)]*\)/.SCD($$x)/; print @l' \
+	  $(CHECKS)/placed.v > $(CHECKS)/scan_fault/placed.v
+	! SCAN_SIM=$(CHECK_SIM) bash scripts/scan_shift.sh $(CHECKS)/scan_fault/placed.v $(CHECKS)/cells.v $(CHECKS)/scan_fault
+	@echo "scan-shift failed on two swapped scan wires, as it must"
+
+checks: gate-share power-estimate sram-idle xcheck scan-shift
+checks-fail: gate-share-fails power-estimate-fails sram-idle-fails xcheck-fails scan-shift-fails
+
+.PHONY: gate-share gate-share-fails power-estimate power-estimate-fails sram-idle sram-idle-fails \
+        xcheck xcheck-fails scan-shift scan-shift-fails checks checks-fail
+.SECONDARY:

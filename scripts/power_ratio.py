@@ -1,0 +1,345 @@
+#!/usr/bin/env python3
+"""Standard-cell power of the idle, eight-busy and full-load runs, and their ratios.
+
+  power_ratio.py models LIB... -o CELLS.v
+  power_ratio.py window RUN.log FIGURE_PREFIX
+  power_ratio.py saif RUN.log IN.saif OUT.saif
+  power_ratio.py report OUT.txt idle=RPT busy8=RPT workload=RPT
+"""
+import re
+import sys
+
+IDLE_MAX = 0.15
+BUSY8_MAX = 0.40
+MIN_ANNOTATED = 0.95
+
+
+def fail(text):
+    print(f"FAIL {text}")
+    sys.exit(1)
+
+
+# LIBERTY READER
+TOKEN = re.compile(r'\s+|/\*.*?\*/|//[^\n]*|\\\n|"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+', re.S)
+
+
+def tokens(text):
+    for match in TOKEN.finditer(text):
+        word = match.group(0)
+        if word[0].isspace() or word.startswith('/*') or word.startswith('//') or word == '\\\n':
+            continue
+        yield word
+
+
+class Group:
+    def __init__(self, kind, args):
+        self.kind = kind
+        self.args = args
+        self.attrs = {}
+        self.groups = []
+
+    def find(self, kind):
+        return [group for group in self.groups if group.kind == kind]
+
+
+def parse_liberty(path):
+    words = list(tokens(open(path).read()))
+    top = Group('file', [])
+    stack = [top]
+    i = 0
+    while i < len(words):
+        word = words[i]
+        if word == '}':
+            stack.pop()
+            i += 1
+            continue
+        if i + 1 < len(words) and words[i + 1] == ':':
+            value = []
+            i += 2
+            while words[i] != ';':
+                value.append(words[i])
+                i += 1
+            stack[-1].attrs[word] = ' '.join(value).strip('"')
+            i += 1
+            continue
+        if i + 1 < len(words) and words[i + 1] == '(':
+            args = []
+            i += 2
+            while words[i] != ')':
+                if words[i] != ',':
+                    args.append(words[i].strip('"'))
+                i += 1
+            i += 1
+            if i < len(words) and words[i] == '{':
+                group = Group(word, args)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                i += 1
+            elif i < len(words) and words[i] == ';':
+                i += 1
+            continue
+        i += 1
+    return top
+
+
+# CELL MODELS
+def verilog_expression(text):
+    out = []
+    for word in re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*&+|^()']|\S", text):
+        if word == '!':
+            out.append('~')
+        elif word in ('*', '&'):
+            out.append('&')
+        elif word in ('+', '|'):
+            out.append('|')
+        elif word in ('^', '(', ')'):
+            out.append(word)
+        elif word == '0':
+            out.append("1'b0")
+        elif word == '1':
+            out.append("1'b1")
+        elif re.match(r'[A-Za-z_]', word):
+            out.append(word)
+        else:
+            raise ValueError(f"unsupported function text: {text}")
+    return ' '.join(out)
+
+
+def edge(expression):
+    """Edge list entry and level for an asynchronous clear or preset such as !RESET_B."""
+    text = expression.replace(' ', '')
+    if re.fullmatch(r'!\(?([A-Za-z_]\w*)\)?', text):
+        return 'negedge ' + re.sub(r'[!()]', '', text)
+    if re.fullmatch(r'[A-Za-z_]\w*', text):
+        return 'posedge ' + text
+    raise ValueError(f"unsupported asynchronous pin: {expression}")
+
+
+def cell_model(cell):
+    pins = [pin for pin in cell.find('pin') if pin.attrs.get('direction') in ('input', 'output', 'inout')]
+    if any(pin.attrs.get('direction') == 'inout' for pin in pins):
+        return None
+    ports = [pin.args[0] for pin in pins]
+    lines = [f"module {cell.args[0]} ({', '.join(ports)});"]
+    for pin in pins:
+        lines.append(f"  {pin.attrs['direction']} {pin.args[0]};")
+
+    for ff in cell.find('ff'):
+        state, inverse = ff.args
+        clock = verilog_expression(ff.attrs['clocked_on'])
+        if not re.fullmatch(r'[A-Za-z_]\w*', clock):
+            raise ValueError(f"{cell.args[0]}: clock {clock}")
+        events = [f"posedge {clock}"]
+        body = []
+        if 'clear' in ff.attrs:
+            events.append(edge(ff.attrs['clear']))
+            body.append(f"if ({verilog_expression(ff.attrs['clear'])}) {state} <= 1'b0;")
+        if 'preset' in ff.attrs:
+            events.append(edge(ff.attrs['preset']))
+            body.append(f"if ({verilog_expression(ff.attrs['preset'])}) {state} <= 1'b1;")
+        body.append(f"{state} <= {verilog_expression(ff.attrs['next_state'])};")
+        lines.append(f"  reg {state};")
+        lines.append(f"  always @({' or '.join(events)}) " + ' else '.join(body))
+        lines.append(f"  wire {inverse} = ~{state};")
+
+    for latch in cell.find('latch'):
+        state, inverse = latch.args
+        body = []
+        if 'clear' in latch.attrs:
+            body.append(f"if ({verilog_expression(latch.attrs['clear'])}) {state} = 1'b0;")
+        if 'preset' in latch.attrs:
+            body.append(f"if ({verilog_expression(latch.attrs['preset'])}) {state} = 1'b1;")
+        body.append(f"if ({verilog_expression(latch.attrs['enable'])}) "
+                    f"{state} = {verilog_expression(latch.attrs['data_in'])};")
+        lines.append(f"  reg {state};")
+        lines.append("  always_latch " + ' else '.join(body))
+        lines.append(f"  wire {inverse} = ~{state};")
+
+    # Integrated clock gates: the latch is open while CLK is low and takes GATE, or GATE or SCE.
+    for table in cell.find('statetable'):
+        inputs = table.args[0].split()
+        state = table.args[1]
+        if inputs[0] != 'CLK' or inputs[1] != 'GATE':
+            raise ValueError(f"{cell.args[0]}: statetable on {table.args[0]}")
+        enable = ' | '.join(inputs[1:])
+        lines.append(f"  reg {state};")
+        lines.append(f"  always_latch if (~CLK) {state} = {enable};")
+
+    for pin in pins:
+        function = pin.attrs.get('function') or pin.attrs.get('state_function')
+        if pin.attrs['direction'] == 'output' and function:
+            value = verilog_expression(function)
+            if 'three_state' in pin.attrs:
+                value = f"({verilog_expression(pin.attrs['three_state'])}) ? 1'bz : {value}"
+            lines.append(f"  assign {pin.args[0]} = {value};")
+    lines.append("endmodule")
+    return '\n'.join(lines)
+
+
+def write_models(libraries, out_path):
+    models = {}
+    for path in libraries:
+        for library in parse_liberty(path).find('library'):
+            for cell in library.find('cell'):
+                name = cell.args[0]
+                if name in models:
+                    continue
+                try:
+                    model = cell_model(cell)
+                except (KeyError, ValueError) as error:
+                    fail(f"cell model of {name}: {error}")
+                if model:
+                    models[name] = model
+    if not models:
+        fail("no cell read from " + ' '.join(libraries))
+    with open(out_path, 'w') as out:
+        out.write("// Written by scripts/power_ratio.py from the Liberty files below; functions only, no delays.\n")
+        for path in libraries:
+            out.write(f"// {path}\n")
+        out.write("/* verilator lint_off MULTIDRIVEN */\n`timescale 1ns/1ps\n\n")
+        for name in sorted(models):
+            out.write(models[name] + "\n\n")
+    print(f"models: {len(models)} cells in {out_path}")
+
+
+# RUN WINDOW
+def window(log_path, prefix):
+    figures = {}
+    for line in open(log_path):
+        match = re.match(r'FIGURE (\S+) (\S+)', line)
+        if match:
+            figures[match.group(1)] = match.group(2)
+    try:
+        start = float(figures[prefix + '_from_ns'])
+        end = float(figures[prefix + '_to_ns'])
+    except KeyError:
+        fail(f"{log_path} has no FIGURE {prefix}_from_ns and {prefix}_to_ns")
+    if end <= start:
+        fail(f"{log_path}: window {start} to {end} ns is empty")
+    print(f"{start:.0f} {end:.0f}")
+
+
+# SAIF WINDOW
+# The simulator's SAIF writer counts from time 0 even when the trace opens later:
+# DURATION is the closing time, the time before the opening is counted as low, and a
+# net that is high at the opening gets one transition too many. The trace is cut back
+# to the window here; only that extra transition is lost on nets that toggle.
+NET = re.compile(r'^(\s*\((?:\\\S+ |\S+) )\(T0 (\d+)\) \(T1 (\d+)\) (\(TZ \d+\) \(TX \d+\) \(TB \d+\)) \(TC (\d+)\)\)\s*$')
+
+
+def saif_window(log_path, in_path, out_path):
+    times = {}
+    for line in open(log_path):
+        match = re.match(r'power_ratio: trace (opened|closed) at ([\d.]+) ns', line)
+        if match:
+            times[match.group(1)] = round(float(match.group(2)) * 1000)
+    if 'opened' not in times or 'closed' not in times:
+        fail(f"{log_path}: the trace was not opened and closed")
+    duration = times['closed'] - times['opened']
+    nets = 0
+    with open(in_path) as source, open(out_path, 'w') as out:
+        for line in source:
+            if line.startswith('(DURATION '):
+                if int(line.split()[1].rstrip(')')) != times['closed']:
+                    fail(f"{in_path}: DURATION is not the closing time {times['closed']}")
+                out.write(f"(DURATION {duration})\n")
+                continue
+            match = NET.match(line)
+            if match:
+                high = int(match.group(3))
+                toggles = int(match.group(5))
+                if high > duration:
+                    fail(f"{in_path}: high for longer than the window: {line.strip()}")
+                if high == duration and toggles == 1:
+                    toggles = 0
+                out.write(f"{match.group(1)}(T0 {duration - high}) (T1 {high}) {match.group(4)} (TC {toggles}))\n")
+                nets += 1
+                continue
+            if '(T0 ' in line:
+                fail(f"{in_path}: unparsed line: {line.strip()}")
+            out.write(line)
+    if nets == 0:
+        fail(f"{in_path}: no net read")
+    print(f"saif: {nets} nets over {duration / 1000:.0f} ns in {out_path}")
+
+
+# POWER REPORTS
+GROUPS = ('Sequential', 'Combinational', 'Clock', 'Macro', 'Pad')
+
+
+def read_report(path):
+    """Groups of report_power in W, and the run's facts written beside them."""
+    groups = {}
+    facts = {}
+    for line in open(path):
+        words = line.split()
+        if words and words[0] in GROUPS + ('Total',) and len(words) >= 5:
+            try:
+                groups[words[0]] = [float(word) for word in words[1:5]]
+            except ValueError:
+                fail(f"{path}: unparsed power line: {line.strip()}")
+        match = re.match(r'^(\w+) = (.*)$', line.strip())
+        if match:
+            facts[match.group(1)] = match.group(2)
+        match = re.match(r'^(saif|unannotated)\s+(\d+)\s*$', line.strip())
+        if match:
+            facts[match.group(1)] = int(match.group(2))
+    for group in GROUPS + ('Total',):
+        if group not in groups:
+            fail(f"{path}: no {group} line in the power report")
+    if 'saif' not in facts or 'unannotated' not in facts:
+        fail(f"{path}: no activity annotation summary")
+    share = facts['saif'] / max(1, facts['saif'] + facts['unannotated'])
+    if share < MIN_ANNOTATED:
+        fail(f"{path}: only {share * 100:.1f} % of the pins have activity from the trace")
+    facts['annotated'] = f"{share * 100:.1f} %"
+    return groups, facts
+
+
+def report(out_path, runs):
+    cells = {}
+    lines = []
+    for name in ('idle', 'busy8', 'workload'):
+        if name not in runs:
+            fail(f"no power report given for {name}")
+        groups, facts = read_report(runs[name])
+        standard = sum(groups[group][3] for group in ('Sequential', 'Combinational', 'Clock'))
+        cells[name] = standard * 1e3
+        annotated = facts.get('annotated', '?')
+        lines.append(f"{name:9s} standard cells {cells[name]:8.3f} mW  (sequential {groups['Sequential'][3]*1e3:.3f}, "
+                     f"combinational {groups['Combinational'][3]*1e3:.3f}, clock {groups['Clock'][3]*1e3:.3f}; "
+                     f"macros {groups['Macro'][3]*1e3:.3f} and pads {groups['Pad'][3]*1e3:.3f} left out; "
+                     f"window {facts.get('window', '?')} ns; pins annotated {annotated})")
+    if cells['workload'] <= 0:
+        fail("full-load power is not positive")
+    idle = cells['idle'] / cells['workload']
+    busy8 = cells['busy8'] / cells['workload']
+    verdict_idle = 'PASS' if idle <= IDLE_MAX else 'FAIL'
+    verdict_busy8 = 'PASS' if busy8 <= BUSY8_MAX else 'FAIL'
+    lines.append(f"{verdict_idle} idle/full  {idle * 100:6.2f} % (limit {IDLE_MAX * 100:.0f} %)")
+    lines.append(f"{verdict_busy8} busy8/full {busy8 * 100:6.2f} % (limit {BUSY8_MAX * 100:.0f} %)")
+    lines.append("estimates: typical corner, no parasitics, SRAM and pad power left out")
+    text = '\n'.join(lines)
+    open(out_path, 'w').write(text + '\n')
+    print(text)
+    if verdict_idle == 'FAIL' or verdict_busy8 == 'FAIL':
+        sys.exit(1)
+
+
+def main(argv):
+    if len(argv) >= 4 and argv[1] == 'models' and '-o' in argv:
+        split = argv.index('-o')
+        write_models(argv[2:split], argv[split + 1])
+    elif len(argv) == 4 and argv[1] == 'window':
+        window(argv[2], argv[3])
+    elif len(argv) == 5 and argv[1] == 'saif':
+        saif_window(argv[2], argv[3], argv[4])
+    elif len(argv) >= 3 and argv[1] == 'report':
+        runs = dict(arg.split('=', 1) for arg in argv[3:])
+        report(argv[2], runs)
+    else:
+        fail("usage: " + __doc__.strip())
+
+
+if __name__ == '__main__':
+    main(sys.argv)
