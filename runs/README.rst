@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of the day, at the slow corner in
+``func``. The flow ends at global placement, so WNS and TNS rest on wires
+estimated from placement and ideal clocks; hold, routing overflow and DRC
+come only with the clock tree and routing. Overflow is the global placer's
+final density overflow. Area is the standard-cell area (synthesis, or placed
+with the placer's own buffers) without the ten SRAMs (1,306,179 um2) and the
+pads. A record of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells, flops
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01 first synthesis (``01-first-synthesis.rst``)
+     - 221,823, 35,720
+     - synthesis
+     - -33.0 (estimate)
+     - n/a
+     - not timed
+     - n/a
+     - not run
+     - 3,408,000
+   * - 02 constraints fixed (``02-constraints.rst``)
+     - 221,051, 35,720
+     - synthesis
+     - -1.55 (estimate)
+     - n/a
+     - not timed
+     - n/a
+     - not run
+     - 3,402,000
+   * - 03 first placement (``03-first-placement.rst``)
+     - 221,051, 35,912
+     - global placement
+     - -2.66; -2.16 after design repair
+     - -800; -457
+     - not timed
+     - 0.0996
+     - not run
+     - 3,426,298 at the floorplan
+   * - 04 pad feeds (``04-pad-feeds.rst``)
+     - 177,471, 26,063; the timing is of the run before, at 28,303 flops
+     - global placement
+     - -4.69; -1.92 after design repair; -0.20 after setup repair
+     - -750; -109; -2.4
+     - not timed
+     - 0.0986
+     - not run
+     - 2,644,129 at the floorplan
+   * - 05 latest (``05-latest-placement.rst``)
+     - 167,517, 24,655
+     - global placement
+     - -3.44; -1.61 after design repair; -0.13 after setup repair
+     - -996; -210; -0.25
+     - not timed
+     - 0.0995
+     - not run
+     - 2,490,687 at the floorplan; 3,110,720 placed
