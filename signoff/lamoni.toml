@@ -55,3 +55,7 @@ gds = "build/lamoni/final/lamoni.gds"
 workload = "test=workload,seed=1"
 from_ns = "token_period_from_ns"
 to_ns = "token_period_to_ns"
+# Feed points on the straps of the core supply pads, from make power-sources
+# on the layout of runs/05-latest-placement.rst; they move with the die.
+sources.VDD = [["TopMetal2", 963.00, 300.75], ["TopMetal2", 3100.25, 609.00], ["TopMetal2", 3100.25, 2379.00], ["TopMetal2", 2715.00, 3100.25], ["TopMetal2", 300.75, 2527.00]]
+sources.VSS = [["TopMetal1", 1563.50, 310.00], ["TopMetal2", 3091.00, 994.65], ["TopMetal2", 3091.00, 2764.66], ["TopMetal1", 1987.00, 3091.00], ["TopMetal2", 310.00, 1938.65]]
