@@ -109,7 +109,6 @@ module hdr_unit
   logic        link_active;
   logic        in_packet;
   logic        hdr_wait;                     // two-byte header, first byte held
-  logic [7:0]  hdr_first;
   logic        header_done;                  // field one complete in this packet
 
   logic [7:0]  cap_first;
@@ -119,10 +118,9 @@ module hdr_unit
   logic        cur_stale;
   logic        last_deferred;                // the last packet word written was deferred
 
-  logic [1:0]  pf_valid;
-  logic [1:0]  pf_word;
+  logic [1:0]  pf_valid;                     // second entry: a random packet's first token, kept in cap_first
+  logic        pf_word;
   logic [27:0] pf_data;                      // first entry: packet word or token
-  logic [8:0]  pf_tok;                       // second entry: always a token
 
   entry_t      entry [2];
 
@@ -167,7 +165,6 @@ module hdr_unit
   logic        link_active_n;
   logic        in_packet_n;
   logic        hdr_wait_n;
-  logic [7:0]  hdr_first_n;
   logic        header_done_n;
   logic [7:0]  cap_first_n;
   logic [7:0]  cap_second_n;
@@ -176,9 +173,8 @@ module hdr_unit
   logic        cur_stale_n;
   logic        last_deferred_n;
   logic [1:0]  pf_valid_n;
-  logic [1:0]  pf_word_n;
+  logic        pf_word_n;
   logic [27:0] pf_data_n;
-  logic [8:0]  pf_tok_n;
   entry_t      entry_n [2];
   logic [15:0] f2_n;
   logic [1:0]  f2_count_n;
@@ -238,8 +234,8 @@ module hdr_unit
                        : f2;
 
   // PUSH FIFO OUTPUT
-  assign word_valid = pf_valid[0] & pf_word[0];
-  assign push_valid = pf_valid[0] & ~pf_word[0];
+  assign word_valid = pf_valid[0] & pf_word;
+  assign push_valid = pf_valid[0] & ~pf_word;
   assign word_data  = {4'd0, pf_data};
   assign push_tok   = pf_data[8:0];
 
@@ -326,7 +322,6 @@ module hdr_unit
     link_active_n       = link_active;
     in_packet_n         = in_packet;
     hdr_wait_n          = hdr_wait;
-    hdr_first_n         = hdr_first;
     header_done_n       = header_done;
     cap_first_n         = cap_first;
     cap_second_n        = cap_second;
@@ -337,7 +332,6 @@ module hdr_unit
     pf_valid_n          = pf_valid;
     pf_word_n           = pf_word;
     pf_data_n           = pf_data;
-    pf_tok_n            = pf_tok;
     entry_n[0]          = entry[0];
     entry_n[1]          = entry[1];
     f2_n                = f2;
@@ -380,8 +374,8 @@ module hdr_unit
     // PUSH FIFO DRAIN
     if (pf_valid[0]) begin
       pf_valid_n = {1'b0, pf_valid[1]};
-      pf_word_n  = 2'b00;
-      pf_data_n  = {19'd0, pf_tok};
+      pf_word_n  = 1'b0;
+      pf_data_n  = {20'd0, cap_first};
     end
 
     // PACKET WORD ADDRESS
@@ -636,7 +630,6 @@ module hdr_unit
           end else if (len2) begin
             in_packet_n = 1'b1;
             hdr_wait_n  = 1'b1;
-            hdr_first_n = t[7:0];
             new_packet  = 1'b1;
           end else begin
             new_packet    = 1'b1;
@@ -655,11 +648,11 @@ module hdr_unit
           end else begin
             header_done_n = 1'b1;
             pw_push       = 1'b1;
-            pw[7:0]       = hdr_first;
+            pw[7:0]       = cap_first;
             pw[15:8]      = t[7:0];
             pw[PW_LEN2]   = 1'b1;
             new_entry     = 1'b1;
-            fresh.f1      = {hdr_first, t[7:0]};
+            fresh.f1      = {cap_first, t[7:0]};
           end
         end else begin
           tok_push = 1'b1;
@@ -705,11 +698,10 @@ module hdr_unit
       end
       cur_stale_n     = 1'b1;
       last_deferred_n = 1'b0;
-      if (!(random_en && pop && !in_packet)) begin
-        cap_first_n = '0;
-        cap_count_n = 2'd0;
-      end
-      cap_second_n = '0;
+      // The first byte is kept here while a two-byte header waits for its second, and a random
+      // packet's first byte is the first of its captured header; otherwise it is overwritten.
+      cap_first_n = t[7:0];
+      cap_count_n = random_en ? 2'd1 : 2'd0;
       cap_end_n    = 1'b0;
     end
 
@@ -744,15 +736,14 @@ module hdr_unit
     // The FIFO is empty after its drain whenever a token is popped.
     if (pw_push) begin
       pf_valid_n[0] = 1'b1;
-      pf_word_n[0]  = 1'b1;
+      pf_word_n     = 1'b1;
       pf_data_n     = pw;
     end
     if (tok_push && pw_push) begin
       pf_valid_n[1] = 1'b1;
-      pf_tok_n      = t;
     end else if (tok_push) begin
       pf_valid_n[0] = 1'b1;
-      pf_word_n[0]  = 1'b0;
+      pf_word_n     = 1'b0;
       pf_data_n     = {19'd0, t};
     end
 
@@ -816,7 +807,6 @@ module hdr_unit
       link_active       <= 1'b0;
       in_packet         <= 1'b0;
       hdr_wait          <= 1'b0;
-      hdr_first         <= '0;
       header_done       <= 1'b0;
       cap_first         <= '0;
       cap_second        <= '0;
@@ -827,7 +817,6 @@ module hdr_unit
       pf_valid          <= '0;
       pf_word           <= '0;
       pf_data           <= '0;
-      pf_tok            <= '0;
       entry[0]          <= '0;
       entry[1]          <= '0;
       f2                <= '0;
@@ -867,7 +856,6 @@ module hdr_unit
       link_active       <= link_active_n;
       in_packet         <= in_packet_n;
       hdr_wait          <= hdr_wait_n;
-      hdr_first         <= hdr_first_n;
       header_done       <= header_done_n;
       cap_first         <= cap_first_n;
       cap_second        <= cap_second_n;
@@ -878,7 +866,6 @@ module hdr_unit
       pf_valid          <= pf_valid_n;
       pf_word           <= pf_word_n;
       pf_data           <= pf_data_n;
-      pf_tok            <= pf_tok_n;
       entry[0]          <= entry_n[0];
       entry[1]          <= entry_n[1];
       f2                <= f2_n;
