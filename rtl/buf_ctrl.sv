@@ -90,9 +90,11 @@ module buf_ctrl
   logic        eep_sent;
 
   logic [6:0]  alloc_addr;
-  logic        tail_open;
   logic [26:0] tail_slots;
   logic [1:0]  tail_count;
+  logic        tail_open;
+
+  assign tail_open = tail_count != 2'd0;
 
   logic [1:0]  wq_valid;
   logic [27:0] wq_data  [2];
@@ -107,7 +109,7 @@ module buf_ctrl
   logic [26:0] hd_data;
   logic [6:0]  hd_addr;                      // always fetch_addr - 1, kept as a register for the route compare
   logic [1:0]  hd_index;
-  logic [1:0]  hd_count;
+  logic [1:0]  hd_count;                     // tokens in the head word: three, or the header's one or two
 
   logic        rd_busy;
   logic        rd_kind_back;
@@ -129,6 +131,17 @@ module buf_ctrl
   logic route_in;
 
   assign flush_mode = flush | flushing;
+
+  // ROUTE WRITE MASK
+  // The header unit sends the route field alone or with the header bytes, so bit 0 of its mask
+  // stands for the whole mask.
+  logic        route_header;
+  logic [26:0] route_bits;
+  logic [25:0] route_word;
+
+  assign route_header = route_mask[0];
+  assign route_bits   = {1'b0, 9'h1FF, {17{route_header}}};
+  assign route_word   = route_data[25:0];
   assign pw_in      = word_valid & ~flush_mode;
   assign tok_in     = push_valid & ~flush_mode;
   assign route_in   = route_valid & ~flush_mode;
@@ -188,7 +201,7 @@ module buf_ctrl
   always_comb begin
     landing_data = rd_data[26:0];
     if (route_in && (route_addr == rd_addr_q)) begin
-      landing_data = (landing_data & ~route_mask[26:0]) | (route_data[26:0] & route_mask[26:0]);
+      landing_data = (landing_data & ~route_bits) | ({1'b0, route_word} & route_bits);
     end
   end
 
@@ -198,7 +211,7 @@ module buf_ctrl
   logic [26:0] pw_word;
 
   assign route_to_head = route_in & hd_valid & hd_pw & (hd_addr == route_addr);
-  assign pw_word       = route_to_head ? ((hd_data & ~route_mask[26:0]) | (route_data[26:0] & route_mask[26:0])) : hd_data;
+  assign pw_word       = route_to_head ? ((hd_data & ~route_bits) | ({1'b0, route_word} & route_bits)) : hd_data;
 
   // HEAD TOKEN
   logic [8:0] head_tok;
@@ -240,6 +253,7 @@ module buf_ctrl
     end
   end
 
+  assign hd_count  = ~hd_hdr ? 2'd3 : (hd_data[18] ? 2'd2 : 2'd1);
   assign word_done = consume & hd_valid & (head_is_end | (hd_index == hd_count - 2'd1));
   assign tok_valid = send | eep_send;
   assign tok       = eep_send ? TOK_EEP : head_tok;
@@ -252,8 +266,8 @@ module buf_ctrl
   assign route_blocked = head_wait_read & (rd_addr_q == route_addr);
   assign wr_req     = ~flush_mode & (wq_valid[0] | (route_valid & ~route_blocked));
   assign wr_addr    = wq_valid[0] ? wq_addr : route_addr;
-  assign wr_data    = wq_valid[0] ? {4'd0, wq_data[0]} : {4'd0, route_data[27:0]};
-  assign wr_mask    = wq_valid[0] ? 32'hFFFF_FFFF : {4'd0, route_mask[27:0]};
+  assign wr_data    = wq_valid[0] ? {4'd0, wq_data[0]} : {6'd0, route_word};
+  assign wr_mask    = wq_valid[0] ? 32'hFFFF_FFFF : {4'd0, route_header, route_bits};
   assign route_take = route_write | flush_mode;
   assign wq_write   = wr_take & wr_req & wq_valid[0];
   assign route_write   = wr_take & wr_req & ~wq_valid[0];
@@ -295,12 +309,10 @@ module buf_ctrl
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_addr <= '0;
-      tail_open  <= 1'b0;
       tail_slots <= '0;
       tail_count <= '0;
     end else if (flush_mode) begin
       alloc_addr <= '0;
-      tail_open  <= 1'b0;
       tail_count <= '0;
     end else begin
       if (alloc_step) begin
@@ -309,10 +321,8 @@ module buf_ctrl
       if (tok_in) begin
         tail_slots <= tail_next_slots;
         if (tok_closes) begin
-          tail_open  <= 1'b0;
           tail_count <= 2'd0;
         end else begin
-          tail_open  <= 1'b1;
           tail_count <= tok_slot + 2'd1;
         end
       end
@@ -406,7 +416,6 @@ module buf_ctrl
       hd_hdr     <= 1'b0;
       hd_data    <= '0;
       hd_index   <= '0;
-      hd_count   <= '0;
     end else if (flush_mode) begin
       hd_valid   <= 1'b0;
       hd_in_tail <= 1'b0;
@@ -416,29 +425,25 @@ module buf_ctrl
       hd_hdr   <= 1'b0;
       hd_data  <= landing_data;
       hd_index <= 2'd0;
-      hd_count <= 2'd3;
     end else if (bypass_close) begin
       hd_valid <= 1'b1;
       hd_pw    <= at_start;
       hd_hdr   <= 1'b0;
       hd_data  <= close_data[26:0];
       hd_index <= 2'd0;
-      hd_count <= 2'd3;
     end else if (enter_tail) begin
       hd_in_tail <= 1'b1;
       hd_pw      <= 1'b0;
       hd_hdr     <= 1'b0;
       hd_index   <= 2'd0;
-      hd_count   <= 2'd3;
     end else if (pw_ready) begin
       if (pw_word[PW_DROP] || pw_word[PW_DEL1]) begin
         hd_valid <= 1'b0;
       end else begin
         hd_pw    <= 1'b0;
         hd_hdr   <= 1'b1;
-        hd_data  <= {9'd0, 1'b0, pw_word[15:8], 1'b0, pw_word[7:0]};
+        hd_data  <= {8'd0, pw_word[PW_LEN2], 1'b0, pw_word[15:8], 1'b0, pw_word[7:0]};
         hd_index <= 2'd0;
-        hd_count <= pw_word[PW_LEN2] ? 2'd2 : 2'd1;
       end
     end else begin
       if (route_to_head) begin
@@ -448,7 +453,6 @@ module buf_ctrl
         hd_in_tail <= 1'b0;
         hd_valid   <= 1'b1;
         hd_data    <= close_data[26:0];
-        hd_count   <= 2'd3;
       end
       if (consume) begin
         hd_index <= hd_index + 2'd1;
@@ -584,6 +588,6 @@ module buf_ctrl
 
   // UNUSED WORD BITS
   logic unused_bits;
-  assign unused_bits = ^{word_data[31:28], route_data[31:28], route_mask[31:28]};
+  assign unused_bits = ^{word_data[31:28], route_data[31:26], route_mask[31:1]};
 
 endmodule
