@@ -71,7 +71,8 @@
       "+test=bist +seed=5",
       "+test=resets +seed=6",
       "+test=errors +seed=8",
-      "+test=flow +seed=9"
+      "+test=flow +seed=9",
+      "+test=models +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -562,9 +562,10 @@ module lamoni_tb;
     out[0] = out0;
     out[1] = out1;
     t_end = $realtime + 10000.0;
-    while (!(quiet_pair(src0, out0) && quiet_pair(src1, out1)) && $realtime < t_end) #(50.0);
+    while (!(quiet_pair(src0, out0) && (src1 < 0 || quiet_pair(src1, out1))) && $realtime < t_end) #(50.0);
     if ($realtime >= t_end) fail($sformatf("latency %s: links %0d, %0d, %0d, %0d never quiet", kind, src0, out0, src1, out1));
-    for (int i = 0; i < 2; i++) begin
+    id[1] = 0;
+    for (int i = 0; i < ((src1 < 0) ? 1 : 2); i++) begin
       id[i] = send_packet(src[i], make_packet(header_for(out[i], rng.next()), 6, src[i], i), mark_index);
       if (id[i] == 0) fail($sformatf("latency %s: packet from %0d to %0d has no route", kind, src[i], out[i]));
     end
@@ -979,6 +980,33 @@ module lamoni_tb;
     fail($sformatf("%s: input %0d never ran out of credit", where, k));
   endtask
 
+  // a data token with bad parity, sent at once whatever the credit
+  task automatic inject_parity_error(int k);
+    TxItem it;
+    it = new();
+    it.kind = ITEM_TOKEN;
+    it.tok = 9'h0A5;
+    it.bad_parity = 1;
+    it.no_credit = 1;
+    it.packet_id = 0;
+    it.packet_first = 0;
+    it.packet_last = 0;
+    it.cut_exact = 1;
+    it.mark = 0;
+    link[k].expect_restart = 1;
+    link[k].txq.push_front(it);
+  endtask
+
+  // an injected error: the link must go down and come back
+  task automatic error_restart(int k, string where);
+    real t_end;
+    inject_parity_error(k);
+    t_end = $realtime + 10000.0;
+    while (link[k].state == L_RUN && $realtime < t_end) #(25.0);
+    if (link[k].state == L_RUN) fail($sformatf("%s: link %0d did not restart after an injected parity error", where, k));
+    wait_links_up(32'h1 << k, 40000.0, where);
+  endtask
+
   task automatic wait_credit_back(int k, real timeout_ns, string where);
     real t_end;
     t_end = $realtime + timeout_ns;
@@ -1132,6 +1160,7 @@ module lamoni_tb;
 
   task automatic test_flow();
     int perm[32];
+    int errors;
     int src;
     int out;
     tok_q_t p;
@@ -1140,7 +1169,7 @@ module lamoni_tb;
     bit [31:0] outs0;
     permutation(perm, 0);
     for (int k = 0; k < 16; k++) perm[k] = perm[k % 8];
-    outs0 = targets(perm, 0, 15) | (32'h1 << 17) | (32'h1 << 12);
+    outs0 = targets(perm, 0, 15) | (32'h1 << 17) | (32'h1 << 12) | (32'h1 << 4);
     configure(0, all_ports(), 0, 0, 0, 0, outs0, (32'h1 << 12) | (32'h1 << 8) | (32'h1 << 22));
     counters_clear();
 
@@ -1151,39 +1180,56 @@ module lamoni_tb;
     hold_all(0);
     wait_drain(40000.0, "wake");
 
-    // a queue filled behind a blocked output: both directions go quiet; a token sent then
-    // without credit is a link error that cuts the packet in progress; once the output
-    // drains, FCTs come back
+    // A queue filled behind an output whose far end stops giving FCTs: both directions go
+    // quiet. Protocol model cases: the EEP that link_rx writes on a link error has room in
+    // a full queue; a line EEP as the last credited token uses exactly one credit; FCT
+    // requests around a link error grant no more than the free space. Once the output
+    // drains, FCTs come back and every packet leaves in order.
     counters_clear();
     src = 5;
     out = 17;
-    block_output(out, 0);
+    errors = 0;
+    link[out].allowance = 0;
     for (int i = 0; i < 7; i++) void'(send_packet(src, make_packet(header_for(out, i), 64, src, i)));
     wait_credit_gone(src, 2000.0, 200000.0, "full queue");
-    if (link[src].in_packet) begin
+    if (!link[src].in_packet) begin
+      fail("full queue: credit ran out between packets, so no packet was in progress at the error");
+    end else begin
       link[src].cur_cut_exact = 1;
       model.by_id[link[src].cur_packet].may_cut = 1;
-      link[src].txq[0].no_credit = 1;
-    end else begin
-      void'(send_cut_packet(src, out, make_packet(header_for(out, 9), 20, src, 9), 5, 2));
     end
-    link[src].expect_restart = 1;
-    #(3000.0);
+    error_restart(src, "error in a full queue");
+    errors++;
+    // some room, then a packet that ends with a line EEP on the last credit
+    link[out].allowance = 16;
+    wait_credit_back(src, 40000.0, "EEP on the last credit");
+    #(2000.0);
+    if (link[src].tx_credit >= 2) begin
+      tok_q_t cut_pkt;
+      cut_pkt = make_packet(header_for(out, 30), link[src].tx_credit - 1, src, 30, TOK_EEP);
+      void'(model.expect_exact(src, out, cut_pkt));
+      for (int i = 0; i < cut_pkt.size(); i++) void'(link[src].add_token(cut_pkt[i], 0, i == 0, i == cut_pkt.size() - 1));
+      while (link[src].tx_credit > 0 && $realtime < 600000.0) #(100.0);
+      #(500.0);
+      error_restart(src, "EEP on the last credit");
+      errors++;
+    end else begin
+      fail($sformatf("full queue: %0d credits after 16 tokens left the queue", link[src].tx_credit));
+    end
+    // the queue drains; errors land 0 to 3 link cycles after an FCT of the drain reaches the pad
     link[out].allowance = -1;
-    // FCTs come back once the output has taken the first packets
-    while (link[out].rx_data < 130 && $realtime < 400000.0) #(500.0);
-    wait_credit_back(src, 40000.0, "FCT recovery");
-    counters_check(2, -1, -1, "token without credit");
-    // the rest of the full queue goes with a port disable; the output it holds gets its EEP
-    expect_restarts(32'h1 << src);
-    model.void_input(src);
-    reg_write(A_LINK_ENABLE, all_ports() & ~(32'h1 << src));
-    model.void_input(src);
-    reg_write(A_LINK_ENABLE, all_ports());
-    wait_links_up(32'h1 << src, 40000.0, "flush of a full queue");
-    void'(send_packet(src, make_packet(header_for(out, 20), 12, src, 20)));
-    void'(send_packet(6, make_packet(header_for(out, 21), 12, 6, 21)));
-    wait_drain(100000.0, "flush of a full queue");
+    for (int n = 0; n < 4; n++) begin
+      int fcts;
+      fcts = link[src].rx_fcts;
+      while (link[src].rx_fcts == fcts && $realtime < 800000.0) #(25.0);
+      @(posedge clk_link);
+      repeat (n) @(posedge clk_link);
+      error_restart(src, "error around an FCT");
+      errors++;
+      void'(send_packet(src, make_packet(header_for(4, n), 30, src, 40 + n)));
+    end
+    wait_drain(300000.0, "full queue drained");
+    counters_check(errors, 0, 0, "full queue");
 
     // sustained minimum packets on all 16 inputs of one engine
     hold_all(1);
@@ -1218,11 +1264,15 @@ module lamoni_tb;
     srcs = '{4, 9, 17, 30};
     out = 12;
     model.order_log[out].delete();
+    // the output's far end stops giving FCTs until every queue holds packets for it
+    link[out].allowance = 0;
     hold_all(1);
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 4; i++)
       for (int n = 0; n < 4; n++)
         void'(send_packet(srcs[n], make_packet(header_for(out, i), 16, srcs[n], i)));
     hold_all(0);
+    #(20000.0);
+    link[out].allowance = -1;
     wait_drain(200000.0, "contention");
     seq = model.order_log[out];
     // between two grants of one input, every input that still waits is served
@@ -1242,7 +1292,7 @@ module lamoni_tb;
           end
           break;
         end
-    if (seq.size() != 12) fail($sformatf("contention: %0d packets left output %0d, expected 12", seq.size(), out));
+    if (seq.size() != 16) fail($sformatf("contention: %0d packets left output %0d, expected 16", seq.size(), out));
 
     // a far end resets on its own while both directions are quiet
     counters_clear();
@@ -1257,6 +1307,88 @@ module lamoni_tb;
     void'(send_packet(8, make_packet(header_for(22, 0), 20, 8, 0)));
     wait_drain(40000.0, "far-end reset");
     counters_check(1, 0, 0, "far-end reset");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // COUNTEREXAMPLES OF THE PROTOCOL MODELS
+
+  task automatic test_models();
+    bit [31:0] v;
+    bit [31:0] outs;
+    tok_q_t p;
+    int src;
+    int out;
+    int id;
+    int late;
+    real t_end;
+    outs = (32'h1 << 20) | (32'h1 << 21) | (32'h1 << 11) | (32'h1 << 22) | (32'h1 << 23) | (32'h1 << 24) | (32'h1 << 25);
+
+    // link start when the far end is enabled late: port 11 is enabled while its far end
+    // holds the line high, then the far end waits in HIGH for ones
+    late = 11;
+    link[late].enabled = 0;
+    configure(0, all_ports() & ~(32'h1 << late), 0, 0, 0, 0, outs, 0);
+    counters_clear();
+    reg_write(A_LINK_ENABLE, all_ports());
+    #(100 * LINK_NS);
+    link[late].expect_restart = 1;
+    link[late].enabled = 1;
+    wait_links_up(32'h1 << late, 30000.0, "far end enabled late");
+    link_status_check(all_ports(), "far end enabled late");
+    reg_check(A_PORT_STATUS + late, 32'h1, 32'h1, "PORT_STATUS link up, far end enabled late");
+    void'(send_packet(late, make_packet(header_for(20, 0), 8, late, 0)));
+    void'(send_packet(2, make_packet(header_for(late, 0), 8, 2, 0)));
+    wait_drain(30000.0, "far end enabled late");
+    counters_check(0, 0, 0, "far end enabled late");
+
+    // route returned after the packet word passed the SRAM: an idle queue, then a busy
+    // engine, then packets queued behind a blocked output
+    src = 3;
+    out = 20;
+    worst_latency = 0;
+    worst_latency_where = "none";
+    latency_pair(src, out, -1, -1, 0, "model bypass");
+    if (worst_latency > 24.0)
+      fail($sformatf("model bypass: header latency %0.2f core cycles, over 24", worst_latency));
+    note($sformatf("model bypass: header latency %0.2f core cycles", worst_latency));
+    hold_all(1);
+    for (int k = 4; k < 8; k++) void'(send_packet(k, make_packet(header_for(21 + k - 4, k), 2, k, 1)));
+    void'(send_packet(src, make_packet(header_for(out, 1), 8, src, 1)));
+    hold_all(0);
+    wait_drain(30000.0, "model bypass, busy engine");
+
+    // partial tail words ahead of packet words, behind a blocked output
+    link[out].allowance = 0;
+    void'(send_packet(src, make_packet(header_for(out, 2), 64, src, 2)));
+    void'(send_packet(src, make_packet(header_for(out, 3), 8, src, 3)));
+    void'(send_packet(src, make_packet(header_for(out, 4), 8, src, 4)));
+    void'(send_packet(src, make_packet(header_for(out, 5), 2, src, 5)));
+    void'(send_packet(src, make_packet(header_for(out, 6), 1, src, 6)));
+    void'(send_packet(src, make_packet(header_for(out, 7), 3, src, 7)));
+    #(25000.0);
+    link[out].allowance = -1;
+    wait_drain(60000.0, "model tail flush");
+
+    // an output disabled and enabled again while it discards a long packet
+    counters_clear();
+    src = 5;
+    out = 21;
+    id = send_packet(src, make_packet(header_for(out, 8), 120, src, 8));
+    t_end = $realtime + 40000.0;
+    while (!(link[out].rx_in_pkt && link[out].rx_pkt.size() >= 20) && $realtime < t_end) #(25.0);
+    expect_restarts(32'h1 << out);
+    model.void_packet(id);
+    model.void_output(out);
+    reg_write(A_LINK_ENABLE, all_ports() & ~(32'h1 << out));
+    reg_write(A_LINK_ENABLE, all_ports());
+    wait_links_up(32'h1 << out, 40000.0, "model discard latch");
+    while (!link[src].idle()) #(250.0);
+    #(2000.0);
+    void'(send_packet(src, make_packet(header_for(out, 9), 8, src, 9)));
+    wait_drain(30000.0, "model discard latch");
+    if (!model.by_id[id].delivered) fail("model discard latch: the cut packet never showed on the output");
+    counters_check(-1, 0, 1, "model discard latch");
+    reg_check(A_PORT_STATUS + out, 32'h8, 32'h8, "PORT_STATUS discard seen");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1384,7 +1516,8 @@ module lamoni_tb;
       "bist":     watchdog_ns = 5.0e6;
       "resets":   watchdog_ns = 1.5e7;
       "errors":   watchdog_ns = 1.2e7;
-      "flow":     watchdog_ns = 6.0e6;
+      "flow":     watchdog_ns = 8.0e6;
+      "models":   watchdog_ns = 3.0e6;
       default:    watchdog_ns = 1.0e6;
     endcase
     $display("lamoni_tb: test %s seed %0d core %0.3f ns phases core %0.3f link %0.3f drive %0.3f sample %0.3f",
@@ -1404,6 +1537,7 @@ module lamoni_tb;
         test_review();
       end
       "flow":     test_flow();
+      "models":   test_models();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     model.report_missing({test_name, " end"});
