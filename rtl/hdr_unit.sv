@@ -86,7 +86,6 @@ module hdr_unit
     logic [6:0]  addr;
     logic        rs_bound;                   // first search is the random draw in flight
     logic        draw_needed;                // first search draws its own random header
-    logic        late_f1;                    // header bytes go with the route write
     logic [15:0] f1;
     logic        stage;                      // 1: first header discarded
     logic        is_current;                 // second header comes from the capture below
@@ -399,6 +398,8 @@ module hdr_unit
     end
 
     // SEARCH RESULTS
+    // A route carries header bytes only for a header drawn by the search, which is the result
+    // header; every other route leaves the header bytes as written, or deletes or drops them.
     push_route      = 1'b0;
     push_route_addr = '0;
     push_route_data = '0;
@@ -412,16 +413,14 @@ module hdr_unit
     if (done_e0) begin
       if (entry[0].draw_needed) begin
         entry_n[0].draw_needed = 1'b0;
-        entry_n[0].f1          = hdr_two_byte ? result_header : {8'd0, result_header[7:0]};
       end
       if (entry[0].stage == 1'b0 && result_discard && !result_invalid) begin
         entry_n[0].stage = 1'b1;
       end else begin
         push_route      = 1'b1;
         push_route_addr = entry[0].addr;
-        push_route_data = (entry[0].stage ? res_route_s1 : res_route_s0)
-                        | {9'd0, word_header(hdr_two_byte, entry[0].draw_needed ? result_header : entry[0].f1)};
-        push_route_header = entry[0].late_f1;
+        push_route_data = entry[0].stage ? res_route_s1 : res_route_s0;
+        push_route_header = entry[0].draw_needed;
         drop_result     = entry[0].stage ? (res_drop | result_discard) : res_drop;
         remove0         = 1'b1;
       end
@@ -444,14 +443,12 @@ module hdr_unit
         for (int k = 0; k < 2; k++) begin
           if (entry[k].valid && entry[k].rs_bound) begin
             entry_n[k].rs_bound = 1'b0;
-            entry_n[k].f1       = hdr_two_byte ? result_header : {8'd0, result_header[7:0]};
-            entry_n[k].late_f1  = 1'b1;
             if (result_discard && !result_invalid) begin
               entry_n[k].stage = 1'b1;
             end else begin
               push_route      = 1'b1;
               push_route_addr = entry[k].addr;
-              push_route_data = res_route_s0 | {9'd0, word_header(hdr_two_byte, result_header)};
+              push_route_data = res_route_s0;
               push_route_header = 1'b1;
               drop_result     = res_drop;
               if (k == 0) begin
@@ -469,10 +466,9 @@ module hdr_unit
           push_route_header   = 1'b1;
           drop_result         = res_drop;
           if (result_discard && !result_invalid) begin
-            push_route_data = {9'd0, word_header(hdr_two_byte, result_header)};
             push_route_data[PW_DEL1] = 1'b1;
           end else begin
-            push_route_data = res_route_s0 | {9'd0, word_header(hdr_two_byte, result_header)};
+            push_route_data = res_route_s0;
           end
         end
       end
@@ -483,10 +479,8 @@ module hdr_unit
         && (entry[0].is_current ? cap_end : (~entry[0].f2_need_read & f2_end))) begin
       push_route      = 1'b1;
       push_route_addr = entry[0].addr;
-      push_route_data = {9'd0, word_header(hdr_two_byte, entry[0].f1)};
       push_route_data[PW_FILLED] = 1'b1;
       push_route_data[PW_DROP]   = 1'b1;
-      push_route_header = entry[0].late_f1;
       drop_result     = 1'b1;
       remove0         = 1'b1;
     end
@@ -523,7 +517,6 @@ module hdr_unit
             loaded.f1           = header_value(hdr_two_byte, back_data[7:0], back_data[15:8]);
             loaded.stage        = back_data[PW_DEL1];
             loaded.draw_needed  = back_data[PW_DRAW];
-            loaded.late_f1      = back_data[PW_DRAW];
             loaded.is_current   = ~cur_stale & last_deferred & (defer_count == 7'd1);
             loaded.f2_need_read = ~loaded.is_current;
             if (!entry_n[0].valid) begin
@@ -611,7 +604,6 @@ module hdr_unit
               end else begin
                 pw[PW_DEL1] = 1'b1;
                 new_entry   = 1'b1;
-                fresh.f1    = rs_value_n;
                 fresh.stage = 1'b1;
               end
             end else if (rs_bound_n) begin
@@ -710,7 +702,6 @@ module hdr_unit
     if (new_entry) begin
       fresh.valid      = 1'b1;
       fresh.await_addr = 1'b1;
-      fresh.late_f1    = fresh.rs_bound | fresh.draw_needed;
       fresh.is_current = 1'b1;
       if (defer_count_n == 7'd0 && !entry_n[0].valid) begin
         entry_n[0] = fresh;
@@ -914,7 +905,7 @@ module hdr_unit
     end else if (push_route) begin
       rt_valid  <= 1'b1;
       rt_addr   <= push_route_addr;
-      rt_data   <= push_route_data;
+      rt_data   <= push_route_data | {9'd0, word_header(hdr_two_byte, result_header)};
       rt_header <= push_route_header;
     end else if (route_take) begin
       rt_valid <= 1'b0;

@@ -20,6 +20,7 @@ module buf_tb;
 
   string test_name;
   bit    broken;
+  int    seed;
   int    errors = 0;
 
   task automatic fail(input string message);
@@ -836,6 +837,9 @@ module buf_tb;
       test_name = "route";
     end
     broken = $test$plusargs("break");
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
     for (int j = 0; j < 64; j++) begin
       ref_limit[j] = 0;
       ref_port[j] = 0;
