@@ -102,7 +102,7 @@ module lamoni_tb;
   initial begin
     clk_core = 1'b0;
     wait (clocks_go);
-    next_core_edge = core_phase_ns;
+    next_core_edge = $realtime + core_phase_ns;
     forever begin
       #(next_core_edge - $realtime);
       clk_core = ~clk_core;
@@ -113,7 +113,7 @@ module lamoni_tb;
   initial begin
     clk_link = 1'b0;
     wait (clocks_go);
-    next_link_edge = link_phase_ns;
+    next_link_edge = $realtime + link_phase_ns;
     forever begin
       #(next_link_edge - $realtime);
       clk_link = ~clk_link;
