@@ -79,6 +79,7 @@ module hdr_unit
   localparam logic [1:0] BACK_FILL = 2'd0;
   localparam logic [1:0] BACK_WALK = 2'd1;
   localparam logic [1:0] BACK_F2   = 2'd2;
+  localparam logic [1:0] BACK_F1   = 2'd3;
 
   typedef struct packed {
     logic        valid;
@@ -86,9 +87,9 @@ module hdr_unit
     logic [6:0]  addr;
     logic        rs_bound;                   // first search is the random draw in flight
     logic        draw_needed;                // first search draws its own random header
-    logic [15:0] f1;
     logic        stage;                      // 1: first header discarded
     logic        is_current;                 // second header comes from the capture below
+    logic        f1_need_read;              // first header is read back from the SRAM
     logic        f2_need_read;              // second header is read back from the SRAM
   } entry_t;
 
@@ -108,7 +109,6 @@ module hdr_unit
   logic        link_active;
   logic        in_packet;
   logic        hdr_wait;                     // two-byte header, first byte held
-  logic        header_done;                  // field one complete in this packet
 
   logic [7:0]  cap_first;
   logic [7:0]  cap_second;
@@ -123,9 +123,10 @@ module hdr_unit
 
   entry_t      entry [2];
 
-  // SECOND HEADER OF THE OLDEST ENTRY
-  // Only the oldest entry is searched, so only it keeps a frozen second header; the other reads its
-  // own back through port B when its turn comes.
+  // HEADERS OF THE OLDEST ENTRY
+  // Only the oldest entry is searched, so only it keeps its header values; the younger entry reads
+  // its own back through port B when its turn comes.
+  logic [15:0] f1;
   logic [15:0] f2;
   logic [1:0]  f2_count;
   logic        f2_end;
@@ -164,7 +165,6 @@ module hdr_unit
   logic        link_active_n;
   logic        in_packet_n;
   logic        hdr_wait_n;
-  logic        header_done_n;
   logic [7:0]  cap_first_n;
   logic [7:0]  cap_second_n;
   logic [1:0]  cap_count_n;
@@ -175,6 +175,7 @@ module hdr_unit
   logic        pf_word_n;
   logic [27:0] pf_data_n;
   entry_t      entry_n [2];
+  logic [15:0] f1_n;
   logic [15:0] f2_n;
   logic [1:0]  f2_count_n;
   logic        f2_end_n;
@@ -228,7 +229,7 @@ module hdr_unit
   // Taken by the engine in the cycle of its acknowledge, and the oldest entry does not change while
   // its request waits, so the header is read from the entry and the capture registers.
   assign search_header = srch_owner_rs ? 16'd0
-                       : ~entry[0].stage ? entry[0].f1
+                       : ~entry[0].stage ? f1
                        : entry[0].is_current ? header_value(hdr_two_byte, cap_first, cap_second)
                        : f2;
 
@@ -277,6 +278,7 @@ module hdr_unit
     logic        new_packet;
     logic        new_entry;
     entry_t      fresh;
+    logic [15:0] fresh_f1;
     entry_t      loaded;
     logic [27:0] pw;
     logic        pw_push;
@@ -287,7 +289,13 @@ module hdr_unit
     logic        remove1;
     logic        searching;
     logic        e0_can;
-    logic [1:0]  free_slots;
+    logic        issue_f1;
+    logic        issue_f2;
+    logic [6:0]  issue_addr;
+    logic [1:0]  issue_free;
+    logic [6:0]  issue_deferred;
+    logic        issue_await;
+    logic        issue_rs_pending;
     logic        back_busy;
     logic [6:0]  parsed_next;
     logic [6:0]  defer_count_after_fill;
@@ -302,6 +310,7 @@ module hdr_unit
     new_packet             = 1'b0;
     new_entry              = 1'b0;
     fresh                  = '0;
+    fresh_f1               = '0;
     loaded                 = '0;
     pw                     = '0;
     pw_push                = 1'b0;
@@ -314,14 +323,19 @@ module hdr_unit
     done_rs                = 1'b0;
     searching              = 1'b0;
     e0_can                 = 1'b0;
-    free_slots             = '0;
+    issue_f1               = 1'b0;
+    issue_f2               = 1'b0;
+    issue_addr             = '0;
+    issue_free             = '0;
+    issue_deferred         = '0;
+    issue_await            = 1'b0;
+    issue_rs_pending       = 1'b0;
     back_busy              = 1'b0;
     parsed_next            = '0;
     defer_count_after_fill = '0;
     link_active_n       = link_active;
     in_packet_n         = in_packet;
     hdr_wait_n          = hdr_wait;
-    header_done_n       = header_done;
     cap_first_n         = cap_first;
     cap_second_n        = cap_second;
     cap_count_n         = cap_count;
@@ -333,6 +347,7 @@ module hdr_unit
     pf_data_n           = pf_data;
     entry_n[0]          = entry[0];
     entry_n[1]          = entry[1];
+    f1_n                = f1;
     f2_n                = f2;
     f2_count_n          = f2_count;
     f2_end_n            = f2_end;
@@ -514,15 +529,16 @@ module hdr_unit
             loaded              = '0;
             loaded.valid        = 1'b1;
             loaded.addr         = scan_addr;
-            loaded.f1           = header_value(hdr_two_byte, back_data[7:0], back_data[15:8]);
             loaded.stage        = back_data[PW_DEL1];
             loaded.draw_needed  = back_data[PW_DRAW];
             loaded.is_current   = ~cur_stale & last_deferred & (defer_count == 7'd1);
             loaded.f2_need_read = ~loaded.is_current;
             if (!entry_n[0].valid) begin
               entry_n[0] = loaded;
+              f1_n       = header_value(hdr_two_byte, back_data[7:0], back_data[15:8]);
             end else begin
-              entry_n[1] = loaded;
+              loaded.f1_need_read = 1'b1;
+              entry_n[1]          = loaded;
             end
           end
         end
@@ -542,6 +558,12 @@ module hdr_unit
             walk_pw_n = 1'b1;
           end
         end
+        BACK_F1: begin
+          if (entry_n[0].valid && entry_n[0].f1_need_read) begin
+            entry_n[0].f1_need_read = 1'b0;
+            f1_n                    = header_value(hdr_two_byte, back_data[7:0], back_data[15:8]);
+          end
+        end
         default: begin
           if (entry_n[0].valid && entry_n[0].f2_need_read) begin
             entry_n[0].f2_need_read = 1'b0;
@@ -552,6 +574,18 @@ module hdr_unit
         end
       endcase
     end
+
+    // BACK READ CHOICE
+    // The read is chosen before this cycle's token is placed, since a new entry never needs one at
+    // once, so that the held draw taken by that token stays off the path into the read request.
+    issue_f2         = entry_n[0].valid & entry_n[0].stage & entry_n[0].f2_need_read & ~entry_n[0].await_addr;
+    issue_f1         = entry_n[0].valid & ~entry_n[0].stage & entry_n[0].f1_need_read & ~entry_n[0].rs_bound
+                     & ~entry_n[0].draw_needed & ~entry_n[0].await_addr;
+    issue_addr       = entry_n[0].addr;
+    issue_free       = {1'b0, ~entry_n[0].valid} + {1'b0, ~entry_n[1].valid};
+    issue_deferred   = defer_count_n;
+    issue_await      = defer_await_n;
+    issue_rs_pending = rs_bound_deferred_n;
 
     // RECEIVED TOKEN
     pop        = rx_pop;
@@ -566,6 +600,7 @@ module hdr_unit
     tok_push   = 1'b0;
     pw         = '0;
     fresh      = '0;
+    fresh_f1   = '0;
 
     if (pop) begin
       credit_used_n = t_data | t_end;
@@ -584,7 +619,6 @@ module hdr_unit
           end else if (random_en) begin
             new_packet    = 1'b1;
             in_packet_n   = 1'b1;
-            header_done_n = 1'b1;
             pw_push       = 1'b1;
             tok_push      = 1'b1;
             cap_first_n   = t[7:0];
@@ -626,11 +660,10 @@ module hdr_unit
           end else begin
             new_packet    = 1'b1;
             in_packet_n   = 1'b1;
-            header_done_n = 1'b1;
             pw_push       = 1'b1;
             pw[7:0]       = t[7:0];
             new_entry     = 1'b1;
-            fresh.f1      = {8'd0, t[7:0]};
+            fresh_f1      = {8'd0, t[7:0]};
           end
         end else if (hdr_wait) begin
           hdr_wait_n = 1'b0;
@@ -638,17 +671,16 @@ module hdr_unit
             in_packet_n = 1'b0;
             drop_stream = 1'b1;
           end else begin
-            header_done_n = 1'b1;
             pw_push       = 1'b1;
             pw[7:0]       = cap_first;
             pw[15:8]      = t[7:0];
             pw[PW_LEN2]   = 1'b1;
             new_entry     = 1'b1;
-            fresh.f1      = {cap_first, t[7:0]};
+            fresh_f1      = {cap_first, t[7:0]};
           end
         end else begin
           tok_push = 1'b1;
-          if (header_done && !cap_end && cap_count != need) begin
+          if (!cap_end && cap_count != need) begin
             if (t_end) begin
               cap_end_n = 1'b1;
             end else if (cap_count == 2'd0) begin
@@ -661,7 +693,6 @@ module hdr_unit
           end
           if (t_end) begin
             in_packet_n   = 1'b0;
-            header_done_n = 1'b0;
           end
         end
       end
@@ -705,8 +736,10 @@ module hdr_unit
       fresh.is_current = 1'b1;
       if (defer_count_n == 7'd0 && !entry_n[0].valid) begin
         entry_n[0] = fresh;
+        f1_n       = fresh_f1;
       end else if (defer_count_n == 7'd0 && !entry_n[1].valid) begin
-        entry_n[1] = fresh;
+        fresh.f1_need_read = 1'b1;
+        entry_n[1]         = fresh;
       end else begin
         pw[PW_DEFERRED] = 1'b1;
         last_deferred_n = 1'b1;
@@ -746,7 +779,7 @@ module hdr_unit
     // SEARCH ISSUE
     searching = search_req_n | srch_wait_n;
     e0_can    = entry_n[0].valid & ~entry_n[0].rs_bound
-              & ((entry_n[0].stage == 1'b0) | entry_n[0].draw_needed
+              & ((entry_n[0].stage == 1'b0 & ~entry_n[0].f1_need_read) | entry_n[0].draw_needed
                  | f2_ready(entry_n[0].is_current, entry_n[0].f2_need_read, f2_count_n, cap_count_n, need) & ~(entry_n[0].is_current ? cap_end_n : f2_end_n));
     if (!searching && !rt_valid_n) begin
       if (e0_can) begin
@@ -772,15 +805,18 @@ module hdr_unit
     end
 
     // BACK READS
-    free_slots = {1'b0, ~entry_n[0].valid} + {1'b0, ~entry_n[1].valid};
     back_busy  = back_req_n | bk_wait_n;
     if (!back_busy) begin
-      if (entry_n[0].valid && entry_n[0].stage && entry_n[0].f2_need_read && !entry_n[0].await_addr) begin
+      if (issue_f2) begin
         back_req_n   = 1'b1;
-        back_addr_n  = entry_n[0].addr + 7'd1;
+        back_addr_n  = issue_addr + 7'd1;
         bk_purpose_n = BACK_F2;
-      end else if (defer_count_n != 7'd0 && defer_next_valid_n && free_slots != 2'd0 && !defer_await_n && !rt_valid_n
-                   && !(rs_bound_deferred_n && rs_bound_addr_n == scan_addr_n)) begin
+      end else if (issue_f1) begin
+        back_req_n   = 1'b1;
+        back_addr_n  = issue_addr;
+        bk_purpose_n = BACK_F1;
+      end else if (issue_deferred != 7'd0 && defer_next_valid_n && issue_free != 2'd0 && !issue_await && !rt_valid_n
+                   && !(issue_rs_pending && rs_bound_addr_n == scan_addr_n)) begin
         back_req_n   = 1'b1;
         back_addr_n  = scan_addr_n;
         bk_purpose_n = BACK_FILL;
@@ -798,7 +834,6 @@ module hdr_unit
       link_active       <= 1'b0;
       in_packet         <= 1'b0;
       hdr_wait          <= 1'b0;
-      header_done       <= 1'b0;
       cap_first         <= '0;
       cap_second        <= '0;
       cap_count         <= '0;
@@ -810,6 +845,7 @@ module hdr_unit
       pf_data           <= '0;
       entry[0]          <= '0;
       entry[1]          <= '0;
+      f1                <= '0;
       f2                <= '0;
       f2_count          <= '0;
       f2_end            <= 1'b0;
@@ -847,7 +883,6 @@ module hdr_unit
       link_active       <= link_active_n;
       in_packet         <= in_packet_n;
       hdr_wait          <= hdr_wait_n;
-      header_done       <= header_done_n;
       cap_first         <= cap_first_n;
       cap_second        <= cap_second_n;
       cap_count         <= cap_count_n;
@@ -859,6 +894,7 @@ module hdr_unit
       pf_data           <= pf_data_n;
       entry[0]          <= entry_n[0];
       entry[1]          <= entry_n[1];
+      f1                <= f1_n;
       f2                <= f2_n;
       f2_count          <= f2_count_n;
       f2_end            <= f2_end_n;
