@@ -100,7 +100,7 @@ $(CHECKS)/net_%.saif: $(CHECKS)/netlist_sim/Vlamoni_tb $(CHECKS)/window_%.log
 	python3 scripts/power_ratio.py saif $(CHECKS)/net_$*.log $(CHECKS)/net_$*.raw.saif $@
 	rm -f $(CHECKS)/net_$*.raw.saif
 
-$(CHECKS)/power_%.txt: $(CHECKS)/net_%.saif
+$(CHECKS)/power_%.txt: $(CHECKS)/net_%.saif scripts/power_ratio.tcl
 	LAMONI_LIBS="$(TYP_LIBS)" LAMONI_NETLIST=$(CHECKS)/synth.v LAMONI_SAIF=$< \
 	LAMONI_WINDOW="$$(python3 scripts/power_ratio.py window $(CHECKS)/window_$*.log $(call run_window,$*))" \
 	  sta -no_splash -exit scripts/power_ratio.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
@@ -151,10 +151,9 @@ scan-shift: $(CHECKS)/placed.v $(CHECKS)/cells.v
 # Two scan wires of different chains swapped in a copy must fail.
 scan-shift-fails: $(CHECKS)/placed.v $(CHECKS)/cells.v
 	mkdir -p $(CHECKS)/scan_fault
-	perl -e '@l = <>; @i = grep { $$l[$$_] =~ /\.SCD\(/ } 0..$$#l; ($$a, $$b) = @i[1000, 20000]; \
-	  ($$x) = $$l[$$a] =~ /\.SCD\(([^)]*)\)/; ($$y) = $$l[$$b] =~ /\.SCD\(([^)]*)\)/; \
-	  $$l[$$a] =~ s/\.SCD\([^)]*\)/.SCD($$y)/; $$l[$$b] =~ s/\.SCD\([^)]*\)/.SCD($$x)/; print @l' \
+	perl -e '@l = <>; @i = grep { $$l[$$_] =~ /\.SCD\(/ } 0..$$#l; ($$a, $$b) = @i[1000, 20000]; ($$x) = $$l[$$a] =~ /\.SCD\(([^)]*)\)/; ($$y) = $$l[$$b] =~ /\.SCD\(([^)]*)\)/; $$l[$$a] =~ s/\.SCD\([^)]*\)/.SCD($$y)/; $$l[$$b] =~ s/\.SCD\([^)]*\)/.SCD($$x)/; print @l' \
 	  $(CHECKS)/placed.v > $(CHECKS)/scan_fault/placed.v
+	! cmp -s $(CHECKS)/placed.v $(CHECKS)/scan_fault/placed.v
 	! SCAN_SIM=$(CHECK_SIM) bash scripts/scan_shift.sh $(CHECKS)/scan_fault/placed.v $(CHECKS)/cells.v $(CHECKS)/scan_fault
 	@echo "scan-shift failed on two swapped scan wires, as it must"
 

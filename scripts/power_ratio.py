@@ -86,7 +86,19 @@ def parse_liberty(path):
 def verilog_expression(text):
     out = []
     for word in re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!*&+|^()']|\S", text):
-        if word == '!':
+        if word == "'":
+            # postfix complement of the operand before it
+            if not out:
+                raise ValueError(f"unsupported function text: {text}")
+            start = len(out) - 1
+            if out[-1] == ')':
+                depth = 0
+                for start in range(len(out) - 1, -1, -1):
+                    depth += {')': 1, '(': -1}.get(out[start], 0)
+                    if depth == 0:
+                        break
+            out[start:] = ['~', '('] + out[start:] + [')']
+        elif word == '!':
             out.append('~')
         elif word in ('*', '&'):
             out.append('&')

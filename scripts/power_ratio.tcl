@@ -14,6 +14,12 @@ create_clock -name clk_link -period 25.0 [get_ports clk_link]
 create_clock -name spi_sck -period 100.0 [get_ports spi_sck]
 set_clock_groups -asynchronous -group clk_core -group clk_link -group spi_sck
 
+# CLOCK PINS
+# The synthesized netlist has no clock tree, so a gate drives hundreds of flops
+# and the timer finds slews of several ns at their clock pins, far outside the
+# kit's power tables. Clock pins take the slew of a built tree instead.
+set_assigned_transition 0.2 [get_pins -hierarchical */CLK]
+
 # ACTIVITY
 read_saif -scope TOP/lamoni_tb/dut $env(LAMONI_SAIF)
 
