@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state simulation for the project's X and scan checks:
+# Four-state simulation for the project's own checks (X, scan shift, power windows):
 #   four_state_sim.sh TOP SEED FILELIST LOG [PLUSARG...]
 # The simulator starts every register and memory at X, and exits 1 on $error.
 set -u
