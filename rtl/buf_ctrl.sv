@@ -192,21 +192,15 @@ module buf_ctrl
   assign copy_close     = hd_in_tail & tok_closes & tail_open & (tail_addr == hd_addr);
   assign enter_tail     = head_free & (sram_words == 8'd0) & ~wq_valid[0] & ~close_valid & tail_open & (tail_addr == fetch_addr);
 
-  // ROUTE PATCHES
+  // HEAD READ LANDING
+  // A route for a word being read is held back from port A until the word has landed, and then
+  // reaches it in the head register, so read data needs no patch.
   logic        landing_head;
-  logic [26:0] landing_data;
 
   assign landing_head = rd_valid & rd_busy & ~rd_kind_back;
 
-  always_comb begin
-    landing_data = rd_data[26:0];
-    if (route_in && (route_addr == rd_addr_q)) begin
-      landing_data = (landing_data & ~route_bits) | ({1'b0, route_word} & route_bits);
-    end
-  end
-
-  // A route stays at the header unit until port A writes it. Meanwhile it patches the word landing
-  // in the head register, and the packet word waiting there is taken as routed in the same cycle.
+  // A route stays at the header unit until port A writes it. Meanwhile it patches the packet word
+  // in the head register, which is taken as routed in the same cycle.
   logic        route_to_head;
   logic [26:0] pw_word;
 
@@ -423,7 +417,7 @@ module buf_ctrl
       hd_valid <= 1'b1;
       hd_pw    <= at_start;
       hd_hdr   <= 1'b0;
-      hd_data  <= landing_data;
+      hd_data  <= rd_data[26:0];
       hd_index <= 2'd0;
     end else if (bypass_close) begin
       hd_valid <= 1'b1;

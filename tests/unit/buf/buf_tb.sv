@@ -22,6 +22,7 @@ module buf_tb;
   bit    broken;
   int    seed;
   int    errors = 0;
+  int    route_behind_read = 0;              // routes held while their packet word was read into the head
 
   task automatic fail(input string message);
     errors++;
@@ -214,6 +215,9 @@ module buf_tb;
     int max_used = 0;
     always @(posedge clk) begin
       if (rst_n) begin
+        if (route_valid && u_buf.rd_busy && !u_buf.rd_kind_back && route_addr == u_buf.hd_addr) begin
+          route_behind_read++;
+        end
         if (u_buf.used_words > 8'd128) begin
           fail($sformatf("input %0d uses %0d words", i, u_buf.used_words));
         end
@@ -784,6 +788,7 @@ module buf_tb;
   endtask
 
   task automatic final_checks();
+    $display("COVER %0d cycles of a route held behind the head read of its packet word", route_behind_read);
     for (int i = 0; i < NIN; i++) begin
       for (int k = 0; k < expected[i].size(); k++) begin
         if (!expected[i][k].drop) begin
