@@ -119,7 +119,10 @@ module hdr_unit
 
   logic [1:0]  pf_valid;                     // second entry: a random packet's first token, kept in cap_first
   logic        pf_word;
-  logic [27:0] pf_data;                      // first entry: packet word or token
+  logic [8:0]  pf_tok;                       // first entry: a token, or the token that completed a header
+  logic        pf_held;                      // packet word of a random packet with the held draw
+  logic        pf_draw;
+  logic        pf_deferred;
 
   entry_t      entry [2];
 
@@ -173,7 +176,10 @@ module hdr_unit
   logic        last_deferred_n;
   logic [1:0]  pf_valid_n;
   logic        pf_word_n;
-  logic [27:0] pf_data_n;
+  logic [8:0]  pf_tok_n;
+  logic        pf_held_n;
+  logic        pf_draw_n;
+  logic        pf_deferred_n;
   entry_t      entry_n [2];
   logic [15:0] f1_n;
   logic [15:0] f2_n;
@@ -236,8 +242,24 @@ module hdr_unit
   // PUSH FIFO OUTPUT
   assign word_valid = pf_valid[0] & pf_word;
   assign push_valid = pf_valid[0] & ~pf_word;
-  assign word_data  = {4'd0, pf_data};
-  assign push_tok   = pf_data[8:0];
+  assign push_tok   = pf_tok;
+
+  // PACKET WORD
+  // Built a cycle after the token that completed it, from registers that hold still until then: the
+  // first header byte in cap_first, and a held draw with its result in the random registers.
+  always_comb begin
+    word_data                = '0;
+    word_data[16:0]          = word_header(hdr_two_byte, hdr_two_byte ? {cap_first, pf_tok[7:0]} : {8'd0, pf_tok[7:0]});
+    word_data[PW_DEFERRED]   = pf_deferred;
+    word_data[PW_DRAW]       = pf_draw;
+    if (pf_held) begin
+      word_data[16:0]        = word_header(hdr_two_byte, rs_value);
+      word_data[PW_FILLED]   = rs_drop | ~rs_discard;
+      word_data[PW_DROP]     = rs_drop;
+      word_data[PW_DEL1]     = ~rs_drop & (rs_discard | rs_term);
+      word_data[PW_PORT +: 5] = (rs_drop | rs_discard) ? 5'd0 : rs_port;
+    end
+  end
 
   // RECEIVE POP
   assign rx_pop = rx_valid & ~pf_valid[1];
@@ -280,7 +302,9 @@ module hdr_unit
     entry_t      fresh;
     logic [15:0] fresh_f1;
     entry_t      loaded;
-    logic [27:0] pw;
+    logic        pw_held;
+    logic        pw_draw;
+    logic        pw_deferred;
     logic        pw_push;
     logic        tok_push;
     logic        done_e0;
@@ -312,7 +336,9 @@ module hdr_unit
     fresh                  = '0;
     fresh_f1               = '0;
     loaded                 = '0;
-    pw                     = '0;
+    pw_held                = 1'b0;
+    pw_draw                = 1'b0;
+    pw_deferred            = 1'b0;
     pw_push                = 1'b0;
     tok_push               = 1'b0;
     push_route             = 1'b0;
@@ -344,7 +370,10 @@ module hdr_unit
     last_deferred_n     = last_deferred;
     pf_valid_n          = pf_valid;
     pf_word_n           = pf_word;
-    pf_data_n           = pf_data;
+    pf_tok_n            = pf_tok;
+    pf_held_n           = pf_held;
+    pf_draw_n           = pf_draw;
+    pf_deferred_n       = pf_deferred;
     entry_n[0]          = entry[0];
     entry_n[1]          = entry[1];
     f1_n                = f1;
@@ -389,7 +418,7 @@ module hdr_unit
     if (pf_valid[0]) begin
       pf_valid_n = {1'b0, pf_valid[1]};
       pf_word_n  = 1'b0;
-      pf_data_n  = {20'd0, cap_first};
+      pf_tok_n   = {1'b0, cap_first};
     end
 
     // PACKET WORD ADDRESS
@@ -598,7 +627,9 @@ module hdr_unit
     new_entry  = 1'b0;
     pw_push    = 1'b0;
     tok_push   = 1'b0;
-    pw         = '0;
+    pw_held    = 1'b0;
+    pw_draw    = 1'b0;
+    pw_deferred = 1'b0;
     fresh      = '0;
     fresh_f1   = '0;
 
@@ -623,20 +654,12 @@ module hdr_unit
             tok_push      = 1'b1;
             cap_first_n   = t[7:0];
             cap_count_n   = 2'd1;
-            pw[PW_LEN2]   = len2;
             if (rs_state_n == RS_HELD) begin
-              pw[16:0]   = word_header(len2, rs_value_n);
+              pw_held    = 1'b1;
               rs_state_n = RS_EMPTY;
               if (rs_drop_n) begin
-                pw[PW_FILLED] = 1'b1;
-                pw[PW_DROP]   = 1'b1;
                 drop_stream   = 1'b1;
-              end else if (!rs_discard_n) begin
-                pw[PW_FILLED]      = 1'b1;
-                pw[PW_DEL1]        = rs_term_n;
-                pw[PW_PORT +: 5]   = rs_port_n;
-              end else begin
-                pw[PW_DEL1] = 1'b1;
+              end else if (rs_discard_n) begin
                 new_entry   = 1'b1;
                 fresh.stage = 1'b1;
               end
@@ -644,7 +667,7 @@ module hdr_unit
               // the draw is still owed to an earlier packet, so this one draws its own when its turn comes
               new_entry         = 1'b1;
               fresh.draw_needed = 1'b1;
-              pw[PW_DRAW]       = 1'b1;
+              pw_draw           = 1'b1;
             end else begin
               new_entry      = 1'b1;
               fresh.rs_bound = 1'b1;
@@ -661,7 +684,6 @@ module hdr_unit
             new_packet    = 1'b1;
             in_packet_n   = 1'b1;
             pw_push       = 1'b1;
-            pw[7:0]       = t[7:0];
             new_entry     = 1'b1;
             fresh_f1      = {8'd0, t[7:0]};
           end
@@ -672,9 +694,6 @@ module hdr_unit
             drop_stream = 1'b1;
           end else begin
             pw_push       = 1'b1;
-            pw[7:0]       = cap_first;
-            pw[15:8]      = t[7:0];
-            pw[PW_LEN2]   = 1'b1;
             new_entry     = 1'b1;
             fresh_f1      = {cap_first, t[7:0]};
           end
@@ -741,7 +760,7 @@ module hdr_unit
         fresh.f1_need_read = 1'b1;
         entry_n[1]         = fresh;
       end else begin
-        pw[PW_DEFERRED] = 1'b1;
+        pw_deferred     = 1'b1;
         last_deferred_n = 1'b1;
         if (defer_count_n == 7'd0 && !walk_active_n && !defer_next_valid_n) begin
           defer_await_n = 1'b1;
@@ -761,14 +780,17 @@ module hdr_unit
     if (pw_push) begin
       pf_valid_n[0] = 1'b1;
       pf_word_n     = 1'b1;
-      pf_data_n     = pw;
+      pf_tok_n      = t;
+      pf_held_n     = pw_held;
+      pf_draw_n     = pw_draw;
+      pf_deferred_n = pw_deferred;
     end
     if (tok_push && pw_push) begin
       pf_valid_n[1] = 1'b1;
     end else if (tok_push) begin
       pf_valid_n[0] = 1'b1;
       pf_word_n     = 1'b0;
-      pf_data_n     = {19'd0, t};
+      pf_tok_n      = t;
     end
 
     // RANDOM DRAW REQUEST
@@ -842,7 +864,10 @@ module hdr_unit
       last_deferred     <= 1'b0;
       pf_valid          <= '0;
       pf_word           <= '0;
-      pf_data           <= '0;
+      pf_tok            <= '0;
+      pf_held           <= 1'b0;
+      pf_draw           <= 1'b0;
+      pf_deferred       <= 1'b0;
       entry[0]          <= '0;
       entry[1]          <= '0;
       f1                <= '0;
@@ -891,7 +916,10 @@ module hdr_unit
       last_deferred     <= last_deferred_n;
       pf_valid          <= pf_valid_n;
       pf_word           <= pf_word_n;
-      pf_data           <= pf_data_n;
+      pf_tok            <= pf_tok_n;
+      pf_held           <= pf_held_n;
+      pf_draw           <= pf_draw_n;
+      pf_deferred       <= pf_deferred_n;
       entry[0]          <= entry_n[0];
       entry[1]          <= entry_n[1];
       f1                <= f1_n;
