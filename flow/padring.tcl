@@ -60,6 +60,7 @@ set edges {
   IO_WEST  {24 25 VDD 26 27 VSS 28 29 IOVDD 30 31 spi_miso spi_mosi spi_cs_n spi_sck}
 }
 
+set pinout {}
 foreach {row order} $edges {
   set pads {}
   foreach entry $order {
@@ -71,6 +72,8 @@ foreach {row order} $edges {
       lappend pads [pad_of_port $entry]
     }
   }
+
+  lappend pinout $row $pads
 
   # The pad rows run left to right and bottom to top.
   if {$row eq "IO_NORTH" || $row eq "IO_WEST"} {
@@ -84,6 +87,30 @@ foreach kind [array names ::pad_supply] {
     utl::error FLW 904 "padring: $kind pads left over: $::pad_supply($kind)"
   }
 }
+
+# PINOUT
+# Edge, slot in the edge table's direction, pad, its port or supply and the
+# centre of the pad cell, for the board.
+set file [open $::env(REPORTS_DIR)/pinout.txt w]
+puts $file [format "%-6s %4s  %-20s %-14s %9s %9s" edge slot pad port x_um y_um]
+foreach {row pads} $pinout {
+  set slot 0
+  foreach name $pads {
+    set inst [$block findInst $name]
+    set port "-"
+    set pad_pin [$inst findITerm pad]
+    if {$pad_pin ne "NULL" && [$pad_pin getNet] ne "NULL"} {
+      foreach bterm [[$pad_pin getNet] getBTerms] { set port [$bterm getName] }
+    } else {
+      set port [string map {sg13g2_IOPad ""} [[$inst getMaster] getName]]
+    }
+    set box [$inst getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    puts $file [format "%-6s %4d  %-20s %-14s %9.1f %9.1f" [string tolower [string range $row 3 end]] [incr slot] \
+      $name $port [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+}
+close $file
 
 # CORNERS AND FILL
 # The pads are spread evenly, so every pair of pads, supply pads included,
