@@ -30,7 +30,10 @@ scan shift                    936 to 937 flops a chain,   753 to 754 flops a cha
                               935 to 937 cycles           753 to 754 cycles
 ============================  ==========================  ==========================  ===========
 
-Every check passed in both runs.
+Every check passed in both runs. A third run of ``make checks checks-fail``
+with the committed scripts (``CHECKS=build/checks/run3``, on the netlist of
+run B and the bench of ``757f3e9``) gave the same figures as run B and saw
+every ``*-fails`` target fail, with make ending at 0.
 
 The power figures are estimates. They are standard-cell power at the typical
 corner (``typ_1p20V_25C``) on the synthesized netlist, with pin capacitances

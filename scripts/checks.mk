@@ -162,4 +162,4 @@ checks-fail: gate-share-fails power-estimate-fails sram-idle-fails xcheck-fails 
 
 .PHONY: gate-share gate-share-fails power-estimate power-estimate-fails sram-idle sram-idle-fails \
         xcheck xcheck-fails scan-shift scan-shift-fails checks checks-fail
-.SECONDARY:
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(CHECKS)/window_$(run).log $(CHECKS)/net_$(run).saif $(CHECKS)/power_$(run).txt)
