@@ -31,9 +31,11 @@ scan shift                    936 to 937 flops a chain,   753 to 754 flops a cha
 ============================  ==========================  ==========================  ===========
 
 Every check passed in both runs. A third run of ``make checks checks-fail``
-with the committed scripts (``CHECKS=build/checks/run3``, on the netlist of
-run B and the bench of ``757f3e9``) gave the same figures as run B and saw
-every ``*-fails`` target fail, with make ending at 0.
+with the committed scripts (``CHECKS=build/checks/run3``, on the synthesized
+netlist of run B and the bench of ``757f3e9``) gave the same gate share and
+power as run B and saw every ``*-fails`` target fail, with make ending at 0.
+Its placed netlist was a later one (``a73f795``, 23,471 flops), on which the
+32 chains shift in 732 to 734 cycles as stitched.
 
 The power figures are estimates. They are standard-cell power at the typical
 corner (``typ_1p20V_25C``) on the synthesized netlist, with pin capacitances
