@@ -5,7 +5,8 @@ These are the targets that the sign-off command does not measure: the share
 of flops behind a clock gate, the idle and eight-busy power ratios, SRAM
 enables while idle, unknown outputs after reset and the scan shift. All five
 passed on two states of the design. Their commands are the targets of
-``scripts/checks.mk``, which the top Makefile includes.
+``scripts/checks.mk``, a fragment for the top Makefile to include. Until it
+does, they run as ``make -f Makefile -f scripts/checks.mk TARGET``.
 
 * Run A: the synthesized and placed netlists of commit ``edba769``
   (``FIFO_DEPTH`` 2), 198,207 cells and 29,967 flops.
@@ -121,7 +122,7 @@ How the figures are made
   net that stays high. A net that is high at the opening and toggles keeps
   that one extra transition.
 * ``sram-idle`` reads the same idle trace at the pins of the ten macros:
-  A_ and B_ MEN, WEN, REN, BIST_EN, BIST_MEN, BIST_WEN and BIST_REN must be
+  MEN, WEN, REN, BIST_EN, BIST_MEN, BIST_WEN and BIST_REN of ports A and B must be
   low for the whole window and never toggle. The window starts 3 us after
   the links are enabled and the tables written, so start-up lies before it.
 * ``xcheck`` runs ``tests/xcheck/xcheck_tb.sv`` in the four-state simulator
