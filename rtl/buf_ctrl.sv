@@ -131,6 +131,10 @@ module buf_ctrl
   logic route_in;
 
   assign flush_mode = flush | flushing;
+  assign pw_in      = word_valid & ~flush_mode;
+  assign tok_in     = push_valid & ~flush_mode;
+  assign route_in   = route_valid & ~flush_mode;
+  assign word_addr  = alloc_addr;
 
   // ROUTE WRITE MASK
   // The header unit sends the route field alone or with the header bytes, so bit 0 of its mask
@@ -142,20 +146,13 @@ module buf_ctrl
   assign route_header = route_mask[0];
   assign route_bits   = {1'b0, 9'h1FF, {17{route_header}}};
   assign route_word   = route_data[25:0];
-  assign pw_in      = word_valid & ~flush_mode;
-  assign tok_in     = push_valid & ~flush_mode;
-  assign route_in   = route_valid & ~flush_mode;
-  assign word_addr  = alloc_addr;
 
   // DERIVED ADDRESSES
-  // Words are allocated, written and fetched in order, so the open tail word is the last one
-  // allocated, the head word (and a head read in flight) the last one fetched, and the first
-  // write queue entry the word after those in the SRAM.
-  logic [6:0] tail_addr;
+  // Words are allocated, written and fetched in order, so a head read in flight is for the last
+  // word fetched, and the first write queue entry is the word after those in the SRAM.
   logic [6:0] rd_addr_q;
   logic [6:0] wq_addr;
 
-  assign tail_addr = alloc_addr - 7'd1;
   assign rd_addr_q = hd_addr;
   assign wq_addr   = fetch_addr + sram_words[6:0];
 
@@ -164,7 +161,6 @@ module buf_ctrl
   logic [26:0] tail_next_slots;
   logic        tok_closes;
   logic        close_valid;
-  logic [6:0]  close_addr;
   logic [27:0] close_data;
 
   assign tok_slot   = tail_open ? tail_count : 2'd0;
@@ -176,10 +172,11 @@ module buf_ctrl
   end
 
   assign close_valid = pw_in | tok_closes;
-  assign close_addr  = pw_in ? alloc_addr : (tail_open ? tail_addr : alloc_addr);
   assign close_data  = pw_in ? word_data[27:0] : {1'b0, tail_next_slots};
 
   // HEAD WORD SOURCE
+  // With the SRAM and the write queue empty and no head read out, every word before the one
+  // closing or open in the tail has been fetched, so that word is the next to fetch.
   logic       head_free;
   logic       head_wait_read;
   logic       bypass_close;
@@ -188,9 +185,9 @@ module buf_ctrl
 
   assign head_wait_read = rd_busy & ~rd_kind_back;
   assign head_free      = ~hd_valid & ~hd_in_tail & ~head_wait_read & ~flush_mode;
-  assign bypass_close   = head_free & (sram_words == 8'd0) & ~wq_valid[0] & close_valid & (close_addr == fetch_addr);
-  assign copy_close     = hd_in_tail & tok_closes & tail_open & (tail_addr == hd_addr);
-  assign enter_tail     = head_free & (sram_words == 8'd0) & ~wq_valid[0] & ~close_valid & tail_open & (tail_addr == fetch_addr);
+  assign bypass_close   = head_free & (sram_words == 8'd0) & ~wq_valid[0] & close_valid;
+  assign copy_close     = hd_in_tail & tok_closes;
+  assign enter_tail     = head_free & (sram_words == 8'd0) & ~wq_valid[0] & ~close_valid & tail_open;
 
   // HEAD READ LANDING
   // A route for a word being read is held back from port A until the word has landed, and then
@@ -199,6 +196,7 @@ module buf_ctrl
 
   assign landing_head = rd_valid & rd_busy & ~rd_kind_back;
 
+  // ROUTE TO THE HEAD REGISTER
   // A route stays at the header unit until port A writes it. Meanwhile it patches the packet word
   // in the head register, which is taken as routed in the same cycle.
   logic        route_to_head;
@@ -264,7 +262,7 @@ module buf_ctrl
   assign wr_mask    = wq_valid[0] ? 32'hFFFF_FFFF : {4'd0, route_header, route_bits};
   assign route_take = route_write | flush_mode;
   assign wq_write   = wr_take & wr_req & wq_valid[0];
-  assign route_write   = wr_take & wr_req & ~wq_valid[0];
+  assign route_write = wr_take & wr_req & ~wq_valid[0];
 
   // SRAM READ PORT
   logic       fetch_ok;
