@@ -91,10 +91,7 @@ module buf_ctrl
 
   logic [6:0]  alloc_addr;
   logic [26:0] tail_slots;
-  logic [1:0]  tail_count;
-  logic        tail_open;
-
-  assign tail_open = tail_count != 2'd0;
+  logic [1:0]  tail_count;                   // tokens in the open tail word, 0 while none is open
 
   logic [1:0]  wq_valid;
   logic [27:0] wq_data  [2];
@@ -114,7 +111,6 @@ module buf_ctrl
   logic        rd_busy;
   logic        rd_kind_back;
 
-
   logic        request;                    // registered request, cut by a flush at once
   logic        at_start;
   logic        pkt_drop;
@@ -126,11 +122,13 @@ module buf_ctrl
 
   // INPUT QUALIFIERS
   logic flush_mode;
+  logic tail_open;
   logic pw_in;
   logic tok_in;
   logic route_in;
 
   assign flush_mode = flush | flushing;
+  assign tail_open  = tail_count != 2'd0;
   assign pw_in      = word_valid & ~flush_mode;
   assign tok_in     = push_valid & ~flush_mode;
   assign route_in   = route_valid & ~flush_mode;

@@ -89,8 +89,8 @@ module hdr_unit
     logic        draw_needed;                // first search draws its own random header
     logic        stage;                      // 1: first header discarded
     logic        is_current;                 // second header comes from the capture below
-    logic        f1_need_read;              // first header is read back from the SRAM
-    logic        f2_need_read;              // second header is read back from the SRAM
+    logic        f1_need_read;               // first header is read back from the SRAM
+    logic        f2_need_read;               // second header is read back from the SRAM
   } entry_t;
 
   function automatic logic is_end(input logic [8:0] t);
