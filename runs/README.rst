@@ -7,7 +7,9 @@ estimated from placement and ideal clocks; hold, routing overflow and DRC
 come only with the clock tree and routing. Overflow is the global placer's
 final density overflow. Area is the standard-cell area (synthesis, or placed
 with the placer's own buffers) without the ten SRAMs (1,306,179 um2) and the
-pads. A record of each run that decided something follows the table.
+pads. A record of each run that decided something follows the table. Run 06
+changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
+52.99% at the first floorplan, 32 chains of 717 to 718 flops, equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +68,13 @@ pads. A record of each run that decided something follows the table.
      - 0.0995
      - not run
      - 2,490,687 at the floorplan; 3,110,720 placed
+   * - 06 check run on ``6970a6f`` (recorded here only)
+     - 150,947, 22,959
+     - global placement
+     - -2.13; -1.31 after design repair; +0.20 after setup repair
+     - -96; -17; 0
+     - not timed
+     - 0.0990
+     - not run
+     - 2,276,981 at the floorplan; 2,823,822 placed
+
