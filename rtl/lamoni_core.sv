@@ -441,7 +441,7 @@ module lamoni_core
 
     clock_gate u_gate (
       .clk     (clk_core),
-      .en      ((|awake[16*e +: 16]) | (|search_req[16*e +: 16]) | lookup_busy[e] | tbl_req[e] | bist_active),
+      .en      ((|awake[16*e +: 16]) | (|search_req[16*e +: 16]) | lookup_busy[e] | tbl_req[e] | bist_active | cfg_changed),
       .test_en (scan_en),
       .gclk    (engine_clk)
     );

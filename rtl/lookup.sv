@@ -111,6 +111,8 @@ module lookup (
     smear = result;
   endfunction
 
+  // The range registers load in one stage, and the engine clock opens on every
+  // configuration change, so a draw never uses a range written while it was shut.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lfsr       <= 23'h5A_C3E1;
@@ -123,7 +125,7 @@ module lookup (
       inverted_q <= random_lo > random_hi;
       lo_q       <= random_lo;
       range_q    <= random_hi - random_lo;
-      mask_q     <= smear(range_q);
+      mask_q     <= smear(random_hi - random_lo);
     end
   end
 
