@@ -588,7 +588,16 @@ module lamoni_tb;
   endtask
 
   task automatic latency_case(int perm[32], int count, int mark_index, string kind);
-    for (int k = 0; k < count; k++) latency_pair(k, perm[k], k + 16, perm[k + 16], mark_index, kind);
+    for (int k = 0; k < count; k++) begin
+      // A pair that routes across itself shares a link with the other input's owed FCT,
+      // which is no longer uncontended, so such a pair runs one packet at a time.
+      if (perm[k] == k + 16 || perm[k + 16] == k) begin
+        latency_pair(k, perm[k], -1, -1, mark_index, kind);
+        latency_pair(k + 16, perm[k + 16], -1, -1, mark_index, kind);
+      end else begin
+        latency_pair(k, perm[k], k + 16, perm[k + 16], mark_index, kind);
+      end
+    end
   endtask
 
   // ============================================================================================
