@@ -188,6 +188,9 @@ model:
 	@echo "model: model/model.mk is missing"; exit 1
 endif
 
+# OWN CHECKS
+include scripts/checks.mk
+
 # LATER STAGES
 route gds signoff views:
 	@echo "make $@: not built yet; the flow ends at global placement (make place)"; exit 1
