@@ -1,0 +1,26 @@
+# TIMING BY MODE AND CORNER
+# Setup and hold of one layout in one mode at one corner, with the clocks
+# propagated: on extracted wires when LAMONI_ROUTED is set, else on wires
+# estimated from placement. One session for each corner, since several
+# corners in one session mix the latencies of the clocks.
+foreach lib $::env(LAMONI_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(LAMONI_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(LAMONI_MODE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAMONI_ROUTED)]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+set label "$::env(LAMONI_LABEL)"
+puts [format "timing %s: setup wns %.3f ns, tns %.3f ns, failing %d; hold wns %.3f ns, tns %.3f ns, failing %d" $label \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::endpoint_violation_count max] \
+  [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::endpoint_violation_count min]]
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
