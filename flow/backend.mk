@@ -1,0 +1,157 @@
+# BACK END
+# Clock tree, routing, fill cells, the GDS with seal ring and fill, and the
+# whole sign-off run. It works in a folder of its own, which starts from a
+# copy of the placed design, and keeps its own stamps named by content keys
+# in the way of the stages before it.
+BACK          := $(BUILD)-back
+BACK_WORK     := $(BACK)/flow
+BACK_RESULTS  := $(BACK_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+BACK_LOGS     := $(BACK_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+BACK_REPORTS  := $(BACK)/reports
+BACK_STAMPS   := $(BACK)/stamps
+FINAL         := $(BACK)/final
+SIGNOFF_OUT   := $(BACK)/signoff
+KIT_SCRIPTS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+# SETTINGS BY STAGE
+# Clock tree: trunk and H-tree from flow/cts.tcl, the tree builder below the
+# taps, SRAM clocks, balance and timing repair in flow/cts_repair.tcl.
+CTS_SETTINGS := PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl POST_CTS_TCL=$(CURDIR)/flow/cts_repair.tcl \
+                SKIP_CTS_REPAIR_TIMING=1 CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=100 \
+                CTS_MAX_SKEW=0.3 CTS_MAX_SLEW=0.15 CLOCK_TRUNK_STEP=1000 CLOCK_SRAM_STEP=500 \
+                CTS_BUF_LIST="$(CLOCK_CELLS)" CLOCK_BALANCE_ROUNDS=12 CLOCK_EARLY_WINDOW=0.35 \
+                CLOCK_DELAY_CELL=sg13g2_buf_2 HOLD_SLACK_MARGIN=0.1
+
+# Drives of 4 and up only: the gated trees came out 0.2 ns shorter than with
+# the single and double drives among them.
+CLOCK_CELLS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+
+# Routing: the kit's layer adjustments of 5%, a second antenna round with
+# margin, fill cells without decap. Larger adjustments on Metal2 and Metal3
+# overflowed at the SRAM pin edges.
+ROUTE_SETTINGS := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl \
+                  FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
+
+BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+            WORK_HOME=$(CURDIR)/$(BACK_WORK) LAMONI_NETLIST=$(CURDIR)/$(BACK_RESULTS)/1_2_yosys.v \
+            NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
+
+CLOCK_CHECK = LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_MODE_SDC=flow/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+              CLOCK_MAX_INSERTION=3.5 CLOCK_MAX_SKEW=0.6 $(PNR_RUN) scripts/clock_check.tcl
+
+# CONTENT KEYS
+CTS_INPUTS   := flow/backend.mk flow/cts.tcl flow/cts_repair.tcl
+ROUTE_INPUTS := flow/route.tcl
+GDS_INPUTS   := flow/seal_fill.py
+
+CTS_KEY   := $(call key,cts $(PLACE_KEY),$(CTS_INPUTS))
+ROUTE_KEY := $(call key,route $(CTS_KEY),$(ROUTE_INPUTS))
+GDS_KEY   := $(call key,gds $(ROUTE_KEY),$(GDS_INPUTS))
+
+CTS_STAMP   := $(BACK_STAMPS)/cts.$(CTS_KEY)
+ROUTE_STAMP := $(BACK_STAMPS)/route.$(ROUTE_KEY)
+GDS_STAMP   := $(BACK_STAMPS)/gds.$(GDS_KEY)
+
+# The placed design that the back end starts from; another placed folder of
+# the same netlist can stand in for a trial of the floorplan.
+BACK_FROM ?= $(RESULTS)
+
+# CLOCK TREE
+# The placed design is copied in, resized and legalized as the stock flow
+# does, then the tree is built and timing repaired against the SDC read
+# again. The clock check runs on placement estimates here, for the record.
+cts: $(CTS_STAMP)
+
+$(BACK_STAMPS)/cts.%: | $(PLACE_STAMP)
+	rm -rf $(BACK_WORK) && mkdir -p $(BACK_RESULTS) $(BACK_REPORTS) $(BACK_STAMPS)
+	cp $(BACK_FROM)/1_2_yosys.v $(BACK_FROM)/1_2_yosys.sdc $(BACK_FROM)/2_floorplan.sdc $(BACK_FROM)/3_3_place_gp.odb $(BACK_RESULTS)/
+	$(BACK_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	LAMONI_ODB=$(BACK_RESULTS)/4_cts.odb $(CLOCK_CHECK) > $(BACK_REPORTS)/clock_check_cts.txt 2>&1 || true
+	grep '^clock_check: insertion' $(BACK_REPORTS)/clock_check_cts.txt
+	rm -f $(BACK_STAMPS)/cts.* && touch $@
+
+# ROUTING
+# Global route, repairs, antennas, detailed route and fill cells. Global
+# routing stops the flow by itself where congestion is left after its rounds
+# (GRT-0116); what it let through is printed before detailed routing starts.
+route: $(ROUTE_STAMP)
+
+$(BACK_STAMPS)/route.%: | $(CTS_STAMP)
+	$(BACK_FLOW) do-5_1_grt
+	grep -E 'GRT-90(12|14|16)|^Total ' $(BACK_LOGS)/5_1_grt.log | tail -4
+	$(BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E 'Number of violations' $(BACK_LOGS)/5_2_route.log | tail -1
+	rm -f $(BACK_STAMPS)/route.* && touch $@
+
+# GDS
+# The flow's final report and merge, then the kit's seal ring and metal fill
+# and our own Activ and GatPoly fill. The DEF beside it is the flow's final one.
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+gds: $(GDS_STAMP)
+
+$(BACK_STAMPS)/gds.%: | $(ROUTE_STAMP)
+	$(BACK_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(FINAL)
+	cp $(BACK_RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
+	die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit; exit}' $(FINAL)/$(DESIGN).def); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BACK_RESULTS)/6_final.gds \
+	  -rd width=$$die -rd height=$$die -rd output=$(BACK)/sealed.gds > $(BACK_REPORTS)/sealring.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BACK)/metal_fill.gds -rd no_activ \
+	  $(BACK)/sealed.gds > $(BACK_REPORTS)/metal_fill.log 2>&1
+	klayout -zz -r flow/seal_fill.py -rd input=$(BACK)/metal_fill.gds -rd output=$(FINAL)/$(DESIGN).gds \
+	  2>&1 | tee $(BACK_REPORTS)/activ_fill.log
+	rm -f $(BACK_STAMPS)/gds.* && touch $@
+
+# CLOCK CHECK
+# Insertion and skew of clk_core on the routed, extracted layout.
+clock-check: $(ROUTE_STAMP)
+	LAMONI_ROUTED=1 LAMONI_ODB=$(BACK_RESULTS)/5_route.odb $(CLOCK_CHECK) 2>&1 | tee $(BACK_REPORTS)/clock_check.txt | grep '^clock_check'
+
+# The same check on the placed design, which has no tree, must fail.
+clock-check-fails: $(CTS_STAMP)
+	LAMONI_ODB=$(BACK_RESULTS)/3_place.odb $(CLOCK_CHECK) > $(BACK_REPORTS)/clock_check_fails.txt 2>&1 \
+	  && { echo "clock-check passed a design without a clock tree"; exit 1; } || true
+	grep -q '^clock_check: FAIL' $(BACK_REPORTS)/clock_check_fails.txt
+	@echo "clock-check failed on the placed design without a tree, as it must"
+
+# TIMING BY MODE AND CORNER
+# Setup and hold of a stage's layout in every mode at the slow and the fast
+# corner (make timing-corners TIMING_STAGE=4_cts, or 5_route on extracted wires).
+FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+             $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+TIMING_STAGE ?= 5_route
+timing-corners:
+	for mode in $(MODES); do for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  LAMONI_LIBS="$$libs" LAMONI_ODB=$(BACK_RESULTS)/$(TIMING_STAGE).odb LAMONI_MODE_SDC=flow/constraints/$$mode.sdc \
+	  LAMONI_LABEL="$(TIMING_STAGE) $$mode $$corner" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(if $(filter 5_route,$(TIMING_STAGE)),LAMONI_ROUTED=1) \
+	    $(PNR_RUN) flow/report_corners.tcl > $(BACK_REPORTS)/timing_$(TIMING_STAGE)_$${mode}_$$corner.txt 2>&1; \
+	  grep '^timing ' $(BACK_REPORTS)/timing_$(TIMING_STAGE)_$${mode}_$$corner.txt \
+	    || { tail -5 $(BACK_REPORTS)/timing_$(TIMING_STAGE)_$${mode}_$$corner.txt; exit 1; }; \
+	done; done
+
+# SIGN-OFF
+# A whole run on the final DEF and GDS, from a copy of the configuration
+# whose [files] name them and the netlist that was placed, and whose supply
+# feed points are printed again from this layout, since they move with the die.
+# Time-outs are tripled for the size of the chip, and the kit's extra rules
+# are left out as at a release, which the run prints.
+SIGNOFF_COPY := $(BACK)/$(DESIGN).toml
+signoff: $(GDS_STAMP)
+	LAMONI_ODB=$(BACK_RESULTS)/3_place.odb $(PNR_RUN) flow/power_sources.tcl 2>&1 | grep '^sources' > $(BACK)/sources.txt
+	sed -e 's|^synth = .*|synth = "$(BACK_RESULTS)/1_2_yosys.v"|' \
+	    -e 's|^def = .*|def = "$(FINAL)/$(DESIGN).def"|' -e 's|^gds = .*|gds = "$(FINAL)/$(DESIGN).gds"|' \
+	    -e 's|^design = .*|&\npatience = 3|' -e '/^sources\./d' $(SIGNOFF) > $(SIGNOFF_COPY)
+	cat $(BACK)/sources.txt >> $(SIGNOFF_COPY)
+	printf '\n[decks]\nextra_rules = false\n' >> $(SIGNOFF_COPY)
+	signoff run $(SIGNOFF_COPY) --out $(SIGNOFF_OUT) 2>&1 | tee $(BACK_REPORTS)/signoff.log
+
+# HAND-OFF VIEWS
+views: $(GDS_STAMP)
+	@echo "views: GDS $(FINAL)/$(DESIGN).gds, DEF $(FINAL)/$(DESIGN).def, netlist $(BACK_RESULTS)/6_final.v, SDC $(BACK_RESULTS)/6_final.sdc"
+	@echo "views: LEF, Liberty and SPEF are not written yet"; exit 1
+
+.PHONY: cts route gds signoff views clock-check clock-check-fails timing-corners
