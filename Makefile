@@ -63,7 +63,7 @@ UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
 help:
 	@echo "make synth | synth-units | floorplan | place | check-floorplan | check-floorplan-fails | check-flow-fails"
 	@echo "     eqcheck | early | timing | picture | bench | ci | model"
-	@echo "     route | gds | signoff | views (not built yet)"
+	@echo "     cts | route | gds | clock-check | timing-corners | signoff | views | checks"
 
 # SYNTHESIS
 synth: $(SYNTH_STAMP)
@@ -192,8 +192,7 @@ endif
 include scripts/checks.mk
 
 # LATER STAGES
-route gds signoff views:
-	@echo "make $@: not built yet; the flow ends at global placement (make place)"; exit 1
+include flow/backend.mk
 
 .PHONY: help synth synth-units floorplan place timing check-floorplan check-floorplan-fails check-flow-fails eqcheck \
         power-sources early bench picture ci model route gds signoff views
