@@ -19,7 +19,14 @@ module reset_sync (
     end
   end
 
-  // scan shift drives the flops, so the reset comes straight from the pad
-  assign rst_out_n = test_mode ? rst_n : stage2_q;
+  // Scan shift drives the flops, so the reset comes straight from the pad. The
+  // choice is a kit mux that synthesis keeps, because a merged form left the
+  // pad reset a path around the flops in functional mode.
+  clock_mux u_bypass (
+    .clk0    (stage2_q),
+    .clk1    (rst_n),
+    .sel     (test_mode),
+    .clk_out (rst_out_n)
+  );
 
 endmodule

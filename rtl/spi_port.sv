@@ -28,8 +28,27 @@ module spi_port (
   logic frame_rst_n;
   logic session_rst_n;
 
-  assign frame_rst_n   = test_mode ? rst_n : ~(spi_cs_n | spi_hold);
-  assign session_rst_n = test_mode ? rst_n : ~spi_hold;
+  logic frame_rst_func_n;
+  logic session_rst_func_n;
+
+  assign frame_rst_func_n   = ~(spi_cs_n | spi_hold);
+  assign session_rst_func_n = ~spi_hold;
+
+  // The test-mode choices are kit muxes that synthesis keeps, so that the pad
+  // reset has no path to the slave in functional mode.
+  clock_mux u_frame_reset_mux (
+    .clk0    (frame_rst_func_n),
+    .clk1    (rst_n),
+    .sel     (test_mode),
+    .clk_out (frame_rst_n)
+  );
+
+  clock_mux u_session_reset_mux (
+    .clk0    (session_rst_func_n),
+    .clk1    (rst_n),
+    .sel     (test_mode),
+    .clk_out (session_rst_n)
+  );
 
   // BIT COUNT AND SHIFT IN
   logic [5:0]  bit_count;                         // rising edges in this frame
