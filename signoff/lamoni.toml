@@ -41,6 +41,74 @@ ports = []
 stage = "layout"
 reason = "scan flops and their chains from link_rx[k] to link_tx[k] are put in after synthesis, and scan_en low holds them off"
 
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "In shift the reset synchronizers, port resets and SPI resets are bypassed, so rst_n reaches every register straight. It is held high while the chains shift."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_reset_sync_core.stage1_q", "u_core.u_reset_sync_core.stage2_q", "u_core.u_reset_sync_link.stage1_q", "u_core.u_reset_sync_link.stage2_q"]
+modes = ["func", "bist"]
+reason = "The chip reset is asserted asynchronously and released through the two flops of reset_sync in the core and link domains."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.g_port[*].u_port_reset.request_q"]
+to = ["u_core.g_port[*].u_link_reset_sync.stage1_q", "u_core.g_port[*].u_link_reset_sync.stage2_q"]
+reason = "A port's link-side reset request from the core asserts that port's link reset at once and is released through the two flops of its reset_sync on the link clock."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_link_rx.u_fifo.wr_gray_q", "u_core.g_port[*].u_link_rx.u_fifo.rd_gray_q", "u_core.g_port[*].u_out_ctrl.u_fifo.wr_gray_q", "u_core.g_port[*].u_out_ctrl.u_fifo.rd_gray_q"]
+reason = "Gray-coded pointers of the receive and transmit FIFOs, one bit changing per step, into sync_2ff on the other side."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_out_ctrl.fct_gray_q"]
+to = ["u_core.g_port[*].u_link_tx.u_fct_sync.stage1_q"]
+reason = "Gray count of FCT requests from the core into the always-clocked sync_2ff of link_tx."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_link_rx.link_run", "u_core.g_port[*].u_link_rx.rx_awake", "u_core.g_port[*].u_link_reset_sync.stage2_q", "u_core.g_port[*].u_out_ctrl.tx_wake_q"]
+reason = "Registered levels between the link and core domains (link in RUN, receiver awake, link-side reset as the port reset's acknowledge, transmit wake), each into sync_2ff."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_port.req_count", "u_core.u_regfile.ack_count"]
+reason = "Two-bit Gray counts of SPI requests and answers, each into sync_2ff on the other side."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_regfile.u_cs_sync.stage1_q"]
+reason = "The SPI select is seen in the core through sync_2ff before spi_hold may clear."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_port[*].u_link_rx.u_fifo.mem", "u_core.g_port[*].u_out_ctrl.u_fifo.mem"]
+reason = "FIFO storage stays with its writer and is read on the other clock only while the synchronized write pointer shows the entry written, and the writer reuses an entry only after the synchronized read pointer has passed it."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_port.req_write", "u_core.u_spi_port.req_addr", "u_core.u_spi_port.req_wdata"]
+reason = "The SPI request is held in the SPI domain from the edge that moves the request count until the next request, and the register file takes it only once the synchronized count has moved."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regfile.ack_rdata"]
+reason = "Read data is held in the core from the edge that moves the answer count until the next request, and the SPI slave loads it only once the synchronized answer count equals its request count."
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n", "u_core.u_regfile.spi_hold"]
+to = ["u_core.u_spi_port.*"]
+reason = "The SPI slave has no synchronizer on spi_sck, which runs only while spi_cs_n is low. Its resets are asserted asynchronously by spi_cs_n high or spi_hold, and spi_hold clears only once the core has seen spi_cs_n high, so every release comes at the fall of spi_cs_n or at most three core cycles (25 ns) after it, with spi_sck low and its first rising edge at least 50 ns later. Both paths keep the one-period bound of the constraints."
+
 # OUTPUT PADS
 [[timing.macro_pin]]
 name = ["u_pad_link_tx_*/pad", "u_pad_spi_miso/pad"]
