@@ -164,9 +164,15 @@ module buf_ctrl
   assign tok_slot   = tail_open ? tail_count : 2'd0;
   assign tok_closes = tok_in & ((tok_slot == 2'd2) | is_end(push_tok));
 
+  // Each slot is chosen by a case rather than an indexed part-select, so that no
+  // slot index ever points past the 27 bits.
   always_comb begin
     tail_next_slots = tail_open ? tail_slots : 27'd0;
-    tail_next_slots[9*tok_slot +: 9] = push_tok;
+    case (tok_slot)
+      2'd0: tail_next_slots[8:0] = push_tok;
+      2'd1: tail_next_slots[17:9] = push_tok;
+      default: tail_next_slots[26:18] = push_tok;
+    endcase
   end
 
   assign close_valid = pw_in | tok_closes;
@@ -213,8 +219,16 @@ module buf_ctrl
   logic       word_done;
   logic       eep_send;
 
+  logic [26:0] head_slots;
+
+  assign head_slots = hd_in_tail ? tail_slots : hd_data;
+
   always_comb begin
-    head_tok   = hd_in_tail ? tail_slots[9*hd_index +: 9] : hd_data[9*hd_index +: 9];
+    case (hd_index)
+      2'd0: head_tok = head_slots[8:0];
+      2'd1: head_tok = head_slots[17:9];
+      default: head_tok = head_slots[26:18];
+    endcase
     head_avail = 1'b0;
     if (hd_valid && !hd_pw) begin
       head_avail = (hd_index < hd_count);
