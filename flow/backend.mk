@@ -29,7 +29,11 @@ CLOCK_CELLS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8
 # Routing: the kit's layer adjustments of 5%, a second antenna round with
 # margin, fill cells without decap. Larger adjustments on Metal2 and Metal3
 # overflowed at the SRAM pin edges.
-ROUTE_SETTINGS := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl \
+# Detailed routing runs in flow/detail_route.tcl: on the trial floorplan of
+# the route the count fell from 51,649 to under 2,000 in 7 iterations and
+# stayed near 1,000 through iteration 9, at the SRAM pin edges, so the run is
+# ended by hand (touch $(BACK)/route.stop) and its violations are listed.
+ROUTE_SETTINGS := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl ROUTE_STOP=$(CURDIR)/$(BACK)/route.stop \
                   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -41,7 +45,7 @@ CLOCK_CHECK = LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_MODE_SDC=flow/constraints/f
 
 # CONTENT KEYS
 CTS_INPUTS   := flow/backend.mk flow/cts.tcl flow/cts_repair.tcl
-ROUTE_INPUTS := flow/route.tcl
+ROUTE_INPUTS := flow/route.tcl flow/detail_route.tcl
 GDS_INPUTS   := flow/seal_fill.py
 
 CTS_KEY   := $(call key,cts $(PLACE_KEY),$(CTS_INPUTS))
@@ -79,8 +83,10 @@ route: $(ROUTE_STAMP)
 $(BACK_STAMPS)/route.%: | $(CTS_STAMP)
 	$(BACK_FLOW) do-5_1_grt
 	grep -E 'GRT-90(12|14|16)|^Total ' $(BACK_LOGS)/5_1_grt.log | tail -4
-	$(BACK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(BACK)/route.stop
+	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	grep -E 'Number of violations' $(BACK_LOGS)/5_2_route.log | tail -1
+	$(BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(BACK_STAMPS)/route.* && touch $@
 
 # GDS
