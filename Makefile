@@ -169,7 +169,11 @@ early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF) --early $(BUILD)/placed.def
 
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# Mutants repeat every bench run for each drawn mutant: about 17 minutes on 8 cores.
+mutants:
+	signoff run $(SIGNOFF) --only mutants --out $(BUILD)/signoff-mutants -j $(THREADS)
 
 # LAYOUT PICTURE
 # The committed picture is written by this target from the placed DEF.
@@ -178,7 +182,7 @@ picture: $(PLACE_STAMP)
 	  -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=runs/placed.png
 
 # CONTINUOUS INTEGRATION
-ci: bench place check-floorplan check-floorplan-fails check-flow-fails eqcheck early
+ci: bench mutants place check-floorplan check-floorplan-fails check-flow-fails eqcheck early
 
 # MODELS
 ifneq ($(wildcard model/model.mk),)
@@ -195,4 +199,4 @@ include scripts/checks.mk
 include flow/backend.mk
 
 .PHONY: help synth synth-units floorplan place timing check-floorplan check-floorplan-fails check-flow-fails eqcheck \
-        power-sources early bench picture ci model route gds signoff views
+        power-sources early bench mutants picture ci model route gds signoff views
