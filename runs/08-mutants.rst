@@ -1,0 +1,70 @@
+Mutants
+=======
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and repeats every bench run on each. Its runs simulate the RTL
+as Yosys reads it and writes it back, not the RTL itself.
+
+First tries
+-----------
+
+On commits fb24462 and e04e9f0 the check refused to start: with no mutant on,
+the workload run failed. Every output received its packets cut into pieces
+of three tokens, the first token of each queue word followed by 0x00 and an
+end token.
+
+.. code-block:: text
+
+   BENCH FAIL t=276404.336 ns: output 23: received packet matches no expected
+   packet: [3] 5d 00 EEP; next from input 0: [65] 5d 00 00 6a 93 c1 8c 78 ... f5 EOP
+
+The cause was one line of ``buf_ctrl``, the tail slot write
+``tail_next_slots[9*tok_slot +: 9] = push_tok``. Yosys writes it back as a
+part-select with a negative, signed 34-bit base, and Verilator cuts that base
+to four bits, so slot 1 of every tail word was written as 0 and slot 2 got
+the X fill. Yosys proves its own reading of ``buf_ctrl`` equal to the RTL,
+and Icarus runs the written text correctly, so the design itself was right.
+A five-line module with the same write shows the same fault.
+
+We rewrote the slot write and the head token read as case statements on the
+slot index (commit 33eec37). The logic is the same, and no index now reaches
+past the 27 bits of a word, which the old head read did between words.
+
+Result
+------
+
+``make mutants`` on commit 33eec37, 8 cores, 17 minutes:
+
+.. code-block:: text
+
+   FAIL  mutants      0 of 2 items passed, 1026 s
+     fail all: 66.667 % (at least 85), 20 of 30 caught (3 others proved equivalent)
+     fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+Survivors:
+
+======  ===========================================================================
+number  change
+======  ===========================================================================
+2       ``sram_2p_512x32``, group 3: registered BIST data bit inverted
+9       ``out_ctrl``, port 2: FCT request inverted
+13      ``out_arb``, output 3: request of input 5 stuck at 0
+14      ``mbist``: start stuck at 0 in the logic of done
+17      ``spi_port``: ``loaded`` inverted
+19      ``event_counter`` of DISCARDS: ``added`` never reset
+22      ``clock_gate`` of port 20's input side: test enable inverted
+25      ``hdr_unit``, port 24: discard term of the route data inverted
+27      ``hdr_unit``, port 9: ``hdr_busy`` stuck at 0
+32      ``hdr_unit``, port 15: random bit stuck at 1 in the deferred flag
+93      ``lookup``, engine 1: ``phase`` stuck at 1 in the result header
+94      ``hdr_unit``, port 11: ``BACK_FILL`` case match stuck at 1
+95      ``hdr_unit``, port 22: random state value stuck at 0
+96      ``link_rx``, port 29: the ``STARTED`` time-out compare stuck at 0
+99      ``hdr_unit``, port 13: a drop term stuck at 1
+100     ``buf_ctrl``, port 29: bit 4 of the word count decrement inverted
+108     ``link_rx``, port 18: the 16-ones compare stuck at 1
+======  ===========================================================================
+
+Most survivors sit on one port, engine or output that the bench's
+scenarios do not reach with the case that shows the change. The bench is
+being sharpened, and the check stays in ``signoff/pending`` until it passes.
