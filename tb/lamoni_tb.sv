@@ -534,6 +534,55 @@ module lamoni_tb;
     hold_all(0);
   endtask
 
+  // Every input sends one short packet to each output of its engine's table, all queued
+  // together, so each output arbitrates between all sixteen inputs of the engine.
+  task automatic square(int perm[32], string where);
+    int base;
+    for (int k = 0; k < np; k++) model.order_log[k].delete();
+    hold_all(1);
+    for (int i = 0; i < 16; i++)
+      for (int k = 0; k < np; k++) begin
+        base = (k < 16) ? 0 : 16;
+        void'(send_packet(k, make_packet(header_for(perm[base + (k + i) % 16], i), 2, k, i)));
+      end
+    hold_all(0);
+    wait_drain(100000.0, where);
+    for (int k = 0; k < np; k++) begin
+      if (model.order_log[k].size() != 16)
+        fail($sformatf("%s: %0d packets left output %0d, expected 16", where, model.order_log[k].size(), k));
+    end
+  endtask
+
+  // Every output's far end stops giving FCTs while each input queues short packets for it,
+  // more than any input can hold, so every input fills its queue until it grants no more
+  // credit; then all drain.
+  task automatic deep_queues(int perm[32], int packets, string where);
+    real t_end;
+    real t_zero;
+    bit full;
+    for (int k = 0; k < np; k++) link[k].allowance = 0;
+    hold_all(1);
+    for (int i = 0; i < packets; i++)
+      for (int k = 0; k < np; k++)
+        void'(send_packet(k, make_packet(header_for(perm[k], i), 1 + i % 2, k, i)));
+    hold_all(0);
+    t_end = $realtime + 200000.0;
+    t_zero = -1;
+    while ($realtime < t_end && (t_zero < 0 || $realtime - t_zero < 2000.0)) begin
+      full = 1;
+      for (int k = 0; k < np; k++) if (link[k].tx_credit != 0 || link[k].txq.size() == 0) full = 0;
+      if (!full) t_zero = -1;
+      else if (t_zero < 0) t_zero = $realtime;
+      #(250.0);
+    end
+    if (t_zero < 0 || $realtime - t_zero < 2000.0)
+      for (int k = 0; k < np; k++)
+        if (link[k].tx_credit != 0 || link[k].txq.size() == 0)
+          fail($sformatf("%s: input %0d never filled (credit %0d, %0d items left)", where, k, link[k].tx_credit, link[k].txq.size()));
+    for (int k = 0; k < np; k++) link[k].allowance = -1;
+    wait_drain(300000.0, where);
+  endtask
+
   // both directions of both links quiet, so the output's transmitter has its clock gated
   function automatic bit quiet_pair(int src, int out);
     return link[src].tx_quiet && link[src].txbits.size() == 0 && link[src].rx_mode == RX_QUIET
@@ -615,6 +664,7 @@ module lamoni_tb;
     stream(all_ports(), perm, 4);
     wait_drain(400000.0, "workload");
     token_period_figure(all_ports(), 4, "token_period");
+    square(perm, "workload square");
     counters_check(0, 0, 0, "workload");
   endtask
 
@@ -642,6 +692,8 @@ module lamoni_tb;
     reg_write(A_TERMINAL, 0);
 
     wait_drain(20000.0, "latency");
+    square(perm, "latency square");
+    deep_queues(perm, 110, "latency deep queues");
     counters_check(0, 0, 0, "latency");
     note($sformatf("latency: worst %0.2f core cycles (%s); link-side minima of %0.3f and %0.3f ns taken off",
                    worst_latency, worst_latency_where, RX_LINK_MIN_NS, TX_LINK_MIN_NS));
@@ -652,7 +704,36 @@ module lamoni_tb;
     int tokens[32];
     int fcts[32];
     int ones[32];
-    configure(0, all_ports(), 0, 0, 0, 0, 0, 0);
+    bit [31:0] stuck;
+
+    // every far end enabled late: each port goes from STARTED back to HIGH on its time-out,
+    // so the far end waiting in HIGH sees its ones
+    expect_restarts(all_ports());
+    far_ends(all_ports(), 0);
+    reg_write(A_CONFIG, 0);
+    reg_write(A_LINK_ENABLE, all_ports());
+    #(100 * LINK_NS);
+    far_ends(all_ports(), 1);
+    wait_links_up(all_ports(), 40000.0, "far ends enabled late");
+    link_status_check(all_ports(), "far ends enabled late");
+
+    // every far end held in STARTED, sending NULLs and never 16 ones: a port enabled
+    // against it stays in HIGH with its line high
+    expect_restarts(all_ports());
+    for (int k = 0; k < np; k++) link[k].hold_started = 1;
+    reg_write(A_LINK_ENABLE, 0);
+    #(4000.0);
+    for (int k = 0; k < np; k++)
+      if (link[k].state != L_STARTED) fail($sformatf("idle: far end %0d not in STARTED after its port was disabled", k));
+    reg_write(A_LINK_ENABLE, all_ports());
+    #(200 * LINK_NS);
+    stuck = 0;
+    for (int k = 0; k < np; k++)
+      if (link[k].state != L_STARTED || link[k].ones_run < 150) stuck[k] = 1;
+    if (stuck != 0) fail($sformatf("idle: ports %08x left HIGH without 16 ones from the far end", stuck));
+    link_status_check(0, "far ends held in STARTED");
+    for (int k = 0; k < np; k++) link[k].hold_started = 0;
+    wait_links_up(all_ports(), 40000.0, "far ends released from STARTED");
     #(3000.0);
     for (int k = 0; k < np; k++) begin
       if (link[k].tx_credit != 56)
@@ -716,6 +797,7 @@ module lamoni_tb;
       spi.read(A_BIST, v);
       if (!v[0]) fail($sformatf("%s: BIST not busy after its start (BIST %08x)", where, v));
       if (v[3]) fail($sformatf("%s: BIST start refused with every link disabled", where));
+      if (v[1] || v[13:4] != 0) fail($sformatf("%s: done or fail bits not cleared by the start (BIST %08x)", where, v));
       #(38000.0);
     end else begin
       #(44000.0);
@@ -1176,6 +1258,8 @@ module lamoni_tb;
     int srcs[4];
     int seq[$];
     bit [31:0] outs0;
+    int outs1_list[3];
+    outs1_list = '{12, 8, 22};
     permutation(perm, 0);
     for (int k = 0; k < 16; k++) perm[k] = perm[k % 8];
     outs0 = targets(perm, 0, 15) | (32'h1 << 17) | (32'h1 << 12) | (32'h1 << 4);
@@ -1253,20 +1337,30 @@ module lamoni_tb;
     hold_all(0);
     wait_drain(200000.0, "minimum packets");
 
-    // two-phase: random headers drawn and discarded, minimum packets arriving together
+    // two-phase: random headers drawn and discarded, minimum packets arriving together;
+    // the inputs of engine 1 share its three outputs
     reg_write(A_RANGE, {16'd191, 16'd128});
-    reg_write(A_RANDOM, 32'h0000_FFFF);
+    reg_write(A_RANDOM, all_ports());
     hold_all(1);
     for (int i = 0; i < 12; i++)
-      for (int k = 0; k < 16; k++) begin
+      for (int k = 0; k < np; k++) begin
+        if (k >= 16 && i >= 4) continue;
         p.delete();
-        push_header(p, header_for(perm[k], i));
+        push_header(p, header_for((k < 16) ? perm[k] : outs1_list[(k + i) % 3], i));
         if (i % 3) p.push_back(tok_t'(i));
         p.push_back(TOK_EOP);
         void'(send_packet(k, p));
       end
     hold_all(0);
     wait_drain(200000.0, "two-phase minimum packets");
+
+    // random headers kept: every input's packet leaves output 7 behind its drawn header
+    reg_write(A_RANGE, {16'd239, 16'd192});
+    hold_all(1);
+    for (int k = 0; k < np; k++)
+      void'(send_packet(k, make_packet(header_for((k < 16) ? perm[k] : outs1_list[k % 3], k), 1, k, 0)));
+    hold_all(0);
+    wait_drain(100000.0, "random headers kept");
     reg_write(A_RANDOM, 0);
 
     // contention: four inputs on one output, round robin, each packet whole

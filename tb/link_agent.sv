@@ -49,6 +49,7 @@ package lamoni_link;
     int  allowance;          // tokens that may still be granted, -1 for no limit
     bit  hold;               // hold the next item back
     bit  keep_null;          // send NULLs in RUN (only for error cases)
+    bit  hold_started;       // stay in STARTED past its time-out, sending NULLs
 
     // state
     int  state;
@@ -120,6 +121,7 @@ package lamoni_link;
       allowance = -1;
       hold = 0;
       keep_null = 0;
+      hold_started = 0;
       state = L_DISABLED;
       restarts = 0;
       runs = 0;
@@ -574,7 +576,7 @@ package lamoni_link;
               violation($sformatf("the switch left HIGH after %0d bit times", long_run));
             long_run = 0;
             enter_run(t);
-          end else if (started_bits >= 256) begin
+          end else if (started_bits >= 256 && !hold_started) begin
             // no NULL within the time-out: a far end waiting in HIGH gets its ones
             enter_high();
           end
