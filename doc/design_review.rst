@@ -160,7 +160,7 @@ protocol and the input buffer were modelled, and were treated the same way.
        candidate word. A discard makes the candidate the next search, and a
        route marks it as data without a search. The head register drops the
        discarded header's word and waits at a candidate until it is marked.
-     - the buffer model (``make model``), ``+test=review`` (a random header
+     - the buffer model (``make model``), ``+test=errors`` (a random header
        discarded ahead of the real one) and ``+test=latency`` with random on
    * - L3
      - A random input holds a draw and its route ahead of its next packet.
@@ -172,7 +172,7 @@ protocol and the input buffer were modelled, and were treated the same way.
        ``LINK_ENABLE`` pulses ``cfg_changed``, which voids every held draw
        and its result. They are drawn and searched again. A packet whose first
        token has arrived keeps its draw.
-     - ``+test=review``: a held draw whose output is enabled later or whose
+     - ``+test=errors``: a held draw whose output is enabled later or whose
        table entry changes while the input is idle
    * - L4
      - ``rst_n`` falls while a frame is in progress. The slave, reset only by
@@ -252,3 +252,29 @@ protocol and the input buffer were modelled, and were treated the same way.
        A route write waits in a one-entry register for a cycle without a
        token write on port A.
      - the buffer model, and ``model_buffer_tail_flush.txt``
+   * - L12
+     - In functional mode the test-mode reset choice ``test_mode ? rst_n :
+       synchronized`` was merged by synthesis into the synchronized reset
+       ORed with its AND with ``rst_n``. Case analysis on ``test_mode`` does
+       not block that term, so the pad reset reached the reset pins of about
+       23,000 registers without a synchronizer.
+     - serious
+     - The test-mode reset choices of ``reset_sync`` and ``spi_port`` are
+       kit multiplexers behind ``clock_mux``, which synthesis keeps.
+     - the sign-off's crossings check on a netlist of the fixed RTL
+   * - L13
+     - A random range written while a lookup engine's clock is shut is not
+       loaded into the engine's range registers, so the first draw after it
+       comes from the old range's mask.
+     - minor
+     - The range registers load in one stage, and the engine clock opens on
+       every configuration change.
+     - reading of the RTL; ``+test=errors`` (review case of a held draw)
+   * - L14
+     - A latency pair whose two inputs route to each other's ports shares an
+       output link with the other input's owed FCT, so the bench measured 34
+       cycles on a path that is not uncontended.
+     - minor
+     - The bench runs such a pair one packet at a time; the core's own share
+       is 20 cycles by trace on 30 seeds.
+     - ``+test=latency``
