@@ -39,14 +39,17 @@ lower-left corner. A port takes two neighbouring pads, ``link_rx[k]`` and
 
 The signal pads keep the order given. The supply pads of an edge are spread
 between its ports, and the exact slot of every pad is in the pinout that the
-pad ring script writes with the layout. The core clock pad sits at the
+pad ring script writes with the layout (``pinout.txt`` among the floorplan
+reports). The core clock pad sits at the
 lower-left corner for the carrier board's oscillator, with the test pads on
 the south edge and the SPI pads on the west edge beside it.
 
 The pads are cells of the kit's I/O library: input pads for the inputs,
 output pads for ``link_tx`` and ``spi_miso``, supply pads for the four
-supplies, with corner and filler cells to close the ring. The drive of the
-output pads is chosen by the pad ring script for the board loads below.
+supplies, with corner and filler cells to close the ring. Every output has
+the kit's 30 mA driver, placed in the RTL. Its Liberty load limit at the slow
+corner (2.6 pF) lies below the board loads below, so those pins are held to
+the SDC's loads instead.
 
 Supplies
 --------
