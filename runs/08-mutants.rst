@@ -65,6 +65,36 @@ number  change
 108     ``link_rx``, port 18: the 16-ones compare stuck at 1
 ======  ===========================================================================
 
-Most survivors sit on one port, engine or output that the bench's
-scenarios do not reach with the case that shows the change. The bench is
-being sharpened, and the check stays in ``signoff/pending`` until it passes.
+Most survivors sat on one port, engine or output that the bench's
+scenarios did not reach with the case that shows the change.
+
+Sharper bench
+-------------
+
+Commit 5f79050 added checks that follow the specification on every port:
+the BIST status right after a start, each port's ``STARTED`` time-out and its
+16-ones rule against a far end held disabled or held in ``STARTED``, random
+headers discarded and kept on all 32 inputs, every input sending to all 16
+outputs of its engine's table at once, and a deep queue behind outputs that
+withhold FCTs. The bench stays at nine runs, 28.5 s serial.
+
+.. code-block:: text
+
+   mutants (build/mutfix/mut, 13 minutes)
+     all:     22 of 30 caught (2 others proved equivalent)   26 needed
+     control: 17 of 20 caught                                14 needed, passes
+
+Caught now: 13, 14, 93, 96, 100 and 108. Left:
+
+* 2, 19, 22 and 17 show at no pin as far as we can tell: a BIST data bit
+  inverted for both write and compare, a counter term that reloads to zero
+  during the specified reset, a clock gate held open (power only), and an
+  SPI answer loaded again with the same value. None of these is proved.
+* 6 was proved equivalent in the first run and left undecided in the second
+  on a loaded machine.
+* 9, 25, 27, 94, 95 and 99 (an FCT count condition on port 2, and random
+  draw and deferred-header terms on single ports) need a sharper test. A
+  per-packet latency bound on random inputs of every port is the next one
+  to try.
+
+The check stays in ``signoff/pending`` until it passes.
