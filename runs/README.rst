@@ -77,4 +77,31 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - 0.0990
      - not run
      - 2,276,981 at the floorplan; 2,823,822 placed
+   * - 06 clock tree (``06-clock-tree.rst``)
+     - 170,346, 25,263
+     - clock tree
+     - +0.400 (func slow, estimated wires)
+     - 0
+     - +0.005 (func fast)
+     - n/a
+     - not run
+     - 3,255,224 placed after the tree
+   * - 07 global route (``07-global-route.rst``)
+     - 170,346, 25,263
+     - global route failed; passed with the table SRAMs turned (trial floorplan)
+     - n/a
+     - n/a
+     - n/a
+     - 18,694 failed; 1 edge over its free tracks turned
+     - not run
+     - 3,199,263 placed
+   * - 08 route and sign-off (``08-route-and-signoff.rst``)
+     - 170,346, 25,263
+     - detailed route stopped after 6 iterations, GDS with seal ring and metal fill
+     - -0.281 (func slow, estimated wires)
+     - -0.871
+     - +0.001 (func fast)
+     - 1 edge
+     - 2,368 router violations, 701 antenna nets
+     - 3,199,263 placed
 
