@@ -60,7 +60,7 @@ passes over it. The grid check passed on the turned tables:
    [WARNING GRT-9012] 13% of the die asks for more than detailed routing can fill,
                       up to 149% near (1499.4, 718.2) um.
 
-The routed layout of ``08-route.rst`` rests on this trial floorplan. The
+The routed layout of ``08-route-and-signoff.rst`` rests on this trial floorplan. The
 change belongs in the floorplan's macro script: turn both table SRAMs
 upright beside the east and west sides of the ring's inside, and keep the
 buffer SRAM pin channels wider than 100 um. With it, 13% of the die is still

@@ -127,3 +127,10 @@ to_ns = "token_period_to_ns"
 # on the layout of runs/05-latest-placement.rst; they move with the die.
 sources.VDD = [["TopMetal2", 963.00, 300.75], ["TopMetal2", 3100.25, 609.00], ["TopMetal2", 3100.25, 2379.00], ["TopMetal2", 2715.00, 3100.25], ["TopMetal2", 300.75, 2527.00]]
 sources.VSS = [["TopMetal1", 1563.50, 310.00], ["TopMetal2", 3091.00, 994.65], ["TopMetal2", 3091.00, 2764.66], ["TopMetal1", 1987.00, 3091.00], ["TopMetal2", 310.00, 1938.65]]
+
+# BOND PADS
+# The platform's bond pads sit on the pad cells; they have no pins or devices.
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
