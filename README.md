@@ -27,20 +27,20 @@ Power figures are estimates (synthesized netlist, typical corner, no wires).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock | 120 MHz (8.333 ns) | setup met after repair at placement (+0.20 ns, slow corner, func, ideal clocks); routed timing not measured | `runs/05-latest-placement.rst`, commit 6970a6f |
-| token period at full load | at most 32 core cycles | 31.78 | bench `+test=workload`, commit 33eec37 |
-| header latency, uncontended | at most 24 core cycles | 22 at the pads less link-side minima; 20 in the core by trace | bench `+test=latency`, commit 33eec37 |
+| core clock | 120 MHz (8.333 ns) | func and bist after the clock tree: setup +0.40 ns, hold +0.063 ns (slow), +0.005 ns (fast), on placement wires; shift misses by 21.3 ns; extracted timing not reached | `runs/08-route-and-signoff.rst` (trial floorplan, netlist of 23:27 UTC) |
+| token period at full load | at most 32 core cycles | 31.78 | bench `+test=workload`, commit 5f79050 |
+| header latency, uncontended | at most 24 core cycles | 22 at the pads less link-side minima; 20 in the core by trace | bench `+test=latency`, commit 5f79050 |
 | idle standard-cell power | at most 15% of full load | 5.3% (8.2 of 155.6 mW) | `runs/power_estimate.rst`, run B |
 | eight busy links | at most 40% of full load | 32.9% (51.1 mW) | `runs/power_estimate.rst`, run B |
 | flops behind clock gates | at least 85% | 93.6% | `runs/power_estimate.rst`, run B |
 | SRAM enables while idle | none | none of 126 pins | `runs/power_estimate.rst`, run B |
-| core clock insertion | at most 3.5 ns | 3.39 ns (placement wires, slow corner) | `runs/06-clock-tree.rst` |
+| core clock insertion | at most 3.5 ns | 3.39 ns on placement wires (3.56 ns with the 5% late derate) | `runs/06-clock-tree.rst` |
 | core clock skew | at most 0.6 ns | 0.43 ns | `runs/06-clock-tree.rst` |
 | utilization at the first floorplan | 53% | 52.99% | `runs/05-latest-placement.rst` |
 | planned size | 33,000 cells (sign-off bar 99,000) | 150,947 cells, 22,959 flops | `make synth`, commit 6970a6f |
 | static IR drop | 1.6% at full load | not measured (no routed layout) | |
 | BIST on the final netlist | passes | passes in RTL simulation; netlist simulation not run | bench `+test=bist` |
-| DRC, LVS, sealed and filled GDS | clean | not reached | `runs/07-global-route.rst` |
+| routing, DRC, LVS, sealed and filled GDS | clean | committed floorplan overflows at global route; a trial floorplan routed with 2,368 violations, seal ring and metal fill added, no Activ fill; sign-off's layout checks not reached | `runs/07-global-route.rst`, `runs/08-route-and-signoff.rst` |
 
 ## Using the repository
 
