@@ -39,7 +39,9 @@ Power figures are estimates (synthesized netlist, typical corner, no wires).
 | utilization at the first floorplan | 53% | 52.99% | `runs/05-latest-placement.rst` |
 | planned size | 33,000 cells (sign-off bar 99,000) | 150,947 cells, 22,959 flops | `make synth`, commit 6970a6f |
 | static IR drop | 1.6% at full load | not measured (no routed layout) | |
-| BIST on the final netlist | passes | passes in RTL simulation; netlist simulation not run | bench `+test=bist` |
+| BIST on the final netlist | passes | passes on the synthesized netlist from three random starts and all ones (sign-off gatesim); the final netlist not reached | `runs/10-whole-signoff.rst` |
+| RTL coverage | 90% lines and branches | 96.8% lines, 93.6% branches | `runs/10-whole-signoff.rst` |
+| mutants caught | 85% of 30, 70% of 20 in control | 22 of 30 (73%), 17 of 20 (85%) | `runs/09-mutants.rst` |
 | routing, DRC, LVS, sealed and filled GDS | clean | committed floorplan overflows at global route; a trial floorplan routed with 2,368 violations, seal ring and metal fill added, no Activ fill; sign-off's layout checks not reached | `runs/07-global-route.rst`, `runs/08-route-and-signoff.rst` |
 
 ## Using the repository
