@@ -34,7 +34,7 @@ key = $(firstword $(shell (cat $(2) 2>/dev/null; echo '$(1)') | sha256sum))
 
 SYNTH_INPUTS := $(FILELIST) $(RTL_FILES) rtl/lamoni_pkg.sv tools/synth.tcl tools/tools.mk $(SYNTH_SDC)
 FLOOR_INPUTS := flow/config.mk flow/floorplan.tcl flow/padring.tcl flow/scan_swap.tcl flow/macros.tcl \
-                flow/check_macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/check_supplies.tcl
+                flow/check_macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/check_supplies.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/write_placed.tcl flow/check_sdc.tcl flow/report_timing.tcl \
                 $(foreach mode,$(MODES),flow/constraints/$(mode).sdc)
 
@@ -168,8 +168,9 @@ eqcheck: $(PLACE_STAMP)
 early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF) --early $(BUILD)/placed.def
 
+# The bench runs and their line and branch coverage (90% of each).
 bench:
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage --out $(BUILD)/signoff-bench
 
 # Mutants repeat every bench run for each drawn mutant: about 17 minutes on 8 cores.
 mutants:

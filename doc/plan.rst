@@ -490,18 +490,26 @@ test pads beside it.
 
 The core has three zones.
 
-* A periphery band about 150 um deep holds ``link_rx``, ``link_tx``, the
-  receive FIFO storage and the SPI slave, next to their pads.
+* A periphery band about 90 um deep holds ``link_rx``, ``link_tx``, the
+  receive FIFO storage and the SPI slave, next to their pads. A side's eight
+  ports take about 100,000 um2 of these cells, which at 60% density over the
+  side's 2,300 um needs about 72 um. A deeper band drew header units behind
+  the SRAMs, and their wires crowded the openings.
 * The eight buffer SRAMs form a pinwheel ring, two a side, pins facing the
   centre. Group g serves ports 4g to 4g+3 and sits behind them. Inside the
-  band, a side is about 1,775 um long, and its two SRAMs take 1,371 um of it,
-  which leaves about 400 um for the opening between them and the one at the
-  corner. The ``clk_core`` trunk enters through the lower-left opening.
-* Inside the ring, a square of about 1,335 um holds ``buf_ctrl`` at the SRAM
+  band, a side is about 2,420 um long, and its two SRAMs and the next side's
+  SRAM take 1,591 um of it, which leaves about 415 um for the opening between
+  them and the one at the corner. The ``clk_core`` trunk enters through the
+  lower-left opening.
+* Inside the ring, a square of about 1,980 um holds ``buf_ctrl`` at the SRAM
   pins, the header units, the transmit FIFO storage, the lookup engines with
-  their table SRAMs (engine 0, for ports 0 to 15, toward the south-east and
-  engine 1 toward the north-west), the arbiters and crossbar in the centre,
-  the register file and ``mbist``.
+  their table SRAMs, the arbiters and crossbar in the centre, the register
+  file and ``mbist``. The table SRAMs stand upright halfway up the core,
+  engine 0 (ports 0 to 15) to the east and engine 1 to the west, pins to the
+  centre, 500 um from the pin edges of the buffer SRAMs behind them. Lying
+  flat, a table closes both vertical signal layers over its length, and
+  standing close to a buffer SRAM it closes Metal3 in front of that SRAM's
+  pins. Both left global routing with more wires than tracks.
 
 Only link-clock and crossing nets cross the ring, so the 120 MHz tree stays
 inside it. The receive FIFO storage sits with its writer in the band and the

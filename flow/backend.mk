@@ -14,6 +14,10 @@ SIGNOFF_OUT   := $(BACK)/signoff
 KIT_SCRIPTS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 
 # SETTINGS BY STAGE
+# Drives of 4 and up only: the gated trees came out 0.2 ns shorter than with
+# the single and double drives among them.
+CLOCK_CELLS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+
 # Clock tree: trunk and H-tree from flow/cts.tcl, the tree builder below the
 # taps, SRAM clocks, balance and timing repair in flow/cts_repair.tcl.
 CTS_SETTINGS := PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl POST_CTS_TCL=$(CURDIR)/flow/cts_repair.tcl \
@@ -22,30 +26,30 @@ CTS_SETTINGS := PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl POST_CTS_TCL=$(CURDIR)/flow/c
                 CTS_BUF_LIST="$(CLOCK_CELLS)" CLOCK_BALANCE_ROUNDS=12 CLOCK_EARLY_WINDOW=0.35 \
                 CLOCK_DELAY_CELL=sg13g2_buf_2 HOLD_SLACK_MARGIN=0.1
 
-# Drives of 4 and up only: the gated trees came out 0.2 ns shorter than with
-# the single and double drives among them.
-CLOCK_CELLS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
-
-# Routing: the kit's layer adjustments of 5%, a second antenna round with
-# margin, fill cells without decap. Larger adjustments on Metal2 and Metal3
-# overflowed at the SRAM pin edges.
-# Detailed routing runs in flow/detail_route.tcl: on the trial floorplan of
-# the route the count fell from 51,649 to under 2,000 in 7 iterations and
-# stayed near 1,000 through iteration 9, at the SRAM pin edges, so the run is
-# ended by hand (touch $(BACK)/route.stop) and its violations are listed.
-ROUTE_SETTINGS := POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl ROUTE_STOP=$(CURDIR)/$(BACK)/route.stop \
+# Routing: the kit's layer adjustments of 5% (flow/global_route_layers.tcl),
+# a second antenna round with margin, fill cells without decap. At 15% and
+# above, global routing of this floorplan ended over its adjusted capacity.
+# Detailed routing runs in flow/detail_route.tcl and can be ended by hand
+# (touch $(BACK)/route.stop), after which its violations are listed.
+# Global routing may end with a few hundred tracks over the adjusted
+# capacity, all within the free tracks, which detailed routing takes; the
+# count is printed before it starts.
+GLOBAL_ROUTE_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_layers.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl ROUTE_STOP=$(CURDIR)/$(BACK)/route.stop \
                   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(CURDIR)/$(BACK_WORK) LAMONI_NETLIST=$(CURDIR)/$(BACK_RESULTS)/1_2_yosys.v \
             NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
+# The clock paths' slew limit is the SDC's max transition in func.
+CLOCK_MAX_SLEW = $(shell sed -n 's/^set_max_transition \([0-9.]*\) .*/\1/p' flow/constraints/func.sdc)
 CLOCK_CHECK = LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_MODE_SDC=flow/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-              CLOCK_MAX_INSERTION=3.5 CLOCK_MAX_SKEW=0.6 $(PNR_RUN) scripts/clock_check.tcl
+              CLOCK_MAX_INSERTION=3.5 CLOCK_MAX_SKEW=0.6 CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) $(PNR_RUN) scripts/clock_check.tcl
 
 # CONTENT KEYS
 CTS_INPUTS   := flow/backend.mk flow/cts.tcl flow/cts_repair.tcl
-ROUTE_INPUTS := flow/route.tcl flow/detail_route.tcl
+ROUTE_INPUTS := flow/global_route_layers.tcl flow/route.tcl flow/detail_route.tcl
 GDS_INPUTS   := flow/seal_fill.py
 
 CTS_KEY   := $(call key,cts $(PLACE_KEY),$(CTS_INPUTS))
@@ -144,20 +148,38 @@ timing-corners:
 # whose [files] name them and the netlist that was placed, and whose supply
 # feed points are printed again from this layout, since they move with the die.
 # Time-outs are tripled for the size of the chip, and the kit's extra rules
-# are left out as at a release, which the run prints.
-SIGNOFF_COPY := $(BACK)/$(DESIGN).toml
+# are left out as at a release, which the run prints. SIGNOFF_RECORD=--record
+# writes the run's figures to runs/signoff.csv.
+# The project's own checks follow, each run even when another fails:
+# clock insertion, skew and clock slew on the routed layout, utilization at
+# the first floorplan, gate share, power ratios, SRAM enables while idle,
+# unknown outputs after reset and the scan shift. Their results are gathered
+# in $(BACK_REPORTS)/own_checks.txt.
+SIGNOFF_COPY   := $(BACK)/$(DESIGN).toml
+SIGNOFF_RECORD ?=
+OWN_CHECKS     := clock-check check-floorplan gate-share power-estimate sram-idle xcheck scan-shift
 signoff: $(GDS_STAMP)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BACK_REPORTS)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "$$result $$check"; \
+	done | tee $(BACK_REPORTS)/own_checks.txt; \
+	grep -q '^FAIL' $(BACK_REPORTS)/own_checks.txt && status=1; \
+	exit $$status
+
+signoff-run: $(GDS_STAMP)
 	LAMONI_ODB=$(BACK_RESULTS)/3_place.odb $(PNR_RUN) flow/power_sources.tcl 2>&1 | grep '^sources' > $(BACK)/sources.txt
 	sed -e 's|^synth = .*|synth = "$(BACK_RESULTS)/1_2_yosys.v"|' \
 	    -e 's|^def = .*|def = "$(FINAL)/$(DESIGN).def"|' -e 's|^gds = .*|gds = "$(FINAL)/$(DESIGN).gds"|' \
 	    -e 's|^design = .*|&\npatience = 3|' -e '/^sources\./d' $(SIGNOFF) > $(SIGNOFF_COPY)
 	cat $(BACK)/sources.txt >> $(SIGNOFF_COPY)
 	printf '\n[decks]\nextra_rules = false\n' >> $(SIGNOFF_COPY)
-	signoff run $(SIGNOFF_COPY) --out $(SIGNOFF_OUT) 2>&1 | tee $(BACK_REPORTS)/signoff.log
+	signoff run $(SIGNOFF_COPY) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) 2>&1 | tee $(BACK_REPORTS)/signoff.log
 
 # HAND-OFF VIEWS
 views: $(GDS_STAMP)
 	@echo "views: GDS $(FINAL)/$(DESIGN).gds, DEF $(FINAL)/$(DESIGN).def, netlist $(BACK_RESULTS)/6_final.v, SDC $(BACK_RESULTS)/6_final.sdc"
 	@echo "views: LEF, Liberty and SPEF are not written yet"; exit 1
 
-.PHONY: cts route gds signoff views clock-check clock-check-fails timing-corners
+.PHONY: cts route gds signoff signoff-run views clock-check clock-check-fails timing-corners

@@ -41,10 +41,14 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/check_macros.tcl
 export MACRO_HALO          = 20
 export MACRO_PLACE_HALO    = $(MACRO_HALO) $(MACRO_HALO)
-export PERIPHERY_BAND      = 150
+# A band of 150 um drew header units behind the SRAMs, and their wires
+# crowded the ring's openings at global route.
+export PERIPHERY_BAND      = 90
 export MIN_OPENING         = 60
 export OPENING_CHANNEL     = 60
-export TABLE_SETBACK       = 100
+export TABLE_SETBACK       = 500
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/pad_straps.tcl

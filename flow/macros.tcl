@@ -66,12 +66,17 @@ set ring [list \
   6 $near $far_first R90 \
   7 $near $far_second R90]
 
-# Lookup engine 0 serves ports 0 to 15 from the south-east of the ring's
-# inside, engine 1 ports 16 to 31 from the north-west; both face the centre.
+# Lookup engine 0 serves ports 0 to 15 from the east of the ring's inside,
+# engine 1 ports 16 to 31 from the west. Both stand upright, halfway up, with
+# their pins to the centre and TABLE_SETBACK um between their backs and the
+# pin edges of the buffer SRAMs behind them. Lying flat, a table closes both
+# vertical signal layers over its length, and near a buffer SRAM's pin edge
+# that left global routing with more wires than tracks.
 set inside [expr {$band + $depth + $::env(TABLE_SETBACK)}]
+set table_y [expr {($core_edge - $table_length) / 2.0}]
 set ring [concat $ring [list \
-  e0 [expr {$core_edge - $inside - $table_length}] $inside MX \
-  e1 $inside [expr {$core_edge - $inside - $table_depth}] R0]]
+  e0 [expr {$core_edge - $inside - $table_depth}] $table_y R270 \
+  e1 $inside $table_y R90]]
 
 # PLACEMENT
 # Origins go to the site and row grid of the core.

@@ -201,11 +201,15 @@ foreach inst [concat $buffers $tables] {
       incr macro_faults
     }
   } else {
+    # Engine 0 east of the centre and engine 1 west of it, both upright.
     set engine [expr {$slot - 8}]
     set east [expr {$mx > $centre_x}]
-    set north [expr {$my > $centre_y}]
-    if {($engine == 0 && !($east && !$north)) || ($engine == 1 && !(!$east && $north))} {
-      fault "$name (engine $engine) is not in its quadrant"
+    if {($engine == 0 && !$east) || ($engine == 1 && $east)} {
+      fault "$name (engine $engine) is not in its half"
+      incr macro_faults
+    }
+    if {[$box dx] > [$box dy]} {
+      fault "$name (engine $engine) lies flat"
       incr macro_faults
     }
   }

@@ -3,7 +3,7 @@
 # SRAM enables while idle, unknown outputs after reset and the scan shift. Each
 # has a *-fails twin that runs the same check on a known bad input and must see
 # it fail. Netlists are copied into CHECKS first, since the flow rewrites its own.
-CHECKS      ?= build/checks
+CHECKS      ?= $(BUILD)/checks
 CHECK_KIT   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_SIM   ?= tools/four_state_sim.sh
 CHECK_JOBS  ?= 4
@@ -22,19 +22,19 @@ BENCH_FILES := $(addprefix $(CHECKS)/,tb/ref_model.sv tb/link_agent.sv tb/spi_ag
 # copy says whether the flow's stamp still matches the sources.
 stamp_state = $(if $(wildcard $(1)),current,not current: the sources have changed since)
 
-$(CHECKS)/synth.v: build/lamoni/synth/synth.v
+$(CHECKS)/synth.v: $(SYNTH_DIR)/synth.v
 	mkdir -p $(CHECKS)
 	cp $< $@
 	{ git rev-parse HEAD; echo "synthesis $(call stamp_state,$(SYNTH_STAMP))"; \
 	  git status --porcelain -- rtl tools/synth.tcl; } > $(CHECKS)/synth.commit
 
-$(CHECKS)/placed.v: build/lamoni/placed.v
+$(CHECKS)/placed.v: $(BUILD)/placed.v
 	mkdir -p $(CHECKS)
 	cp $< $@
 	{ git rev-parse HEAD; echo "placement $(call stamp_state,$(PLACE_STAMP))"; \
 	  git status --porcelain -- rtl flow; } > $(CHECKS)/placed.commit
 
-build/lamoni/synth/synth.v build/lamoni/placed.v:
+$(SYNTH_DIR)/synth.v $(BUILD)/placed.v:
 	@echo "FAIL: no netlist at $@ (make synth, make place)"; exit 1
 
 # Both runs of the power estimate use one copy of the bench.

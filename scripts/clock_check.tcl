@@ -6,8 +6,9 @@
 # arrivals. Both are judged on the tree as built, without the SDC's 5% late
 # derate, which timing applies on top as on-chip variation; the derated
 # latest arrival is printed as well. The SRAM clock pins are early on purpose
-# and are listed apart; clock gates are no sinks. Fails over
-# CLOCK_MAX_INSERTION or CLOCK_MAX_SKEW.
+# and are listed apart; clock gates are no sinks. The worst slew on the clock
+# paths is read as well. Fails over CLOCK_MAX_INSERTION, CLOCK_MAX_SKEW or
+# CLOCK_MAX_SLEW.
 foreach lib $::env(LAMONI_SLOW_LIBS) {
   read_liberty $lib
 }
@@ -66,6 +67,65 @@ lassign [lindex $sorted 0] first_pin first
 lassign [lindex $sorted end] last_pin last
 set skew [expr {$last - $first}]
 
+# CLOCK SLEW
+# The SDC's max transition holds on the clock paths too. They are walked from
+# the clk_core port through the pad, buffers, inverters, muxes and clock gates
+# to the register and SRAM clock pins, and every input pin on the way counts.
+set max_slew $::env(CLOCK_MAX_SLEW)
+set sinks [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set sinks [get_full_name $pin] 1
+}
+set worst_slew 0.0
+set worst_slew_pin ""
+set walked 0
+set unlisted {}
+set queue [list [get_nets -of_objects [get_ports clk_core]]]
+set seen [dict create]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    incr walked
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "clock_check: no slew at $name"
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin $name
+    }
+    if {[dict exists $sinks $name]} continue
+    set cell [get_cells -of_objects $pin]
+    set lib_cell [get_lib_cells -quiet -of_objects $cell]
+    if {$lib_cell eq ""} {
+      # Bond pads on the pad net have a layout and no timing view.
+      lappend unlisted [get_full_name $cell]
+      continue
+    }
+    set master [get_property $lib_cell name]
+    set port [get_property $pin lib_pin_name]
+    if {[string match {*_buf_*} $master] || [string match {*_inv_*} $master]
+        || ([string match {*gcp*} $master] && $port eq "CLK")
+        || ([string match {*_mux2_*} $master] && $port in {A0 A1})
+        || ([string match {*IOPad*} $master] && $port eq "pad")} {
+      foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+        set out_net [get_nets -of_objects $out]
+        if {$out_net ne ""} { lappend queue $out_net }
+      }
+    }
+  }
+}
+if {$walked < 1000} {
+  error "clock_check: only $walked pins found on the clock paths"
+}
+if {[llength $unlisted] > 0} {
+  puts "clock_check: cells on the clock paths without a timing view, not walked: [join $unlisted { }]"
+}
+
 # REPORT
 puts [format "clock_check: clk_core at the slow corner, wires %s, %d registers" $wires [llength $registers]]
 puts [format "clock_check: earliest %.3f ns at %s" $first $first_pin]
@@ -84,8 +144,11 @@ puts [format "clock_check: latest arrival with the 5%% late derate %.3f ns" $der
 puts [format "clock_check: insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f)" \
   $last $max_insertion $skew $max_skew]
 
+puts [format "clock_check: clock slew %.3f ns at %s (limit %.2f), %d pins on the clock paths" $worst_slew $worst_slew_pin $max_slew $walked]
+
 set failed {}
 if {$last > $max_insertion} { lappend failed "insertion" }
+if {$worst_slew > $max_slew} { lappend failed "clock slew" }
 if {$skew > $max_skew} { lappend failed "skew" }
 if {[llength $failed] > 0} {
   puts "clock_check: FAIL [join $failed { and }]"
