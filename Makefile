@@ -35,17 +35,19 @@ key = $(firstword $(shell (cat $(2) 2>/dev/null; echo '$(1)') | sha256sum))
 SYNTH_INPUTS := $(FILELIST) $(RTL_FILES) rtl/lamoni_pkg.sv tools/synth.tcl tools/tools.mk $(SYNTH_SDC)
 FLOOR_INPUTS := flow/config.mk flow/floorplan.tcl flow/padring.tcl flow/scan_swap.tcl flow/macros.tcl \
                 flow/check_macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/check_supplies.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/write_placed.tcl flow/check_sdc.tcl flow/report_timing.tcl \
-                $(foreach mode,$(MODES),flow/constraints/$(mode).sdc)
+PLACE_INPUTS := flow/scan_stitch.tcl flow/write_placed.tcl
+MODE_INPUTS  := flow/check_sdc.tcl $(foreach mode,$(MODES),flow/constraints/$(mode).sdc)
 
 SYNTH_KEY := $(call key,synth,$(SYNTH_INPUTS))
 FLOOR_KEY := $(call key,floorplan $(SYNTH_KEY),$(FLOOR_INPUTS))
 PLACE_KEY := $(call key,place $(FLOOR_KEY),$(PLACE_INPUTS))
+MODE_KEY  := $(call key,modes $(PLACE_KEY),$(MODE_INPUTS))
 
 STAMPS      := $(BUILD)/stamps
 SYNTH_STAMP := $(STAMPS)/synth.$(SYNTH_KEY)
 FLOOR_STAMP := $(STAMPS)/floorplan.$(FLOOR_KEY)
 PLACE_STAMP := $(STAMPS)/place.$(PLACE_KEY)
+MODE_STAMP  := $(STAMPS)/modes.$(MODE_KEY)
 
 SYNTH_DIR := $(BUILD)/synth
 FLOW_WORK := $(BUILD)/flow
@@ -61,7 +63,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
 
 help:
-	@echo "make synth | synth-units | floorplan | place | check-floorplan | check-floorplan-fails | check-flow-fails"
+	@echo "make synth | synth-units | floorplan | place | check-sdc | check-floorplan | check-floorplan-fails | check-flow-fails"
 	@echo "     eqcheck | early | timing | picture | bench | ci | model"
 	@echo "     cts | route | gds | clock-check | timing-corners | signoff | views | checks"
 
@@ -98,14 +100,22 @@ $(STAMPS)/floorplan.%: | $(SYNTH_STAMP)
 
 # PLACEMENT
 # Scan chains stitched after a first placement, then global placement; the
-# placed design is written as DEF and netlist and its constraints checked in
-# every mode.
+# placed design is written as DEF and netlist.
 place: $(PLACE_STAMP)
 
 $(STAMPS)/place.%: | $(FLOOR_STAMP)
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb LAMONI_DEF=$(BUILD)/placed.def LAMONI_NETLIST=$(BUILD)/placed.v \
 	  $(PNR_RUN) flow/write_placed.tcl > $(REPORTS)/write_placed.log 2>&1
+	rm -f $(STAMPS)/place.* && touch $@
+
+# CONSTRAINTS BY MODE
+# Every mode's SDC on the placed design: no unmatched name, no unconstrained
+# end. The layout reads only func.sdc, so the other modes have a stamp of
+# their own and a change to them does not redo the placement.
+check-sdc: $(MODE_STAMP)
+
+$(STAMPS)/modes.%: | $(PLACE_STAMP)
 	for mode in $(MODES); do \
 	  LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb \
 	  LAMONI_MODE_SDC=flow/constraints/$$mode.sdc LAMONI_REPORT=$(REPORTS)/check_setup_$$mode.txt \
@@ -113,7 +123,7 @@ $(STAMPS)/place.%: | $(FLOOR_STAMP)
 	    || { tail -20 $(REPORTS)/check_sdc_$$mode.log; exit 1; }; \
 	  if grep -E '$(UNMATCHED)' $(REPORTS)/check_sdc_$$mode.log; then exit 1; fi; \
 	done
-	rm -f $(STAMPS)/place.* && touch $@
+	rm -f $(STAMPS)/modes.* && touch $@
 
 # Setup at the slow corner in func on the placed design, before and after repairs made in the report's session.
 timing: $(PLACE_STAMP)
@@ -183,7 +193,7 @@ picture: $(PLACE_STAMP)
 	  -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=runs/placed.png
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants place check-floorplan check-floorplan-fails check-flow-fails eqcheck early
+ci: bench mutants place check-sdc check-floorplan check-floorplan-fails check-flow-fails eqcheck early
 
 # MODELS
 ifneq ($(wildcard model/model.mk),)

@@ -150,14 +150,14 @@ timing-corners:
 # Time-outs are tripled for the size of the chip, and the kit's extra rules
 # are left out as at a release, which the run prints. SIGNOFF_RECORD=--record
 # writes the run's figures to runs/signoff.csv.
-# The project's own checks follow, each run even when another fails:
-# clock insertion, skew and clock slew on the routed layout, utilization at
-# the first floorplan, gate share, power ratios, SRAM enables while idle,
-# unknown outputs after reset and the scan shift. Their results are gathered
-# in $(BACK_REPORTS)/own_checks.txt.
+# The project's own checks follow, each run even when another fails: clock
+# insertion, skew and clock slew on the routed layout, every mode's SDC on the
+# placed design, utilization at the first floorplan, gate share, power ratios,
+# SRAM enables while idle, unknown outputs after reset and the scan shift.
+# Their results are gathered in $(BACK_REPORTS)/own_checks.txt.
 SIGNOFF_COPY   := $(BACK)/$(DESIGN).toml
 SIGNOFF_RECORD ?=
-OWN_CHECKS     := clock-check check-floorplan gate-share power-estimate sram-idle xcheck scan-shift
+OWN_CHECKS     := clock-check check-sdc check-floorplan gate-share power-estimate sram-idle xcheck scan-shift
 signoff: $(GDS_STAMP)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
