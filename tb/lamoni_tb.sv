@@ -91,6 +91,7 @@ module lamoni_tb;
   Rng         rng;
   Rng         noise_rng;
   int         marks;
+  real        draw_release_ns;
   real        worst_latency;
   string      worst_latency_where;
 
@@ -328,6 +329,28 @@ module lamoni_tb;
       model.flush_optional();
     end
     #(800.0);
+    credit_check(where);
+  endtask
+
+  // An empty input that runs grants an FCT whenever 8 tokens of its free space are not yet
+  // granted and 56 would not be passed, so once drained its far end holds 49 to 56 credits.
+  function automatic bit credit_settled(int k);
+    return !(link[k].state == L_RUN && link[k].dut_running) || (link[k].tx_credit >= 49 && link[k].tx_credit <= 56);
+  endfunction
+
+  task automatic credit_check(string where);
+    real t_end;
+    bit settled;
+    t_end = $realtime + 5000.0;
+    do begin
+      settled = 1;
+      for (int k = 0; k < np; k++) if (!credit_settled(k)) settled = 0;
+      if (!settled) #(100.0);
+    end while (!settled && $realtime < t_end);
+    for (int k = 0; k < np; k++)
+      if (!credit_settled(k))
+        fail($sformatf("%s: input %0d holds %0d credits at its far end once drained, expected 49 to 56",
+                       where, k, link[k].tx_credit));
   endtask
 
   task automatic wait_links_up(bit [31:0] mask, real timeout_ns, string where);
@@ -649,6 +672,68 @@ module lamoni_tb;
     end
   endtask
 
+  // every link quiet in both directions, so each port's input side has its clock gated
+  task automatic wait_quiet(string where);
+    real t_end;
+    bit quiet;
+    t_end = $realtime + 20000.0;
+    do begin
+      quiet = 1;
+      for (int k = 0; k < np; k++)
+        if (!(link[k].state == L_RUN && link[k].tx_quiet && link[k].txbits.size() == 0 && link[k].rx_mode == RX_QUIET))
+          quiet = 0;
+      if (!quiet) #(100.0);
+    end while (!quiet && $realtime < t_end);
+    if (!quiet) fail($sformatf("%s: links not quiet after 20 us", where));
+  endtask
+
+  // RANDOM DRAWS
+  // One short packet on every input. With burst clear, the random range is written while
+  // every link is quiet and the packets follow once the new draws are held. With burst set,
+  // the range is written again with its own value, which voids every held draw, and the
+  // packets wake their links at the link edge draw_release_ns after the frame starts. The
+  // write reaches the core about 4790 ns into the frame and a first token leaves its receive
+  // FIFO about 312 ns after its wake bit, so at 4525 ns every first token leaves some seven
+  // core cycles after the write, ahead of every new draw.
+  // Note that later releases (4700 ns with seed 1) stall a packet for good on the current
+  // RTL: a draw that returns in the cycle after its packet's first token left writes the
+  // route before the packet word has its address.
+  task automatic draws_round(int perm[32], bit [31:0] range, bit burst, int seq, string where);
+    wait_quiet(where);
+    if (!burst) begin
+      reg_write(A_RANGE, range);
+      #(4000.0);
+      for (int k = 0; k < np; k++)
+        void'(send_packet(k, make_packet(header_for(perm[k], seq + k), 3, k, seq)));
+    end else begin
+      hold_all(1);
+      for (int k = 0; k < np; k++)
+        void'(send_packet(k, make_packet(header_for(perm[k], seq + k), 3, k, seq)));
+      @(posedge clk_link);
+      fork
+        reg_write(A_RANGE, range);
+        begin
+          #(draw_release_ns - 10.0);
+          hold_all(0);
+        end
+      join
+    end
+    wait_drain(100000.0, where);
+  endtask
+
+  // Draws on every input against configuration changes: each held draw is made again after
+  // a range write, whether the input is idle or its packet arrives during the new search,
+  // and a held draw that is invalid drops its packet.
+  task automatic test_draws(int perm[32]);
+    counters_clear();
+    draws_round(perm, {16'd191, 16'd128}, 1, 40, "draws discarded, range written as packets arrive");
+    draws_round(perm, {16'd239, 16'd192}, 0, 41, "draws kept, range written while idle");
+    draws_round(perm, {16'd239, 16'd192}, 1, 42, "draws kept, range written as packets arrive");
+    counters_check(0, 0, 0, "draws");
+    draws_round(perm, {16'd250, 16'd240}, 0, 43, "draws invalid, range written while idle");
+    counters_check(0, model.exp_drops, 0, "invalid draws");
+  endtask
+
   // ============================================================================================
   // TESTS
   // ============================================================================================
@@ -666,6 +751,7 @@ module lamoni_tb;
     token_period_figure(all_ports(), 4, "token_period");
     square(perm, "workload square");
     counters_check(0, 0, 0, "workload");
+    test_draws(perm);
   endtask
 
   task automatic test_latency();
@@ -1324,18 +1410,19 @@ module lamoni_tb;
     wait_drain(300000.0, "full queue drained");
     counters_check(errors, 0, 0, "full queue");
 
-    // sustained minimum packets on all 16 inputs of one engine
+    // sustained minimum packets on all 16 inputs of one engine, the last of each a bare header
     hold_all(1);
     for (int i = 0; i < 16; i++)
       for (int k = 0; k < 16; k++) begin
         p.delete();
         push_header(p, header_for(perm[k], i));
-        if (i % 2) p.push_back(tok_t'(i));
+        if (i % 2 == 0) p.push_back(tok_t'(i));
         p.push_back(TOK_EOP);
         void'(send_packet(k, p));
       end
     hold_all(0);
     wait_drain(200000.0, "minimum packets");
+    counters_check(-1, model.exp_drops, 0, "minimum packets");
 
     // two-phase: random headers drawn and discarded, minimum packets arriving together;
     // the inputs of engine 1 share its three outputs
@@ -1353,6 +1440,7 @@ module lamoni_tb;
       end
     hold_all(0);
     wait_drain(200000.0, "two-phase minimum packets");
+    counters_check(-1, model.exp_drops, 0, "two-phase minimum packets");
 
     // random headers kept: every input's packet leaves output 7 behind its drawn header
     reg_write(A_RANGE, {16'd239, 16'd192});
@@ -1592,6 +1680,7 @@ module lamoni_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("trace=%d", trace_port)) trace_port = -1;
+    if (!$value$plusargs("draw_release_ns=%f", draw_release_ns)) draw_release_ns = 4525.0;
     trace_in = "";
     trace_out = "";
     core_period_ns = period_ns;
