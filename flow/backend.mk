@@ -23,8 +23,8 @@ CLOCK_CELLS := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8
 CTS_SETTINGS := PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl POST_CTS_TCL=$(CURDIR)/flow/cts_repair.tcl \
                 SKIP_CTS_REPAIR_TIMING=1 CTS_CLUSTER_SIZE=8 CTS_CLUSTER_DIAMETER=100 \
                 CTS_MAX_SKEW=0.3 CTS_MAX_SLEW=0.15 CLOCK_TRUNK_STEP=1000 CLOCK_SRAM_STEP=500 \
-                CTS_BUF_LIST="$(CLOCK_CELLS)" CLOCK_BALANCE_ROUNDS=12 CLOCK_EARLY_WINDOW=0.35 \
-                CLOCK_DELAY_CELL=sg13g2_buf_2 HOLD_SLACK_MARGIN=0.1
+                CTS_BUF_LIST="$(CLOCK_CELLS)" CLOCK_BALANCE_ROUNDS=12 CLOCK_EARLY_WINDOW=0.25 \
+                CLOCK_DELAY_CELL=sg13g2_buf_2 CLOCK_LATE_LIMIT=3.35 HOLD_SLACK_MARGIN=0.1
 
 # Routing: the kit's layer adjustments of 5% (flow/global_route_layers.tcl),
 # a second antenna round with margin, fill cells without decap. At 15% and
@@ -34,8 +34,10 @@ CTS_SETTINGS := PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl POST_CTS_TCL=$(CURDIR)/flow/c
 # Global routing may end with a few hundred tracks over the adjusted
 # capacity, all within the free tracks, which detailed routing takes; the
 # count is printed before it starts.
+# Timing repair after global routing keeps 0.4 ns of setup slack in hand:
+# the extracted layout read 0.7 ns worse than the global-route estimate.
 GLOBAL_ROUTE_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_layers.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl ROUTE_STOP=$(CURDIR)/$(BACK)/route.stop \
+ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SETUP_SLACK_MARGIN=0.4 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_layers.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl ROUTE_STOP=$(CURDIR)/$(BACK)/route.stop \
                   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
 BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -175,7 +177,7 @@ signoff-run: $(GDS_STAMP)
 	    -e 's|^design = .*|&\npatience = 3|' -e '/^sources\./d' $(SIGNOFF) > $(SIGNOFF_COPY)
 	cat $(BACK)/sources.txt >> $(SIGNOFF_COPY)
 	printf '\n[decks]\nextra_rules = false\n' >> $(SIGNOFF_COPY)
-	signoff run $(SIGNOFF_COPY) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) 2>&1 | tee $(BACK_REPORTS)/signoff.log
+	signoff run $(SIGNOFF_COPY) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(BACK_REPORTS)/signoff.log
 
 # HAND-OFF VIEWS
 views: $(GDS_STAMP)

@@ -116,6 +116,52 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
 }
 detailed_placement
 
+# LATE BRANCHES
+# Registers that the balanced tree still clocks after CLOCK_LATE_LIMIT get
+# every tree buffer and inverter on their way up, through clock gates, to the
+# quarter tap raised to the strongest drive of its kind. The limit lies below
+# the insertion target to leave room for the routed wires, and it is read
+# like the target, without the SDC's late derate, which the SDC sets again
+# below.
+set stronger [dict create]
+foreach size {1 2 4 8} {
+  dict set stronger sg13g2_buf_$size sg13g2_buf_16
+  dict set stronger sg13g2_inv_$size sg13g2_inv_16
+}
+unset_timing_derate
+estimate_parasitics -placement
+set late 0
+set raised [dict create]
+foreach entry [clock_arrivals] {
+  lassign $entry pin arrival
+  if {$arrival <= $::env(CLOCK_LATE_LIMIT)} continue
+  incr late
+  set net [get_nets -of_objects $pin]
+  while {$net ne ""} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[string match clk_core_* $name]} break
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[string match *gcp* $master]} {
+      set input CLK
+    } elseif {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+      set input A
+    } else {
+      break
+    }
+    if {[dict exists $stronger $master] && ![dict exists $raised $name]} {
+      replace_cell $cell [dict get $stronger $master]
+      dict set raised $name 1
+    }
+    set net [get_nets -of_objects [get_pins $name/$input]]
+  }
+}
+puts [format "cts_repair: %d registers after %.2f ns, %d tree cells raised to the strongest drive" \
+  $late $::env(CLOCK_LATE_LIMIT) [dict size $raised]]
+detailed_placement
+
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again now
 # that the clocks are propagated.

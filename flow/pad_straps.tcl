@@ -46,6 +46,11 @@ proc shapes_in {layer x0 y0 x1 y1 net same} {
   return $found
 }
 
+proc grown {box gap} {
+  lassign $box x0 y0 x1 y1
+  list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]
+}
+
 set made 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -98,8 +103,9 @@ foreach inst [$block getInsts] {
     east  { set stub [list [expr {[$pad xMin] - $reach}] [$rect xMax]]; set span [list [$ring xMin] [expr {[$pad xMin] - 1000}]] }
   }
 
-  # Slide the strap along the pad to the first place where the bridge meets
-  # no other net on its layer.
+  # Slide the strap along the pad to the first place where neither the bridge
+  # nor the stub comes within its layer's spacing, and a micron more, of
+  # another net's wire. Abutting wires count as a short.
   set placed 0
   if {$side in {south north}} {
     set from [$rect xMin]
@@ -108,6 +114,8 @@ foreach inst [$block getInsts] {
     set from [$rect yMin]
     set to [expr {[$rect yMax] - $width}]
   }
+  set bridge_gap [expr {[[$tech findLayer $bridge_layer] getSpacing] + 1000}]
+  set stub_gap [expr {[[$tech findLayer $pin_layer] getSpacing] + 1000}]
   for {set at $from} {$at <= $to} {incr at 500} {
     if {$side in {south north}} {
       set bridge [list $at [lindex $span 0] [expr {$at + $width}] [lindex $span 1]]
@@ -116,7 +124,8 @@ foreach inst [$block getInsts] {
       set bridge [list [lindex $span 0] $at [lindex $span 1] [expr {$at + $width}]]
       set stub_box [list [lindex $stub 0] $at [lindex $stub 1] [expr {$at + $width}]]
     }
-    if {[llength [shapes_in $bridge_layer {*}$bridge $net 0]] == 0} {
+    if {[llength [shapes_in $bridge_layer {*}[grown $bridge $bridge_gap] $net 0]] == 0
+        && [llength [shapes_in $pin_layer {*}[grown $stub_box $stub_gap] $net 0]] == 0} {
       set placed 1
       break
     }

@@ -45,6 +45,30 @@ proc driving_flop {net} {
   return NULL
 }
 
+# In shift mode the link and SPI flops take clk_core through their clock
+# muxes, below trees of their own, so their clock comes after that of the
+# core flops, the link flops' latest. A flop's rank follows its clock source.
+proc clock_rank {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set name [$cell getName]
+    if {[string match *u_clock_mux_link* $name]} { return 2 }
+    if {[string match *u_clock_mux_spi* $name]} { return 1 }
+    set master [[$cell getMaster] getName]
+    if {[string match *gcp* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return 0
+}
+
 # CHAIN ENDS
 # Chain k starts at the flop that samples link_rx[k] and ends at the flop that
 # drives link_tx[k].
@@ -156,25 +180,57 @@ foreach entry $middle {
 }
 
 # ORDER AND WIRING
-# Within its sector a chain runs inward through one half and back out
-# through the other, so that it ends beside the pads where it began.
+# Within its sector a chain takes its link flops first, then its SPI flops,
+# then its core flops, each group inward through one half and back out
+# through the other, so that it ends beside the pads where it began and a
+# bit never passes from an earlier clock to a later one. Only the chain's
+# last unit, whose flop drives link_tx[k], is clocked later than the core
+# flop ahead of it: a lockup latch between them, open while that flop's clock
+# is low, holds the bit for half a period.
 set report {}
+set latches 0
+set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 for {set k 0} {$k < $chains} {incr k} {
   set entries [expr {[info exists members($k)] ? $members($k) : {}}]
-  set half [expr {[llength $entries] / 2}]
-  set inward [lsort -real -decreasing -index 2 [lrange $entries 0 [expr {$half - 1}]]]
-  set outward [lsort -real -increasing -index 2 [lrange $entries $half end]]
-
   set order [lindex $units [lindex $first_unit $k]]
-  foreach entry [concat $inward $outward] {
-    set order [concat $order [lindex $units [lindex $entry 0]]]
+  foreach rank {2 1 0} {
+    set group {}
+    foreach entry $entries {
+      if {[clock_rank [lindex $units [lindex $entry 0] 0]] == $rank} { lappend group $entry }
+    }
+    set half [expr {[llength $group] / 2}]
+    set inward [lsort -real -decreasing -index 2 [lrange $group 0 [expr {$half - 1}]]]
+    set outward [lsort -real -increasing -index 2 [lrange $group $half end]]
+    foreach entry [concat $inward $outward] {
+      set order [concat $order [lindex $units [lindex $entry 0]]]
+    }
   }
   if {[lindex $last_unit $k] != [lindex $first_unit $k]} {
     set order [concat $order [lindex $units [lindex $last_unit $k]]]
   }
 
   set source $rx($k)
+  set previous_flop ""
   foreach inst $order {
+    if {$previous_flop ne "" && [clock_rank $inst] > [clock_rank $previous_flop]} {
+      set name "scan_lockup_${k}_$latches"
+      set latch [odb::dbInst_create $block $latch_master $name]
+      set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+      lassign [$previous_flop getLocation] x y
+      foreach cell [list $latch $tie] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+      [$latch findITerm D] connect $source
+      [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
+      set high [odb::dbNet_create $block "${name}_high"]
+      [$tie findITerm L_HI] connect $high
+      [$latch findITerm RESET_B] connect $high
+      set source [odb::dbNet_create $block "${name}_q"]
+      [$latch findITerm Q] connect $source
+      incr latches
+    }
     [$inst findITerm SCD] connect $source
     set q [$inst findITerm Q]
     set source [$q getNet]
@@ -182,9 +238,10 @@ for {set k 0} {$k < $chains} {incr k} {
       set source [odb::dbNet_create $block "scan_chain${k}_[llength $report]_q"]
       $q connect $source
     }
+    set previous_flop $inst
   }
   lappend report [llength $order]
 }
 
-puts "scan_stitch: $total flops in $chains chains of [tcl::mathfunc::min {*}$report] to [tcl::mathfunc::max {*}$report]"
+puts "scan_stitch: $total flops in $chains chains of [tcl::mathfunc::min {*}$report] to [tcl::mathfunc::max {*}$report], $latches lockup latches"
 set ::env(SCAN_CHAIN_LENGTHS) $report

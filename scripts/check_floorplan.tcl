@@ -272,7 +272,7 @@ proc reaches_pad {net target} {
 }
 
 # Scan data inputs on a net, or anywhere in the tree of buffers and inverters
-# that repair builds on it.
+# that repair builds on it, or behind a lockup latch.
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -287,7 +287,8 @@ proc scan_loads {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend found $inst
-        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+                  || ([string match scan_lockup_* [$inst getName]] && [[$iterm getMTerm] getName] eq "D")} {
           foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend further [$out getNet] }
           }

@@ -20,7 +20,7 @@ read_sdc $::env(LAMONI_MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(LAMONI_ROUTED)]} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set wires extracted
 } else {
   estimate_parasitics -placement

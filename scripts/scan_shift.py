@@ -49,6 +49,10 @@ def back_through_buffers(net, driver, instances):
             inversions += cell.startswith('sg13g2_inv')
             net = pins.get('A', '')
             continue
+        if cell == 'sg13g2_dllrq_1' and name.startswith('scan_lockup_'):
+            # a lockup latch passes the bit on within the same cycle
+            net = pins.get('D', '')
+            continue
         return net, (name, pin), inversions
     return net, None, inversions
 

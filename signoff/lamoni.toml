@@ -41,6 +41,13 @@ ports = []
 stage = "layout"
 reason = "scan flops and their chains from link_rx[k] to link_tx[k] are put in after synthesis, and scan_en low holds them off"
 
+# Lockup latches sit in the scan chains only, where a chain passes from a core
+# flop to a later-clocked link flop in shift mode.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the clock of the flop ahead is low; they feed scan data inputs only, which scan_en low holds off"
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"
