@@ -1,31 +1,45 @@
-# ACTIV AND GATPOLY FILL
-# Adds Activ and GatPoly filler tiles to the top cell of the sealed GDS that
-# already holds the kit's metal fill. Tiles stay clear of every cell instance
-# of the design, of the drawn device layers of the top cell and of the seal
-# ring, since sign-off allows no device layer over a cell. Each tile is an
-# Activ square with a GatPoly bar across its middle. The seal ring and all
-# fill then go into the top cell as plain shapes, so that the GDS holds no
-# cell that the database lacks.
 import re
+import time
 
 import pya
 
-ACTIV = (1, 0)
-ACTIV_FILL = (1, 22)
-GATPOLY = (5, 0)
-GATPOLY_FILL = (5, 22)
-NWELL = (31, 0)
-CONT = (6, 0)
-SEAL = (39, 0)
+started = time.time()
 
-TILE = 3.4            # Activ filler square, um
-PITCH = 5.2           # tile pitch, um
-BAR = 1.4             # GatPoly filler bar height, um
-KEEP = 1.2            # distance to cells and drawn device layers, um
-SEAL_KEEP = 20.0      # distance to the seal ring, um
+# LAYERS
+ACTIV_FILL = (1, 22)
+GATPOLY_FILL = (5, 22)
+SEAL = (39, 0)
+PWELL_BLOCK = (46, 21)
+
+# Drawn device layers of the top cell itself, and the kit's no-fill markers.
+DEVICE = [(1, 0), (5, 0), (6, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0), (46, 21), (1, 23), (5, 23)]
+
+# SPACINGS
+# The kit's fill rules: Activ filler to GatPoly and Cont (AFil.c) and GatPoly
+# filler to every front-end layer (GFil.d, GFil.e, GFil.f) take 1.1 um, and
+# Activ filler to PWell:block (AFil.i) 1.5 um. Cell outlines stand in for the
+# cells' drawn shapes. Seal.b keeps Activ 4.9 um from the seal ring.
+CELL_KEEP = 1.1
+BLOCK_KEEP = 1.5
+SEAL_KEEP = 4.9
+FILL_SPACE = 0.8       # GFil.c, also over AFil.b between passes
+
+# TILES
+# Each tile is an Activ filler square with a GatPoly filler bar across it,
+# whose ends reach 0.2 um past the square (GFil.j asks 0.18). The large tile
+# fills open ground to 55% Activ; the small one goes into what the large
+# one leaves, such as the gaps beside macros and rows.
+TILES = [
+    # square, bar height, row pitch, column pitch (um)
+    (4.0, 2.4, 5.4, 5.4),
+    (1.6, 1.0, 3.0, 2.4),
+]
+CAP = 0.2
 
 layout = pya.Layout()
 layout.read(input)
+if len(layout.top_cells()) != 1:
+    raise RuntimeError("seal_fill: %s has %d top cells" % (input, len(layout.top_cells())))
 top = layout.top_cell()
 dbu = layout.dbu
 
@@ -38,62 +52,99 @@ def layer(pair):
     return layout.layer(pair[0], pair[1])
 
 
+# ADDED CELLS
+# The seal ring and the kit's metal fill are cells of their own under the top.
+# The database's vias are cells too, but hold no device layer.
+added = re.compile(r"FILL_CELL$|^sealring")
+via = re.compile(r"^VIA_|^via\d")
+added_cells = []
+design_cells = []
+for child in top.each_child_cell():
+    name = layout.cell(child).name
+    if added.search(name):
+        added_cells.append(child)
+    elif not via.search(name):
+        design_cells.append(child)
+seal_cells = [index for index in added_cells if layout.cell(index).name.startswith("sealring")]
+if len(seal_cells) != 1:
+    raise RuntimeError("seal_fill: expected one seal ring cell under %s, found %d" % (top.name, len(seal_cells)))
+
 # KEEP-OUT
-# Every cell instance's outline, the top cell's own device shapes and the
-# seal ring's region.
-added = re.compile(r"FILL_CELL|sealring")
-keep_out = pya.Region()
-seal_box = None
-for instance in top.each_inst():
-    name = instance.cell.name
-    if name.startswith("sealring"):
-        seal_box = instance.bbox()
-    if not added.search(name):
-        keep_out.insert(instance.bbox())
-for pair in (ACTIV, GATPOLY, NWELL, CONT):
-    keep_out.insert(pya.Region(top.begin_shapes_rec(layer(pair))))
+# Outlines of every cell instance, with more room around cells that draw
+# PWell:block. The top cell's own device shapes keep the same distance.
+block = layer(PWELL_BLOCK)
+outlines = pya.Region()
+blocked = pya.Region()
+for child in design_cells:
+    cell = layout.cell(child)
+    has_block = not cell.bbox_per_layer(block).empty()
+    for parent in cell.each_parent_inst():
+        if parent.parent_cell_index() != top.cell_index():
+            continue
+        box = parent.child_inst().bbox()
+        outlines.insert(box)
+        if has_block:
+            blocked.insert(box)
+for pair in DEVICE:
+    outlines.insert(top.shapes(layer(pair)))
+keep_out = outlines.sized(um(CELL_KEEP)) + blocked.sized(um(BLOCK_KEEP))
 keep_out.merge()
-keep_out = keep_out.sized(um(KEEP))
 
-# The seal ring's cell spans the die; its own drawing lies along the edge.
-die = top.bbox() if seal_box is None else seal_box
-inner = pya.Box(die.left + um(SEAL_KEEP), die.bottom + um(SEAL_KEEP),
-                die.right - um(SEAL_KEEP), die.top - um(SEAL_KEEP))
-seal = pya.Region(top.begin_shapes_rec(layer(SEAL)))
-if not seal.is_empty():
-    edge = pya.Region(seal.bbox()) - pya.Region(seal.bbox().enlarged(-um(2 * SEAL_KEEP), -um(2 * SEAL_KEEP)))
-    keep_out += edge
-free = pya.Region(inner) - keep_out
-free.merge()
-
-# TILE CELL
-tile = layout.create_cell("lamoni_fill_activ")
-half = um(TILE) // 2
-tile.shapes(layer(ACTIV_FILL)).insert(pya.Box(-half, -half, half, half))
-tile.shapes(layer(GATPOLY_FILL)).insert(pya.Box(-half, -um(BAR) // 2, half, um(BAR) // 2))
+# The seal ring's EdgeSeal is one ring around the die; fill stays inside its
+# hole, SEAL_KEEP from its inner edge.
+seal = pya.Region(layout.cell(seal_cells[0]).begin_shapes_rec(layer(SEAL)))
+seal.merge()
+inside = pya.Region()
+for polygon in seal.each():
+    for hole in range(polygon.holes()):
+        inside.insert(pya.Polygon(list(polygon.each_point_hole(hole))))
+if inside.is_empty():
+    raise RuntimeError("seal_fill: the seal ring of %s has no inner edge" % top.name)
+inside = inside.sized(-um(SEAL_KEEP))
+free = inside - keep_out
+frame = inside.bbox()
+print("seal_fill: %d cell outlines, %.3f mm2 free of %.3f mm2 inside the seal ring, %.0f s"
+      % (outlines.count(), free.area() * dbu * dbu * 1e-6, inside.area() * dbu * dbu * 1e-6, time.time() - started))
 
 # FILL
-# fill_region places whole tiles only, each inside the free region.
-box = pya.Box(-half, -half, half, half)
-step = um(PITCH)
-top.fill_region(free, tile.cell_index(), box, pya.Vector(step, 0), pya.Vector(0, step),
-                pya.Point(inner.left, inner.bottom), None, pya.Vector(), None, inner)
-
-tiles = 0
-for instance in top.each_inst():
-    if instance.cell_index == tile.cell_index():
-        tiles += instance.size()
+# Tiles go on one fixed grid a pass, so that tiles of neighbouring gaps keep
+# the pitch. They are placed into a scratch cell and then copied into the top
+# cell as plain shapes.
+scratch = layout.create_cell("lamoni_fill_scratch")
+activ_fill = layer(ACTIV_FILL)
+gatpoly_fill = layer(GATPOLY_FILL)
+for number, (square, bar, row_pitch, column_pitch) in enumerate(TILES):
+    tile = layout.create_cell("lamoni_fill_tile%d" % number)
+    half = um(square) // 2
+    reach = half + um(CAP)
+    tile.shapes(activ_fill).insert(pya.Box(-half, -half, half, half))
+    tile.shapes(gatpoly_fill).insert(pya.Box(-reach, -um(bar) // 2, reach, um(bar) // 2))
+    footprint = pya.Box(-reach, -half, reach, half)
+    origin = pya.Point(frame.left + reach, frame.bottom + half)
+    before = pya.Region(scratch.begin_shapes_rec(activ_fill)).count()
+    scratch.fill_region(free, tile.cell_index(), footprint, pya.Vector(um(row_pitch), 0), pya.Vector(0, um(column_pitch)),
+                        origin)
+    placed = pya.Region(scratch.begin_shapes_rec(gatpoly_fill)) + pya.Region(scratch.begin_shapes_rec(activ_fill))
+    free -= placed.sized(um(FILL_SPACE))
+    tiles = pya.Region(scratch.begin_shapes_rec(activ_fill)).count() - before
+    print("seal_fill: pass %d, %d tiles of %.1f um, %.3f mm2 Activ and %.3f mm2 GatPoly added, %.0f s"
+          % (number, tiles, square, tiles * square * square * 1e-6, tiles * (square + 2 * CAP) * bar * 1e-6,
+             time.time() - started))
 
 # FLATTEN
-for instance in list(top.each_inst()):
-    if instance.cell_index == tile.cell_index() or added.search(instance.cell.name):
-        instance.flatten()
-for cell in layout.top_cells():
-    if cell.cell_index() != top.cell_index():
-        layout.delete_cell_rec(cell.cell_index())
-
-area = float(die.width()) * die.height() * dbu * dbu
-print("seal_fill: %d Activ and GatPoly tiles, %.1f%% Activ and %.1f%% GatPoly added over the die"
-      % (tiles, 100.0 * tiles * TILE * TILE / area, 100.0 * tiles * TILE * BAR / area))
+# Seal ring, metal fill and our tiles become shapes of the top cell, so that
+# the GDS holds only the cells of the database.
+for index in layout.layer_indexes():
+    shapes = pya.RecursiveShapeIterator(layout, top, index)
+    shapes.unselect_all_cells()
+    shapes.select_cells(added_cells)
+    top.shapes(index).insert(shapes)
+    top.shapes(index).insert(pya.RecursiveShapeIterator(layout, scratch, index))
+for index in added_cells:
+    layout.delete_cell_rec(index)
+layout.delete_cell_rec(scratch.cell_index())
+if len(layout.top_cells()) != 1:
+    raise RuntimeError("seal_fill: cells are left beside %s" % top.name)
 
 layout.write(output)
+print("seal_fill: wrote %s in %.0f s" % (output, time.time() - started))
