@@ -40,6 +40,10 @@ GLOBAL_ROUTE_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -v
 ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SETUP_SLACK_MARGIN=0.4 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_layers.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl ROUTE_STOP=$(CURDIR)/$(BACK)/route.stop \
                   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
+# Routed ECO: setup and hold repair on the extracted layout in func, then
+# hold in shift, each with the nets it touched routed again (flow/eco.tcl).
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.45 ECO_HOLD_MARGIN=0.1
+
 BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(CURDIR)/$(BACK_WORK) LAMONI_NETLIST=$(CURDIR)/$(BACK_RESULTS)/1_2_yosys.v \
             NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
@@ -51,7 +55,7 @@ CLOCK_CHECK = LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_MODE_SDC=flow/constraints/f
 
 # CONTENT KEYS
 CTS_INPUTS   := flow/backend.mk flow/cts.tcl flow/cts_repair.tcl
-ROUTE_INPUTS := flow/global_route_layers.tcl flow/route.tcl flow/detail_route.tcl
+ROUTE_INPUTS := flow/global_route_layers.tcl flow/route.tcl flow/detail_route.tcl flow/eco.tcl flow/constraints/shift.sdc
 GDS_INPUTS   := flow/seal_fill.py
 
 CTS_KEY   := $(call key,cts $(PLACE_KEY),$(CTS_INPUTS))
@@ -92,6 +96,14 @@ $(BACK_STAMPS)/route.%: | $(CTS_STAMP)
 	rm -f $(BACK)/route.stop
 	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	grep -E 'Number of violations' $(BACK_LOGS)/5_2_route.log | tail -1
+	cp $(BACK_RESULTS)/5_2_route.odb $(BACK_RESULTS)/5_2_detail.odb
+	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func $(ECO_SETTINGS) \
+	  ECO_INPUT=5_2_detail.odb ECO_SDC=5_1_grt.sdc ECO_SETUP=1 ECO_OUTPUT=5_2_eco_func.odb
+	grep -E '^eco:|^(wns|tns) max|^worst slack|Number of violations' $(BACK_LOGS)/5_2_eco_func.log | tail -9
+	cp flow/constraints/shift.sdc $(BACK_RESULTS)/5_2_eco_shift.sdc
+	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift $(ECO_SETTINGS) \
+	  ECO_INPUT=5_2_eco_func.odb ECO_SDC=5_2_eco_shift.sdc ECO_SETUP=0 ECO_OUTPUT=5_2_route.odb
+	grep -E '^eco:|^(wns|tns) max|^worst slack|Number of violations' $(BACK_LOGS)/5_2_eco_shift.log | tail -9
 	$(BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(BACK_STAMPS)/route.* && touch $@
 
