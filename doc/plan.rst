@@ -434,7 +434,25 @@ given in Ports and registers.
 Scan has 32 chains, chain k running from ``link_rx[k]`` to ``link_tx[k]``,
 stitched by location after synthesis. The integrated clock gates
 (sg13g2_slgcp_1) take ``scan_en`` as their test enable. In test mode the reset
-synchronizers are bypassed from ``rst_n``.
+synchronizers are bypassed from ``rst_n``, which the tester holds high while
+the chains shift.
+
+In shift the link and SPI flops take ``clk_core`` through their clock muxes
+and trees of their own, so their clock arrives up to 2.5 ns after that of the
+core flops. Each chain therefore takes its link flops first, then its SPI
+flops, then its core flops, and a lockup latch (sg13g2_dllrq_1, open while
+the clock of the flop ahead is low) sits wherever a chain still passes to a
+later clock, mostly ahead of the flop that drives ``link_tx[k]``. A latch
+passes its bit on within the same cycle, so chain lengths count flops only.
+
+The shift constraints drop hold checks from registers to the D pins of scan
+flops whose ``SCE`` the timer finds held at 1 by the case analysis on
+``scan_en``. This is a false path inside one clock, and it holds because the
+cell's next state is ``SCE ? SCD : D``: with ``SCE`` at 1 the D pin is never
+sampled, whatever arrives there. Paths from ports keep their hold checks.
+
+There is one level, so timing is signed off on the flat chip alone and no
+separate flat-timing script is needed.
 
 BIST is started and read over SPI. It runs March C- on all ten SRAMs through
 their BIST pins and compares read data at each SRAM, so no read data crosses

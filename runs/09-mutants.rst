@@ -98,3 +98,43 @@ Caught now: 13, 14, 93, 96, 100 and 108. Left:
   to try.
 
 The check stays in ``signoff/pending`` until it passes.
+
+Per-port draws and credits
+--------------------------
+
+Commit d49e638 added to the workload run four rounds of one short packet on
+every input against range writes: the range rewritten with its own value as
+the 32 first tokens leave their receive FIFOs (once discarded, once kept), a
+kept range written while every link is quiet, and an invalid range, after
+which all 32 packets must be dropped and DROPS must read 32. Every running
+input's far end must hold 49 to 56 credits at each drain, and the flow run
+reads DROPS and DISCARDS after both minimum-packet phases.
+
+.. code-block:: text
+
+   mutants (--only mutants -j 4, 21.5 minutes)
+     all:     23 of 30 caught (2 others proved equivalent)   26 needed
+     control: 19 of 20 caught                                14 needed, passes
+
+Caught now: 27, 95 and 99. Left, with what the run showed:
+
+* 25 (``hdr_unit`` port 24) sits in the copy of a condition for the second
+  header register, which matters only when a kept draw ends while an
+  earlier packet still waits in the first register and cannot search. No
+  test has lined a read-back stall up with such a draw yet.
+* 94 (``hdr_unit`` port 11) shows only if a header read-back returns in the
+  one read interval before the walk reaches the next deferred packet word,
+  with two or more words deferred. Not reproduced.
+* 9 (``out_ctrl`` port 2): the Gray FCT count runs one step ahead except in
+  the cycle after a request, and the link start absorbs the offset. It would
+  show only if the input-side clock stopped right after a request, and the
+  far end needs about 24 core cycles to send QUIET after its last token.
+* 6: the timer is cleared when the link leaves its disabled state, so a lost
+  reset of it is harmless; the proof timed out.
+* 2, 17, 19 and 22 show at no pin, as above.
+
+The same bench found a liveness fault in ``hdr_unit``: when a random input's
+draw returns in the core cycle right after its packet's first token leaves
+the receive FIFO, the route was written before the packet word had its
+address, and the packet waited forever (``+test=workload +seed=1
++draw_release_ns=4700``: ``packet 706 from input 1 never left output 7``).
