@@ -186,8 +186,8 @@ signoff-run: $(GDS_STAMP)
 	LAMONI_ODB=$(BACK_RESULTS)/3_place.odb $(PNR_RUN) flow/power_sources.tcl 2>&1 | grep '^sources' > $(BACK)/sources.txt
 	sed -e 's|^synth = .*|synth = "$(BACK_RESULTS)/1_2_yosys.v"|' \
 	    -e 's|^def = .*|def = "$(FINAL)/$(DESIGN).def"|' -e 's|^gds = .*|gds = "$(FINAL)/$(DESIGN).gds"|' \
-	    -e 's|^design = .*|&\npatience = 3|' -e '/^sources\./d' $(SIGNOFF) > $(SIGNOFF_COPY)
-	cat $(BACK)/sources.txt >> $(SIGNOFF_COPY)
+	    -e 's|^design = .*|&\npatience = 3|' -e '/^sources\.VDD/r $(BACK)/sources.txt' -e '/^sources\./d' \
+	    $(SIGNOFF) > $(SIGNOFF_COPY)
 	printf '\n[decks]\nextra_rules = false\n' >> $(SIGNOFF_COPY)
 	signoff run $(SIGNOFF_COPY) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(BACK_REPORTS)/signoff.log
 
