@@ -92,6 +92,7 @@ module lamoni_tb;
   Rng         noise_rng;
   int         marks;
   real        draw_release_ns;
+  int         draw_steps;
   real        worst_latency;
   string      worst_latency_where;
 
@@ -691,14 +692,13 @@ module lamoni_tb;
   // One short packet on every input. With burst clear, the random range is written while
   // every link is quiet and the packets follow once the new draws are held. With burst set,
   // the range is written again with its own value, which voids every held draw, and the
-  // packets wake their links at the link edge draw_release_ns after the frame starts. The
-  // write reaches the core about 4790 ns into the frame and a first token leaves its receive
-  // FIFO about 312 ns after its wake bit, so at 4525 ns every first token leaves some seven
-  // core cycles after the write, ahead of every new draw.
-  // Note that later releases (4700 ns with seed 1) stall a packet for good on the current
-  // RTL: a draw that returns in the cycle after its packet's first token left writes the
-  // route before the packet word has its address.
-  task automatic draws_round(int perm[32], bit [31:0] range, bit burst, int seq, string where);
+  // packets wake their links at the link edge release_ns after the frame's link edge; the
+  // frame itself starts lag_ns after that edge. The write reaches the core about 4790 ns
+  // into the frame and a first token leaves its receive FIFO about 312 ns after its wake bit,
+  // so at 4525 ns every first token leaves some seven core cycles after the write, ahead of
+  // every new draw.
+  task automatic draws_round(int perm[32], bit [31:0] range, bit burst, int seq, string where,
+                             real release_ns = 0.0, real lag_ns = 0.0);
     wait_quiet(where);
     if (!burst) begin
       reg_write(A_RANGE, range);
@@ -711,9 +711,12 @@ module lamoni_tb;
         void'(send_packet(k, make_packet(header_for(perm[k], seq + k), 3, k, seq)));
       @(posedge clk_link);
       fork
-        reg_write(A_RANGE, range);
         begin
-          #(draw_release_ns - 10.0);
+          #(lag_ns);
+          reg_write(A_RANGE, range);
+        end
+        begin
+          #(release_ns - 10.0);
           hold_all(0);
         end
       join
@@ -721,14 +724,32 @@ module lamoni_tb;
     wait_drain(100000.0, where);
   endtask
 
+  // Burst rounds that move the first tokens about one core cycle later against the new draws
+  // at each step: the release moves by whole link cycles and the frame lags the link edge by
+  // zero to two core periods. The engines return the new draws about 14 cycles apart, so from
+  // 4525 ns the sweep takes the first draw of each engine through the cycles around its
+  // packet's first token, including a draw that returns in the cycle right after it. A packet
+  // that stalls holds its input, so the sweep ends at the first round that fails.
+  task automatic draws_sweep(int perm[32], bit [31:0] range, int seq, string where);
+    int links;
+    int errors_before;
+    errors_before = bench_errors;
+    for (int step = 0; step < draw_steps && bench_errors == errors_before; step++) begin
+      links = (step + 2) / 3;
+      draws_round(perm, range, 1, seq + step,
+                  $sformatf("%s, first tokens %0d core cycles later", where, step),
+                  draw_release_ns + LINK_NS * links, period_ns * (3 * links - step));
+    end
+  endtask
+
   // Draws on every input against configuration changes: each held draw is made again after
   // a range write, whether the input is idle or its packet arrives during the new search,
   // and a held draw that is invalid drops its packet.
   task automatic test_draws(int perm[32]);
     counters_clear();
-    draws_round(perm, {16'd191, 16'd128}, 1, 40, "draws discarded, range written as packets arrive");
+    draws_sweep(perm, {16'd191, 16'd128}, 100, "draws discarded, range written as packets arrive");
     draws_round(perm, {16'd239, 16'd192}, 0, 41, "draws kept, range written while idle");
-    draws_round(perm, {16'd239, 16'd192}, 1, 42, "draws kept, range written as packets arrive");
+    draws_sweep(perm, {16'd239, 16'd192}, 200, "draws kept, range written as packets arrive");
     counters_check(0, 0, 0, "draws");
     draws_round(perm, {16'd250, 16'd240}, 0, 43, "draws invalid, range written while idle");
     counters_check(0, model.exp_drops, 0, "invalid draws");
@@ -1681,6 +1702,7 @@ module lamoni_tb;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("trace=%d", trace_port)) trace_port = -1;
     if (!$value$plusargs("draw_release_ns=%f", draw_release_ns)) draw_release_ns = 4525.0;
+    if (!$value$plusargs("draw_steps=%d", draw_steps)) draw_steps = 12;
     trace_in = "";
     trace_out = "";
     core_period_ns = period_ns;
