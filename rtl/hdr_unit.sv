@@ -482,6 +482,8 @@ module hdr_unit
         rs_term_n    = terminal[result_port];
         rs_port_n    = result_port;
       end else begin
+        // The draw can return in the cycle that the packet word takes its address, so the route
+        // takes the address from the next state, which already holds word_addr then.
         rs_state_n = RS_EMPTY;
         rs_bound_n = 1'b0;
         for (int k = 0; k < 2; k++) begin
@@ -491,7 +493,7 @@ module hdr_unit
               entry_n[k].stage = 1'b1;
             end else begin
               push_route      = 1'b1;
-              push_route_addr = entry[k].addr;
+              push_route_addr = entry_n[k].addr;
               push_route_data = res_route_s0;
               push_route_header = 1'b1;
               drop_result     = res_drop;
@@ -506,7 +508,7 @@ module hdr_unit
         if (rs_bound_deferred) begin
           rs_bound_deferred_n = 1'b0;
           push_route          = 1'b1;
-          push_route_addr     = rs_bound_addr;
+          push_route_addr     = rs_bound_addr_n;
           push_route_header   = 1'b1;
           drop_result         = res_drop;
           if (result_discard && !result_invalid) begin
