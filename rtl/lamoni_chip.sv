@@ -8,9 +8,9 @@ module lamoni_chip (
   input  logic        spi_sck,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
-  output logic        spi_miso,
+  output wire         spi_miso,
   input  logic [31:0] link_rx,
-  output logic [31:0] link_tx
+  output wire  [31:0] link_tx
 );
 
   // The pad pins of the kit cells are inout. The inputs reach them through
