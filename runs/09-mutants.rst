@@ -138,3 +138,8 @@ draw returns in the core cycle right after its packet's first token leaves
 the receive FIFO, the route was written before the packet word had its
 address, and the packet waited forever (``+test=workload +seed=1
 +draw_release_ns=4700``: ``packet 706 from input 1 never left output 7``).
+The workload run now sweeps its burst draws over twelve release times, one
+core cycle or so apart, and fails on that RTL at the seventh (packets 1281
+and 1298 never leave output 7; commit 56b1ac8). Commit c2d2b38 takes the
+route address from the packet word written in the same cycle, and all nine
+runs pass again.
