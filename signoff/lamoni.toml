@@ -50,12 +50,6 @@ reason = "lockup latches of the scan chains, open while the clock of the flop ah
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "In shift the reset synchronizers, port resets and SPI resets are bypassed, so rst_n reaches every register straight. It is held high while the chains shift."
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core.u_reset_sync_core.stage1_q", "u_core.u_reset_sync_core.stage2_q", "u_core.u_reset_sync_link.stage1_q", "u_core.u_reset_sync_link.stage2_q"]
