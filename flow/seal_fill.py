@@ -131,6 +131,104 @@ for number, (square, bar, row_pitch, column_pitch) in enumerate(TILES):
           % (number, tiles, square, tiles * square * square * 1e-6, tiles * (square + 2 * CAP) * bar * 1e-6,
              time.time() - started))
 
+# METAL FILL
+# Metal1 to Metal5 are filled here, clear of any fill that the kit's filler
+# placed before, so that the filler is needed for the top metals alone.
+# Open ground gets squares of METAL_SQUARE on a grid of METAL_PITCH, at the
+# density of the kit's own pattern. What is left between wires, at least
+# METAL_KEEP from the layer's wires, pins and squares, is cut along the same
+# grid into pieces, and parts narrower than METAL_WIDTH are dropped. The work
+# runs in tiles whose edges lie on the grid's cut lines, so that pieces of
+# neighbouring tiles keep METAL_GAP. Some pieces are dropped:
+# - pieces with slanted edges, as at the seal ring's corners, whose corners
+#   leave the grid
+# - pieces that reach out of the free ground, since sizing mitres the corners
+#   of slanted edges and the opening can grow past them
+# - pieces under METAL_WIDTH or METAL_GAP measured corner to corner, which
+#   the square opening leaves where wires end at a diagonal to each other
+METALS = [(8, 0), (10, 0), (30, 0), (50, 0), (67, 0)]   # Metal1 to Metal5
+MACRO_MARKS = [(10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0)]   # Metal2 and up
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
+METAL_KEEP = 0.42      # MFil.c, and MFil.b between squares and pieces
+METAL_GAP = 0.42       # MFil.b
+METAL_WIDTH = 1.0      # MFil.a1
+METAL_SQUARE = 3.5
+METAL_PITCH = 5.0      # pieces stay under MFil.a2's 5 um
+TRANS_KEEP = 1.0       # MFil.d
+METAL_TILE = 50 * METAL_PITCH
+threads = int(globals().get("threads", 4))
+
+# Both grids share their cells: a square sits in the middle of each cell, and
+# the cut lines run along the cell edges.
+pitch = um(METAL_PITCH)
+grid_layout = pya.Layout()
+grid_layout.dbu = dbu
+grid_left = frame.left // pitch * pitch
+grid_bottom = frame.bottom // pitch * pitch
+grid_layers = {}
+for name, margin in (("squares", (pitch - um(METAL_SQUARE)) // 2), ("cells", um(METAL_GAP) // 2)):
+    cell = grid_layout.create_cell(name + "_cell")
+    grid = grid_layout.create_cell(name)
+    grid_layers[name] = (grid.cell_index(), grid_layout.layer(len(grid_layers), 0))
+    cell.shapes(grid_layers[name][1]).insert(pya.Box(margin, margin, pitch - margin, pitch - margin))
+    grid.insert(pya.CellInstArray(cell.cell_index(), pya.Trans(grid_left, grid_bottom), pya.Vector(pitch, 0),
+                                  pya.Vector(0, pitch), (frame.right - grid_left) // pitch + 1,
+                                  (frame.top - grid_bottom) // pitch + 1))
+
+# Cells that draw metal above Metal1 are macros and pads, and fill keeps clear
+# of them on every layer they draw. Standard cells draw Metal1 alone, and only
+# their shapes are kept clear.
+macros = [child for child in design_cells
+          if any(not layout.cell(child).bbox_per_layer(layer(mark)).empty() for mark in MACRO_MARKS)]
+for metal in METALS:
+    drawn = layer(metal)
+    fill_layer = layer((metal[0], 22))
+    owners = pya.Region()
+    for child in macros:
+        cell = layout.cell(child)
+        if cell.bbox_per_layer(drawn).empty():
+            continue
+        for parent in cell.each_parent_inst():
+            if parent.parent_cell_index() == top.cell_index():
+                owners.insert(parent.child_inst().bbox())
+    allowed = inside - owners.sized(um(METAL_KEEP))
+
+    tiles = pya.TilingProcessor()
+    tiles.dbu = dbu
+    tiles.threads = threads
+    tiles.frame = frame.to_dtype(dbu)
+    tiles.tile_origin(grid_left * dbu, grid_bottom * dbu)
+    tiles.tile_size(METAL_TILE, METAL_TILE)
+    tiles.tile_border(METAL_PITCH, METAL_PITCH)
+    for name, datatype in (("wires", 0), ("pins", 2), ("filled", 22), ("no_fill", 23), ("slits", 24)):
+        tiles.input(name, top.begin_shapes_rec(layer((metal[0], datatype))))
+    tiles.input("trans", top.begin_shapes_rec(layer(TRANS)))
+    tiles.input("no_metal_fill", top.begin_shapes_rec(layer(NO_METAL_FILL)))
+    tiles.input("allowed", allowed)
+    for name, (grid, grid_layer) in grid_layers.items():
+        tiles.input(name, grid_layout, grid, grid_layer)
+    tiles.output("fill", layout, scratch.cell_index(), fill_layer)
+    tiles.var("keep", um(METAL_KEEP))
+    tiles.var("trans_keep", um(TRANS_KEEP))
+    tiles.var("width", um(METAL_WIDTH))
+    tiles.var("half_width", um(METAL_WIDTH) // 2)
+    tiles.var("gap", um(METAL_GAP))
+    tiles.queue("""
+      var taken = (wires + pins + filled + slits).sized(keep) + trans.sized(trans_keep) + no_fill + no_metal_fill;
+      var free = (_tile & allowed) - taken;
+      var open = squares.inside(free);
+      var gaps = (free - open.sized(keep)).sized(-half_width).sized(half_width) & cells;
+      var pieces = gaps.sized(-half_width).sized(half_width).rectilinear.inside(free);
+      var faults = pieces.width_check(width).polygons(1) + pieces.space_check(gap).polygons(1);
+      _output(fill, open + pieces.not_interacting(faults));
+    """)
+    tiles.execute("seal_fill: metal fill %d/%d" % metal)
+    added_fill = pya.Region(scratch.shapes(fill_layer))
+    print("seal_fill: layer %d/%d, %d pieces, %.3f mm2 added, %d cells kept clear, %.0f s"
+          % (metal[0], metal[1], added_fill.count(), added_fill.area() * dbu * dbu * 1e-6, owners.count(),
+             time.time() - started))
+
 # FLATTEN
 # Seal ring, metal fill and our tiles become shapes of the top cell, so that
 # the GDS holds only the cells of the database.
