@@ -108,8 +108,9 @@ $(BACK_STAMPS)/route.%: | $(CTS_STAMP)
 	rm -f $(BACK_STAMPS)/route.* && touch $@
 
 # GDS
-# The flow's final report and merge, then the kit's seal ring and metal fill
-# and our own Activ and GatPoly fill. The DEF beside it is the flow's final one.
+# The flow's final report and merge, then the kit's seal ring and TopMetal
+# fill and our own Activ, GatPoly and Metal1 to Metal5 fill. The DEF beside it
+# is the flow's final one.
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 gds: $(GDS_STAMP)
 
@@ -120,10 +121,10 @@ $(BACK_STAMPS)/gds.%: | $(ROUTE_STAMP)
 	die=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit; exit}' $(FINAL)/$(DESIGN).def); \
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BACK_RESULTS)/6_final.gds \
 	  -rd width=$$die -rd height=$$die -rd output=$(BACK)/sealed.gds > $(BACK_REPORTS)/sealring.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BACK)/metal_fill.gds -rd no_activ \
-	  $(BACK)/sealed.gds > $(BACK_REPORTS)/metal_fill.log 2>&1
-	klayout -zz -r flow/seal_fill.py -rd input=$(BACK)/metal_fill.gds -rd output=$(FINAL)/$(DESIGN).gds \
-	  2>&1 | tee $(BACK_REPORTS)/activ_fill.log
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(BACK)/top_metal_fill.gds -rd no_activ -rd no_metal \
+	  $(BACK)/sealed.gds > $(BACK_REPORTS)/top_metal_fill.log 2>&1
+	klayout -zz -r flow/seal_fill.py -rd input=$(BACK)/top_metal_fill.gds -rd output=$(FINAL)/$(DESIGN).gds \
+	  2>&1 | tee $(BACK_REPORTS)/fill.log
 	rm -f $(BACK_STAMPS)/gds.* && touch $@
 
 # CLOCK CHECK
@@ -191,9 +192,15 @@ signoff-run: $(GDS_STAMP)
 	printf '\n[decks]\nextra_rules = false\n' >> $(SIGNOFF_COPY)
 	signoff run $(SIGNOFF_COPY) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(BACK_REPORTS)/signoff.log
 
+# LAYOUT PICTURE
+# The committed picture of the routed chip, from the final DEF.
+layout-picture: $(GDS_STAMP)
+	klayout -zz -r flow/picture.py -rd placed=$(FINAL)/$(DESIGN).def -rd lefs="$(LEFS)" \
+	  -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=runs/layout.png
+
 # HAND-OFF VIEWS
 views: $(GDS_STAMP)
 	@echo "views: GDS $(FINAL)/$(DESIGN).gds, DEF $(FINAL)/$(DESIGN).def, netlist $(BACK_RESULTS)/6_final.v, SDC $(BACK_RESULTS)/6_final.sdc"
 	@echo "views: LEF, Liberty and SPEF are not written yet"; exit 1
 
-.PHONY: cts route gds signoff signoff-run views clock-check clock-check-fails timing-corners
+.PHONY: cts route gds signoff signoff-run layout-picture views clock-check clock-check-fails timing-corners
