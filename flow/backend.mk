@@ -42,7 +42,7 @@ ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SETUP_SLACK_MARGIN=0.
 
 # Routed ECO: setup and hold repair on the extracted layout in func, then
 # hold in shift, each with the nets it touched routed again (flow/eco.tcl).
-ECO_SETTINGS := ECO_SETUP_MARGIN=0.45 ECO_HOLD_MARGIN=0.1
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.1
 
 BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(CURDIR)/$(BACK_WORK) LAMONI_NETLIST=$(CURDIR)/$(BACK_RESULTS)/1_2_yosys.v \
@@ -55,7 +55,8 @@ CLOCK_CHECK = LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_MODE_SDC=flow/constraints/f
 
 # CONTENT KEYS
 CTS_INPUTS   := flow/backend.mk flow/cts.tcl flow/cts_repair.tcl
-ROUTE_INPUTS := flow/global_route_layers.tcl flow/route.tcl flow/detail_route.tcl flow/eco.tcl flow/constraints/shift.sdc
+ROUTE_INPUTS := flow/global_route_layers.tcl flow/route.tcl flow/detail_route.tcl flow/eco.tcl flow/extract_corners.tcl \
+                flow/spef_scale.py flow/constraints/shift.sdc
 GDS_INPUTS   := flow/seal_fill.py
 
 CTS_KEY   := $(call key,cts $(PLACE_KEY),$(CTS_INPUTS))
@@ -130,7 +131,7 @@ $(BACK_STAMPS)/gds.%: | $(ROUTE_STAMP)
 # CLOCK CHECK
 # Insertion and skew of clk_core on the routed, extracted layout.
 clock-check: $(ROUTE_STAMP)
-	LAMONI_ROUTED=1 LAMONI_ODB=$(BACK_RESULTS)/5_route.odb $(CLOCK_CHECK) 2>&1 | tee $(BACK_REPORTS)/clock_check.txt | grep '^clock_check'
+	LAMONI_ROUTED=1 LAMONI_ODB=$(BACK_RESULTS)/5_route.odb LAMONI_SPEF_DIR=$(BACK_REPORTS)/spef_clock $(CLOCK_CHECK) 2>&1 | tee $(BACK_REPORTS)/clock_check.txt | grep '^clock_check'
 
 # The same check on the placed design, which has no tree, must fail.
 clock-check-fails: $(CTS_STAMP)
@@ -149,9 +150,10 @@ FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 TIMING_STAGE ?= 5_route
 timing-corners:
 	for mode in $(MODES); do for corner in slow fast; do \
-	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  libs="$(SLOW_LIBS)"; factor=1.12; [ $$corner = fast ] && { libs="$(FAST_LIBS)"; factor=0.88; }; \
 	  LAMONI_LIBS="$$libs" LAMONI_ODB=$(BACK_RESULTS)/$(TIMING_STAGE).odb LAMONI_MODE_SDC=flow/constraints/$$mode.sdc \
 	  LAMONI_LABEL="$(TIMING_STAGE) $$mode $$corner" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAMONI_SPEF_DIR=$(BACK_REPORTS)/spef_$${mode}_$$corner LAMONI_RC_FACTOR=$$factor \
 	  $(if $(filter 5_route,$(TIMING_STAGE)),LAMONI_ROUTED=1) \
 	    $(PNR_RUN) flow/report_corners.tcl > $(BACK_REPORTS)/timing_$(TIMING_STAGE)_$${mode}_$$corner.txt 2>&1; \
 	  grep '^timing ' $(BACK_REPORTS)/timing_$(TIMING_STAGE)_$${mode}_$$corner.txt \

@@ -31,7 +31,9 @@ dict for {name entries} $pins {
 
   # A chain of buffers from beside the gate to beside the SRAM's first
   # clock pin, one every CLOCK_SRAM_STEP um at most, so that the gate's weak
-  # output sees one short wire and the long way keeps sharp edges.
+  # output sees one short wire and the long way keeps sharp edges. The new
+  # names hold no brackets: the SRAM's flat name carries them unescaped, and
+  # written out in a netlist or SPEF they read as a bus index.
   lassign [$gate getLocation] gate_x gate_y
   set pin_box [[$inst findITerm [lindex $entries 0 0]] getBBox]
   set box [$inst getBBox]
@@ -49,12 +51,12 @@ dict for {name entries} $pins {
   set net $gate_net
   for {set i 0} {$i < $steps} {incr i} {
     set fraction [expr {$steps > 1 ? double($i) / ($steps - 1) : 1.0}]
-    set buffer [odb::dbInst_create $block $sram_buffer "${name}_clkbuf$i"]
+    set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_${hung}_buf$i"]
     $buffer setLocation [expr {round($gate_x + ($pin_x - $gate_x) * $fraction)}] \
                         [expr {round($gate_y + ($pin_y - $gate_y) * $fraction)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_clk$i"]
+    set net [odb::dbNet_create $block "sram_clock_${hung}_net$i"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
   }

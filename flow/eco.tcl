@@ -2,9 +2,9 @@
 # Timing repair on the routed database against its own extracted wires,
 # then global and detailed routing again for the nets that it touched. The
 # repairs before routing work on estimates, and the extracted layout reads
-# worse, mostly on long nets driven by small cells. This session also reads
-# setup about 0.2 ns better than a session of the slow corner alone, so the
-# setup margin is set above that. A round in a mode other than the flow's
+# worse, mostly on long nets driven by small cells. The wires are extracted
+# as the kit's sign-off does, capacitance included 12% up at the slow corner
+# and 12% down at the fast one. A round in a mode other than the flow's
 # repairs hold alone (ECO_SETUP 0), since that mode's clocks differ only in
 # the shift paths.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -13,8 +13,9 @@ load_design $::env(ECO_INPUT) $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+source $::env(FLOW_DIR)/extract_corners.tcl
 proc extract_wires {} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_corners $::env(RESULTS_DIR)/eco_spef {slow 1.12 fast 0.88}
 }
 
 extract_wires

@@ -12,7 +12,8 @@ read_sdc $::env(LAMONI_MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(LAMONI_ROUTED)]} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  source [file join [file dirname [info script]] extract_corners.tcl]
+  extract_corners $::env(LAMONI_SPEF_DIR) [list "" $::env(LAMONI_RC_FACTOR)]
 } else {
   estimate_parasitics -placement
 }

@@ -20,8 +20,9 @@ read_sdc $::env(LAMONI_MODE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(LAMONI_ROUTED)]} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set wires extracted
+  source flow/extract_corners.tcl
+  extract_corners $::env(LAMONI_SPEF_DIR) {"" 1.12}
+  set wires "extracted, capacitance 12% over nominal"
 } else {
   estimate_parasitics -placement
   set wires "estimated from placement"
