@@ -17,11 +17,13 @@ include tools/tools.mk
 
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(FILELIST) 2>/dev/null | grep -v '^\s*+' | tr -s ' \t' '\n')
 
-SLOW_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# The standard cells' views are the flow platform's, which the flow and the
+# sign-off time with.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
         $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
         $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \

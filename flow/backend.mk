@@ -42,7 +42,7 @@ ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SETUP_SLACK_MARGIN=0.
 
 # Routed ECO: setup and hold repair on the extracted layout in func, then
 # hold in shift, each with the nets it touched routed again (flow/eco.tcl).
-ECO_SETTINGS := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.1
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.1
 
 BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(CURDIR)/$(BACK_WORK) LAMONI_NETLIST=$(CURDIR)/$(BACK_RESULTS)/1_2_yosys.v \
@@ -143,7 +143,7 @@ clock-check-fails: $(CTS_STAMP)
 # TIMING BY MODE AND CORNER
 # Setup and hold of a stage's layout in every mode at the slow and the fast
 # corner (make timing-corners TIMING_STAGE=4_cts, or 5_route on extracted wires).
-FAST_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
