@@ -165,8 +165,8 @@ puts [format "cts_repair: %d registers after %.2f ns, %d tree cells raised to th
 detailed_placement
 
 # TIMING REPAIR
-# Port budgets follow the built tree, so the constraints are read again now
-# that the clocks are propagated.
+# The constraints are read again now that the tree is built and the clocks
+# are propagated.
 set ::clock_tree_built 1
 source $::env(LAMONI_SDC)
 set_propagated_clock [all_clocks]

@@ -32,16 +32,15 @@ set_load 5.0 [get_ports spi_miso]
 set_input_transition 0.5 [get_ports {clk_core clk_link spi_sck rst_n test_mode scan_en spi_cs_n spi_mosi link_rx*}]
 
 # LINK PORTS
-# Budgets count from the mean clock arrival at the port registers.
-source /opt/signoff/sdc.tcl
-set link_clock [at_mean_arrival clk_link]
+# Budgets count from the clock's edge at its pad, as the board sees both.
+set link_clock [list -clock clk_link]
 set_input_delay {*}$link_clock -max 12.0 [get_ports link_rx*]
 set_input_delay {*}$link_clock -min 2.0 [get_ports link_rx*]
 set_output_delay {*}$link_clock -max 13.0 [get_ports link_tx*]
 set_output_delay {*}$link_clock -min 0.0 [get_ports link_tx*]
 
 # SPI PORTS
-set spi_clock [at_mean_arrival spi_sck]
+set spi_clock [list -clock spi_sck]
 set_input_delay {*}$spi_clock -max 40.0 [get_ports spi_mosi]
 set_input_delay {*}$spi_clock -min 0.0 [get_ports spi_mosi]
 set_output_delay {*}$spi_clock -max 40.0 [get_ports spi_miso]

@@ -38,8 +38,7 @@ set_input_transition 0.5 [get_ports {clk_core clk_link spi_sck rst_n test_mode s
 
 # LINK PORTS
 # The tester drives scan data on link_rx and samples link_tx with the shift clock.
-source /opt/signoff/sdc.tcl
-set shift_clock [at_mean_arrival clk_core]
+set shift_clock [list -clock clk_core]
 set_input_delay {*}$shift_clock -max 12.0 [get_ports link_rx*]
 set_input_delay {*}$shift_clock -min 2.0 [get_ports link_rx*]
 set_output_delay {*}$shift_clock -max 13.0 [get_ports link_tx*]
