@@ -140,6 +140,20 @@ clock-check-fails: $(CTS_STAMP)
 	grep -q '^clock_check: FAIL' $(BACK_REPORTS)/clock_check_fails.txt
 	@echo "clock-check failed on the placed design without a tree, as it must"
 
+# SIGNAL LAYERS
+# No signal wire above the top routing layer; port pins above it only on the
+# bond pads. The sign-off's routing check counts those port pins as routing.
+check-signal-layers: $(GDS_STAMP)
+	python3 scripts/check_signal_layers.py $(FINAL)/$(DESIGN).def $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk) \
+	  | tee $(BACK_REPORTS)/signal_layers.txt
+
+# The final DEF with one signal segment moved to TopMetal2 must fail.
+check-signal-layers-fails: $(GDS_STAMP)
+	awk 'BEGIN { done = 0 } /^NETS/ { nets = 1 } nets && !done && /ROUTED Metal3/ { sub(/ROUTED Metal3/, "ROUTED TopMetal2"); done = 1 } { print }' \
+	  $(FINAL)/$(DESIGN).def > $(BACK_REPORTS)/signal_layers_fault.def
+	! python3 scripts/check_signal_layers.py $(BACK_REPORTS)/signal_layers_fault.def Metal5
+	@echo "check-signal-layers failed on a signal wire moved to TopMetal2, as it must"
+
 # TIMING BY MODE AND CORNER
 # Setup and hold of a stage's layout in every mode at the slow and the fast
 # corner (make timing-corners TIMING_STAGE=4_cts, or 5_route on extracted wires).
@@ -169,12 +183,13 @@ timing-corners:
 # writes the run's figures to runs/signoff.csv.
 # The project's own checks follow, each run even when another fails: clock
 # insertion, skew and clock slew on the routed layout, every mode's SDC on the
-# placed design, utilization at the first floorplan, gate share, power ratios,
-# SRAM enables while idle, unknown outputs after reset and the scan shift.
-# Their results are gathered in $(BACK_REPORTS)/own_checks.txt.
+# placed design, signal layers of the final DEF, utilization at the first
+# floorplan, gate share, power ratios, SRAM enables while idle, unknown
+# outputs after reset and the scan shift. Their results are gathered in
+# $(BACK_REPORTS)/own_checks.txt.
 SIGNOFF_COPY   := $(BACK)/$(DESIGN).toml
 SIGNOFF_RECORD ?=
-OWN_CHECKS     := clock-check check-sdc check-floorplan gate-share power-estimate sram-idle xcheck scan-shift
+OWN_CHECKS     := clock-check check-sdc check-signal-layers check-floorplan gate-share power-estimate sram-idle xcheck scan-shift
 signoff: $(GDS_STAMP)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -205,4 +220,4 @@ views: $(GDS_STAMP)
 	@echo "views: GDS $(FINAL)/$(DESIGN).gds, DEF $(FINAL)/$(DESIGN).def, netlist $(BACK_RESULTS)/6_final.v, SDC $(BACK_RESULTS)/6_final.sdc"
 	@echo "views: LEF, Liberty and SPEF are not written yet"; exit 1
 
-.PHONY: cts route gds signoff signoff-run layout-picture views clock-check clock-check-fails timing-corners
+.PHONY: cts route gds signoff signoff-run layout-picture views check-signal-layers check-signal-layers-fails clock-check clock-check-fails timing-corners

@@ -13,7 +13,10 @@ proc extract_corners {folder corners} {
     lappend saved $cut [$cut getResistance]
     $cut setResistance $ohms
   }
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  # A layout with shorts or opens is still extracted, with a warning for
+  # each fault, so that a route left unfinished can be timed and repaired.
+  extract_parasitics -allow_connection_faults \
+    -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   foreach {cut ohms} $saved {
     $cut setResistance $ohms
   }
