@@ -2,10 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow on the RTL of the day, at the slow corner in
-``func``. The flow ends at global placement, so WNS and TNS rest on wires
-estimated from placement and ideal clocks; hold, routing overflow and DRC
-come only with the clock tree and routing. Overflow is the global placer's
-final density overflow. Area is the standard-cell area (synthesis, or placed
+``func``. Up to run 05 the flow ended at global placement, so WNS and TNS
+rest on wires estimated from placement and ideal clocks; from run 11 on they
+are read on the routed layout's extraction. Overflow is the global placer's
+final density overflow up to run 05 and global routing's after that. Area is the standard-cell area (synthesis, or placed
 with the placer's own buffers) without the ten SRAMs (1,306,179 um2) and the
 pads. A record of each run that decided something follows the table. Run 06
 changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
@@ -104,4 +104,21 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - 1 edge
      - 2,368 router violations, 701 antenna nets
      - 3,199,263 placed
-
+   * - 11 floorplan for routing and first clean route (``11-floorplan-and-route.rst``)
+     - 151,261 at synthesis, 22,959
+     - routed, ECO, no GDS
+     - -0.601 before the ECO (func slow, extracted); +0.156 after it on the second route
+     - -22.5; 0
+     - +0.095 (func fast, after the ECO)
+     - 120 tracks over the 5% adjustment, none over the free tracks
+     - 0 router violations, 0 antenna nets
+     - not recorded
+   * - 12 ``make signoff`` from a clean checkout (``12-make-signoff.rst``)
+     - 151,812 at synthesis, 22,959; 143,890 in the final netlist, buffers and ties aside
+     - GDS with seal ring and fill, whole sign-off run, own checks
+     - -2.080 (sign-off, func slow); -0.507 after the func ECO round
+     - -56.0 (sign-off)
+     - met in every mode and corner
+     - 669 tracks over the 5% adjustment, none over the free tracks
+     - 0 router violations; sign-off DRC passes; LVS not ended
+     - not recorded

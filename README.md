@@ -9,16 +9,20 @@ arbiters and a 9-bit 32x32 crossbar. An SPI port gives access to the tables,
 link enables and status, and a March C- BIST covers all ten SRAMs. The chip is
 one flat level, `lamoni`, with top `lamoni_chip` (91 pads around `u_core`).
 
-<img src="runs/placed.png" alt="placed chip" width="400">
+<img src="runs/layout.png" alt="routed chip" width="400">
 
-**Status: not signed off.** The RTL, testbench and protocol models are
-complete at full size, the bench passes with the throughput and latency
-targets met, and the flow is built and checked through global placement in
-CI. The clock tree meets its insertion and skew limits on the placed design,
-but global routing of the committed floorplan overflows at the table SRAMs
-and no routed layout or whole sign-off run exists yet. Open items are in
-`signoff/pending`; the largest is size, at about 4.5 times the planned
-33,000 cells. RTL freeze has not been declared.
+**Status: not signed off.** The chip is routed, sealed and filled, and one
+`make signoff` from a clean checkout (commit 3f4c137, `runs/12-make-signoff.rst`)
+built it from synthesis to the GDS in 25 minutes; its sign-off run passed 20
+checks, DRC among them, and had not ended LVS when the session's work was
+landed, so `make signoff` has not completed. Setup misses by 2.08 ns at the
+slow corner in func, the routed clock misses its insertion and skew limits,
+and slew, one partly annotated net, size, mutants and the bond pads' port
+pins stand in `signoff/pending` with their figures.
+
+**RTL freeze:** declared at commit 2261b61 (the last RTL change, after the
+`hdr_unit` liveness fix of c2d2b38). Later work changes the flow,
+constraints, bench and documents only.
 
 ## Targets and results
 
@@ -27,37 +31,53 @@ Power figures are estimates (synthesized netlist, typical corner, no wires).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock | 120 MHz (8.333 ns) | func and bist after the clock tree: setup +0.40 ns, hold +0.063 ns (slow), +0.005 ns (fast), on placement wires; shift misses by 21.3 ns; extracted timing not reached | `runs/08-route-and-signoff.rst` (trial floorplan, netlist of 23:27 UTC) |
-| token period at full load | at most 32 core cycles | 31.78 | bench `+test=workload`, commit 5f79050 |
-| header latency, uncontended | at most 24 core cycles | 22 at the pads less link-side minima; 20 in the core by trace | bench `+test=latency`, commit 5f79050 |
-| idle standard-cell power | at most 15% of full load | 5.3% (8.2 of 155.6 mW) | `runs/power_estimate.rst`, run B |
-| eight busy links | at most 40% of full load | 32.9% (51.1 mW) | `runs/power_estimate.rst`, run B |
-| flops behind clock gates | at least 85% | 93.6% | `runs/power_estimate.rst`, run B |
-| SRAM enables while idle | none | none of 126 pins | `runs/power_estimate.rst`, run B |
-| core clock insertion | at most 3.5 ns | 3.39 ns on placement wires (3.56 ns with the 5% late derate) | `runs/06-clock-tree.rst` |
-| core clock skew | at most 0.6 ns | 0.43 ns | `runs/06-clock-tree.rst` |
-| utilization at the first floorplan | 53% | 52.99% | `runs/05-latest-placement.rst` |
-| planned size | 33,000 cells (sign-off bar 99,000) | 150,947 cells, 22,959 flops | `make synth`, commit 6970a6f |
-| static IR drop | 1.6% at full load | not measured (no routed layout) | |
-| BIST on the final netlist | passes | passes on the synthesized netlist from three random starts and all ones (sign-off gatesim); the final netlist not reached | `runs/10-whole-signoff.rst` |
-| RTL coverage | 90% lines and branches | 96.8% lines, 93.6% branches | `runs/10-whole-signoff.rst` |
-| mutants caught | 85% of 30, 70% of 20 in control | 22 of 30 (73%), 17 of 20 (85%) | `runs/09-mutants.rst` |
-| routing, DRC, LVS, sealed and filled GDS | clean | committed floorplan overflows at global route; a trial floorplan routed with 2,368 violations, seal ring and metal fill added, no Activ fill; sign-off's layout checks not reached | `runs/07-global-route.rst`, `runs/08-route-and-signoff.rst` |
+| core clock, func and bist | 120 MHz (8.333 ns) | setup -2.080 ns at the slow corner (38 ends); hold met; fast corner +2.92 ns | sign-off run, commit 3f4c137 |
+| scan shift | 50 ns shift clock | setup +0.857 ns, hold +0.285 ns (slow), +0.138 ns (fast) | `make timing-corners`, commit 3f4c137 |
+| token period at full load | at most 32 core cycles | 31.78 | bench, commit 3f4c137 |
+| header latency, uncontended | at most 24 core cycles | 22 | bench, commit 3f4c137 |
+| idle standard-cell power | at most 15% of full load | 5.59% (8.2 of 147.2 mW, estimate) | `make power-estimate`, commit 3f4c137 |
+| eight busy links | at most 40% of full load | 33.27% (49.0 mW) | same |
+| flops behind clock gates | at least 85% | 93.28% | `make gate-share`, commit 3f4c137 |
+| SRAM enables while idle | none | none | `make sram-idle`, commit 3f4c137 |
+| core clock insertion, routed | at most 3.5 ns | 3.806 ns (capacitance 12% over nominal) | `make clock-check`, commit 3f4c137 |
+| core clock skew, routed | at most 0.6 ns | 0.654 ns | same |
+| clock-path slew | SDC max transition 1.5 ns | 0.867 ns | same |
+| utilization at the first floorplan | 53% | 52.98%; die 3,325 x 3,325 um, core 2,604.48 x 2,604.42 um | `make check-floorplan`, commit 3f4c137 |
+| planned size | 33,000 cells (sign-off bar 99,000) | 143,890 cells (151,812 at synthesis), 22,959 flops | sign-off size, commit 3f4c137 |
+| static IR drop | 1.6% | passes (sign-off ir 2 of 2) | sign-off run, commit 3f4c137 |
+| BIST and all bench runs on the final netlist | pass | pass (gatesim 18 of 18) | sign-off run, commit 3f4c137 |
+| RTL coverage | 90% lines and branches | 96.8% lines, 93.6% branches | sign-off run, commit 3f4c137 |
+| mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 (bench of d49e638); cannot run on the current configuration | `runs/09-mutants.rst` |
+| DRC, antennas, sealed and filled GDS | clean | DRC passes, antennas pass, seal ring and fill in the top cell | sign-off run, commit 3f4c137 |
+| LVS | clean | not ended | sign-off run, commit 3f4c137 |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench (and mutants) checks, synthesis, floorplan and placement with their checks, equivalence of the placed netlist to the RTL, the early sign-off of the placed design |
+| `make ci` | the test command: sign-off's lock, design, bench and coverage checks, the mutants (open in `signoff/pending`), synthesis, floorplan and placement with their checks, every mode's SDC on the placed design, equivalence of the placed netlist to the RTL, the early sign-off of the placed design |
+| `make signoff` | the whole rebuild from synthesis to the filled GDS, the whole sign-off run in every mode and corner (about 25 minutes to the GDS on 8 threads, then over an hour of sign-off), then the project's own checks, each gathered in `build/lamoni-back/reports/own_checks.txt` |
 | `make model` | the two protocol models (not in CI) |
-| `make signoff` | the whole rebuild and sign-off run (see `signoff/pending`) |
 
 `.ci/run` runs `make ci` on a clean checkout. The project needs these
 installed tools: the sign-off command `signoff`, the IHP SG13G2 kit in
 `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Yosys,
-KLayout and the team's synthesis, place-and-route, simulation and
+OpenSTA, KLayout and the team's synthesis, place-and-route, simulation and
 equivalence tools, whose use is described in `tools/README.rst`.
-`make model` also needs Debian's `rumur`.
+`make model` also needs Debian's `rumur`. The build folder `build/` starts
+empty; a stage is redone when the content of its inputs changes.
+
+The sign-off command is the project's sign-off, and only its SIGNOFF PASS
+signs the chip off. The project's own checks cover what it does not measure:
+clock insertion, skew and clock-path slew on the routed layout, utilization
+at the first floorplan, idle and eight-busy power against full load, the
+share of flops behind clock gates, SRAM enables while idle, unknown outputs
+after reset, the scan shift and the signal layers of the final DEF. Each is
+seen to fail on a bad input (`make checks-fail`, `make clock-check-fails`,
+`make check-floorplan-fails`, `make check-signal-layers-fails`). The chip is
+one level, so timing is signed off flat and no separate flat-timing script is
+needed. Where the sign-off command cannot serve the design, its pending row
+begins with `tool:` and names the own check that stands in.
 
 ## Where things are
 
@@ -68,8 +88,8 @@ equivalence tools, whose use is described in `tools/README.rst`.
 | `tb/` | the chip testbench and its reference model |
 | `tests/` | unit benches, test cases, planted faults of the project's own checks |
 | `model/` | Murphi models of the link protocol and the input buffer |
-| `flow/` | constraints by mode, floorplan, pad ring, power grid, scan, placement and back-end scripts |
+| `flow/` | constraints by mode, floorplan, pad ring, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `scripts/` | the project's own checks (floorplan, gate share, power ratios, SRAM idle, X check, scan shift, clock check) |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and report excerpts |
 | `tools/` | everything that names the team's tools |
