@@ -42,7 +42,9 @@ ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SETUP_SLACK_MARGIN=0.
 
 # Routed ECO: setup and hold repair on the extracted layout in func, then
 # hold in shift, each with the nets it touched routed again (flow/eco.tcl).
-ECO_SETTINGS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.1
+# Setup repair there prices 1% of period at 30% of area (the tool's advice
+# for a core with room), not at the default 1.2%.
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.1 ECO_AREA_PER_PERIOD=30
 
 BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(CURDIR)/$(BACK_WORK) LAMONI_NETLIST=$(CURDIR)/$(BACK_RESULTS)/1_2_yosys.v \

@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 if {$::env(ECO_SETUP)} {
+  # The core has room (53% utilization at the first floorplan), so setup
+  # repair may spend area: at the default price it stopped at -0.51 ns on the
+  # extracted layout, judging the rest of its repairs not worth their area.
+  set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
