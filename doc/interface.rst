@@ -722,9 +722,6 @@ Scan
 In ``shift`` the chip has 32 scan chains. Chain k starts at the flop that
 samples ``link_rx[k]`` and ends at the flop that drives ``link_tx[k]``, so the
 link pads carry scan data without a multiplexer. Data shifts on the rising edge
-of ``clk_core`` at 20 MHz. The tester changes ``link_rx`` from 8 to 12 ns
-after a rising edge of ``clk_core`` at its pad and reads ``link_tx``, which is
-valid 13 ns before the next rising edge, into 10 pF. ``spi_cs_n`` and
-``spi_mosi`` are not sampled in ``shift``. The chains are stitched by location after
+of ``clk_core`` at 20 MHz. The chains are stitched by location after
 synthesis, and their lengths are taken from the stitched netlist. The clock
 gates are open while ``scan_en`` is 1.

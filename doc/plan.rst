@@ -449,13 +449,7 @@ The shift constraints drop hold checks from registers to the D pins of scan
 flops whose ``SCE`` the timer finds held at 1 by the case analysis on
 ``scan_en``. This is a false path inside one clock, and it holds because the
 cell's next state is ``SCE ? SCD : D``: with ``SCE`` at 1 the D pin is never
-sampled, whatever arrives there, from a register or from a port alike.
-
-The tester drives scan data on ``link_rx`` from 8 to 12 ns after the rising
-edge of ``clk_core`` at its pad, after the shift clock has reached every chain
-head (about 4 ns at the slow corner), so the chain heads need no hold delay;
-this also keeps hold buffers off the functional ``link_rx`` paths, which the
-chain heads share.
+sampled, whatever arrives there. Paths from ports keep their hold checks.
 
 There is one level, so timing is signed off on the flat chip alone and no
 separate flat-timing script is needed.

@@ -122,3 +122,12 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - 669 tracks over the 5% adjustment, none over the free tracks
      - 0 router violations; sign-off DRC passes; LVS not ended
      - not recorded
+   * - 13 ``make signoff`` from a clean checkout (``13-make-signoff.rst``)
+     - as run 12
+     - GDS with seal ring and fill, whole sign-off run, own checks, completed
+     - +0.14 (ECO, func slow); slack passed in sign-off under shift budgets that sdc refused
+     - 0.0
+     - met in every mode and corner
+     - as run 12
+     - 0 router violations; sign-off DRC and LVS pass
+     - not recorded

@@ -37,14 +37,10 @@ set_load 5.0 [get_ports spi_miso]
 set_input_transition 0.5 [get_ports {clk_core clk_link spi_sck rst_n test_mode scan_en spi_cs_n spi_mosi link_rx*}]
 
 # LINK PORTS
-# The tester drives scan data on link_rx from 8 to 12 ns after the rising
-# edge of the shift clock at its pad, and samples link_tx with that clock.
-# The data then changes after the clock has reached every chain head (about
-# 4 ns at the slow corner), so the chain heads need no hold delay, and it
-# still leaves 38 ns to the next edge.
+# The tester drives scan data on link_rx and samples link_tx with the shift clock.
 set shift_clock [list -clock clk_core]
 set_input_delay {*}$shift_clock -max 12.0 [get_ports link_rx*]
-set_input_delay {*}$shift_clock -min 8.0 [get_ports link_rx*]
+set_input_delay {*}$shift_clock -min 2.0 [get_ports link_rx*]
 set_output_delay {*}$shift_clock -max 13.0 [get_ports link_tx*]
 set_output_delay {*}$shift_clock -min 0.0 [get_ports link_tx*]
 
@@ -60,12 +56,11 @@ set_output_delay {*}$shift_clock -clock_fall -min 0.0 [get_ports spi_miso]
 
 # SCAN FLOPS
 # A scan flop takes SCD while its SCE is 1 (next state SCE*SCD + !SCE*D), so
-# its D pin is not sampled in shift. Hold to D is dropped, from registers and
-# ports alike, only at the flops whose SCE the timer itself finds held at 1 by
-# the case analysis on scan_en. Without this the crossings into synchronizers
-# and FIFO reads, which have no hold check in func, and the SPI and link
-# inputs' functional paths would be padded for a skew between clock trees
-# and pads that only shift has, and the padding would slow them in func.
+# its D pin is not sampled in shift. Hold from registers to D is dropped only
+# at the flops whose SCE the timer itself finds held at 1 by the case analysis
+# on scan_en, and paths from the ports keep theirs. Without this the crossings
+# into synchronizers and FIFO reads, which have no hold check in func, would
+# be padded for a skew between clock trees that only shift has.
 set unsampled {}
 foreach pin [get_pins -quiet */SCE] {
   if {![string match sg13g2_sdf* [get_property [get_cells -of_objects $pin] ref_name]]} continue
@@ -74,5 +69,5 @@ foreach pin [get_pins -quiet */SCE] {
   }
 }
 if {[llength $unsampled]} {
-  set_false_path -hold -to [get_pins $unsampled]
+  set_false_path -hold -from [all_registers] -to [get_pins $unsampled]
 }

@@ -11,14 +11,16 @@ one flat level, `lamoni`, with top `lamoni_chip` (91 pads around `u_core`).
 
 <img src="runs/layout.png" alt="routed chip" width="400">
 
-**Status: not signed off.** The chip is routed, sealed and filled, and one
-`make signoff` from a clean checkout (commit 3f4c137, `runs/12-make-signoff.rst`)
-built it from synthesis to the GDS in 25 minutes; its sign-off run passed 20
-checks, DRC among them, and had not ended LVS when the session's work was
-landed, so `make signoff` has not completed. Setup misses by 2.08 ns at the
-slow corner in func, the routed clock misses its insertion and skew limits,
-and slew, one partly annotated net, size, mutants and the bond pads' port
-pins stand in `signoff/pending` with their figures.
+**Status: not signed off.** The chip is routed, sealed and filled. `make
+signoff` from a clean checkout of commit ad1cedb completed in 164 minutes
+(`runs/13-make-signoff.rst`): 19 sign-off checks passed, DRC and LVS among
+them, and setup and hold met in every mode and corner, but only under a shift
+tester timing on `link_rx` that the specified budgets refuse (sdc and
+constrained failed); those constraints are taken back, and with the
+specified ones setup last read -2.080 ns at the slow corner in func (commit
+3f4c137). The routed clock misses its insertion and skew limits; slew, one
+partly annotated net, the I/O cells' level check, size, mutants and the bond
+pads' port pins stand in `signoff/pending` with their figures.
 
 **RTL freeze:** declared at commit 2261b61 (the last RTL change, after the
 `hdr_unit` liveness fix of c2d2b38). Later work changes the flow,
@@ -31,7 +33,7 @@ Power figures are estimates (synthesized netlist, typical corner, no wires).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock, func and bist | 120 MHz (8.333 ns) | setup -2.080 ns at the slow corner (38 ends); hold met; fast corner +2.92 ns | sign-off run, commit 3f4c137 |
+| core clock, func and bist | 120 MHz (8.333 ns) | setup -2.080 ns at the slow corner (38 ends); hold met; fast corner +2.92 ns ; met on commit ad1cedb only under shift budgets that sdc refused | sign-off runs, commits 3f4c137 and ad1cedb |
 | scan shift | 50 ns shift clock | setup +0.857 ns, hold +0.285 ns (slow), +0.138 ns (fast) | `make timing-corners`, commit 3f4c137 |
 | token period at full load | at most 32 core cycles | 31.78 | bench, commit 3f4c137 |
 | header latency, uncontended | at most 24 core cycles | 22 | bench, commit 3f4c137 |
@@ -39,7 +41,7 @@ Power figures are estimates (synthesized netlist, typical corner, no wires).
 | eight busy links | at most 40% of full load | 33.27% (49.0 mW) | same |
 | flops behind clock gates | at least 85% | 93.28% | `make gate-share`, commit 3f4c137 |
 | SRAM enables while idle | none | none | `make sram-idle`, commit 3f4c137 |
-| core clock insertion, routed | at most 3.5 ns | 3.806 ns (capacitance 12% over nominal) | `make clock-check`, commit 3f4c137 |
+| core clock insertion, routed | at most 3.5 ns | 3.803 ns, skew 0.657 ns (capacitance 12% over nominal) | `make clock-check`, commit ad1cedb |
 | core clock skew, routed | at most 0.6 ns | 0.654 ns | same |
 | clock-path slew | SDC max transition 1.5 ns | 0.867 ns | same |
 | utilization at the first floorplan | 53% | 52.98%; die 3,325 x 3,325 um, core 2,604.48 x 2,604.42 um | `make check-floorplan`, commit 3f4c137 |
@@ -49,7 +51,7 @@ Power figures are estimates (synthesized netlist, typical corner, no wires).
 | RTL coverage | 90% lines and branches | 96.8% lines, 93.6% branches | sign-off run, commit 3f4c137 |
 | mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 19 of 20 (bench of d49e638); cannot run on the current configuration | `runs/09-mutants.rst` |
 | DRC, antennas, sealed and filled GDS | clean | DRC passes, antennas pass, seal ring and fill in the top cell | sign-off run, commit 3f4c137 |
-| LVS | clean | not ended | sign-off run, commit 3f4c137 |
+| LVS | clean | passes (22 of 23 items; the 23rd asks to drop the pending row) | sign-off run, commit ad1cedb; `--only lvs` on 3f4c137 |
 
 ## Using the repository
 
