@@ -138,6 +138,131 @@ synthesis counts the cells, ``FIFO_DEPTH`` is then set within its range to
 come nearest 33,000, and if the count is still off the planned size is
 corrected.
 
+The first synthesis of the frozen RTL (``make synth-units``, units kept apart)
+counts 167,994 cells and 22,959 flip-flops, and the flat netlist 151,812
+cells, with ``FIFO_DEPTH`` already at its smallest value. The planned size is
+therefore corrected to about 150,000 cells. The header units and buffer
+controllers take about 2,900 cells a port against the 300 estimated, because
+each keeps the two oldest packet words, the lookup request and the queue
+pointers in flip-flops, and the arbiter and crossbar come out near twice their
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 10 12 14
+
+   * - unit
+     - count
+     - cells
+     - cells each
+     - flip-flops
+     - area (um2)
+   * - ``hdr_unit``
+     - 32
+     - 46,272
+     - 1,446
+     - 6,880
+     - 682,574
+   * - ``buf_ctrl``
+     - 32
+     - 45,524
+     - 1,423
+     - 5,920
+     - 642,805
+   * - ``out_arb``
+     - 1
+     - 16,202
+     - 16,202
+     - 608
+     - 163,610
+   * - ``xbar``
+     - 1
+     - 13,776
+     - 13,776
+     - 352
+     - 146,858
+   * - ``link_rx``
+     - 32
+     - 10,074
+     - 315
+     - 1,888
+     - 163,363
+   * - ``cdc_fifo``
+     - 64
+     - 8,247
+     - 129
+     - 1,792
+     - 143,991
+   * - ``link_tx``
+     - 32
+     - 6,668
+     - 208
+     - 1,152
+     - 106,401
+   * - ``lookup``
+     - 2
+     - 4,623
+     - 2,312
+     - 568
+     - 64,086
+   * - ``buf_group``
+     - 8
+     - 4,014
+     - 502
+     - 800
+     - 68,873
+   * - ``regfile``
+     - 1
+     - 2,749
+     - 2,749
+     - 559
+     - 47,436
+   * - ``out_ctrl``
+     - 32
+     - 1,770
+     - 55
+     - 352
+     - 29,922
+   * - SRAM wrappers
+     - 10
+     - 2,303
+     - 230
+     - 578
+     - 43,490
+   * - ``port_reset``
+     - 32
+     - 1,182
+     - 37
+     - 288
+     - 21,791
+   * - synchronizers and resets
+     - 325
+     - 1,048
+     - 3
+     - 1,038
+     - 50,919
+   * - ``spi_port``, ``mbist``
+     - 2
+     - 655
+     - 328
+     - 184
+     - 12,984
+   * - clock gates and muxes
+     - 178
+     - 180
+     - 1
+     - 0
+     - 5,105
+   * - top glue
+     - 1
+     - 2,707
+     - 2,707
+     - 0
+     - 21,642
+
+The limit on cells is set at twice the corrected size, since synthesis
+settings alone move the count by half.
+
 SRAMs, clock gates, clock muxes and synchronizers are used only through their
 wrappers (``sram_2p_512x32``, ``sram_1p_64x64``, ``clock_gate``,
 ``clock_mux``, ``sync_2ff``, ``reset_sync``).
@@ -463,7 +588,7 @@ the ports.
 Floorplan
 ---------
 
-The die is square and the core is flat. The core edge is set by 53%
+The die is square and the core is flat. The core edge was set by 53%
 utilization, counting cells and macros, at the first floorplan.
 
 * The eight buffer SRAMs cover 8 x 685.49 x 219.77 um, 1.205 mm2, and the two
@@ -474,6 +599,12 @@ utilization, counting cells and macros, at the first floorplan.
   about 2,075 um.
 * Around it, the bond pad and seal offset (140 um), the pads (180 um) and the
   core ring (about 40 um) add 360 um a side, so the die is about 2,795 um.
+
+At the first floorplan of the frozen RTL the cells took 2.288 mm2, so 53%
+gave a core of 2,604.48 x 2,604.42 um and a die of 3,325 um (11.06 mm2). That
+outline is now fixed. The flow takes die and core from its configuration
+(``DIE_AREA``, ``CORE_AREA``), and ``make check-floorplan`` reports the
+utilization that the netlist gives in it (52.98%).
 
 Each edge holds eight link ports in port order, counter-clockwise from the
 lower-left corner.

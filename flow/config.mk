@@ -27,7 +27,11 @@ export ADDITIONAL_GDS  = $(KIT_REF)/sg13g2_sram/gds/$(SRAM_2P).gds \
 export CORNERS         = slow fast
 
 # FLOORPLAN
-# The die is sized in floorplan.tcl from the netlist's cell and macro area.
+# The outline is fixed: the 3,325 um square die of the first floorplan of the
+# frozen RTL, whose core held its cells and SRAMs at 53%. The core's corners
+# lie on the site and row grid.
+export DIE_AREA        = 0 0 3325 3325
+export CORE_AREA       = 360.48 359.1 2964.96 2963.52
 export CORE_UTILIZATION_TARGET = 53
 export PAD_RING_DEPTH  = 180
 export PAD_RING_OFFSET = 140

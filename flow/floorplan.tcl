@@ -1,6 +1,7 @@
-# CORE SIZE
-# The core is square and sized so that the synthesized cells and the ten SRAMs
-# fill CORE_UTILIZATION_TARGET percent of it. Pads, corners and bond pads sit
+# CORE AND DIE
+# Die and core come from DIE_AREA and CORE_AREA of the configuration. The
+# cell and macro area of the netlist is written for check-floorplan, which
+# reports the utilization that it gives. Pads, corners and bond pads sit
 # outside the core and are not counted.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,41 +22,30 @@ foreach inst [$block getInsts] {
     default { set cell_area [expr {$cell_area + $area}] }
   }
 }
-set target [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set edge [expr {sqrt(($cell_area + $macro_area) / $target)}]
 
-# Round up to whole sites across and whole rows up, so that the rows lose nothing.
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if {$site ne "NULL"} break
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {ceil($edge / $site_width) * $site_width}]
-set core_height [expr {ceil($edge / $row_height) * $row_height}]
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set die [expr {$die_x1 - $die_x0}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
-# DIE
-# Seal ring and bond pads, the pad cells, then the gap that holds the core ring.
-set inset [expr {$::env(PAD_RING_OFFSET) + $::env(PAD_RING_DEPTH) + $::env(CORE_RING_GAP)}]
-set die [expr {ceil(max($core_width, $core_height) + 2 * $inset)}]
-
-# A die too small for its pad ring grows to fit the fullest edge, with room
-# for a filler of at least 5 um between every two pads.
+# PAD RING ROOM
+# Every edge needs room for its pads with a filler of at least 5 um between
+# every two, and the core must stay clear of the pad cells. The core ring's
+# gap may come out a row short, since the core's corners lie on the grid.
 set per_edge [expr {ceil($pads / 4.0)}]
 set pad_edge [expr {$per_edge * $pad_width + ($per_edge + 1) * 5.0 + 2 * ($::env(PAD_RING_OFFSET) + $::env(PAD_RING_DEPTH))}]
 if {$pad_edge > $die} {
-  puts "floorplan: the pad ring needs a die of $pad_edge um, so the core is larger than its utilization target"
-  set die [expr {ceil($pad_edge)}]
-  set core_width [expr {floor(($die - 2 * $inset) / $site_width) * $site_width}]
-  set core_height [expr {floor(($die - 2 * $inset) / $row_height) * $row_height}]
+  utl::error FLW 1020 "floorplan: the pad ring needs a die of $pad_edge um, the outline gives $die um"
 }
-set core_x [expr {round(($die - $core_width) / 2 / $site_width) * $site_width}]
-set core_y [expr {round(($die - $core_height) / 2 / $row_height) * $row_height}]
+set pad_inset [expr {$::env(PAD_RING_OFFSET) + $::env(PAD_RING_DEPTH)}]
+set gap [expr {min($core_x0 - $die_x0, $core_y0 - $die_y0, $die_x1 - $core_x1, $die_y1 - $core_y1) - $pad_inset}]
+if {$gap < $::env(CORE_RING_GAP) - 10} {
+  utl::error FLW 1021 "floorplan: the core comes within [format %.2f $gap] um of the pad cells, which leaves no room for the core ring"
+}
 
-set ::env(DIE_AREA) [list 0 0 $die $die]
-set ::env(CORE_AREA) [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f um, utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height $die \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.0f um, core ring gap %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die $gap \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set report [open $::env(REPORTS_DIR)/floorplan_size.txt w]

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000                  # twice the planned 33,000: synthesis settings alone move the count by half
+cells = 300000                 # twice the corrected planned 150,000: synthesis settings alone move the count by half
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -15,8 +15,10 @@ role = "fast"
 [limits]
 ir_drop_pct = 1.6              # 2% per rail at 1.25 times full-load power; static drop scales with current
 
+# Signals stay on Metal1 to Metal5. No top_layer is set here, since the routing
+# check counts port pins, and every signal port of the chip lies on its bond
+# pad on TopMetal2. The project's own check of the final DEF's signal wires holds it.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -86,3 +88,8 @@ max = 32.0
 [[goal]]
 figure = "bench_header_latency"  # FIGURE header_latency: worst uncontended core cycles, last header token out of the receive FIFO to first token into the transmit FIFO
 max = 24.0
+
+# OUTLINE AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"        # 3,325 um square: 53% utilization at the first floorplan of the frozen RTL
+max = 11055625
