@@ -5,8 +5,9 @@
 # quarters. Every load of the pad's net moves to its nearest quarter tap. The
 # trunk and H-tree are kept from the tree builder, which grows one balanced
 # tree below the taps, through the clock gates, and the trees of clk_link and
-# spi_sck from their pads. The SRAM clock pins come off their gated nets here
-# and are hung back by cts_repair.tcl once the tree stands.
+# spi_sck from their pads. The SRAM clock pins and the clock muxes' clk_core
+# inputs come off their nets here and are hung back by cts_repair.tcl once
+# the tree stands.
 # The flow sources this file inside a procedure, so shared names carry '::'.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -122,14 +123,27 @@ set points [list $start_x $start_y $start_x $opening_y [expr {$ring_x0 + 2 * $::
 set loads [input_loads $root]
 set count 0
 set net [add_buffer "clk_core_trunk_[incr count]" $trunk_master $start_x $start_y $root]
+
+# Buffers stand at even steps along the whole way, corners included, so
+# that a short leg costs no stage of its own.
+set legs {}
+set length 0
 foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set steps [expr {max(1, int(ceil(double($length) / $trunk_step)))}]
-  for {set i 1} {$i <= $steps} {incr i} {
-    set x [expr {$x0 + ($x1 - $x0) * $i / $steps}]
-    set y [expr {$y0 + ($y1 - $y0) * $i / $steps}]
-    set net [add_buffer "clk_core_trunk_[incr count]" $trunk_master $x $y $net]
+  set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  lappend legs [list $x0 $y0 $x1 $y1 $length $leg]
+  set length [expr {$length + $leg}]
+}
+set steps [expr {max(1, int(ceil(double($length) / $trunk_step)))}]
+for {set i 1} {$i <= $steps} {incr i} {
+  set along [expr {double($length) * $i / $steps}]
+  foreach leg $legs {
+    lassign $leg x0 y0 x1 y1 offset leg_length
+    if {$along <= $offset + $leg_length + 1} break
   }
+  set fraction [expr {$leg_length > 0 ? min(1.0, ($along - $offset) / $leg_length) : 1.0}]
+  set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+  set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+  set net [add_buffer "clk_core_trunk_[incr count]" $trunk_master $x $y $net]
 }
 puts "cts: clk_core trunk of $count buffers from [$pad getName]"
 
@@ -214,6 +228,41 @@ foreach entry $::sram_clock_pins {
 }
 close $file
 puts "cts: [llength $::sram_clock_pins] SRAM clock pins set aside"
+
+# CLOCK MUXES
+# The link and SPI clock muxes pass clk_core only in scan shift. Each moves
+# beside its nearest trunk buffer, whose output will feed its clk_core input
+# from cts_repair.tcl once the tree stands. Until then that input is left
+# open, so that the tree builder does not balance every core register
+# against the link and SPI trees behind the muxes (it held all of clk_core
+# 0.5 ns later), and the trunk gives these trees a start early enough to
+# meet the core registers in shift.
+set file [open $::env(RESULTS_DIR)/clock_mux_pins.txt w]
+set muxes 0
+foreach {tap tx ty} $taps {
+  foreach load [input_loads $tap] {
+    set inst [$load getInst]
+    if {![string match *mux2* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set best {}
+    foreach buffer $::trunk_cells {
+      if {![string match clk_core_trunk_* [$buffer getName]]} continue
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $buffer $distance] }
+    }
+    set buffer [lindex $best 0]
+    lassign [$buffer getLocation] bx by
+    lassign [clear_of_macros $bx [expr {$by + 10 * $dbu}]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    puts $file "[$inst getName] [[$load getMTerm] getName] [[output_net $buffer] getName]"
+    $load disconnect
+    incr muxes
+  }
+}
+close $file
+puts "cts: $muxes clock muxes moved beside the trunk, clk_core inputs set aside"
 
 # TREE BUILDER
 # The trunk and H-tree stay as placed: their cells and the nets between

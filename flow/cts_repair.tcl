@@ -74,6 +74,22 @@ dict for {name entries} $pins {
   }
 }
 puts "cts_repair: $hung SRAMs hung on their clock gates"
+
+# CLOCK MUXES
+# Each clock mux's clk_core input joins the trunk net beside it, which is
+# opened for that and kept from repair again.
+set file [open $::env(RESULTS_DIR)/clock_mux_pins.txt]
+set joined 0
+foreach line [split [string trim [read $file]] "\n"] {
+  lassign $line name pin net_name
+  set net [$block findNet $net_name]
+  $net setDoNotTouch 0
+  [[$block findInst $name] findITerm $pin] connect $net
+  $net setDoNotTouch 1
+  incr joined
+}
+close $file
+puts "cts_repair: $joined clock mux inputs joined to the trunk"
 detailed_placement
 
 # BALANCE
