@@ -525,6 +525,58 @@ pad is held to 3.5 ns and its skew to 0.6 ns, because on-chip variation on a
 longer tree would eat the margin of the one-cycle arbiter loop, and the clock
 gating levels must reach the far edge inside that insertion.
 
+The tree is built in stages, and each stage has a share of the 3.5 ns at the
+slow corner (latest register, no derate). A trunk of sg13g2_buf_16 cells at
+even steps runs from the pad through the ring's lower-left opening to the
+core's middle, and an H-tree of the same cells reaches the middles of the
+four quarters. The tree builder grows the rest below these taps, through the
+clock gates. The link and SPI clock muxes, which pass ``clk_core`` only in
+scan shift, hang on the trunk buffer nearest to them and are kept out of the
+tree builder's view, because it would otherwise balance every core register
+against the link trees behind them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 16
+
+   * - stage
+     - budget (ns)
+     - tree stage (ns)
+     - routed (ns)
+   * - pad
+     - 0.20
+     - 0.15
+     - 0.18
+   * - trunk, four buffers
+     - 0.90
+     - 0.86
+     - 0.82
+   * - H-tree, half and quarter taps
+     - 0.45
+     - 0.39
+     - 0.40
+   * - tree to the clock gate
+     - 0.40
+     - 0.27
+     - 0.29
+   * - clock gate (sg13g2_slgcp_1)
+     - 0.30
+     - 0.21
+     - 0.22
+   * - tree below the gate
+     - 1.25
+     - 1.00
+     - 1.21
+   * - latest register
+     - 3.50
+     - 2.87
+     - 3.13
+
+The figures are for the latest register of a trial run of the flow, at the
+clock tree and after routing with extraction. ``make clock-check`` prints the
+arrival at every cell on the way from the pad to the latest register, and
+each run record compares it with the budget.
+
 The chip reset ``rst_n`` is asserted asynchronously and released through a
 two-flop synchronizer in the core and link domains. The SPI slave has no
 synchronizer on ``spi_sck``, which does not run between transfers. It is held

@@ -141,6 +141,45 @@ foreach bin [lsort -real [dict keys $bins]] {
 foreach entry [lsort -index 0 $srams] {
   puts [format "clock_check: SRAM %-70s %.3f ns" {*}$entry]
 }
+
+# LATEST REGISTER BY STAGE
+# The way back from the latest register to the pad, with the arrival at the
+# output of each cell on it, for the budget by stage in the plan.
+# After an inverter the clock's rising edge arrives as a fall, so the
+# earlier of the two arrivals is the one of this edge.
+proc edge_arrival {pin} {
+  set arrivals {}
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set arrival [get_property $pin $property]
+    if {[string is double -strict $arrival] && $arrival < 1000.0} { lappend arrivals $arrival }
+  }
+  if {[llength $arrivals] == 0} { return "" }
+  return [tcl::mathfunc::min {*}$arrivals]
+}
+set stages {}
+set pin [get_pins $last_pin]
+for {set depth 0} {$depth < 64} {incr depth} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver eq ""} break
+  set cell [get_cells -of_objects $driver]
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  lappend stages [format "%-58s %-22s %.3f" [get_full_name $driver] $master [edge_arrival $driver]]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set next ""
+  foreach input $inputs {
+    if {[get_property $input lib_pin_name] in {A A0 A1 CLK pad}} {
+      set arrival [edge_arrival $input]
+      if {$arrival ne "" && ($next eq "" || $arrival > [lindex $next 1])} {
+        set next [list $input $arrival]
+      }
+    }
+  }
+  if {$next eq ""} break
+  set pin [lindex $next 0]
+}
+foreach stage [lreverse $stages] {
+  puts "clock_check: stage $stage"
+}
 puts [format "clock_check: latest arrival with the 5%% late derate %.3f ns" $derated]
 puts [format "clock_check: insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f)" \
   $last $max_insertion $skew $max_skew]
