@@ -26,6 +26,10 @@ CTS_SETTINGS := PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl POST_CTS_TCL=$(CURDIR)/flow/c
                 CTS_BUF_LIST="$(CLOCK_CELLS)" CLOCK_BALANCE_ROUNDS=12 CLOCK_EARLY_WINDOW=0.25 \
                 CLOCK_DELAY_CELL=sg13g2_buf_2 CLOCK_LATE_LIMIT=3.35 HOLD_SLACK_MARGIN=0.1
 
+# Mode repair after the tree (flow/mode_repair.tcl): hold in shift, with its
+# buffers kept, then setup and hold in func, on placement estimates.
+MODE_SETTINGS := MODE_SETUP_MARGIN=0.1 MODE_HOLD_MARGIN=0.1
+
 # Routing: the kit's layer adjustments of 5% (flow/global_route_layers.tcl),
 # a second antenna round with margin, fill cells without decap. At 15% and
 # above, global routing of this floorplan ended over its adjusted capacity.
@@ -40,11 +44,19 @@ GLOBAL_ROUTE_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -v
 ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SETUP_SLACK_MARGIN=0.4 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_layers.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl ROUTE_STOP=$(CURDIR)/$(BACK)/route.stop \
                   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 
-# Routed ECO: setup and hold repair on the extracted layout in func, then
-# hold in shift, each with the nets it touched routed again (flow/eco.tcl).
+# Routed ECO: hold repair on the extracted layout in shift, then setup and
+# hold in func, each with the nets it touched routed again and the wires
+# extracted after that route (flow/eco.tcl). Most shift hold buffers are in
+# before routing, so the shift round touches few nets. A second round runs
+# only where the first left a miss. Straight runs through crowded wire
+# points are joined after each route (flow/join_wires.tcl).
 # Setup repair there prices 1% of period at 30% of area (the tool's advice
-# for a core with room), not at the default 1.2%.
-ECO_SETTINGS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.1 ECO_AREA_PER_PERIOD=30
+# for a core with room), not at the default 1.2%. Its hold margin lies below
+# that of the repairs before routing, which read on estimates: at the same
+# 0.1 ns the shift round padded again thousands of ends that had come out of
+# extraction a few picoseconds short of it, and their rerouting cost func
+# setup 1.5 ns.
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_AREA_PER_PERIOD=30 ECO_ROUNDS=2
 
 BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(CURDIR)/$(BACK_WORK) LAMONI_NETLIST=$(CURDIR)/$(BACK_RESULTS)/1_2_yosys.v \
@@ -56,8 +68,8 @@ CLOCK_CHECK = LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_MODE_SDC=flow/constraints/f
               CLOCK_MAX_INSERTION=3.5 CLOCK_MAX_SKEW=0.6 CLOCK_MAX_SLEW=$(CLOCK_MAX_SLEW) $(PNR_RUN) scripts/clock_check.tcl
 
 # CONTENT KEYS
-CTS_INPUTS   := flow/backend.mk flow/cts.tcl flow/cts_repair.tcl
-ROUTE_INPUTS := flow/global_route_layers.tcl flow/route.tcl flow/detail_route.tcl flow/eco.tcl flow/extract_corners.tcl \
+CTS_INPUTS   := flow/backend.mk flow/cts.tcl flow/cts_repair.tcl flow/mode_repair.tcl flow/constraints/shift.sdc
+ROUTE_INPUTS := flow/global_route_layers.tcl flow/route.tcl flow/detail_route.tcl flow/eco.tcl flow/join_wires.tcl flow/extract_corners.tcl \
                 flow/spef_scale.py flow/constraints/shift.sdc
 GDS_INPUTS   := flow/seal_fill.py
 
@@ -83,6 +95,14 @@ $(BACK_STAMPS)/cts.%: | $(PLACE_STAMP)
 	rm -rf $(BACK_WORK) && mkdir -p $(BACK_RESULTS) $(BACK_REPORTS) $(BACK_STAMPS)
 	cp $(BACK_FROM)/1_2_yosys.v $(BACK_FROM)/1_2_yosys.sdc $(BACK_FROM)/2_floorplan.sdc $(BACK_FROM)/3_3_place_gp.odb $(BACK_RESULTS)/
 	$(BACK_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+	cp flow/constraints/shift.sdc $(BACK_RESULTS)/4_2_shift.sdc
+	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_hold $(MODE_SETTINGS) \
+	  MODE_INPUT=4_cts.odb MODE_SDC=4_2_shift.sdc MODE_SETUP=0 MODE_KEEP=1 MODE_OUTPUT=4_2_shift_hold.odb
+	grep -E '^mode_repair:|^(wns|tns) max|^worst slack' $(BACK_LOGS)/4_2_shift_hold.log | tail -8
+	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mode_repair.tcl RUN_LOG_NAME_STEM=4_3_func $(MODE_SETTINGS) \
+	  MODE_INPUT=4_2_shift_hold.odb MODE_SDC=4_cts.sdc MODE_SETUP=1 MODE_KEEP=0 MODE_OUTPUT=4_3_func.odb
+	grep -E '^mode_repair:|^(wns|tns) max|^worst slack' $(BACK_LOGS)/4_3_func.log | tail -8
+	cp $(BACK_RESULTS)/4_3_func.odb $(BACK_RESULTS)/4_cts.odb
 	LAMONI_ODB=$(BACK_RESULTS)/4_cts.odb $(CLOCK_CHECK) > $(BACK_REPORTS)/clock_check_cts.txt 2>&1 || true
 	grep '^clock_check: insertion' $(BACK_REPORTS)/clock_check_cts.txt
 	rm -f $(BACK_STAMPS)/cts.* && touch $@
@@ -100,13 +120,13 @@ $(BACK_STAMPS)/route.%: | $(CTS_STAMP)
 	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	grep -E 'Number of violations' $(BACK_LOGS)/5_2_route.log | tail -1
 	cp $(BACK_RESULTS)/5_2_route.odb $(BACK_RESULTS)/5_2_detail.odb
-	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func $(ECO_SETTINGS) \
-	  ECO_INPUT=5_2_detail.odb ECO_SDC=5_1_grt.sdc ECO_SETUP=1 ECO_OUTPUT=5_2_eco_func.odb
-	grep -E '^eco:|^(wns|tns) max|^worst slack|Number of violations' $(BACK_LOGS)/5_2_eco_func.log | tail -9
 	cp flow/constraints/shift.sdc $(BACK_RESULTS)/5_2_eco_shift.sdc
 	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_shift $(ECO_SETTINGS) \
-	  ECO_INPUT=5_2_eco_func.odb ECO_SDC=5_2_eco_shift.sdc ECO_SETUP=0 ECO_OUTPUT=5_2_route.odb
-	grep -E '^eco:|^(wns|tns) max|^worst slack|Number of violations' $(BACK_LOGS)/5_2_eco_shift.log | tail -9
+	  ECO_INPUT=5_2_detail.odb ECO_SDC=5_2_eco_shift.sdc ECO_SETUP=0 ECO_OUTPUT=5_2_eco_shift.odb
+	grep -E '^eco:|^(wns|tns) max|^worst slack|Number of violations' $(BACK_LOGS)/5_2_eco_shift.log | tail -16
+	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_func $(ECO_SETTINGS) \
+	  ECO_INPUT=5_2_eco_shift.odb ECO_SDC=5_1_grt.sdc ECO_SETUP=1 ECO_OUTPUT=5_2_route.odb
+	grep -E '^eco:|^(wns|tns) max|^worst slack|Number of violations' $(BACK_LOGS)/5_2_eco_func.log | tail -16
 	$(BACK_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	rm -f $(BACK_STAMPS)/route.* && touch $@
 
@@ -212,10 +232,10 @@ signoff-run: $(GDS_STAMP)
 	signoff run $(SIGNOFF_COPY) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(BACK_REPORTS)/signoff.log
 
 # LAYOUT PICTURE
-# The committed picture of the routed chip, from the final DEF.
+# The committed picture of the routed chip, from the final DEF without fill.
 layout-picture: $(GDS_STAMP)
-	klayout -zz -r flow/picture.py -rd placed=$(FINAL)/$(DESIGN).def -rd lefs="$(LEFS)" \
-	  -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=runs/layout.png
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd routed=$(FINAL)/$(DESIGN).def -rd lefs="$(LEFS)" \
+	  -rd size=600 -rd out=runs/layout.png
 
 # HAND-OFF VIEWS
 views: $(GDS_STAMP)
