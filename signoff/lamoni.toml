@@ -113,7 +113,7 @@ reason = "The SPI slave has no synchronizer on spi_sck, which runs only while sp
 # OUTPUT PADS
 [[timing.macro_pin]]
 name = ["u_pad_link_tx_*/pad", "u_pad_spi_miso/pad"]
-reason = "the board loads of 10 pF and 5 pF lie above the output pads' Liberty limits but within the range of their tables"
+reason = "the board loads of 10 pF (link_tx) and 5 pF (spi_miso) lie above the max_capacitance of sg13g2_IOPadOut30mA (2.63 pF slow, 4.53 pF typical, 9.69 pF fast) but within its delay and transition tables, which run from 2 to 30 pF at every corner (edges of 0.98 to 5.98 ns at the slow corner)"
 
 [files]
 synth = "build/lamoni/synth/synth.v"
@@ -130,68 +130,71 @@ sources.VDD = [["TopMetal2", 963.00, 300.75], ["TopMetal2", 3100.25, 609.00], ["
 sources.VSS = [["TopMetal1", 1563.50, 310.00], ["TopMetal2", 3091.00, 994.65], ["TopMetal2", 3091.00, 2764.66], ["TopMetal1", 1987.00, 3091.00], ["TopMetal2", 310.00, 1938.65]]
 
 # PAD RING
-# The kit's I/O cells, corners and I/O fillers, from the kit's I/O library.
+# The kit's I/O cells, corners and I/O fillers, named as black boxes with no
+# gds: the flow merges their layout into the chip GDS from the platform, and
+# with a gds here each would be taken for a hardened block that needs a run
+# of its own. Their models in signoff/views give the input and output pads'
+# pad pins one direction, and the corners and fillers have a Liberty of
+# supply pins alone there.
 [[macro]]
 name = "sg13g2_IOPadIn"
 lib = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-model = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
+model = "signoff/views/sg13g2_io_pads.v"
 
 [[macro]]
 name = "sg13g2_IOPadOut30mA"
 lib = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-model = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
+model = "signoff/views/sg13g2_io_pads.v"
 
 [[macro]]
 name = "sg13g2_IOPadVdd"
+lib = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-model = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
+model = "signoff/views/sg13g2_io_pads.v"
 
 [[macro]]
 name = "sg13g2_IOPadVss"
+lib = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-model = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
+model = "signoff/views/sg13g2_io_pads.v"
 
 [[macro]]
 name = "sg13g2_IOPadIOVdd"
+lib = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-model = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
+model = "signoff/views/sg13g2_io_pads.v"
 
 [[macro]]
 name = "sg13g2_IOPadIOVss"
+lib = { slow_1p08V_125C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typ_1p20V_25C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast_1p32V_m40C = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-model = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
+model = "signoff/views/sg13g2_io_pads.v"
 
 [[macro]]
 name = "sg13g2_Corner"
+lib = "signoff/views/sg13g2_io_ring.lib"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-model = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
+model = "signoff/views/sg13g2_io_pads.v"
 
 [[macro]]
 name = "sg13g2_Filler1000"
+lib = "signoff/views/sg13g2_io_ring.lib"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-model = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
+model = "signoff/views/sg13g2_io_pads.v"
 
 [[macro]]
 name = "sg13g2_Filler2000"
+lib = "signoff/views/sg13g2_io_ring.lib"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-model = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
+model = "signoff/views/sg13g2_io_pads.v"
 
 [[macro]]
 name = "sg13g2_Filler4000"
+lib = "signoff/views/sg13g2_io_ring.lib"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
-model = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
+model = "signoff/views/sg13g2_io_pads.v"
 
 # BOND PADS
 # The platform's bond pads sit on the pad cells; they are metal only. Their
@@ -199,6 +202,5 @@ model = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v"
 [[macro]]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
-gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
 lib = "signoff/views/bondpad_70x70.lib"
 model = "signoff/views/bondpad_70x70.v"
