@@ -236,7 +236,10 @@ puts "cts: [llength $::sram_clock_pins] SRAM clock pins set aside"
 # open, so that the tree builder does not balance every core register
 # against the link and SPI trees behind the muxes (it held all of clk_core
 # 0.5 ns later), and the trunk gives these trees a start early enough to
-# meet the core registers in shift.
+# meet the core registers in shift. No mux joins ahead of the trunk buffer
+# CLOCK_MUX_FIRST_STAGE: the SPI slave's small tree, hung on the first one,
+# clocked its port registers 1.51 ns before the mean of the shift clock's
+# port registers, against 1.5 ns allowed.
 set file [open $::env(RESULTS_DIR)/clock_mux_pins.txt w]
 set muxes 0
 foreach {tap tx ty} $taps {
@@ -246,7 +249,8 @@ foreach {tap tx ty} $taps {
     lassign [$inst getLocation] x y
     set best {}
     foreach buffer $::trunk_cells {
-      if {![string match clk_core_trunk_* [$buffer getName]]} continue
+      if {![regexp {^clk_core_trunk_([0-9]+)$} [$buffer getName] -> stage]} continue
+      if {$stage < $::env(CLOCK_MUX_FIRST_STAGE)} continue
       lassign [$buffer getLocation] bx by
       set distance [expr {abs($bx - $x) + abs($by - $y)}]
       if {$best eq "" || $distance < [lindex $best 1]} { set best [list $buffer $distance] }
