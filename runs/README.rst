@@ -131,3 +131,21 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - as run 12
      - 0 router violations; sign-off DRC and LVS pass
      - not recorded
+   * - 14 shift hold before routing, two trials (``14-shift-hold-before-routing.rst``)
+     - as run 12
+     - GDS (first trial); detailed route and ECO (second trial)
+     - 0.00 after the func ECO round in both; slack passed in sign-off on the first
+     - 0.0
+     - met in every mode and corner (first trial, sign-off)
+     - not recorded
+     - 0 router violations
+     - not recorded
+   * - 15 ``make signoff`` from a clean checkout (``15-make-signoff.rst``)
+     - 151,812 at synthesis, 22,959; 193,313 instances in the final layout without SRAMs, pads and fillers
+     - GDS with seal ring and fill, whole sign-off run, own checks
+     - +0.103 (sign-off, func slow); -1.36 before the func ECO round
+     - 0.0 (sign-off)
+     - +0.083 (shift and func fast)
+     - 508 gcell edges over the 5% adjustment, none over the free tracks
+     - 0 router violations; sign-off DRC not reached (run killed)
+     - 2,995,438 final
