@@ -11,20 +11,20 @@ one flat level, `lamoni`, with top `lamoni_chip` (91 pads around `u_core`).
 
 <img src="runs/layout.png" alt="routed chip" width="400">
 
-**Status: not signed off.** The chip is routed, sealed and filled. `make
-signoff` ran from a clean checkout of commit 098aae1 (`runs/15-make-signoff.rst`). The flow reached the filled GDS in 30 minutes.
-The sign-off command was then killed for want of memory after 18 of its
-checks, with DRC, LVS, power, drop, mutants and the level checks still
-running. Of those 18, setup and hold passed in every mode and corner under
-the specified shift budgets, with parasitics, gate simulation, equivalence,
-crossings and coverage. Electrical stays open (63 slew pins at the slow
-corner, half of them on the link_tx board nets), and clocks failed on one
-item, the SPI port registers' skew in shift (1.51 ns against 1.5), which
-commit 851b4bc addresses in the flow (not yet seen in sign-off). The own clock check passes insertion
-(3.315 ns) and misses skew (0.679 ns against 0.6). Mutants stand at 23 of
-30. DRC and LVS last passed with the pad cells as black boxes on the layout
-of commit ce4fdcf. A whole run on commit 851b4bc's layout is under way.
-`signoff/pending` holds every open item with its figure.
+**Status: not signed off.** The chip is routed, sealed and filled. On the
+layout of commit 851b4bc (`runs/16-make-signoff.rst`) the sign-off command
+has passed 19 checks so far, among them setup and hold in every mode and
+corner under the specified shift budgets (slack 57 of 57), clocks, parasitics,
+gate simulation (18 of 18), equivalence, crossings and routing, and the own
+clock check passes (insertion 3.232 ns, skew 0.590 ns). Electrical stays open
+with 57 slew pins at the slow corner, 32 of them on the link_tx board nets,
+which the sign-off command will not take as board-facing pad pins. Mutants
+stand at 23 of 30 (26 needed). DRC, LVS, power and drop had not ended on this
+layout when it was recorded. DRC (3 of 3) and LVS (22 of 22) last passed with
+the same sign-off configuration on the layout of commit ce4fdcf, and the
+previous whole run (`runs/15-make-signoff.rst`, commit 098aae1) was killed
+for want of memory after 18 checks. `signoff/pending` holds every open item
+with its figure.
 
 **RTL freeze:** declared at commit 2261b61 (the last RTL change, after the
 `hdr_unit` liveness fix of c2d2b38). Later work changes the flow,
@@ -37,7 +37,7 @@ Power figures are estimates (synthesized netlist, typical corner, no wires).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock, func and bist | 120 MHz (8.333 ns) | setup +0.103 ns at the slow corner (out_ctrl ready to crossbar), hold +0.083 ns at the fast corner; met in every mode and corner under the specified shift budgets | sign-off slack, run 15 (layout of commit 633dc4e) |
+| core clock, func and bist | 120 MHz (8.333 ns) | setup +0.103 ns at the slow corner (out_ctrl ready to crossbar), hold +0.083 ns at the fast corner (run 15); met in every mode and corner under the specified shift budgets in runs 15 and 16 | sign-off slack, runs 15 and 16 |
 | scan shift | 50 ns shift clock, link_rx 2 to 12 ns, SPI 0 to 40 ns | setup +3.175 ns, hold +0.256 ns (slow), +0.083 ns (fast) | same |
 | token period at full load | at most 32 core cycles | 31.78 | bench, run 15 |
 | header latency, uncontended | at most 24 core cycles | 22 | bench, run 15 |
@@ -45,8 +45,8 @@ Power figures are estimates (synthesized netlist, typical corner, no wires).
 | eight busy links | at most 40% of full load | 33.27% (49.0 mW) | same |
 | flops behind clock gates | at least 85% | 93.28% | `make gate-share`, run 15 |
 | SRAM enables while idle | none | none | `make sram-idle`, run 15 |
-| core clock insertion, routed | at most 3.5 ns | 3.315 ns (2.870 at the tree stage) | `make clock-check`, run 15 |
-| core clock skew, routed | at most 0.6 ns | **0.679 ns, missed** (0.301 at the tree stage) | same |
+| core clock insertion, routed | at most 3.5 ns | 3.232 ns (2.871 at the tree stage); 3.315 ns in run 15 | `make clock-check`, run 16 |
+| core clock skew, routed | at most 0.6 ns | 0.590 ns (0.301 at the tree stage); 0.679 ns in run 15 | same |
 | clock-path slew | SDC max transition 1.5 ns | 0.867 ns | same |
 | die area, fixed at RTL freeze | at most 11,055,625 um2 | 3,325 x 3,325 um; 52.98% utilization at the first floorplan | sign-off goals, `make check-floorplan`, run 15 |
 | size | 300,000 cells (twice the corrected 150,000) | passes (2 of 2); 151,812 cells at synthesis | sign-off size, run 15 |
@@ -55,7 +55,7 @@ Power figures are estimates (synthesized netlist, typical corner, no wires).
 | BIST and all bench runs on the final netlist | pass | pass (18 of 18) | sign-off gatesim, run 15 |
 | RTL coverage | 90% lines and branches | passes (3 of 3); 96.8% lines, 93.6% branches on commit 3f4c137 | sign-off coverage, run 15 |
 | mutants caught | 85% of all, 70% in control | **23 of 30 (76.7%), missed**; 19 of 20 in control | sign-off mutants on commit ce4fdcf with the current configuration |
-| slew, capacitance, fanout | Liberty and SDC limits | **63 pins over 1.5 ns at the slow corner, missed** (32 on the link_tx board nets) | sign-off electrical, run 15 |
+| slew, capacitance, fanout | Liberty and SDC limits | **57 pins over 1.5 ns at the slow corner, missed** (32 on the link_tx board nets) | sign-off electrical, run 16 |
 | DRC, antennas, sealed and filled GDS | clean | antennas pass; DRC not reached in run 15, passed (3 of 3) with the pad cells as black boxes on the layout of commit ce4fdcf | sign-off drc and antenna, run 15 |
 | LVS | clean | not reached in run 15; passed (22 of 22) with the pad cells as black boxes on the layout of commit ce4fdcf | sign-off lvs, run 15 |
 
