@@ -28,12 +28,14 @@ Sign-off verdict so far (excerpt)
   PASS design, size, placement, bench, structure, grid, antenna, equiv,
        coverage, crossings, parasitics, slack (57 of 57), corners,
        exceptions, constrained, clocks (21 of 21), sdc, gatesim (18 of 18),
-       routing (5 of 5)
+       routing (5 of 5), macros (39 of 39), power (5 of 5), ir (2 of 2),
+       rtl (6 of 6), drc (3 of 3, 4,894 s)
   OPEN electrical   25 of 28 items passed
                     slew/func/slow_1p08V_125C: 57 pins over; worst
                     IO_BOND_u_pad_link_tx_0/pad 1.909 ns (at most 1.5)
-  still running at the time of writing: drc, lvs, power, ir, mutants,
-  macros, levels, goals, record
+  OPEN mutants      all: 76.667 % (at least 85), 23 of 30 caught; control passes
+  still running at 22:17 UTC: lvs (Magic extraction since 21:15), then
+  levels, goals and the record
 
 So the port skew that failed in run 15 passes. Electrical now fails at the
 slow corner only, with no capacitance miss: 32 pins on the link_tx board

@@ -151,10 +151,10 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - 2,995,438 final
    * - 16 sign-off of the layout of commit 851b4bc (``16-make-signoff.rst``)
      - as run 15
-     - GDS; sign-off run not ended when recorded (DRC, LVS, power, drop, mutants running)
+     - GDS; sign-off run not ended when recorded (LVS running); DRC passes
      - slack passed in sign-off in every mode and corner
      - 0.0 (sign-off)
      - met in every mode and corner (sign-off)
      - as run 15
-     - 0 router violations
+     - 0 router violations; sign-off DRC passes
      - not recorded

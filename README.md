@@ -13,15 +13,15 @@ one flat level, `lamoni`, with top `lamoni_chip` (91 pads around `u_core`).
 
 **Status: not signed off.** The chip is routed, sealed and filled. On the
 layout of commit 851b4bc (`runs/16-make-signoff.rst`) the sign-off command
-has passed 19 checks so far, among them setup and hold in every mode and
+has passed 24 checks so far, among them setup and hold in every mode and
 corner under the specified shift budgets (slack 57 of 57), clocks, parasitics,
-gate simulation (18 of 18), equivalence, crossings and routing, and the own
-clock check passes (insertion 3.232 ns, skew 0.590 ns). Electrical stays open
+gate simulation (18 of 18), equivalence, crossings, routing, power, IR drop
+and DRC (3 of 3), and the own clock check passes (insertion 3.232 ns, skew 0.590 ns). Electrical stays open
 with 57 slew pins at the slow corner, 32 of them on the link_tx board nets,
 which the sign-off command will not take as board-facing pad pins. Mutants
-stand at 23 of 30 (26 needed). DRC, LVS, power and drop had not ended on this
-layout when it was recorded. DRC (3 of 3) and LVS (22 of 22) last passed with
-the same sign-off configuration on the layout of commit ce4fdcf, and the
+stand at 23 of 30 (26 needed). LVS had not ended on this layout when it was
+recorded. It last passed (22 of 22) with the same sign-off configuration on
+the layout of commit ce4fdcf, and the
 previous whole run (`runs/15-make-signoff.rst`, commit 098aae1) was killed
 for want of memory after 18 checks. `signoff/pending` holds every open item
 with its figure.
@@ -49,15 +49,15 @@ Power figures are estimates (synthesized netlist, typical corner, no wires).
 | core clock skew, routed | at most 0.6 ns | 0.590 ns (0.301 at the tree stage); 0.679 ns in run 15 | same |
 | clock-path slew | SDC max transition 1.5 ns | 0.867 ns | same |
 | die area, fixed at RTL freeze | at most 11,055,625 um2 | 3,325 x 3,325 um; 52.98% utilization at the first floorplan | sign-off goals, `make check-floorplan`, run 15 |
-| size | 300,000 cells (twice the corrected 150,000) | passes (2 of 2); 151,812 cells at synthesis | sign-off size, run 15 |
+| size | 300,000 cells (twice the corrected 150,000) | passes (2 of 2); 151,812 cells at synthesis | sign-off size, runs 15 and 16 |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5 | `make check-signal-layers`, run 15 |
-| static IR drop | 1.6% | not reached in run 15; passed on commit ad1cedb | sign-off ir, run 15 |
+| static IR drop | 1.6% | passes (2 of 2) | sign-off ir, run 16 |
 | BIST and all bench runs on the final netlist | pass | pass (18 of 18) | sign-off gatesim, run 15 |
 | RTL coverage | 90% lines and branches | passes (3 of 3); 96.8% lines, 93.6% branches on commit 3f4c137 | sign-off coverage, run 15 |
-| mutants caught | 85% of all, 70% in control | **23 of 30 (76.7%), missed**; 19 of 20 in control | sign-off mutants on commit ce4fdcf with the current configuration |
+| mutants caught | 85% of all, 70% in control | **23 of 30 (76.7%), missed**; 19 of 20 in control | sign-off mutants, run 16 |
 | slew, capacitance, fanout | Liberty and SDC limits | **57 pins over 1.5 ns at the slow corner, missed** (32 on the link_tx board nets) | sign-off electrical, run 16 |
-| DRC, antennas, sealed and filled GDS | clean | antennas pass; DRC not reached in run 15, passed (3 of 3) with the pad cells as black boxes on the layout of commit ce4fdcf | sign-off drc and antenna, run 15 |
-| LVS | clean | not reached in run 15; passed (22 of 22) with the pad cells as black boxes on the layout of commit ce4fdcf | sign-off lvs, run 15 |
+| DRC, antennas, sealed and filled GDS | clean | DRC passes (3 of 3), antennas pass, seal ring and fill in the top cell | sign-off drc and antenna, run 16 |
+| LVS | clean | not ended in run 16; passed (22 of 22) with the same configuration on the layout of commit ce4fdcf | sign-off lvs |
 
 ## Using the repository
 
