@@ -12,4 +12,5 @@ Lamoni-PRS is a 32-port wormhole packet routing switch in IHP SG13G2, with a
    units
    models
    integration
+   pinout
    design_review
