@@ -38,10 +38,9 @@ lower-left corner. A port takes two neighbouring pads, ``link_rx[k]`` and
      - 23
 
 The signal pads keep the order given. The supply pads of an edge are spread
-between its ports, and the exact slot of every pad is in the pinout that the
-pad ring script writes with the layout (``pinout.txt`` among the floorplan
-reports). The core clock pad sits at the
-lower-left corner for the carrier board's oscillator, with the test pads on
+between its ports, and the exact slot and position of every pad are given
+in Pinout, which is written from the final layout. The core clock pad sits at
+the lower-left corner for the carrier board's oscillator, with the test pads on
 the south edge and the SPI pads on the west edge beside it.
 
 The pads are cells of the kit's I/O library: input pads for the inputs,
