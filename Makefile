@@ -207,6 +207,7 @@ endif
 
 # OWN CHECKS
 include scripts/checks.mk
+include scripts/pinout.mk
 
 # LATER STAGES
 include flow/backend.mk
