@@ -1,11 +1,12 @@
 Integration notes
 =================
 
-Lamoni-PRS is delivered as one flat die in IHP SG13G2, about 2,795 um square,
-with 91 pads in a single ring. It routes packets between 32 serial links and
-is set up by a host over SPI. These notes give what the board and the chip
-team need to place, supply, clock and bring up the die. Pin functions, board
-timing and the register map are in Ports and registers.
+Lamoni-PRS is delivered as one flat die in IHP SG13G2, 3,325 um square
+(11.06 mm2) with its seal ring, and 91 pads in a single ring. It routes
+packets between 32 serial links and is set up by a host over SPI. These notes
+give what the board and the chip team need to place, supply, clock, reset,
+test and bring up the die, and the views that the Makefile hands over. Pin
+functions, board timing and the register map are in Ports and registers.
 
 Pinout
 ------
@@ -37,44 +38,83 @@ lower-left corner. A port takes two neighbouring pads, ``link_rx[k]`` and
        ``spi_cs_n``, ``spi_sck`` at the corner
      - 23
 
-The signal pads keep the order given. The supply pads of an edge are spread
-between its ports, and the exact slot and position of every pad are given
-in Pinout, which is written from the final layout. The core clock pad sits at
-the lower-left corner for the carrier board's oscillator, with the test pads on
-the south edge and the SPI pads on the west edge beside it.
+The supply pads of an edge are spread between its ports. The slot, bond pad
+position and pad cell of every pad are listed in Pinout (``doc/pinout.rst``).
+The core clock pad sits at the lower-left corner for the carrier board's
+oscillator, with the test pads on the south edge and the SPI pads on the west
+edge beside it. Every bond pad is a 70 um square on TopMetal2.
 
 The pads are cells of the kit's I/O library: input pads for the inputs,
 output pads for ``link_tx`` and ``spi_miso``, supply pads for the four
 supplies, with corner and filler cells to close the ring. Every output has
-the kit's 30 mA driver, placed in the RTL. Its Liberty load limit at the slow
-corner (2.6 pF) lies below the board loads below, so those pins are held to
-the SDC's loads instead.
+the kit's 30 mA driver, placed in the RTL.
+
+Board loads
+-----------
+
+The chip is timed with these loads and edges in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 40
+
+   * - pins
+     - board side
+     - note
+   * - ``link_tx[31:0]``
+     - 10 pF
+     - above the output pad's Liberty limit of 2.6 pF at the slow corner,
+       so these pins are held to the SDC's load instead
+   * - ``spi_miso``
+     - 5 pF
+     -
+   * - every input
+     - 0.5 ns transition
+     - clocks included
+
+The input and output delays that the board must meet are given with the
+clocks in Ports and registers. At the slow corner a ``link_tx`` pad's edge
+into 10 pF takes 1.909 ns, over the 1.5 ns transition limit of the SDC. This
+is one of the open items below. Heavier loads or longer traces than these are
+outside the sign-off.
 
 Supplies
 --------
 
+FIGURE marks a current that is still to be measured on the final layout, at
+the typical corner under full load. Full load is all 32 inputs streaming
+64-byte packets in a permutation with random routing on. The only power
+figure so far is an estimate of standard-cell power at full load, 147.2 mW
+(run 15). It rests on the synthesized netlist without wires, so it gives no
+pad current.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 18 50
+   :widths: 14 8 10 30 36
 
    * - supply
      - pads
      - nominal
+     - current at full load
      - use
    * - VDD, VSS
      - 5 + 5
      - 1.2 V
+     - FIGURE mA in all, FIGURE mA at the most loaded pad
      - core logic and SRAMs, timed from 1.08 V (slow corner) to 1.32 V
        (fast corner)
    * - IOVDD, IOVSS
      - 4 + 4
      - 3.3 V
+     - FIGURE mA in all
      - pad drivers and receivers
 
-The core supply pads feed TopMetal1 and TopMetal2 straps across the whole core.
-We hold static IR drop to 1.6% per rail at full-load power, which is the 2%
-limit at 1.25 times that power. The board must deliver the core supply to all
-ten core pads, because the drop is computed with every pad connected.
+The core supply pads feed TopMetal1 and TopMetal2 straps across the whole
+core. We hold static IR drop to 1.6% per rail at full-load power, which is
+the 2% limit at 1.25 times that power. The sign-off's IR-drop run on the
+layout of commit 851b4bc found 0.74% on VDD and 0.59% on VSS. The board must
+deliver the core supply to all ten core pads, because the drop is computed
+with every pad connected.
 
 Clocks
 ------
@@ -99,18 +139,42 @@ Clocks
      - the host's SPI controller, mode 0, running only during frames
 
 The three clocks need no phase relation. ``clk_core`` and ``clk_link`` must
-run from before the chip reset is released.
+run from before the chip reset is released. The core clock's insertion from
+the pad is held to 3.5 ns. The link and SPI clocks pass through clock
+multiplexers, which take ``clk_core`` in their place in scan shift.
 
-Board loads
------------
+Resets
+------
 
-The chip is timed with 10 pF on every ``link_tx`` pad and 5 pF on
-``spi_miso``. The input and output delays that the board must meet are given
-with the clocks in Ports and registers. Heavier loads or longer traces than
-these are outside the sign-off.
+The chip has three resets. The chip reset is asserted asynchronously and
+released through a two-flop synchronizer in the core domain and one in the
+link domain, which each port's own link-side synchronizer follows. In test
+mode the synchronizers are bypassed, and ``rst_n`` reaches every register's
+reset directly. The effects of each reset are specified in Ports and
+registers.
 
-Reset and bring-up
-------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 44
+
+   * - reset
+     - minimum length
+     - note
+   * - chip reset, ``rst_n`` low
+     - 100 ns, with ``clk_core`` and ``clk_link`` running
+     - 4 ``clk_link`` and 12 ``clk_core`` cycles, twice what the release
+       synchronizers need. The first SPI frame may start 200 ns after
+       ``rst_n`` rises, with ``spi_cs_n`` high in between.
+   * - port reset, bit k of ``LINK_ENABLE`` cleared
+     - none
+     - the hardware holds the port in reset until its flush and its link
+       side's reset are done, and for at least 8 core cycles
+   * - SPI reset, ``spi_cs_n`` high
+     - 200 ns between frames
+     - covers the core's two-flop view of ``spi_cs_n``
+
+Bring-up
+--------
 
 #. Apply power with ``test_mode`` and ``scan_en`` low and ``spi_cs_n`` high.
    Start ``clk_core`` and ``clk_link``.
@@ -119,7 +183,7 @@ Reset and bring-up
    high until its port is enabled.
 #. Wait 200 ns with ``spi_cs_n`` high, then read ``ID`` (0x4C505253) to check
    the SPI path.
-#. If the memories are to be tested, run BIST now (see below).
+#. If the memories are to be tested, run BIST now (see Test modes).
 #. Write ``CONFIG`` (header length), ``TERMINAL``, ``RANDOM`` and
    ``RANDOM_RANGE``.
 #. Write all 64 entries of both tables, with the limits in ascending order.
@@ -142,57 +206,182 @@ Later changes follow the same order.
 * BIST needs every link enable clear, and leaves the tables cleared, so
   software writes the tables again before it sets the enables.
 
-BIST
-----
-
-BIST is started by writing 1 to bit 0 of ``BIST`` while every link enable is
-clear. It runs March C- over the eight buffer SRAMs and then the two table
-SRAMs, for about 5,800 core cycles (48 us at 120 MHz). Software polls
-``BIST`` until ``done`` is set and then reads ``pass`` and the ten fail bits
-(0 to 7 for the buffer groups, 8 and 9 for the tables). A start while a link
-enable is set is refused and shows as ``refused``. The run is also simulated
-on the final netlist before hand-off.
+Test modes
+----------
 
 Scan
-----
+~~~~
 
 The chip has 32 scan chains, chain k from ``link_rx[k]`` to ``link_tx[k]``,
-so the link pads carry scan data and no extra pins are needed.
+so the link pads carry scan data and no extra pins are needed. The tester
+sets up shift as follows.
 
-* Set ``test_mode`` and ``scan_en`` to 1 and hold ``rst_n`` high.
-* Drive ``clk_core`` at 20 MHz (50 ns). The clock muxes send it to every
-  register, and ``clk_link`` and ``spi_sck`` are not used.
-* Shift data in on ``link_rx[k]`` and out on ``link_tx[k]`` on the rising
-  edge of ``clk_core``.
+* ``test_mode`` and ``scan_en`` at 1, ``rst_n`` held high, since in test mode
+  it reaches every register's reset directly and would clear the chains.
+* ``clk_link`` and ``spi_sck`` held low. The clock multiplexers send
+  ``clk_core`` to every register in their place.
+* ``clk_core`` at 20 MHz (50 ns). Data shifts on its rising edge.
 
-The chains are stitched by location after synthesis, and their lengths come
-with the stitched netlist.
+Shift is timed with these budgets from the rising edge of ``clk_core`` at
+its pad, with the board loads above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60
+
+   * - pins
+     - tester timing
+   * - ``link_rx[31:0]``
+     - valid from 12 ns after a rising edge to 2 ns after the next
+   * - ``link_tx[31:0]``
+     - valid 13 ns before the next rising edge, and unchanged until the
+       edge itself
+   * - ``spi_cs_n``, ``spi_mosi``
+     - arrive up to 40 ns after a rising edge
+   * - ``spi_miso``
+     - valid 40 ns before the next falling edge
+
+The chains hold 22,959 scan flops and 96 lockup latches. A lockup latch
+passes its bit on within the same cycle, so the length of a chain counts its
+flops only. We traced the chains in the final netlist (``6_final.v`` of the
+layout of commit 851b4bc) through the hold buffers and inverters on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70
+
+   * - length
+     - chains
+   * - 717 flops
+     - 0, 2, 4, 6, 8, 10, 12, 14, 16, 17, 19, 21, 23, 25, 27, 29, 31
+   * - 718 flops
+     - 1, 3, 5, 7, 9, 11, 13, 15, 18, 20, 22, 24, 26, 28, 30
+
+Every chain inverts. The bit shifted in on ``link_rx[k]`` comes out of
+``link_tx[k]`` complemented, because the flop that drives a link output holds
+the inverse of the line. A full load or unload takes 718 shift cycles
+(35.9 us at 20 MHz).
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs in the functional clocks, started and read over SPI while every
+link enable is clear. The start, the run time and the result bits are
+specified in the BIST section of Ports and registers. The run is also
+simulated on the final netlist before hand-off.
 
 Hand-off views
 --------------
 
-The Makefile builds the views that the chip team takes over. Each is produced
-by a ``make`` target, whose name is set by the flow.
+``make views`` writes the views into ``views/`` of the back end's folder,
+after the GDS stage, which it runs first where needed. ``make views-write``
+does the same work on a back end that is already built, without its stamps,
+for example ``make views-write BACK=FOLDER``. The LEF, netlists, SPEF and
+Liberty are written from the final database ``6_final.odb`` of the routed,
+filled layout. No view is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 60
+   :widths: 12 22 14 52
 
    * - view
-     - content
+     - file
+     - make target
+     - made from
    * - GDS
-     - the full die with seal ring and metal fill
+     - ``lamoni.gds``
+     - ``make gds``, copied by ``make views``
+     - the flow's merged GDS, sealed by the kit's seal ring script, with the
+       kit's TopMetal fill and our own Activ, GatPoly and Metal1 to Metal5
+       fill (``flow/seal_fill.py``)
    * - LEF
-     - the abstract of the die with its pads and blockages
+     - ``lamoni.lef``
+     - ``make views``
+     - the router's abstract writer with every layer in use blocked over the
+       die (``flow/views_layout.tcl``)
    * - Liberty
-     - timing model of the die at the slow, typical and fast corners
+     - ``lamoni_slow.lib``, ``lamoni_typical.lib``, ``lamoni_fast.lib``
+     - ``make views``
+     - the router's timing model writer, one router session per corner, with
+       that corner's cell, pad and SRAM Liberty, that corner's SPEF and the
+       ``func`` SDC, clocks propagated (``flow/views_timing.tcl``)
    * - netlist
-     - the final Verilog netlist with scan chains stitched
+     - ``lamoni.v``
+     - ``make views``
+     - the final netlist without the cells that hold no logic (fill cells,
+       antenna diodes, bond pads, pad fillers, corners and supply pads)
+   * - netlist with supply pins
+     - ``lamoni_power.v``
+     - ``make views``
+     - the final netlist with supply pins on every cell but the core fill
+       cells, for LVS and power analysis
    * - SPEF
-     - extracted parasitics of the final layout at each corner
+     - ``lamoni_slow.spef``, ``lamoni_typical.spef``, ``lamoni_fast.spef``
+     - ``make views``
+     - one extraction with the flow's rules and via resistances
+       (``flow/extract_corners.tcl``, ``flow/views_extract.tcl``).
+       Typical is the nominal extraction. Slow and fast scale every
+       capacitance by 1.12 and 0.88 (``flow/spef_scale.py``), as the flow's
+       corner timing does.
    * - SDC
-     - constraints for each mode (``func``, ``shift``, ``bist``)
+     - ``lamoni_func.sdc``, ``lamoni_shift.sdc``, ``lamoni_bist.sdc``
+     - ``make views``
+     - copies of ``flow/constraints``, by which the layout was built and
+       signed off
+   * - manifest
+     - ``manifest.txt``
+     - ``make views``
+     - the size in bytes and the SHA-256 of every file above
 
-The pinout, the idle, eight-busy and full-load power figures and the BIST
-simulation of the final netlist are delivered with these views. These notes
-give no measured result.
+The logs of the router sessions stay in ``views/logs`` and are not in the
+manifest. Notes on using the views follow.
+
+* The LEF's signal pins are the 73 signal bond pads. Its supply pins are the
+  core grid's TopMetal2 straps, which are the layout's supply ports. The board
+  bonds to the supply pads listed in Pinout.
+* The Liberty models carry the ``func`` SDC's 5% on-chip variation derate.
+  The router leaves out exceptions that name ``-to`` or ``-through``, here the
+  one-period bounds between the asynchronous clocks, so a model may be
+  tighter than the chip on those paths.
+* The names agree across the views. The GDS top cell, the LEF macro and the
+  Liberty cell are ``lamoni_chip``, and the libraries are
+  ``lamoni_chip_slow``, ``lamoni_chip_typical`` and ``lamoni_chip_fast``.
+
+On the layout of commit 851b4bc ``make views-write`` took 4 minutes 16
+seconds with these steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 40
+
+   * - step
+     - time
+     - output
+   * - GDS copy
+     - 0 s
+     - 413 MB
+   * - LEF and netlists
+     - 1 s
+     - 39 kB, 26 MB and 32 MB
+   * - extraction and corner SPEFs
+     - 136 s
+     - 501 MB each
+   * - slow, typical and fast timing models
+     - 47, 34 and 33 s
+     - about 190 kB each
+   * - SDC copies and manifest
+     - about 5 s
+     - 4 kB each
+
+The slack that each timing model session reports, in ``func`` with the
+derate, is 0.125 ns setup and 0.285 ns hold at the slow corner, 2.738 ns and
+0.169 ns at the typical corner, and 3.294 ns and 0.094 ns at the fast corner.
+
+Open items
+----------
+
+The chip is not signed off. Every open item stands in ``signoff/pending``
+with its figure and its run record, and the README's table gives the state of
+each target. For integration the items that reach the board are the link
+outputs' transition into 10 pF at the slow corner (see Board loads) and the
+supply currents still marked FIGURE above.
