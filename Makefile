@@ -211,6 +211,7 @@ include scripts/pinout.mk
 
 # LATER STAGES
 include flow/backend.mk
+include flow/views.mk
 
 .PHONY: help synth synth-units floorplan place timing check-floorplan check-floorplan-fails check-flow-fails eqcheck \
         power-sources early bench mutants picture ci model route gds signoff views

@@ -237,9 +237,4 @@ layout-picture: $(GDS_STAMP)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd routed=$(FINAL)/$(DESIGN).def -rd lefs="$(LEFS)" \
 	  -rd size=600 -rd out=runs/layout.png
 
-# HAND-OFF VIEWS
-views: $(GDS_STAMP)
-	@echo "views: GDS $(FINAL)/$(DESIGN).gds, DEF $(FINAL)/$(DESIGN).def, netlist $(BACK_RESULTS)/6_final.v, SDC $(BACK_RESULTS)/6_final.sdc"
-	@echo "views: LEF, Liberty and SPEF are not written yet"; exit 1
-
-.PHONY: cts route gds signoff signoff-run layout-picture views check-signal-layers check-signal-layers-fails clock-check clock-check-fails timing-corners
+.PHONY: cts route gds signoff signoff-run layout-picture check-signal-layers check-signal-layers-fails clock-check clock-check-fails timing-corners
