@@ -993,6 +993,71 @@ module lamoni_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // BIST AGAINST FAULTY SRAMS
+  // The probes of tests/bist_fault/sram_fault.sv, bound into every SRAM macro, force one read
+  // data pin of each macro that this run names. The sign-off bench leaves them out, because they
+  // reach inside the design, so the run is made by make bist-fault alone.
+  int   fault_group = -1;                        // buffer SRAM with a stuck bit, -1 for none
+  int   fault_engine = -1;                       // table SRAM with a stuck bit, -1 for none
+  bit   fault_buffer_value;
+  bit   fault_table_value;
+  int   fault_hits;                              // probes that took the fault
+  int   fault_enable_cycles;                     // core cycles of BIST enable at the faulty buffer SRAM
+  event fault_change;
+
+  task automatic plant_faults(int group, int engine, string where);
+    fault_group = group;
+    fault_engine = engine;
+    fault_hits = 0;
+    -> fault_change;
+    #(1.0);
+    if (fault_hits != (group >= 0) + (engine >= 0))
+      fail($sformatf("%s: %0d fault probes took the fault at group %0d, engine %0d", where, fault_hits, group, engine));
+  endtask
+
+  task automatic test_bist_fault();
+    bit [31:0] v;
+    bit [9:0]  want;
+    real       t_end;
+    int        group;
+    int        engine;
+
+    // one stuck read data bit in a buffer SRAM and one in a table SRAM, at opposite values
+    group = rng.range(0, 7);
+    engine = rng.range(0, 1);
+    fault_buffer_value = rng.next() & 1;
+    fault_table_value = !fault_buffer_value;
+    plant_faults(group, engine, "bist_fault");
+    want = 10'(1 << fault_group) | 10'(1 << (8 + fault_engine));
+    note($sformatf("bist_fault: buffer SRAM %0d read bit 17 stuck at %0d, table SRAM %0d read bit 40 stuck at %0d",
+                   fault_group, fault_buffer_value, fault_engine, fault_table_value));
+
+    // the run flags those two SRAMs and no other
+    fault_enable_cycles = 0;
+    spi.write(A_BIST, 1);
+    spi.read(A_BIST, v);
+    if (!v[0] || v[3]) fail($sformatf("bist_fault: start not accepted (BIST %08x)", v));
+    #(38000.0);
+    t_end = $realtime + 200000.0;
+    do begin
+      spi.read(A_BIST, v);
+      if (v[0]) #(1000.0);
+    end while (v[0] && $realtime < t_end);
+    if (v[0]) fail("bist_fault: BIST still busy after 200 us");
+    if (!v[1]) fail($sformatf("bist_fault: done not set (BIST %08x)", v));
+    if (v[2]) fail($sformatf("bist_fault: pass set with two faulty SRAMs (BIST %08x)", v));
+    if (v[3]) fail($sformatf("bist_fault: refused set after an accepted start (BIST %08x)", v));
+    if (v[13:4] != want) fail($sformatf("bist_fault: fail bits %03x, expected %03x", v[13:4], want));
+    note($sformatf("bist_fault: BIST %08x, BIST enable high for %0d core cycles", v, fault_enable_cycles));
+    if (fault_enable_cycles < 5000 || fault_enable_cycles > 6000)
+      fail($sformatf("bist_fault: BIST enable high for %0d core cycles, the run ends within 6000", fault_enable_cycles));
+
+    // faults removed: the next run passes and clears the fail bits
+    plant_faults(-1, -1, "bist_fault release");
+    bist_run("bist_fault after release");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // RESETS
 
   // random packets from the given inputs to the outputs in outs
@@ -1745,6 +1810,7 @@ module lamoni_tb;
       "idle":     test_idle();
       "busy8":    test_busy8();
       "bist":     test_bist();
+      "bist_fault": test_bist_fault();
       "resets":   test_resets();
       "errors": begin
         test_errors();
