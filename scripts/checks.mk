@@ -163,3 +163,44 @@ checks-fail: gate-share-fails power-estimate-fails sram-idle-fails xcheck-fails 
 .PHONY: gate-share gate-share-fails power-estimate power-estimate-fails sram-idle sram-idle-fails \
         xcheck xcheck-fails scan-shift scan-shift-fails checks checks-fail
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(CHECKS)/window_$(run).log $(CHECKS)/net_$(run).saif $(CHECKS)/power_$(run).txt)
+
+# BIST AGAINST FAULTY SRAMS
+# The bench's bist_fault run plants stuck read data bits through the probes of tests/bist_fault,
+# which reach inside the design and so stay out of the sign-off bench. It runs here on the RTL
+# and on the routed netlist of BACK, each with the kit's models, beside the bist run there.
+BIST_FAULT     := $(CHECKS)/bist_fault
+BIST_FAULT_RUN := +test=bist_fault +seed=12 +period_ns=8.333
+BIST_RUN       := +test=bist +seed=5 +period_ns=8.333
+BENCH_SOURCES  := tb/ref_model.sv tb/link_agent.sv tb/spi_agent.sv tb/lamoni_tb.sv
+FAULT_PROBES   := tests/bist_fault/sram_fault.sv
+
+bist_sim = $(CHECK_SIM) lamoni_tb 1 $(BIST_FAULT)/$(1)_files.f $(BIST_FAULT)/$(1)_$(2).log $(3) \
+             || { tail -20 $(BIST_FAULT)/$(1)_$(2).log; exit 1; }
+
+$(BIST_FAULT)/models.f: scripts/checks.mk
+	mkdir -p $(BIST_FAULT)
+	{ echo "$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+	  echo "-v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
+	  echo "-v $(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v"; \
+	  for model in $(SRAM_MODELS); do echo "-v $$model"; done; } > $@
+
+bist-fault: $(BIST_FAULT)/models.f
+	cp $(BACK_RESULTS)/6_final.v $(BIST_FAULT)/final.v
+	{ cat $<; for file in $(RTL_FILES) $(BENCH_SOURCES) $(FAULT_PROBES); do echo $$file; done; } > $(BIST_FAULT)/rtl_files.f
+	{ cat $<; for file in $(BIST_FAULT)/final.v $(BENCH_SOURCES) $(FAULT_PROBES); do echo $$file; done; } > $(BIST_FAULT)/final_files.f
+	$(call bist_sim,rtl,bist_fault,$(BIST_FAULT_RUN))
+	$(call bist_sim,final,bist_fault,$(BIST_FAULT_RUN))
+	$(call bist_sim,final,bist,$(BIST_RUN))
+	@for log in rtl_bist_fault final_bist_fault final_bist; do \
+	  grep -q '^BENCH PASS' $(BIST_FAULT)/$$log.log || { echo "FAIL bist-fault: run $$log"; grep 'FAIL' $(BIST_FAULT)/$$log.log | head; exit 1; }; \
+	  echo "$$log: BENCH PASS"; sed -n '/bist_fault: [Bb]/p' $(BIST_FAULT)/$$log.log; done
+
+# Without the probes no fault is planted, BIST passes, and the run must fail.
+bist-fault-fails: $(BIST_FAULT)/models.f
+	{ cat $<; for file in $(RTL_FILES) $(BENCH_SOURCES); do echo $$file; done; } > $(BIST_FAULT)/unplanted_files.f
+	$(call bist_sim,unplanted,bist_fault,$(BIST_FAULT_RUN))
+	! grep -q '^BENCH PASS' $(BIST_FAULT)/unplanted_bist_fault.log
+	@grep -m 3 'BENCH FAIL' $(BIST_FAULT)/unplanted_bist_fault.log
+	@echo "bist-fault failed with no fault planted, as it must"
+
+.PHONY: bist-fault bist-fault-fails
