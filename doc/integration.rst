@@ -209,6 +209,141 @@ Later changes follow the same order.
 Test modes
 ----------
 
+Memory BIST
+~~~~~~~~~~~
+
+BIST is started by writing 1 to bit 0 of ``BIST`` while every link enable is
+clear. It runs March C- over the eight buffer SRAMs and then the two table
+SRAMs, for 5,777 core cycles (48.1 us at 120 MHz). Software polls
+``BIST`` until ``done`` is set and then reads ``pass`` and the ten fail bits
+(0 to 7 for the buffer groups, 8 and 9 for the tables). A start while a link
+enable is set is refused and shows as ``refused``. The run is also simulated
+on the final netlist before hand-off.
+
+.. list-table:: ``BIST`` register (0x009)
+   :header-rows: 1
+   :widths: 12 16 60
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``busy``
+     - a run is in progress. Writing 1 here starts a run.
+   * - 1
+     - ``done``
+     - the last accepted run has ended
+   * - 2
+     - ``pass``
+     - ``done`` is set and no fail bit is set
+   * - 3
+     - ``refused``
+     - the last start came while a link enable was set
+   * - 4 to 11
+     - fail 0 to 7
+     - buffer SRAM of group 0 to 7 read a wrong word
+   * - 12, 13
+     - fail 8, 9
+     - table SRAM of engine 0 or 1 read a wrong word
+
+Every SRAM is tested through its own BIST pins, which the macro selects
+inside while BIST enable is high. Each wrapper compares every read of the run
+against the expected word, after the read data flop at the pins that the
+functional path also uses, and keeps a sticky fail flag. The flags are
+cleared at the start and taken into ``BIST`` once the last compare has
+reached them.
+
+.. list-table:: SRAMs under test
+   :header-rows: 1
+   :widths: 10 34 20 22
+
+   * - fail bit
+     - instance
+     - macro
+     - words, access
+   * - 0 to 7
+     - ``u_core.g_group[g].u_buf_group.u_sram.u_macro``, buffer of ports
+       4g to 4g+3
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 512 x 32, written through port A and read through port B
+   * - 8, 9
+     - ``u_core.g_engine[e].u_lookup.u_table.u_macro``, table of lookup
+       engine e
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 64 x 64, single port
+
+The sequence is March C- with solid data words, so every bit of a word is
+written with the same value under a full bit mask. A read and the write after
+it at the same address take one cycle each.
+
+.. list-table:: March C- elements and their length in core cycles
+   :header-rows: 1
+   :widths: 10 12 14 18 18
+
+   * - element
+     - address order
+     - operations
+     - buffer SRAMs (512 words)
+     - table SRAMs (64 words)
+   * - 0
+     - up
+     - w0
+     - 512
+     - 64
+   * - 1
+     - up
+     - r0, w1
+     - 1,024
+     - 128
+   * - 2
+     - up
+     - r1, w0
+     - 1,024
+     - 128
+   * - 3
+     - down
+     - r0, w1
+     - 1,024
+     - 128
+   * - 4
+     - down
+     - r1, w0
+     - 1,024
+     - 128
+   * - 5
+     - up
+     - r0
+     - 512
+     - 64
+   * - total
+     -
+     -
+     - 5,120
+     - 640
+
+The eight buffer SRAMs run the six elements together, and the two table
+SRAMs follow. With one clear cycle at the start and 16 cycles at the end for
+the last compares, BIST enable is high at the SRAM pins for 5,777 core cycles.
+The bench counts exactly that at the pins of a buffer SRAM, on the RTL and on
+the routed netlist.
+
+The run finds stuck bits, transition faults, address decoder faults and
+coupling between words in every SRAM, and faults on the read data path up to
+the compare. It does not cover:
+
+* the functional address, data, enable and bit mask pins of the macros and
+  their wiring, since BIST uses the separate BIST pins
+* coupling between bits of one word, which solid data words cannot show
+* data retention, because the sequence has no pause
+* a write on port A and a read on port B in the same cycle
+
+The bench's ``bist_fault`` run, made by ``make bist-fault``, forces one read
+data pin of one buffer SRAM and of one table SRAM, chosen by the seed. It
+expects exactly their two fail bits and ``pass`` clear, then a passing run
+once the faults are released. It runs on the RTL and on the routed netlist
+with the kit's cell and SRAM models. The sign-off bench leaves it out,
+because its probes reach inside the design.
+
 Scan
 ~~~~
 
@@ -261,14 +396,6 @@ Every chain inverts. The bit shifted in on ``link_rx[k]`` comes out of
 ``link_tx[k]`` complemented, because the flop that drives a link output holds
 the inverse of the line. A full load or unload takes 718 shift cycles
 (35.9 us at 20 MHz).
-
-Memory BIST
-~~~~~~~~~~~
-
-BIST runs in the functional clocks, started and read over SPI while every
-link enable is clear. The start, the run time and the result bits are
-specified in the BIST section of Ports and registers. The run is also
-simulated on the final netlist before hand-off.
 
 Hand-off views
 --------------
