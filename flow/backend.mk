@@ -47,8 +47,13 @@ ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SETUP_SLACK_MARGIN=0.
 # Routed ECO: hold repair on the extracted layout in shift, then setup and
 # hold in func, each with the nets it touched routed again and the wires
 # extracted after that route (flow/eco.tcl). Most shift hold buffers are in
-# before routing, so the shift round touches few nets. A second round runs
-# only where the first left a miss. Straight runs through crowded wire
+# before routing, so the shift round touches few nets. A further round runs
+# only where the one before left a miss, timing or a slew or capacitance
+# miss inside the chip: each reroute lengthens a few nets round crowded
+# places, and on the layout of 851b4bc the func misses went 231, 53, 20, 8,
+# 2 over five rounds of 8,257, 121, 64, 20 and 18 nets. Design repair works
+# on the router's estimates, which read some nets up to 10% lighter than
+# extraction, so it keeps that margin. Straight runs through crowded wire
 # points are joined after each route (flow/join_wires.tcl).
 # Setup repair there prices 1% of period at 30% of area (the tool's advice
 # for a core with room), not at the default 1.2%. Its hold margin lies below
@@ -56,7 +61,7 @@ ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SETUP_SLACK_MARGIN=0.
 # 0.1 ns the shift round padded again thousands of ends that had come out of
 # extraction a few picoseconds short of it, and their rerouting cost func
 # setup 1.5 ns.
-ECO_SETTINGS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_AREA_PER_PERIOD=30 ECO_ROUNDS=2
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_AREA_PER_PERIOD=30 ECO_ROUNDS=5 ECO_SLEW_MARGIN=10
 
 BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(CURDIR)/$(BACK_WORK) LAMONI_NETLIST=$(CURDIR)/$(BACK_RESULTS)/1_2_yosys.v \
@@ -162,6 +167,27 @@ clock-check-fails: $(CTS_STAMP)
 	grep -q '^clock_check: FAIL' $(BACK_REPORTS)/clock_check_fails.txt
 	@echo "clock-check failed on the placed design without a tree, as it must"
 
+# BOARD NODES
+# The sign-off command takes an output pad's own pad pin as board-facing,
+# but not the port and bond pad on the same node. Each such node's load must
+# lie within the pad's transition tables, its slews within their values, and
+# port and bond pad must read one slew, at the slow corner on extracted wires.
+IO_SLOW_LIB := $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+BOARD_NETS = LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_BOND_LIB=signoff/views/bondpad_70x70.lib PLATFORM_DIR=$(PLATFORM_DIR) \
+             LAMONI_ODB=$(BACK_RESULTS)/6_final.odb LAMONI_SPEF_DIR=$(BACK_REPORTS)/spef_board $(PNR_RUN) scripts/board_nets.tcl
+board-nets: $(GDS_STAMP)
+	LAMONI_MODE_SDC=flow/constraints/func.sdc $(BOARD_NETS) > $(BACK_REPORTS)/board_nets.log 2>&1 || { tail -5 $(BACK_REPORTS)/board_nets.log; exit 1; }
+	python3 scripts/board_nets.py $(BACK_REPORTS)/board_nets.log $(IO_SLOW_LIB) | tee $(BACK_REPORTS)/board_nets.txt | tail -1
+
+# The link outputs loaded with 40 pF, beyond the pad's tables, must fail.
+board-nets-fails: $(GDS_STAMP)
+	sed 's/^set_load 10.0 \[get_ports link_tx\*\]/set_load 40.0 [get_ports link_tx*]/' flow/constraints/func.sdc > $(BACK_REPORTS)/board_nets_fails.sdc
+	! cmp -s flow/constraints/func.sdc $(BACK_REPORTS)/board_nets_fails.sdc
+	LAMONI_MODE_SDC=$(BACK_REPORTS)/board_nets_fails.sdc $(BOARD_NETS) > $(BACK_REPORTS)/board_nets_fails.log 2>&1
+	! python3 scripts/board_nets.py $(BACK_REPORTS)/board_nets_fails.log $(IO_SLOW_LIB) > $(BACK_REPORTS)/board_nets_fails.txt
+	grep -m 1 '^FAIL board-nets: link_tx' $(BACK_REPORTS)/board_nets_fails.txt
+	@echo "board-nets failed on link outputs loaded beyond the pad's tables, as it must"
+
 # SIGNAL LAYERS
 # No signal wire above the top routing layer; port pins above it only on the
 # bond pads. The sign-off's routing check counts those port pins as routing.
@@ -203,23 +229,28 @@ timing-corners:
 # Time-outs are tripled for the size of the chip, and the kit's extra rules
 # are left out as at a release, which the run prints. SIGNOFF_RECORD=--record
 # writes the run's figures to runs/signoff.csv.
-# The project's own checks follow, each run even when another fails: clock
-# insertion, skew and clock slew on the routed layout, every mode's SDC on the
-# placed design, signal layers of the final DEF, utilization at the first
-# floorplan, gate share, power ratios, SRAM enables while idle, unknown
-# outputs after reset and the scan shift. Their results are gathered in
-# $(BACK_REPORTS)/own_checks.txt.
+# The project's own checks run beside it, each even when another fails:
+# clock insertion, skew and clock slew on the routed layout, the board nodes
+# of the output pads, every mode's SDC on the placed design, signal layers of
+# the final DEF, utilization at the first floorplan, the pinout against the
+# edge table, gate share, power ratios and SRAM enables while idle on the
+# routed netlist, unknown outputs after reset, the scan shift on the placed
+# and the routed netlist and the BIST run with planted faults. Their results
+# are gathered in $(BACK_REPORTS)/own_checks.txt.
 SIGNOFF_COPY   := $(BACK)/$(DESIGN).toml
 SIGNOFF_RECORD ?=
-OWN_CHECKS     := clock-check check-sdc check-signal-layers check-floorplan gate-share power-estimate sram-idle xcheck scan-shift
+OWN_CHECKS     := clock-check board-nets check-sdc check-signal-layers check-floorplan pinout gate-share power-estimate \
+                  sram-idle xcheck scan-shift scan-shift-final bist-fault
 signoff: $(GDS_STAMP)
+	mkdir -p $(BACK_REPORTS)
+	( for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(BACK_REPORTS)/own_$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; fi; \
+	  done > $(BACK_REPORTS)/own_checks.txt ) & own=$$!; \
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(BACK_REPORTS)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; status=1; fi; \
-	  echo "$$result $$check"; \
-	done | tee $(BACK_REPORTS)/own_checks.txt; \
-	grep -q '^FAIL' $(BACK_REPORTS)/own_checks.txt && status=1; \
+	wait $$own || status=1; \
+	cat $(BACK_REPORTS)/own_checks.txt; \
+	[ $$(grep -c '^PASS' $(BACK_REPORTS)/own_checks.txt) -eq $(words $(OWN_CHECKS)) ] || status=1; \
 	exit $$status
 
 signoff-run: $(GDS_STAMP)
@@ -237,4 +268,4 @@ layout-picture: $(GDS_STAMP)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd routed=$(FINAL)/$(DESIGN).def -rd lefs="$(LEFS)" \
 	  -rd size=600 -rd out=runs/layout.png
 
-.PHONY: cts route gds signoff signoff-run layout-picture check-signal-layers check-signal-layers-fails clock-check clock-check-fails timing-corners
+.PHONY: cts route gds signoff signoff-run layout-picture board-nets board-nets-fails check-signal-layers check-signal-layers-fails clock-check clock-check-fails timing-corners

@@ -22,8 +22,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
+# The func SDC holds scan_en low, which hides the scan enable tree from the
+# slew and capacitance checks, although that tree switches in shift.
 if {$::env(MODE_SETUP)} {
+  unset_case_analysis [get_ports scan_en]
   repair_design
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $::env(MODE_SETUP_MARGIN) -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(MODE_HOLD_MARGIN)
