@@ -37,27 +37,70 @@ def pad_nets(instances):
     return core_net
 
 
-def back_through_buffers(net, driver, instances):
-    """Follows buffers and inverters back from a net; returns the net reached and the inversions."""
+def read_followers(libraries):
+    """Cells with one input and one output whose function is that input or its complement.
+
+    Buffers, inverters and delay cells, as the Liberty files describe them: the
+    repair steps after placement put them into scan and clock paths.
+    """
+    followers = {}
+    for path in libraries:
+        text = open(path).read()
+        for match in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)(?=\n\s*cell\s*\(|\Z)', text, re.S):
+            name, body = match.group(1), match.group(2)
+            if re.search(r'\bpad_cell\s*:\s*"?true', body):
+                continue
+            inputs, outputs = [], []
+            for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{([^{}]*)', body):
+                direction = re.search(r'\bdirection\s*:\s*"?(\w+)"?', pin.group(2))
+                function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin.group(2))
+                if not direction:
+                    continue
+                if direction.group(1) == 'input':
+                    inputs.append(pin.group(1))
+                elif direction.group(1) in ('output', 'inout'):
+                    outputs.append((pin.group(1), function.group(1) if function else None))
+            if len(inputs) != 1 or len(outputs) != 1 or outputs[0][1] is None:
+                continue
+            function = re.sub(r'\s+', '', outputs[0][1])
+            while re.fullmatch(r'\((.*)\)', function) and function.count('(') == 1:
+                function = function[1:-1]
+            source = inputs[0]
+            if function == source:
+                followers[name] = (source, outputs[0][0], 0)
+            elif function in (f'!{source}', f'!({source})', f"{source}'", f"({source})'"):
+                followers[name] = (source, outputs[0][0], 1)
+    if not followers:
+        fail("no buffer or inverter found in " + ' '.join(libraries))
+    return followers
+
+
+def back_through_buffers(net, driver, instances, followers, passed):
+    """Follows buffers, inverters and delay cells back from a net; returns the net reached and the inversions.
+
+    The cells passed are added to passed.
+    """
     inversions = 0
-    for _ in range(64):
+    for _ in range(256):
         if net not in driver:
             return net, None, inversions
         name, pin = driver[net]
         cell, pins = instances[name]
-        if re.match(r'sg13g2_(buf|inv)_', cell):
-            inversions += cell.startswith('sg13g2_inv')
-            net = pins.get('A', '')
+        if cell in followers and pin == followers[cell][1]:
+            inversions += followers[cell][2]
+            net = pins.get(followers[cell][0], '')
+            passed.append(cell)
             continue
         if cell == 'sg13g2_dllrq_1' and name.startswith('scan_lockup_'):
             # a lockup latch passes the bit on within the same cycle
             net = pins.get('D', '')
+            passed.append(cell)
             continue
         return net, (name, pin), inversions
     return net, None, inversions
 
 
-def clock_inversions(net, clock_net, driver, instances, memo):
+def clock_inversions(net, clock_net, driver, instances, followers, memo):
     """Inverters between clk_core and a clock pin in shift mode, or None where the path leaves it."""
     path = []
     inversions = 0
@@ -74,9 +117,9 @@ def clock_inversions(net, clock_net, driver, instances, memo):
         path.append((net, inversions))
         name, pin = driver[net]
         cell, pins = instances[name]
-        if re.match(r'sg13g2_(buf|inv)_', cell):
-            inversions += cell.startswith('sg13g2_inv')
-            net = pins.get('A', '')
+        if cell in followers and pin == followers[cell][1]:
+            inversions += followers[cell][2]
+            net = pins.get(followers[cell][0], '')
         elif cell in ('sg13g2_slgcp_1', 'sg13g2_lgcp_1'):
             net = pins.get('CLK', '')
         elif cell.startswith('sg13g2_mux2'):
@@ -100,6 +143,7 @@ def shift_delay(edges):
 
 def trace(netlist, libraries):
     outputs, _ = read_cells(libraries)
+    followers = read_followers(libraries)
     instances, driver = read_netlist(netlist, outputs)
     core_net = pad_nets(instances)
     rx_port = {core_net[f'link_rx[{k}]']: k for k in range(CHAINS) if f'link_rx[{k}]' in core_net}
@@ -118,7 +162,8 @@ def trace(netlist, libraries):
         if port not in core_net:
             errors.append(f"chain {k}: no pad drives {port}")
             continue
-        net, source, inversions = back_through_buffers(core_net[port], driver, instances)
+        passed = []
+        net, source, inversions = back_through_buffers(core_net[port], driver, instances, followers, passed)
         flops = []
         while True:
             if net in rx_port:
@@ -139,13 +184,15 @@ def trace(netlist, libraries):
                 break
             seen[name] = k
             flops.append(name)
-            net, source, more = back_through_buffers(instances[name][1].get('SCD', ''), driver, instances)
+            net, source, more = back_through_buffers(instances[name][1].get('SCD', ''), driver, instances, followers,
+                                                  passed)
             inversions += more
         if start is not None and start != k:
             errors.append(f"chain {k}: link_tx[{k}] is reached from link_rx[{start}]")
         edges = []
         for name in reversed(flops):
-            clock = clock_inversions(instances[name][1].get('CLK', ''), core_net['clk_core'], driver, instances, memo)
+            clock = clock_inversions(instances[name][1].get('CLK', ''), core_net['clk_core'], driver, instances,
+                                     followers, memo)
             if clock is None:
                 errors.append(f"chain {k}: the clock of {name} does not come from clk_core in shift mode")
                 clock = 0
@@ -153,7 +200,8 @@ def trace(netlist, libraries):
         if edges and edges[-1] == 'fall':
             errors.append(f"chain {k}: ends on a flop clocked on the falling edge")
         delay = shift_delay(edges) if edges else 0
-        chains[k] = (len(flops), inversions % 2, start, int(delay), edges.count('fall'))
+        latches = passed.count('sg13g2_dllrq_1')
+        chains[k] = (len(flops), inversions % 2, start, int(delay), edges.count('fall'), latches, len(passed) - latches)
     left = len(scan_flops) - len(seen)
     if left:
         errors.append(f"{left} of {len(scan_flops)} scan flops are in no chain")
@@ -199,9 +247,12 @@ def measured(rows, k):
 def main(argv):
     if len(argv) >= 4 and argv[1] == 'trace':
         chains, errors, total = trace(argv[2], argv[3:])
-        for k, (length, polarity, start, delay, falling) in sorted(chains.items()):
-            print(f"chain {k:2d}: {length} flops ({falling} on the falling edge), shift delay {delay} cycles, "
+        for k, (length, polarity, start, delay, falling, latches, cells) in sorted(chains.items()):
+            print(f"chain {k:2d}: {length} flops ({falling} on the falling edge), {latches} lockup latches, "
+                  f"{cells} buffers, inverters and delay cells, shift delay {delay} cycles, "
                   f"{'inverting' if polarity else 'not inverting'}, from link_rx[{start}]")
+        print(f"in chains {sum(c[0] for c in chains.values())} flops, {sum(c[5] for c in chains.values())} lockup "
+              f"latches, {sum(c[6] for c in chains.values())} buffers, inverters and delay cells")
         for error in errors:
             print(f"FAIL {error}")
         print(f"longest {max((c[3] for c in chains.values()), default=0)}")
