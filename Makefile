@@ -205,13 +205,14 @@ model:
 	@echo "model: model/model.mk is missing"; exit 1
 endif
 
-# OWN CHECKS
-include scripts/checks.mk
-include scripts/pinout.mk
-
 # LATER STAGES
 include flow/backend.mk
 include flow/views.mk
+
+# OWN CHECKS
+# After the back end, since one of them takes its routed netlist.
+include scripts/checks.mk
+include scripts/pinout.mk
 
 .PHONY: help synth synth-units floorplan place timing check-floorplan check-floorplan-fails check-flow-fails eqcheck \
         power-sources early bench mutants picture ci model route gds signoff views

@@ -37,6 +37,17 @@ $(CHECKS)/placed.v: $(BUILD)/placed.v
 $(SYNTH_DIR)/synth.v $(BUILD)/placed.v:
 	@echo "FAIL: no netlist at $@ (make synth, make place)"; exit 1
 
+# The routed netlist is taken from the file alone, without the back end's
+# stamps, so that a layout built elsewhere can be checked (BACK=FOLDER).
+$(CHECKS)/final.v: $(BACK_RESULTS)/6_final.v
+	mkdir -p $(CHECKS)
+	cp $< $@
+	{ git rev-parse HEAD; echo "routing $(call stamp_state,$(ROUTE_STAMP))"; \
+	  echo "source $(abspath $<)"; date -u -r $< +%FT%TZ; sha256sum $< | cut -d' ' -f1; } > $(CHECKS)/final.commit
+
+$(BACK_RESULTS)/6_final.v:
+	@echo "FAIL: no routed netlist at $@ (make route, or BACK=FOLDER)"; exit 1
+
 # Both runs of the power estimate use one copy of the bench.
 $(CHECKS)/tb/%.sv: tb/%.sv
 	mkdir -p $(CHECKS)/tb
@@ -157,11 +168,26 @@ scan-shift-fails: $(CHECKS)/placed.v $(CHECKS)/cells.v
 	! SCAN_SIM=$(CHECK_SIM) bash scripts/scan_shift.sh $(CHECKS)/scan_fault/placed.v $(CHECKS)/cells.v $(CHECKS)/scan_fault
 	@echo "scan-shift failed on two swapped scan wires, as it must"
 
+# SCAN SHIFT ON THE ROUTED NETLIST
+# The same shift through the clock tree, hold delay cells and buffers that the
+# back end added.
+scan-shift-final: $(CHECKS)/final.v $(CHECKS)/cells.v
+	SCAN_SIM=$(CHECK_SIM) bash scripts/scan_shift.sh $(CHECKS)/final.v $(CHECKS)/cells.v $(CHECKS)/scan_final
+
+# Two scan wires of different chains swapped in a copy must fail.
+scan-shift-final-fails: $(CHECKS)/final.v $(CHECKS)/cells.v
+	mkdir -p $(CHECKS)/scan_final_fault
+	perl -e '@l = <>; @i = grep { $$l[$$_] =~ /\.SCD\(/ } 0..$$#l; ($$a, $$b) = @i[1000, 20000]; ($$x) = $$l[$$a] =~ /\.SCD\(([^)]*)\)/; ($$y) = $$l[$$b] =~ /\.SCD\(([^)]*)\)/; $$l[$$a] =~ s/\.SCD\([^)]*\)/.SCD($$y)/; $$l[$$b] =~ s/\.SCD\([^)]*\)/.SCD($$x)/; print @l' \
+	  $(CHECKS)/final.v > $(CHECKS)/scan_final_fault/final.v
+	! cmp -s $(CHECKS)/final.v $(CHECKS)/scan_final_fault/final.v
+	! SCAN_SIM=$(CHECK_SIM) bash scripts/scan_shift.sh $(CHECKS)/scan_final_fault/final.v $(CHECKS)/cells.v $(CHECKS)/scan_final_fault
+	@echo "scan-shift-final failed on two swapped scan wires, as it must"
+
 checks: gate-share power-estimate sram-idle xcheck scan-shift
 checks-fail: gate-share-fails power-estimate-fails sram-idle-fails xcheck-fails scan-shift-fails
 
 .PHONY: gate-share gate-share-fails power-estimate power-estimate-fails sram-idle sram-idle-fails \
-        xcheck xcheck-fails scan-shift scan-shift-fails checks checks-fail
+        xcheck xcheck-fails scan-shift scan-shift-fails scan-shift-final scan-shift-final-fails checks checks-fail
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(CHECKS)/window_$(run).log $(CHECKS)/net_$(run).saif $(CHECKS)/power_$(run).txt)
 
 # BIST AGAINST FAULTY SRAMS
