@@ -379,7 +379,8 @@ its pad, with the board loads above.
 The chains hold 22,959 scan flops and 96 lockup latches. A lockup latch
 passes its bit on within the same cycle, so the length of a chain counts its
 flops only. We traced the chains in the final netlist (``6_final.v`` of the
-layout of commit 851b4bc) through the hold buffers and inverters on them.
+layout of commit 851b4bc) through the hold buffers and inverters on them,
+and shifted them there in simulation with ``make scan-shift-final``.
 
 .. list-table::
    :header-rows: 1

@@ -173,6 +173,59 @@ register without its reset): an ``if`` on an unknown state takes its
 ``else`` branch, and a value is found on the first clock edge. Only the
 netlist run is a real check, so ``xcheck-fails`` works on the netlist.
 
+Scan shift on the routed netlist
+--------------------------------
+
+``make scan-shift-final`` runs the same trace and shift on a copy of
+``6_final.v``, after the clock tree, hold repair in shift and the routed ECO.
+``make scan-shift-final-fails`` swaps two scan wires of different chains in a
+second copy. The trace now follows every cell whose Liberty function is its
+one input or the complement of it, so the hold delay cells and repair buffers
+count as wire with their polarity. We ran both on the layout of commit
+``851b4bc`` (``BACK=/var/cache/lamoni/int4/lamoni-back``) and on the placed
+netlist of the same build.
+
+=====================================  =====================  =====================
+figure                                 placed                 routed (6_final.v)
+=====================================  =====================  =====================
+flops in chains                        22,959                 22,959
+lockup latches in chains               96                     96
+chain lengths (flops)                  717 and 718            717 and 718
+shifted lengths (cycles)               717 and 718            717 and 718
+polarity, end to end                   every chain inverts    every chain inverts
+buffers on scan paths                  1,686                  3,403
+inverters on scan paths                2,222                  2,514
+delay cells on scan paths              none                   301 (sd1 105, sd2 92, sd3 104)
+buffers and inverters per clock path   0 to 1                 9 to 15
+``scan-shift``/``-final`` run time     10 to 14 s             11 to 14 s
+``*-fails``                            chains 3 and 29 cross  chains 3 and 29 cross
+=====================================  =====================  =====================
+
+Chains 0, 2, 4 and the other even chains up to 16, then 17 and the odd ones
+to 31, have 717 flops, the rest 718. Chain 24 holds the falling-edge flop
+``u_core.u_spi_port.miso_q`` and shifts in 717 cycles. Of the run time the
+simulation takes 5 s and each of the two traces 3 s.
+
+The shift goes through the routed clock tree, not only the trace. Of the
+scan flops 17,256 sit behind a clock gate, 4,160 behind a gate and the link
+clock multiplexer, 496 behind a multiplexer only and 1,047 on ``clk_core``
+directly. Copies of ``6_final.v`` with one cell tied off gave these results.
+
+============================================================  ======================
+copy                                                          shift
+============================================================  ======================
+link clock multiplexer with its select at 0                   all 32 chains X, FAIL
+central clock gate with GATE and SCE at 0                     20 chains X, FAIL
+central clock gate with GATE at 0                             PASS (SCE is scan_en)
+central clock gate with SCE at 0                              PASS (GATE is 1 in shift)
+============================================================  ======================
+
+The simulation is zero delay and four-state. Registers start at X, the cells
+are the Liberty functions of ``scripts/power_ratio.py models`` and the
+kit's SRAM models run without their timing. The delay cells are wire in it,
+so it proves the connections and the clock paths in shift, while hold in
+shift rests on the timing of the ``shift`` mode.
+
 Not checked
 -----------
 
