@@ -3,6 +3,8 @@
 # SRAM enables while idle, unknown outputs after reset and the scan shift. Each
 # has a *-fails twin that runs the same check on a known bad input and must see
 # it fail. Netlists are copied into CHECKS first, since the flow rewrites its own.
+# Gate share, power and SRAM enables work on the routed layout of BACK, which
+# need not be built here (BACK=folder of another back end's run).
 CHECKS      ?= $(BUILD)/checks
 CHECK_KIT   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_SIM   ?= tools/four_state_sim.sh
@@ -48,6 +50,29 @@ $(CHECKS)/final.v: $(BACK_RESULTS)/6_final.v
 $(BACK_RESULTS)/6_final.v:
 	@echo "FAIL: no routed netlist at $@ (make route, or BACK=FOLDER)"; exit 1
 
+# The final netlist after the clock tree, scan and repair, the SDC, and the
+# parasitics of the flow's extraction at nominal RC, which is the typical
+# corner. They are taken by file, not by the back end's stamps, and copied
+# again whenever the path, size or date of one of them changes, so that a
+# BACK of another layout is never mixed with an older copy. The final netlist
+# holds no fill, tap or decap cells, so it simulates as written.
+ROUTED        := $(CHECKS)/routed
+ROUTED_NAMES  := 6_final.v 6_final.sdc 6_final.spef
+ROUTED_FILES  := $(addprefix $(ROUTED)/,$(ROUTED_NAMES))
+FINAL_NETLIST := $(ROUTED)/6_final.v
+
+$(ROUTED)/source.txt: FORCE
+	@for name in $(ROUTED_NAMES); do test -f $(BACK_RESULTS)/$$name \
+	  || { echo "FAIL: no routed layout: $(BACK_RESULTS)/$$name is missing (make gds, or BACK=folder of a routed back end)"; exit 1; }; done
+	@mkdir -p $(ROUTED)
+	@ls -lL --time-style=full-iso $(addprefix $(abspath $(BACK_RESULTS))/,$(ROUTED_NAMES)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ROUTED_FILES): $(ROUTED)/source.txt
+	cp $(BACK_RESULTS)/$(notdir $@) $@
+
+FORCE:
+
 # Both runs of the power estimate use one copy of the bench.
 $(CHECKS)/tb/%.sv: tb/%.sv
 	mkdir -p $(CHECKS)/tb
@@ -58,31 +83,35 @@ $(CHECKS)/cells.v: scripts/power_ratio.py
 	python3 scripts/power_ratio.py models $(filter %stdcell_typ_1p20V_25C.lib %io_typ_1p2V_3p3V_25C.lib,$(TYP_LIBS)) -o $@
 
 # GATE SHARE
-gate-share: $(CHECKS)/synth.v
+# On the final netlist, through the clock tree's buffers and inverters.
+gate-share: $(FINAL_NETLIST)
 	python3 scripts/gate_share.py $< $(TYP_LIBS) | tee $(CHECKS)/gate_share.txt
 
 # The port input gates turned into buffers must bring the share below its target.
-gate-share-fails: $(CHECKS)/synth.v
-	perl -0pe 's/sg13g2_slgcp_1(\s+\\\S*u_gate_in\S*\s+)\(\s*\.GCLK\(([^)]*)\),\s*\.CLK\(([^)]*)\),\s*\.GATE\([^)]*\),\s*\.SCE\([^)]*\)/sg13g2_buf_1$$1(.X($$2), .A($$3)/g' \
-	  $< > $(CHECKS)/synth_ungated.v
-	! python3 scripts/gate_share.py $(CHECKS)/synth_ungated.v $(TYP_LIBS) | tee $(CHECKS)/gate_share_fails.txt
+gate-share-fails: $(FINAL_NETLIST)
+	perl -0pe 's{sg13g2_slgcp_1(\s+\\\S*u_gate_in\S*\s+)\(([^;]*?)\);}{my ($$name, $$pins) = ($$1, $$2); my ($$out) = $$pins =~ /\.GCLK\(([^)]*)\)/; my ($$in) = $$pins =~ /\.CLK\(([^)]*)\)/; "sg13g2_buf_1$${name}(.X($$out), .A($$in));"}ge' \
+	  $< > $(CHECKS)/final_ungated.v
+	test "$$(grep -c 'sg13g2_buf_1 .*u_gate_in' $(CHECKS)/final_ungated.v)" = 32
+	! python3 scripts/gate_share.py $(CHECKS)/final_ungated.v $(TYP_LIBS) | tee $(CHECKS)/gate_share_fails.txt
 	@echo "gate-share failed on a netlist without the port input gates, as it must"
 
 # POWER
-# Netlist runs of the bench with a SAIF trace of each run's window. A first run of
-# the same netlist in the four-state simulator with the kit's models gives the
-# window, and the traced run must print the same one.
+# Netlist runs of the bench on the final netlist, with a SAIF trace of each
+# run's window. A first run of the same netlist in the four-state simulator
+# with the kit's models gives the window, and the traced run must print the
+# same one. The router then reads the netlist, the SDC and the parasitics,
+# and reports power by group at the typical corner.
 POWER_RUNS := idle busy8 workload
 run_args    = $(shell python3 -c "import json,sys; r=[p for p in json.load(open('design.json'))['bench']['plusargs'] if p.split()[0]=='+test=$(1)']; print(r[0] if r else '')")
 run_window  = $(if $(filter workload,$(1)),token_period,$(if $(filter busy8,$(1)),busy8_token_period,idle))
 
-$(CHECKS)/window_files.f: $(CHECKS)/synth.v $(BENCH_FILES)
+$(CHECKS)/window_files.f: $(FINAL_NETLIST) $(BENCH_FILES)
 	mkdir -p $(CHECKS)
 	{ echo "$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
 	  echo "-v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
 	  echo "-v $(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v"; \
 	  for model in $(SRAM_MODELS); do echo "-v $$model"; done; \
-	  echo $(CHECKS)/synth.v; \
+	  echo $(FINAL_NETLIST); \
 	  for file in $(BENCH_FILES); do echo $$file; done; } > $@
 
 $(CHECKS)/window_%.log: $(CHECKS)/window_files.f
@@ -90,12 +119,12 @@ $(CHECKS)/window_%.log: $(CHECKS)/window_files.f
 	$(CHECK_SIM) lamoni_tb 1 $< $@ $(call run_args,$*) +period_ns=8.333 || { tail -20 $@; exit 1; }
 	@grep -q '^BENCH PASS' $@ || { echo "FAIL power-estimate: the first netlist run $* did not pass"; grep 'FAIL' $@ | head; exit 1; }
 
-$(CHECKS)/netlist_sim/Vlamoni_tb: $(CHECKS)/synth.v $(CHECKS)/cells.v scripts/power_ratio.cpp $(BENCH_FILES)
+$(CHECKS)/netlist_sim/Vlamoni_tb: $(FINAL_NETLIST) $(CHECKS)/cells.v scripts/power_ratio.cpp $(BENCH_FILES)
 	verilator --cc --exe --build --timing --trace-saif --trace-underscore --x-initial unique --x-assign unique \
 	  -j $(CHECK_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
 	  --top-module lamoni_tb -Mdir $(CHECKS)/netlist_sim -o Vlamoni_tb \
-	  $(CHECKS)/cells.v $(SRAM_MODELS) $(CHECKS)/synth.v $(BENCH_FILES) scripts/power_ratio.cpp \
+	  $(CHECKS)/cells.v $(SRAM_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) scripts/power_ratio.cpp \
 	  > $(CHECKS)/netlist_sim.log 2>&1 || { grep -m 20 '%Error' $(CHECKS)/netlist_sim.log; exit 1; }
 
 $(CHECKS)/net_%.saif: $(CHECKS)/netlist_sim/Vlamoni_tb $(CHECKS)/window_%.log
@@ -111,30 +140,35 @@ $(CHECKS)/net_%.saif: $(CHECKS)/netlist_sim/Vlamoni_tb $(CHECKS)/window_%.log
 	python3 scripts/power_ratio.py saif $(CHECKS)/net_$*.log $(CHECKS)/net_$*.raw.saif $@
 	rm -f $(CHECKS)/net_$*.raw.saif
 
-$(CHECKS)/power_%.txt: $(CHECKS)/net_%.saif scripts/power_ratio.tcl
-	LAMONI_LIBS="$(TYP_LIBS)" LAMONI_NETLIST=$(CHECKS)/synth.v LAMONI_SAIF=$< \
+$(CHECKS)/power_%.txt: $(CHECKS)/net_%.saif $(ROUTED_FILES) scripts/power_ratio.tcl
+	LAMONI_LIBS="$(TYP_LIBS)" LAMONI_NETLIST=$(FINAL_NETLIST) LAMONI_SDC=$(ROUTED)/6_final.sdc \
+	LAMONI_SPEF=$(ROUTED)/6_final.spef LAMONI_SAIF=$< \
 	LAMONI_WINDOW="$$(python3 scripts/power_ratio.py window $(CHECKS)/window_$*.log $(call run_window,$*))" \
-	  sta -no_splash -exit scripts/power_ratio.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	  $(PNR_RUN) scripts/power_ratio.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 
 power-estimate: $(foreach run,$(POWER_RUNS),$(CHECKS)/power_$(run).txt)
 	python3 scripts/power_ratio.py report $(CHECKS)/power_estimate.txt \
 	  $(foreach run,$(POWER_RUNS),$(run)=$(CHECKS)/power_$(run).txt)
 
-# The full-load report given as the idle one, and a missing run, must both fail.
+# The full-load report given as the idle one, a missing run, and a full-load
+# report without its parasitics must each fail.
 power-estimate-fails: $(foreach run,$(POWER_RUNS),$(CHECKS)/power_$(run).txt)
 	! python3 scripts/power_ratio.py report $(CHECKS)/power_estimate_fails.txt idle=$(CHECKS)/power_workload.txt \
 	  busy8=$(CHECKS)/power_busy8.txt workload=$(CHECKS)/power_workload.txt
 	! python3 scripts/power_ratio.py report $(CHECKS)/power_estimate_fails.txt idle=$(CHECKS)/power_idle.txt \
 	  busy8=$(CHECKS)/power_busy8.txt
-	@echo "power-estimate failed on full-load activity as idle and on a missing run, as it must"
+	grep -v '^Found .* unannotated drivers' $(CHECKS)/power_workload.txt > $(CHECKS)/power_workload_unwired.txt
+	! python3 scripts/power_ratio.py report $(CHECKS)/power_estimate_fails.txt idle=$(CHECKS)/power_idle.txt \
+	  busy8=$(CHECKS)/power_busy8.txt workload=$(CHECKS)/power_workload_unwired.txt
+	@echo "power-estimate failed on full-load activity as idle, a missing run and no parasitics, as it must"
 
 # SRAM ENABLES WHILE IDLE
 sram-idle: $(CHECKS)/net_idle.saif
-	python3 scripts/sram_idle.py $(CHECKS)/synth.v $< | tee $(CHECKS)/sram_idle.txt
+	python3 scripts/sram_idle.py $(FINAL_NETLIST) $< | tee $(CHECKS)/sram_idle.txt
 
 # The full-load run's trace, in which the SRAMs work, must fail.
 sram-idle-fails: $(CHECKS)/net_workload.saif
-	! python3 scripts/sram_idle.py $(CHECKS)/synth.v $< > $(CHECKS)/sram_idle_fails.txt
+	! python3 scripts/sram_idle.py $(FINAL_NETLIST) $< > $(CHECKS)/sram_idle_fails.txt
 	@grep -m 3 FAIL $(CHECKS)/sram_idle_fails.txt
 	@echo "sram-idle failed on the full-load trace, as it must"
 
@@ -187,7 +221,7 @@ checks: gate-share power-estimate sram-idle xcheck scan-shift
 checks-fail: gate-share-fails power-estimate-fails sram-idle-fails xcheck-fails scan-shift-fails
 
 .PHONY: gate-share gate-share-fails power-estimate power-estimate-fails sram-idle sram-idle-fails \
-        xcheck xcheck-fails scan-shift scan-shift-fails scan-shift-final scan-shift-final-fails checks checks-fail
+        xcheck xcheck-fails scan-shift scan-shift-fails scan-shift-final scan-shift-final-fails checks checks-fail FORCE
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(CHECKS)/window_$(run).log $(CHECKS)/net_$(run).saif $(CHECKS)/power_$(run).txt)
 
 # BIST AGAINST FAULTY SRAMS

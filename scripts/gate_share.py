@@ -5,7 +5,8 @@
 
 A flop counts as gated when an integrated clock gate (sg13g2_slgcp_1 or
 sg13g2_lgcp_1) lies on the path from its clock pin back to a port, through
-buffers, inverters and clock muxes.
+buffers, inverters and clock muxes. On a netlist after the clock tree, the
+tree's buffers and inverters lie between the gates and the flops.
 """
 import argparse
 import collections
@@ -21,9 +22,10 @@ def fail(text):
 
 
 def read_cells(libraries):
-    """Output pins of every cell, the clock pin of each flip-flop cell, and the buffer-like cells."""
+    """Output pins of every cell, the clock pin of each flip-flop cell, and the buffers and inverters."""
     outputs = {}
     flops = {}
+    buffers = set()
     for path in libraries:
         text = open(path).read()
         for match in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)(?=\n\s*cell\s*\(|\Z)', text, re.S):
@@ -33,9 +35,14 @@ def read_cells(libraries):
             clock = re.search(r'\bff\s*\([^)]*\)\s*\{[^}]*clocked_on\s*:\s*"?(\w+)"?', body)
             if clock:
                 flops[name] = clock.group(1)
+            inputs = re.findall(r'pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?input"?', body)
+            functions = re.findall(r'\bfunction\s*:\s*"([^"]*)"', body)
+            if len(inputs) == 1 and len(functions) == 1 and 'three_state' not in body and \
+                    functions[0].replace(' ', '') in (inputs[0], f'!({inputs[0]})', f'!{inputs[0]}', f"{inputs[0]}'"):
+                buffers.add(name)
     if not flops:
         fail("no flip-flop cell found in " + ' '.join(libraries))
-    return outputs, flops
+    return outputs, flops, buffers
 
 
 INSTANCE = re.compile(r'^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);', re.S | re.M)
@@ -73,14 +80,16 @@ def main():
     parser.add_argument('--top', type=int, default=12)
     args = parser.parse_args()
 
-    outputs, flops = read_cells(args.libraries)
+    outputs, flops, buffers = read_cells(args.libraries)
     instances, driver = read_netlist(args.netlist, outputs)
     unknown = sorted({cell for cell, _ in instances.values() if cell not in outputs})
     if unknown:
         fail("cells not in the Liberty files: " + ' '.join(unknown))
 
     # CLOCK PATHS
+    # Only buffers, inverters and clock muxes are passed; any other cell ends the path.
     gated_net = {}
+    tree_cells = set()
 
     def gated(net):
         path = []
@@ -99,15 +108,16 @@ def main():
             if cell in GATES:
                 result = True
                 break
-            inputs = [value for key, value in pins.items() if key not in outputs[cell] and value]
             if cell.startswith('sg13g2_mux2'):
-                inputs = [pins.get('A0'), pins.get('A1')]
-            elif len(inputs) != 1:
+                # A clock mux is followed on both inputs; gated if either is.
+                result = any(gated(pins.get(data)) for data in ('A0', 'A1') if pins.get(data))
                 break
-            # A clock mux is followed on both inputs; gated if either is.
-            if len(inputs) == 2:
-                result = any(gated(value) for value in inputs if value)
+            if cell not in buffers:
                 break
+            inputs = [value for key, value in pins.items() if key not in outputs[cell] and value]
+            if len(inputs) != 1:
+                break
+            tree_cells.add(name)
             net = inputs[0]
         for step in path:
             gated_net[step] = result
@@ -133,7 +143,8 @@ def main():
         fail(f"no flip-flop in {args.netlist}")
     gate_count = sum(1 for cell, _ in instances.values() if cell in GATES)
     share = 100.0 * behind / total
-    print(f"flip-flops {total}, behind a clock gate {behind}, clock gates {gate_count}")
+    print(f"flip-flops {total}, behind a clock gate {behind}, clock gates {gate_count}, "
+          f"buffers and inverters passed on clock paths {len(tree_cells)}")
     print(f"largest ungated groups ({total - behind} flops, indices folded):")
     for unit, count in ungated.most_common(args.top):
         print(f"  {count:7d}  {unit}")

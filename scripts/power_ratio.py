@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the idle, eight-busy and full-load runs, and their ratios.
+"""Power of the idle, eight-busy and full-load runs by group, and the standard-cell ratios.
 
   power_ratio.py models LIB... -o CELLS.v
   power_ratio.py window RUN.log FIGURE_PREFIX
@@ -12,6 +12,7 @@ import sys
 IDLE_MAX = 0.15
 BUSY8_MAX = 0.40
 MIN_ANNOTATED = 0.95
+CORE_PERIOD_NS = 8.333
 
 
 def fail(text):
@@ -296,11 +297,23 @@ def read_report(path):
         match = re.match(r'^(saif|unannotated)\s+(\d+)\s*$', line.strip())
         if match:
             facts[match.group(1)] = int(match.group(2))
+        match = re.match(r'^Found (\d+) unannotated drivers', line.strip())
+        if match:
+            facts['wireless'] = int(match.group(1))
+        # Antenna diodes and bond pads are physical cells, in the layout's parasitics but not in its netlist.
+        match = re.search(r'STA-1647\].* has no pin (\S+):', line)
+        if match:
+            if re.match(r'(ANTENNA_\d+|IO_BOND_\w+)$', match.group(1)):
+                facts['physical'] = facts.get('physical', 0) + 1
+            else:
+                fail(f"{path}: the parasitics name a pin that the netlist lacks: {line.strip()}")
     for group in GROUPS + ('Total',):
         if group not in groups:
             fail(f"{path}: no {group} line in the power report")
     if 'saif' not in facts or 'unannotated' not in facts:
         fail(f"{path}: no activity annotation summary")
+    if 'wireless' not in facts:
+        fail(f"{path}: no parasitic annotation summary, so the wires were not read")
     share = facts['saif'] / max(1, facts['saif'] + facts['unannotated'])
     if share < MIN_ANNOTATED:
         fail(f"{path}: only {share * 100:.1f} % of the pins have activity from the trace")
@@ -310,27 +323,37 @@ def read_report(path):
 
 def report(out_path, runs):
     cells = {}
-    lines = []
+    lines = ["run        window (ns)          cycles  sequential  combinational   clock  standard cells"
+             "     SRAM    pads    total  (mW)"]
+    notes = []
     for name in ('idle', 'busy8', 'workload'):
         if name not in runs:
             fail(f"no power report given for {name}")
         groups, facts = read_report(runs[name])
-        standard = sum(groups[group][3] for group in ('Sequential', 'Combinational', 'Clock'))
-        cells[name] = standard * 1e3
-        annotated = facts.get('annotated', '?')
-        lines.append(f"{name:9s} standard cells {cells[name]:8.3f} mW  (sequential {groups['Sequential'][3]*1e3:.3f}, "
-                     f"combinational {groups['Combinational'][3]*1e3:.3f}, clock {groups['Clock'][3]*1e3:.3f}; "
-                     f"macros {groups['Macro'][3]*1e3:.3f} and pads {groups['Pad'][3]*1e3:.3f} left out; "
-                     f"window {facts.get('window', '?')} ns; pins annotated {annotated})")
+        milliwatts = {group: values[3] * 1e3 for group, values in groups.items()}
+        cells[name] = milliwatts['Sequential'] + milliwatts['Combinational'] + milliwatts['Clock']
+        window_text = facts.get('window', '')
+        try:
+            start, end = (float(word) for word in window_text.split())
+        except ValueError:
+            fail(f"{runs[name]}: no window in the report")
+        lines.append(f"{name:9s}  {start:8.0f} to {end:8.0f}  {(end - start) / CORE_PERIOD_NS:7.0f}  "
+                     f"{milliwatts['Sequential']:10.3f}  {milliwatts['Combinational']:13.3f}  {milliwatts['Clock']:6.3f}  "
+                     f"{cells[name]:14.3f}  {milliwatts['Macro']:7.3f}  {milliwatts['Pad']:6.3f}  {milliwatts['Total']:7.3f}")
+        notes.append(f"{name}: {facts['annotated']} of the pins annotated from the trace, "
+                     f"{facts['wireless']} drivers without parasitics, "
+                     f"{facts.get('physical', 0)} pins of antenna diodes and bond pads left out")
     if cells['workload'] <= 0:
         fail("full-load power is not positive")
     idle = cells['idle'] / cells['workload']
     busy8 = cells['busy8'] / cells['workload']
     verdict_idle = 'PASS' if idle <= IDLE_MAX else 'FAIL'
     verdict_busy8 = 'PASS' if busy8 <= BUSY8_MAX else 'FAIL'
-    lines.append(f"{verdict_idle} idle/full  {idle * 100:6.2f} % (limit {IDLE_MAX * 100:.0f} %)")
-    lines.append(f"{verdict_busy8} busy8/full {busy8 * 100:6.2f} % (limit {BUSY8_MAX * 100:.0f} %)")
-    lines.append("estimates: typical corner, no parasitics, SRAM and pad power left out")
+    lines.extend(notes)
+    lines.append(f"{verdict_idle} idle/full  {idle * 100:6.2f} % of full-load standard-cell power (limit {IDLE_MAX * 100:.0f} %)")
+    lines.append(f"{verdict_busy8} busy8/full {busy8 * 100:6.2f} % of full-load standard-cell power (limit {BUSY8_MAX * 100:.0f} %)")
+    lines.append("estimates: typical corner only; SRAM power from the macros' abstract typical Liberty; "
+                 "pad power from the IO Liberty into the SDC's board loads; zero-delay activity, so no glitch power")
     text = '\n'.join(lines)
     open(out_path, 'w').write(text + '\n')
     print(text)

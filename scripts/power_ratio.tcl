@@ -1,5 +1,5 @@
-# Power of one netlist run at the typical corner, from its SAIF trace.
-# LAMONI_LIBS, LAMONI_NETLIST, LAMONI_SAIF, LAMONI_WINDOW (text for the report)
+# Power of one netlist run on the routed layout at the typical corner, from its SAIF trace.
+# LAMONI_LIBS, LAMONI_NETLIST, LAMONI_SDC, LAMONI_SPEF, LAMONI_SAIF, LAMONI_WINDOW (text for the report)
 
 foreach lib $env(LAMONI_LIBS) {
   read_liberty $lib
@@ -7,18 +7,14 @@ foreach lib $env(LAMONI_LIBS) {
 read_verilog $env(LAMONI_NETLIST)
 link_design lamoni_chip
 
-# CLOCKS
-# Only for the pins that the trace leaves without activity.
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
-create_clock -name clk_link -period 25.0 [get_ports clk_link]
-create_clock -name spi_sck -period 100.0 [get_ports spi_sck]
-set_clock_groups -asynchronous -group clk_core -group clk_link -group spi_sck
+# CONSTRAINTS
+# The final SDC of the functional mode: clocks propagated through the built
+# tree, board loads on the link and SPI outputs.
+read_sdc $env(LAMONI_SDC)
 
-# CLOCK PINS
-# The synthesized netlist has no clock tree, so a gate drives hundreds of flops
-# and the timer finds slews of several ns at their clock pins, far outside the
-# kit's power tables. Clock pins take the slew of a built tree instead.
-set_assigned_transition 0.2 [get_pins -hierarchical */CLK]
+# PARASITICS
+read_spef $env(LAMONI_SPEF)
+report_parasitic_annotation
 
 # ACTIVITY
 read_saif -scope TOP/lamoni_tb/dut $env(LAMONI_SAIF)
