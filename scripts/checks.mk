@@ -172,6 +172,12 @@ sram-idle-fails: $(CHECKS)/net_workload.saif
 	@grep -m 3 FAIL $(CHECKS)/sram_idle_fails.txt
 	@echo "sram-idle failed on the full-load trace, as it must"
 
+# STATIC IR DROP
+# Printed from the reports of the last sign-off run, whose grid analysis takes
+# the full-load run's window for its activity.
+ir-drop:
+	python3 scripts/ir_drop.py $(SIGNOFF_OUT)/ir | tee $(CHECKS)/ir_drop.txt
+
 # UNKNOWN OUTPUTS AFTER RESET
 # On the RTL and on the synthesized netlist, each with the kit's models.
 xcheck: $(CHECKS)/synth.v
@@ -220,7 +226,7 @@ scan-shift-final-fails: $(CHECKS)/final.v $(CHECKS)/cells.v
 checks: gate-share power-estimate sram-idle xcheck scan-shift
 checks-fail: gate-share-fails power-estimate-fails sram-idle-fails xcheck-fails scan-shift-fails
 
-.PHONY: gate-share gate-share-fails power-estimate power-estimate-fails sram-idle sram-idle-fails \
+.PHONY: gate-share gate-share-fails power-estimate power-estimate-fails sram-idle sram-idle-fails ir-drop \
         xcheck xcheck-fails scan-shift scan-shift-fails scan-shift-final scan-shift-final-fails checks checks-fail FORCE
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(CHECKS)/window_$(run).log $(CHECKS)/net_$(run).saif $(CHECKS)/power_$(run).txt)
 
