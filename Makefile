@@ -67,7 +67,7 @@ UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing|matches nothing)
 help:
 	@echo "make synth | synth-units | floorplan | place | check-sdc | check-floorplan | check-floorplan-fails | check-flow-fails"
 	@echo "     eqcheck | early | timing | picture | bench | ci | model"
-	@echo "     cts | route | gds | clock-check | timing-corners | signoff | views | checks"
+	@echo "     cts | route | gds | clock-check | timing-corners | signoff | views | checks | ir-drop"
 
 # SYNTHESIS
 synth: $(SYNTH_STAMP)

@@ -3,20 +3,134 @@ Power estimate and the project's own checks
 
 These are the targets that the sign-off command does not measure: the share
 of flops behind a clock gate, the idle and eight-busy power ratios, SRAM
-enables while idle, unknown outputs after reset and the scan shift. All five
-passed on two states of the design. Their commands are the targets of
-``scripts/checks.mk``, a fragment for the top Makefile to include. Until it
-does, they run as ``make -f Makefile -f scripts/checks.mk TARGET``.
+enables while idle, unknown outputs after reset and the scan shift. Their
+commands are the targets of ``scripts/checks.mk``, which the top Makefile
+includes after the back end. Gate share, power and SRAM enables now work on
+the final routed netlist. The X check and the scan shift still work on the
+synthesized and placed netlists.
+
+Routed layout of run 16
+-----------------------
+
+We ran ``make power-estimate gate-share sram-idle CHECK_JOBS=4`` with
+``BACK`` set to the back-end folder of the layout of commit ``851b4bc``
+(``runs/16-make-signoff.rst``). The targets take three files of that folder
+and none of its stamps.
+
+================  ==============================================================
+file              content
+================  ==============================================================
+``6_final.v``     after the clock tree, scan and repair: 195,070 instances, 22,959
+                  flops, 140 clock gates, ten SRAMs and the pad cells. It holds no
+                  fill, tap, decap or antenna cells, so it simulates as written.
+``6_final.sdc``   functional mode, clocks propagated through the built tree,
+                  10 pF on every ``link_tx`` and 5 pF on ``spi_miso``
+``6_final.spef``  the flow's final extraction, 195,466 nets with coupling
+                  capacitance
+================  ==============================================================
+
+The SPEF header reads IEEE 1481-1999, design ``lamoni_chip``, written by the
+router, units of 1 ns, 1 pF and 1 ohm, ``NAME_SCOPE LOCAL`` and ``PIN_CAP
+NONE``. It names no corner. The flow's final report extracts it with the
+platform's one rule set (``rcx_patterns.rules``, a single density model), so
+the wires are at nominal RC, which is the typical corner.
+
+Results in mW at the typical corner (``typ_1p20V_25C``), from ``make
+power-estimate``:
+
+==========  ==================  ======  ==========  =============  ======  ==============  =====  ======  =======
+run         window (ns)         cycles  sequential  combinational  clock   standard cells  SRAM   pads    total
+==========  ==================  ======  ==========  =============  ======  ==============  =====  ======  =======
+idle        57,252 to 77,252    2,400   3.186       0.021          6.775   9.982           0.003  0.015   9.999
+busy8       168,223 to 199,923  3,804   18.186      0.971          23.099  42.256          0.026  13.885  56.168
+workload    294,913 to 324,838  3,591   53.804      4.177          60.671  118.652         0.271  56.182  175.105
+==========  ==================  ======  ==========  =============  ======  ==============  =====  ======  =======
+
+============================  =================================  ===========
+check                         routed layout of run 16            target
+============================  =================================  ===========
+power, idle                   8.41% of full-load standard cells  15% or less
+power, eight busy links       35.61%                             40% or less
+gate share                    93.28% (21,416 of 22,959)          85% or more
+SRAM enables while idle       126 pins, none asserted            none
+============================  =================================  ===========
+
+Full load is the specification's case. All 32 inputs stream four 64-byte
+packets in a permutation, with random routing on and the random range
+marked as discard intervals. The window runs from the latest start of a
+second packet on any port to the earliest start of a fourth one, so every
+port streams through it (29,925 ns, or 3,591 cycles of 8.333 ns). The
+sign-off's own power check counts the same window. The eight-busy window is
+made the same way on ports 0 to 7, while the other 24 links stay quiet.
+
+Against the synthesized netlist of run 15 (idle 5.59%, eight busy 33.27% of
+147.2 mW), the clock group now carries the built tree and its wires. It
+takes 60.7 of the 118.7 mW at full load, and 6.8 of the 10.0 mW in idle,
+where the tree above the gates keeps toggling. Both ratios still pass.
+Full-load pad power (56.2 mW) is the output pads driving the SDC's 10 pF
+board loads.
+
+The gate share is the same as on the synthesized netlist. The check now
+passes only buffers, inverters and clock muxes on the way back from a flop's
+clock pin, and met 6,807 of the tree's buffers and inverters between the 140
+gates and their flops. The largest ungated groups are unchanged: the
+register file (445), the port resets (288), the FCT synchronizers (192) and
+the SPI slave (138).
+
+Every pin of the netlist took its activity from the trace. The parasitics
+name 99 pins of 26 antenna diodes and 73 bond pads, which are physical cells
+outside the netlist, so their pin capacitance is left out while their wires
+count. The 256 drivers without parasitics are the read data pins of the
+eight buffer SRAMs' port A, which only writes and leaves them unconnected.
+
+Run times of the make above, one target after another, with the Verilator
+build at four jobs (about 5 GB):
+
+==========================================  =========
+step                                        wall time
+==========================================  =========
+Verilator build of the final netlist        11 to 13 min
+four-state window runs (idle, busy8, full)  6 s, 27 s, 73 s
+traced netlist runs (idle, busy8, full)     28 s, 64 s, 5 min 1 s
+router power report, each run               13 to 14 s
+gate share, SRAM check                      4 s each
+whole make from a fresh copy of the layout  20 min 17 s
+==========================================  =========
+
+These power figures are estimates. They hold at the typical corner only.
+SRAM power rests on the macros' abstract typical Liberty, and pad power on
+the IO Liberty driving the SDC's board loads. The activity comes from a
+zero-delay run, so glitch power is left out, and each run was traced with
+one seed.
+
+Static IR drop
+--------------
+
+``make ir-drop`` prints each rail's figures from the grid reports of the
+last sign-off run (its ``ir`` folder), whose activity is the full-load
+window above. Nothing is computed again. For run 16:
+
+=====  =========  ===============  ==================  ==============
+rail   power (W)  worst drop (mV)  average drop (mV)   worst drop (%)
+=====  =========  ===============  ==================  ==============
+VDD    0.1620     8.86             7.03                0.74
+VSS    0.1620     7.03             5.43                0.59
+=====  =========  ===============  ==================  ==============
+
+The specification's limit is 1.6% at full-load power (2% at 1.25 times it).
+
+Synthesized netlist, earlier
+----------------------------
+
+Before the routed layout, the same checks ran on the synthesized netlist
+with pin capacitances only, no wires and no clock tree, and with clock pins
+given the 0.2 ns slew of a built tree. These figures are kept for the record.
 
 * Run A: the synthesized and placed netlists of commit ``edba769``
   (``FIFO_DEPTH`` 2), 198,207 cells and 29,967 flops.
-* Run B: ``make checks checks-fail`` with ``CHECKS=build/checks/run2`` on the
-  netlists that the flow left at 23:27 UTC, synthesized from ``cdd2cb0`` with
-  the ``hdr_unit`` change then committed as ``fb24462``, 166,357 cells and
+* Run B: the netlists that the flow left from ``cdd2cb0`` with the
+  ``hdr_unit`` change then committed as ``fb24462``, 166,357 cells and
   24,111 flops.
-
-Results
--------
 
 ============================  ==========================  ==========================  ===========
 check                         run A                       run B                       target
@@ -31,80 +145,18 @@ scan shift                    936 to 937 flops a chain,   753 to 754 flops a cha
                               935 to 937 cycles           753 to 754 cycles
 ============================  ==========================  ==========================  ===========
 
-Every check passed in both runs. A third run of ``make checks checks-fail``
-with the committed scripts (``CHECKS=build/checks/run3``, on the synthesized
-netlist of run B and the bench of ``757f3e9``) gave the same gate share and
-power as run B and saw every ``*-fails`` target fail, with make ending at 0.
-Its placed netlist was a later one (``a73f795``, 23,471 flops), on which the
-32 chains shift in 732 to 734 cycles as stitched.
-
-The power figures are estimates. They are standard-cell power at the typical
-corner (``typ_1p20V_25C``) on the synthesized netlist, with pin capacitances
-only, no wires, no clock tree and no glitches, and with the SRAM macros and
-pads left out. The SRAM power that is left out rests on the kit's typical
-Liberty.
-
-Run A by group (mW):
-
-==========  ==================  =======  ==========  ======  =============
-run         window (ns)         total    sequential  clock   combinational
-==========  ==================  =======  ==========  ======  =============
-idle        22,077 to 42,077    8.226    7.941       0.265   0.019
-busy8       168,222 to 199,922  60.695   57.059      3.229   0.407
-workload    294,912 to 324,837  194.035  181.374     10.970  1.691
-==========  ==================  =======  ==========  ======  =============
-
-Flop clock pins carry most of the power, about 6.8 uW for a flop clocked on
-every core cycle. The combinational share is small because a port moves one
-token in about 32 core cycles. In idle only the 1,543 ungated flops and the
-140 gates see a clock: the register file, the port resets and the always-on
-synchronizers. Eight busy links take 31% to 33% rather than a quarter, since
-the lookup engines, arbiters, crossbar and buffer groups open for any awake
-port.
-
-The largest ungated groups, from ``make gate-share`` in run A:
-
-.. code-block:: text
-
-   flip-flops 29967, behind a clock gate 28424, clock gates 140
-       445  u_core.u_regfile
-       288  u_core.g_port[*].u_port_reset
-       192  u_core.g_port[*].u_link_tx.u_fct_sync
-       138  u_core.u_spi_port
-        64  u_core.g_port[*].u_link_reset_sync
-   PASS gate share 94.85 % (at least 85 %)
-
-Clock pin slew
---------------
-
-The first power figures let the timer work out the slew at every clock pin.
-With no clock tree a gate drives about 450 to 630 flops, and the timer gave 5.7 ns
-and 8.0 ns at the clock pin of the same flop in the two netlists, beyond the
-last point of the kit's power tables (2.5 ns). The two runs then disagreed by
-40% on the power of that flop. The clock pins now take 0.2 ns, the slew of a
-built tree (``set_assigned_transition``). On run B the full-load figure moves
-by less than 1% between 0.05 ns and 1.0 ns.
-
-==========  ========================  ========================
-run         before (computed slews)   after (0.2 ns)
-==========  ========================  ========================
-A, idle     8.226 mW, 5.43%           8.226 mW, 4.24%
-A, busy8    47.611 mW, 31.44%         60.695 mW, 31.28%
-A, full     151.412 mW                194.035 mW
-B, idle     8.220 mW, 5.42%           8.220 mW, 5.28%
-B, busy8    47.688 mW, 31.43%         51.097 mW, 32.85%
-B, full     151.707 mW                155.550 mW
-==========  ========================  ========================
-
-After the change full-load power follows the flop count of the two netlists
-(194.0 against 155.6 mW for 29,967 against 24,111 flops).
+Without a tree a gate drove 450 to 630 flops, and the timer gave clock pin
+slews of 5.7 to 8.0 ns, beyond the kit's power tables, so two runs disagreed
+by 40% on one flop. The assumed 0.2 ns slew fixed that. The routed netlist
+needs no such assumption, since the tree and its wires are there.
 
 How the figures are made
 ------------------------
 
-* ``gate-share`` follows each flop's clock pin back through buffers,
-  inverters and clock muxes, and counts it as gated when it meets an
-  ``sg13g2_slgcp_1`` or ``sg13g2_lgcp_1``.
+* ``gate-share`` follows each flop's clock pin in the final netlist back
+  through buffers, inverters and clock muxes, which it knows from their
+  Liberty functions, and counts it as gated when it meets an
+  ``sg13g2_slgcp_1`` or ``sg13g2_lgcp_1``. Any other cell ends the path.
 * ``power-estimate`` runs ``+test=idle``, ``+test=busy8`` and
   ``+test=workload`` with the seeds of ``design.json``, on a copy of the bench
   taken at the start. A first run of each on the netlist in the four-state
@@ -113,9 +165,16 @@ How the figures are made
   traffic runs). Verilator then runs the same netlist with cell models written
   from the typical Liberty and the kit's SRAM models, from random register
   values, and writes a SAIF trace of that window only. That run must pass the
-  bench and print the same window. OpenSTA reads the trace (``read_saif``)
-  and reports power by group. Every pin had activity from the trace (714,202
-  pins in run A).
+  bench and print the same window. The router reads the final netlist, its
+  SDC and its parasitics, then the trace (``read_saif``), and reports power
+  by group. Every pin had activity from the trace (682,955 pins on the
+  routed layout). The report fails where the parasitics were not read, or
+  where they name a pin of a cell other than an antenna diode or bond pad
+  that the netlist lacks.
+* The final netlist and its two companions are copied into the check folder
+  and copied again when the path, size or date of one of them changes, so a
+  ``BACK`` of another layout is never mixed with an older copy. Each target
+  fails with the missing file's name when the layout is not there.
 * Verilator's SAIF writer counts from time 0 even when the trace opens later,
   so ``power_ratio.py saif`` sets the duration to the window, takes the time
   before it off T0, and drops the one transition counted at the opening on a
@@ -149,15 +208,18 @@ the line.
 Bad inputs
 ----------
 
-Each check was seen to fail on a known bad input, by its ``*-fails`` target,
-in both runs (figures of run A):
+Each check was seen to fail on a known bad input, by its ``*-fails`` target.
+The first three ran on the routed layout of run 16, the last two in run A.
 
 =====================  ==========================================================  ======================================
 target                 bad input                                                   seen
 =====================  ==========================================================  ======================================
-gate-share-fails       netlist copy with the 32 port input gates made buffers      27.15%, FAIL
-power-estimate-fails   full-load report given as the idle one, and no full load    idle/full 100.00%, FAIL; missing run
-sram-idle-fails        the full-load trace                                         A_MEN and A_REN of both tables, FAIL
+gate-share-fails       final netlist copy with the 32 port input gates made        35.44%, FAIL
+                       buffers
+power-estimate-fails   full-load report given as the idle one, no full load, and   idle/full 100.00%, FAIL; missing run;
+                       a full-load report without its parasitics                   no parasitics, FAIL
+sram-idle-fails        the full-load trace                                         A_MEN and A_REN of both tables high
+                                                                                   1,333.3 ns, FAIL
 xcheck-fails           netlist copy, ``link_tx[5]`` flop with its reset tied off   X at 212.5 ns, FAIL
 scan-shift-fails       placed copy with the scan inputs of two flops swapped       chains 4 and 24 cross, FAIL
 =====================  ==========================================================  ======================================
@@ -229,9 +291,9 @@ shift rests on the timing of the ``shift`` mode.
 Not checked
 -----------
 
-* Power has no wire or clock-tree capacitance, and the clock pin slew is
-  assumed. The placed design (scan flops, repair buffers) is not traced, so
-  the figures say nothing of the final layout. Glitch power is not counted.
+* Power is at the typical corner only, with the one extraction of the
+  routed layout. Glitch power is not counted, and the pin capacitance of
+  antenna diodes and bond pads is left out.
 * The netlist power runs are two-state, so the SRAM check cannot see an
   enable at X. The four-state runs that give the windows are not traced.
 * One seed of each run was traced, at the typical corner only.

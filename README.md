@@ -33,7 +33,8 @@ constraints, bench and documents only.
 ## Targets and results
 
 Figures come from the runs and commits named; `runs/` holds the records.
-Power figures are estimates (synthesized netlist, typical corner, no wires).
+Power figures are estimates: final routed netlist with its extracted wires,
+typical corner only, SRAMs from their abstract Liberty (runs/power_estimate.rst).
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -41,17 +42,17 @@ Power figures are estimates (synthesized netlist, typical corner, no wires).
 | scan shift | 50 ns shift clock, link_rx 2 to 12 ns, SPI 0 to 40 ns | setup +3.175 ns, hold +0.256 ns (slow), +0.083 ns (fast) | same |
 | token period at full load | at most 32 core cycles | 31.78 | bench, run 15 |
 | header latency, uncontended | at most 24 core cycles | 22 | bench, run 15 |
-| idle standard-cell power | at most 15% of full load | 5.59% (8.2 of 147.2 mW, estimate) | `make power-estimate`, run 15 |
-| eight busy links | at most 40% of full load | 33.27% (49.0 mW) | same |
-| flops behind clock gates | at least 85% | 93.28% | `make gate-share`, run 15 |
-| SRAM enables while idle | none | none | `make sram-idle`, run 15 |
+| idle standard-cell power | at most 15% of full load | 8.41% (10.0 of 118.7 mW, estimate) | `make power-estimate` on the layout of run 16 |
+| eight busy links | at most 40% of full load | 35.61% (42.3 mW) | same |
+| flops behind clock gates | at least 85% | 93.28% (final netlist) | `make gate-share` on the layout of run 16 |
+| SRAM enables while idle | none | none (final netlist) | `make sram-idle` on the layout of run 16 |
 | core clock insertion, routed | at most 3.5 ns | 3.232 ns (2.871 at the tree stage); 3.315 ns in run 15 | `make clock-check`, run 16 |
 | core clock skew, routed | at most 0.6 ns | 0.590 ns (0.301 at the tree stage); 0.679 ns in run 15 | same |
 | clock-path slew | SDC max transition 1.5 ns | 0.867 ns | same |
 | die area, fixed at RTL freeze | at most 11,055,625 um2 | 3,325 x 3,325 um; 52.98% utilization at the first floorplan | sign-off goals, `make check-floorplan`, run 15 |
 | size | 300,000 cells (twice the corrected 150,000) | passes (2 of 2); 151,812 cells at synthesis | sign-off size, runs 15 and 16 |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5 | `make check-signal-layers`, run 15 |
-| static IR drop | 1.6% | passes (2 of 2) | sign-off ir, run 16 |
+| static IR drop | 1.6% | passes (2 of 2): VDD 0.74%, VSS 0.59% | sign-off ir, run 16; `make ir-drop` |
 | BIST and all bench runs on the final netlist | pass | pass (18 of 18) | sign-off gatesim, run 15 |
 | RTL coverage | 90% lines and branches | passes (3 of 3); 96.8% lines, 93.6% branches on commit 3f4c137 | sign-off coverage, run 15 |
 | mutants caught | 85% of all, 70% in control | **23 of 30 (76.7%), missed**; 19 of 20 in control | sign-off mutants, run 16 |
@@ -79,8 +80,9 @@ The sign-off command is the project's sign-off, and only its SIGNOFF PASS
 signs the chip off. The project's own checks cover what it does not measure:
 clock insertion, skew and clock-path slew on the routed layout, utilization
 at the first floorplan, idle and eight-busy power against full load, the
-share of flops behind clock gates, SRAM enables while idle, unknown outputs
-after reset, the scan shift and the signal layers of the final DEF. Each is
+share of flops behind clock gates, SRAM enables while idle (these three on
+the final routed netlist of the layout in `BACK`), unknown outputs after
+reset, the scan shift and the signal layers of the final DEF. Each is
 seen to fail on a bad input (`make checks-fail`, `make clock-check-fails`,
 `make check-floorplan-fails`, `make check-signal-layers-fails`). The chip is
 one level, so timing is signed off flat and no separate flat-timing script is
