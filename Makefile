@@ -210,13 +210,9 @@ include flow/backend.mk
 include flow/views.mk
 
 # OWN CHECKS
-# After the back end, since one of them takes its routed netlist.
+# After the back end, whose routed netlist and layout several of them read.
 include scripts/checks.mk
 include scripts/pinout.mk
-
-# OWN CHECKS
-# After the back end, whose layout the power and gate checks read.
-include scripts/checks.mk
 
 .PHONY: help synth synth-units floorplan place timing check-floorplan check-floorplan-fails check-flow-fails eqcheck \
         power-sources early bench mutants picture ci model route gds signoff views
