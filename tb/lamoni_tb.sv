@@ -1756,6 +1756,66 @@ module lamoni_tb;
   endtask
 
   // ============================================================================================
+  // SEARCH BACKLOG
+  // ============================================================================================
+
+  // run settings, +backlog_mix 0 to 2 puts a discarded header on no, every other or every packet
+  int backlog_mix;
+  int long_input;
+  int long_count;
+  int mid_count;
+
+  // Every input but the random one streams minimum packets, every other one behind a discarded
+  // header, so both lookup engines stay busy and each input's headers wait for many searches:
+  // routes come back late, and the later packets of an input are deferred and read back from
+  // its queue. Input 11 sends the most, with two neighbours for part of the way, so that its
+  // deferred packets drain while routes come back at uneven times, some of them while the
+  // walk to the next deferred packet word is under way.
+  // The random input sends pairs, each once its draw is held. The first packet of a pair is
+  // one byte long; its random header is discarded, so it lacks a whole two-byte header and
+  // is dropped, but only once the draw made at its end is back. The second packet follows
+  // within a few hundred nanoseconds, so its first token leaves the receive FIFO while that
+  // draw still waits in the busy engine. The draw is discarded as well, and the second
+  // packet is routed by its own header.
+  task automatic test_backlog();
+    int perm[32];
+    int src;
+    tok_q_t p;
+    src = 24;
+    if (!$value$plusargs("backlog_mix=%d", backlog_mix)) backlog_mix = 1;
+    if (!$value$plusargs("long_input=%d", long_input)) long_input = 11;
+    if (!$value$plusargs("long_count=%d", long_count)) long_count = 99;
+    if (!$value$plusargs("mid_count=%d", mid_count)) mid_count = 60;
+    permutation(perm, 0);
+    configure(1, all_ports(), 0, 32'h1 << src, 16'h2000, 16'h2FFF, targets(perm, 0, 15), targets(perm, 16, 31));
+    counters_clear();
+    hold_all(1);
+    for (int i = 0; i < long_count; i++)
+      for (int k = 0; k < np; k++)
+        if (k != src && (i < 40 || k == long_input || (i < mid_count && (k == long_input + 1 || k == long_input + 2)))) begin
+          p = {};
+          if (backlog_mix == 2 || (backlog_mix == 1 && i % 2 == 1)) push_header(p, discard_header(i));
+          push_header(p, header_for(perm[k], i));
+          p.push_back(TOK_EOP);
+          void'(send_packet(k, p));
+        end
+    hold_all(0);
+    for (int i = 0; i < 10; i++) begin
+      #(5000.0);
+      p = {};
+      p.push_back(tok_t'(rng.next() & 8'hff));
+      p.push_back(TOK_EOP);
+      void'(send_packet(src, p));
+      while (link[src].queued_items() > 0) #(LINK_NS);
+      #(100.0 + 50.0 * i);
+      void'(send_packet(src, make_packet(header_for(perm[src], i), 3, src, i)));
+      while (link[src].queued_items() > 0) #(LINK_NS);
+    end
+    wait_drain(200000.0, "search backlog");
+    counters_check(0, model.exp_drops, 0, "search backlog");
+  endtask
+
+  // ============================================================================================
   // MAIN
   // ============================================================================================
 
@@ -1797,6 +1857,7 @@ module lamoni_tb;
       "errors":   watchdog_ns = 1.2e7;
       "flow":     watchdog_ns = 8.0e6;
       "models":   watchdog_ns = 3.0e6;
+      "backlog":  watchdog_ns = 1.0e6;
       default:    watchdog_ns = 1.0e6;
     endcase
     $display("lamoni_tb: test %s seed %0d core %0.3f ns phases core %0.3f link %0.3f drive %0.3f sample %0.3f",
@@ -1818,6 +1879,7 @@ module lamoni_tb;
       end
       "flow":     test_flow();
       "models":   test_models();
+      "backlog":  test_backlog();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     model.report_missing({test_name, " end"});
