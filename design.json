@@ -72,7 +72,8 @@
       "+test=resets +seed=6",
       "+test=errors +seed=8",
       "+test=flow +seed=9",
-      "+test=models +seed=11"
+      "+test=models +seed=11",
+      "+test=backlog +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
