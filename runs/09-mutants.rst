@@ -143,3 +143,56 @@ core cycle or so apart, and fails on that RTL at the seventh (packets 1281
 and 1298 never leave output 7; commit 56b1ac8). Commit c2d2b38 takes the
 route address from the packet word written in the same cycle, and all nine
 runs pass again.
+
+Search backlog
+--------------
+
+Commit ee21bcb added ``+test=backlog`` (run line in 7a4665e, about 5 s).
+Every input but input 24 streams minimum two-byte packets, every other one
+behind a discarded header, so both lookup engines are busy and each input's
+routes come back about 200 core cycles late. Input 11 sends 99 packets and
+inputs 12 and 13 send 60 against 40 elsewhere, so the deferred packets of
+input 11 drain while routes return at uneven times. Input 24 is random with
+a discard range and sends pairs: a one-byte packet (dropped, since no whole
+header follows its discarded draw), then a packet whose first token leaves
+the receive FIFO while the draw made at the first one's end still waits in
+the engine.
+
+.. code-block:: text
+
+   mutants (--only mutants -j 4, 19 minutes)
+     all:     24 of 30 caught (2 others proved equivalent)   26 needed
+     control: 20 of 20 caught                                14 needed, passes
+
+The draw is the same as before. Caught now are 25 (input 24 sends its packet
+to output 0 behind the drawn header) and 94 (the walk of input 11 misses its
+next deferred packet word, so that input stops). Both also fail with the
+change written into a copy of the RTL, and the test passes on the RTL and on
+the text that Yosys writes back.
+
+Left, all six on the list above: 2, 6, 17, 19, 22 and 9. For 9 the Gray FCT
+count of port 2 runs one request ahead and drops back to the true count for
+the one input-side cycle after each request. The link start takes the count
+while it is ahead, so the offset never reaches the line unless that clock
+stops in the cycle right after a request. A request that follows a word
+leaving the queue finds more words behind it, and those keep the clock
+running. Every other request follows a token or the link-up marker leaving
+the receive FIFO by 3 to 15 core cycles, while the receiver stays awake
+until the far end's QUIET (8 link bits, 24 core cycles) has been decoded, so
+the clock never stops there. The
+mutant only delays an FCT by one core cycle, which no rule of the
+specification bounds.
+
+Open design fault
+-----------------
+
+With input 11 sending 100 packets (``+test=backlog +seed=12
++long_count=100``) the RTL fails: its last packet, ``20 63 08 63 EOP``,
+leaves output 8 with its discarded header still in front. The packet is the
+last one deferred, so it is loaded with its first header still to be read
+back, and its second header is already complete in the capture registers.
+The search starts before that read-back, on the first header of the packet
+before it. The search condition in ``hdr_unit`` (``e0_can``) lets the
+complete second header start a search at stage 0. With 99 packets the last
+one has no discarded header and the run passes, so the bench keeps 99. The
+RTL is frozen and this is not mended.
