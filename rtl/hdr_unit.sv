@@ -804,7 +804,8 @@ module hdr_unit
     searching = search_req_n | srch_wait_n;
     e0_can    = entry_n[0].valid & ~entry_n[0].rs_bound
               & ((entry_n[0].stage == 1'b0 & ~entry_n[0].f1_need_read) | entry_n[0].draw_needed
-                 | f2_ready(entry_n[0].is_current, entry_n[0].f2_need_read, f2_count_n, cap_count_n, need) & ~(entry_n[0].is_current ? cap_end_n : f2_end_n));
+                 | entry_n[0].stage
+                   & f2_ready(entry_n[0].is_current, entry_n[0].f2_need_read, f2_count_n, cap_count_n, need) & ~(entry_n[0].is_current ? cap_end_n : f2_end_n));
     if (!searching && !rt_valid_n) begin
       if (e0_can) begin
         search_req_n    = 1'b1;

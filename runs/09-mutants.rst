@@ -194,5 +194,12 @@ back, and its second header is already complete in the capture registers.
 The search starts before that read-back, on the first header of the packet
 before it. The search condition in ``hdr_unit`` (``e0_can``) lets the
 complete second header start a search at stage 0. With 99 packets the last
-one has no discarded header and the run passes, so the bench keeps 99. The
-RTL is frozen and this is not mended.
+one has no discarded header and the run passes.
+
+The fault can send a packet to the wrong output, so it is mended after the
+RTL freeze: in ``hdr_unit`` a complete second header may start a search only
+at stage 1, once the first header has been searched and discarded. The bench
+now runs the backlog test with 100 packets on input 11, which fails on the
+RTL before the change (``output 8: received packet matches no expected
+packet: [5] 20 63 08 63 EOP``) and passes after it, with the other fourteen
+runs and coverage (``make bench``).

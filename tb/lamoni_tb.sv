@@ -1784,7 +1784,7 @@ module lamoni_tb;
     src = 24;
     if (!$value$plusargs("backlog_mix=%d", backlog_mix)) backlog_mix = 1;
     if (!$value$plusargs("long_input=%d", long_input)) long_input = 11;
-    if (!$value$plusargs("long_count=%d", long_count)) long_count = 99;
+    if (!$value$plusargs("long_count=%d", long_count)) long_count = 100;
     if (!$value$plusargs("mid_count=%d", mid_count)) mid_count = 60;
     permutation(perm, 0);
     configure(1, all_ports(), 0, 32'h1 << src, 16'h2000, 16'h2FFF, targets(perm, 0, 15), targets(perm, 16, 31));
