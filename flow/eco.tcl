@@ -8,10 +8,10 @@
 # repairs hold alone (ECO_SETUP 0), since that mode's clocks differ only in
 # the shift paths. Slew and capacitance are repaired in the func round only:
 # resizing for them touches thousands of nets, each routed again.
-# The func SDC holds scan_en low, and the timer then leaves the scan enable
-# tree out of its slew and capacitance checks, although that tree switches
-# in shift. Those checks, and the count that decides a further round, run
-# with scan_en free. The pad pins on the board nets are left out of the
+# The func SDC holds scan_en and test_mode low, and the timer then leaves
+# their trees out of its slew and capacitance checks, although scan_en
+# switches in shift and test_mode between modes. Those checks, and the count
+# that decides a further round, run with both free. The pad pins on the board nets are left out of the
 # count: their 10 pF load is the board's, which no repair can change.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -24,18 +24,18 @@ proc extract_wires {} {
   extract_corners $::env(RESULTS_DIR)/eco_spef {slow 1.12 fast 0.88}
 }
 
-proc scan_enable_free {script} {
+proc test_pins_free {script} {
   set held [expr {$::env(ECO_SETUP) != 0}]
-  if {$held} { unset_case_analysis [get_ports scan_en] }
+  if {$held} { unset_case_analysis [get_ports {scan_en test_mode}] }
   set result [uplevel 1 $script]
-  if {$held} { set_case_analysis 0 [get_ports scan_en] }
+  if {$held} { set_case_analysis 0 [get_ports {scan_en test_mode}] }
   return $result
 }
 
 # Slew and capacitance misses on pins inside the chip.
 proc inner_misses {} {
   set file $::env(REPORTS_DIR)/eco_electrical.rpt
-  scan_enable_free { report_check_types -max_slew -max_capacitance -violators > $file }
+  test_pins_free { report_check_types -max_slew -max_capacitance -violators > $file }
   set channel [open $file]
   set report [read $channel]
   close $channel
@@ -54,7 +54,7 @@ proc report_state {label} {
   report_wns
   report_worst_slack -min
   puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-  puts "eco: [inner_misses] slew and capacitance misses inside the chip, scan_en free"
+  puts "eco: [inner_misses] slew and capacitance misses inside the chip, scan_en and test_mode free"
 }
 
 proc misses {} {
@@ -76,7 +76,7 @@ proc repair_round {round} {
   if {$::env(ECO_SETUP)} {
     # The extraction reads some nets up to 10% heavier than the router's
     # estimates that the repair works on.
-    scan_enable_free { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) }
+    test_pins_free { repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) }
     # The core has room (53% utilization at the first floorplan), so setup
     # repair may spend area: at the default price it stopped at -0.51 ns on
     # the extracted layout, judging the rest of its repairs not worth their area.

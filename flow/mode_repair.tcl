@@ -22,12 +22,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
-# The func SDC holds scan_en low, which hides the scan enable tree from the
-# slew and capacitance checks, although that tree switches in shift.
+# The func SDC holds scan_en and test_mode low, which hides their trees from
+# the slew and capacitance checks, although scan_en switches in shift and
+# test_mode between modes.
 if {$::env(MODE_SETUP)} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin $::env(MODE_SETUP_MARGIN) -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(MODE_HOLD_MARGIN)
