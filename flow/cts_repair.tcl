@@ -85,6 +85,15 @@ foreach line [split [string trim [read $file]] "\n"] {
   set net [$block findNet $net_name]
   $net setDoNotTouch 0
   [[$block findInst $name] findITerm $pin] connect $net
+  # The tree builder clones a mux as it clones clock gates, and a clone
+  # lacks the input set aside as well: its registers had no clock in shift.
+  set clone_pattern "clone_*_[string map {. _} $name]"
+  foreach inst [$block getInsts] {
+    if {![string match $clone_pattern [$inst getName]]} continue
+    [$inst findITerm $pin] connect $net
+    puts "cts_repair: clone [$inst getName] joined to the trunk like $name"
+    incr joined
+  }
   $net setDoNotTouch 1
   incr joined
 }
