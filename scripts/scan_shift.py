@@ -142,7 +142,7 @@ def shift_delay(edges):
 
 
 def trace(netlist, libraries):
-    outputs, _ = read_cells(libraries)
+    outputs, _, _ = read_cells(libraries)
     followers = read_followers(libraries)
     instances, driver = read_netlist(netlist, outputs)
     core_net = pad_nets(instances)
