@@ -237,9 +237,11 @@ puts "cts: [llength $::sram_clock_pins] SRAM clock pins set aside"
 # against the link and SPI trees behind the muxes (it held all of clk_core
 # 0.5 ns later), and the trunk gives these trees a start early enough to
 # meet the core registers in shift. No mux joins ahead of the trunk buffer
-# CLOCK_MUX_FIRST_STAGE: the SPI slave's small tree, hung on the first one,
-# clocked its port registers 1.51 ns before the mean of the shift clock's
-# port registers, against 1.5 ns allowed.
+# CLOCK_MUX_FIRST_STAGE: the SPI slave's small tree clocked its port
+# registers 1.51 ns before the mean of the shift clock's port registers on
+# the first trunk buffer, against 1.5 ns allowed, and 1.69 ns before it on
+# the second, where the tree builder had cloned the SPI mux and the clone's
+# subtree held the spi_mosi registers alone.
 set file [open $::env(RESULTS_DIR)/clock_mux_pins.txt w]
 set muxes 0
 foreach {tap tx ty} $taps {
