@@ -14,3 +14,4 @@ Lamoni-PRS is a 32-port wormhole packet routing switch in IHP SG13G2, with a
    integration
    pinout
    design_review
+   release

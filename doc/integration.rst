@@ -81,12 +81,15 @@ outside the sign-off.
 Supplies
 --------
 
-FIGURE marks a current that is still to be measured on the final layout, at
-the typical corner under full load. Full load is all 32 inputs streaming
-64-byte packets in a permutation with random routing on. The only power
-figure so far is an estimate of standard-cell power at full load, 147.2 mW
-(run 15). It rests on the synthesized netlist without wires, so it gives no
-pad current.
+The currents below are for the typical corner under full load, from the
+power run of the final routed netlist with its extracted wires (run 19,
+``make power-estimate``). Full load is all 32 inputs streaming 64-byte
+packets in a permutation with random routing on, over the window of 294,913
+to 324,838 ns (3,591 core cycles). Standard cells took 118.3 mW and the SRAMs
+0.27 mW from VDD, and the pads 56.2 mW, which we count on IOVDD. These are
+estimates: typical corner only, SRAMs from their abstract Liberty, pads from
+the I/O Liberty into the SDC's board loads. The share of each pad was not
+analysed, so the per-pad figure is the even share.
 
 .. list-table::
    :header-rows: 1
@@ -100,13 +103,13 @@ pad current.
    * - VDD, VSS
      - 5 + 5
      - 1.2 V
-     - FIGURE mA in all, FIGURE mA at the most loaded pad
+     - 98.8 mA in all, 19.8 mA a pad if shared evenly
      - core logic and SRAMs, timed from 1.08 V (slow corner) to 1.32 V
        (fast corner)
    * - IOVDD, IOVSS
      - 4 + 4
      - 3.3 V
-     - FIGURE mA in all
+     - 17.0 mA in all, 4.3 mA a pad if shared evenly
      - pad drivers and receivers
 
 The core supply pads feed TopMetal1 and TopMetal2 straps across the whole
@@ -501,6 +504,10 @@ seconds with these steps.
      - about 5 s
      - 4 kB each
 
+On the layout of run 19 (commit f835d55) the same target wrote the same
+files: the GDS at 417.6 MB, the LEF at 39 kB, netlists of 27 and 33 MB, SPEF
+of 504 to 505 MB and Liberty of about 191 kB at each corner.
+
 The slack that each timing model session reports, in ``func`` with the
 derate, is 0.125 ns setup and 0.285 ns hold at the slow corner, 2.738 ns and
 0.169 ns at the typical corner, and 3.294 ns and 0.094 ns at the fast corner.
@@ -511,5 +518,4 @@ Open items
 The chip is not signed off. Every open item stands in ``signoff/pending``
 with its figure and its run record, and the README's table gives the state of
 each target. For integration the items that reach the board are the link
-outputs' transition into 10 pF at the slow corner (see Board loads) and the
-supply currents still marked FIGURE above.
+outputs' transition into 10 pF at the slow corner (see Board loads).

@@ -203,3 +203,18 @@ now runs the backlog test with 100 packets on input 11, which fails on the
 RTL before the change (``output 8: received packet matches no expected
 packet: [5] 20 63 08 63 EOP``) and passes after it, with the other fourteen
 runs and coverage (``make bench``).
+
+After the hdr_unit fix
+----------------------
+
+The CI run of commit beab783 (RTL with the fix of commit 4cf669e, ``make
+mutants`` at four cores) drew a slightly different set::
+
+  all:     24 of 30 caught (2 others proved equivalent)   26 needed
+  control: 20 of 20 caught                                14 needed, passes
+
+Survivors: 2 (``bist_data_q``), 9 (``fct_req``), 17 (``loaded``), 19
+(``added``), 22 (``test_en``) and 26, ``buf_ctrl.sv:444``: ``hd_in_tail``
+of port 14 stuck at 0 in ``if (pw_word[PW_DROP] || pw_word[PW_DEL1])``. The
+link_rx ``state_time_q`` mutant is no longer drawn. Mutant 26 has not been
+read against the specification or given a test yet.

@@ -158,3 +158,30 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - as run 15
      - 0 router violations; sign-off DRC passes
      - not recorded
+   * - 17 design repair of the scan enable and test mode trees (``17-test-pin-repair.rst``)
+     - as run 15
+     - ECO on run 16's layout; whole back end from run 16's placement
+     - 0.00 after the func ECO in both trials; slack passed in sign-off (57 of 57)
+     - 0.0
+     - +0.10 (ECO, slow); clocks passed in sign-off
+     - as run 15
+     - 0 router violations
+     - not recorded
+   * - 18 ``make signoff`` of commit b77ab5a (``18-make-signoff.rst``)
+     - 151,711 at synthesis (RTL with the hdr_unit fix), 22,959
+     - GDS, sign-off killed for want of memory after 23 checks, own checks all pass
+     - slack passed in sign-off (57 of 57); clocks failed (shift port skew 1.69 ns)
+     - 0.0 (sign-off)
+     - met in every mode and corner (sign-off)
+     - as run 15
+     - 0 router violations
+     - not recorded
+   * - 19 ``make signoff`` of commit f835d55 (``19-make-signoff.rst``)
+     - 151,711 at synthesis, 22,959
+     - GDS, own checks all pass; sign-off killed for want of memory after 23 checks and started again with four cores
+     - +0.371 (sign-off, func slow)
+     - 0.0 (sign-off)
+     - +0.091 (fast, every mode)
+     - as run 15
+     - 0 router violations
+     - not recorded

@@ -1,0 +1,113 @@
+Release 1.0
+===========
+
+Release 1.0 of Lamoni-PRS is to be commit f835d55, the commit that ``make
+signoff`` ran on from a clean checkout with an empty build folder, at eight
+threads (run 19, ``runs/19-make-signoff.rst``). Later commits add run records
+and documents only. The release is not complete: its sign-off run had not
+ended when this was written (see Verdicts).
+
+What it contains
+----------------
+
+The repository holds everything that rebuilds the chip: the RTL, the bench,
+the constraints of the three modes, the flow from synthesis to the sealed and
+filled GDS, the sign-off configuration with its locked limits, and the
+project's own checks. No built file is committed. ``make signoff`` writes the
+hand-off below into ``build/``, and ``make views`` adds the integration views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - item
+     - where it is written
+     - made by
+   * - sealed and filled GDS, final DEF
+     - ``build/lamoni-back/final/lamoni.{gds,def}``
+     - ``make gds`` (inside ``make signoff``)
+   * - pinout of the 91 pads
+     - ``doc/pinout.rst``, checked against the final DEF
+     - ``make pinout`` (inside ``make signoff``)
+   * - idle, eight-busy and full-load power
+     - ``build/lamoni/checks/power_estimate.txt``
+     - ``make power-estimate`` (inside ``make signoff``)
+   * - BIST on the final netlist, with planted faults
+     - ``build/lamoni/checks/bist_fault/``
+     - ``make bist-fault`` (inside ``make signoff``), and sign-off's gate
+       simulation of the bist run
+   * - LEF, Liberty at three corners, netlists, SPEF, SDC
+     - ``build/lamoni-back/views/``
+     - ``make views``
+   * - integration notes
+     - ``doc/integration.rst``
+     -
+
+Figures of run 19
+-----------------
+
+* Flow to the sealed and filled GDS in 22 minutes; detailed routing and
+  every ECO round end with no violation.
+* Setup +0.371 ns (func, slow corner) and hold +0.091 ns (fast corner) in
+  sign-off, every mode and corner; shift setup +2.350 ns.
+* Core clock insertion 3.204 ns and skew 0.448 ns, clock-path slew 0.867 ns
+  (``make clock-check``).
+* Idle 8.39% and eight busy links 35.59% of the full-load standard-cell
+  power of 118.3 mW, 174.8 mW in all with SRAMs and pads (typical corner,
+  estimates); 93.28% of the flops behind clock gates; no SRAM enable while
+  idle.
+* 91 pads as the plan's edge table; 32 scan chains of 717 to 718 flops on
+  the final netlist; BIST fails on exactly the SRAMs with planted stuck bits,
+  on the RTL and the final netlist.
+
+Verdicts
+--------
+
+* ``make signoff``: every own check passed. The sign-off command passed 22
+  checks and left electrical open (its ``tool:`` row) before the kernel
+  killed it for want of memory, with DRC, LVS, mutants, gate simulation,
+  routing, macros, IR drop, RTL, levels and goals not reached. It was started
+  again in the same build with four cores; run 19's record gives its verdict
+  once it ends. Until then release 1.0 has no verdict of the sign-off
+  command.
+* ``signoff run signoff/lamoni.toml --release``: not run on this layout,
+  since the machine's memory does not hold two sign-off runs (each reaches
+  20 GB). With two open rows it cannot pass, since an open item fails under
+  the release bars.
+
+Open rows
+---------
+
+``signoff/pending`` holds two rows.
+
+* ``lamoni:electrical``, a ``tool:`` row. The sign-off command takes an
+  output pad's own pad pin as facing the board under ``timing.macro_pin``,
+  but refuses the bond pad's pin on the same node, so the 32 link_tx bond
+  pads read 1.909 ns into the specified 10 pF against the SDC's 1.5 ns at the
+  slow corner. ``make board-nets`` stands in, inside ``make signoff``: each
+  output pad's board node has its load within the pad's transition tables
+  (2 to 30 pF) and its slews within their values (5.98 ns at the slow
+  corner). No pin inside the chip is over a limit.
+* ``lamoni:mutants``: 24 of 30 caught over all modules (26 needed) and 20
+  of 20 in control logic on commit beab783, the RTL with the ``hdr_unit``
+  fix. Five survivors look unobservable at the chip's pins by reading the RTL
+  against the specification, which is not proven; the sixth,
+  ``buf_ctrl.sv:444`` (``hd_in_tail`` stuck at 0), came with the fix's draw
+  and has no test yet (``runs/09-mutants.rst``).
+
+Known weaknesses
+----------------
+
+* The sign-off run does not fit in this machine's memory at eight cores,
+  and runs 15, 18 and 19 were each killed once.
+* The power figures are estimates at the typical corner only.
+* The pinout check takes the plan's north row to spread ``rst_n`` among the
+  ports like the supplies; read literally, the row puts it after port 23.
+* The Liberty models leave out exceptions with ``-to`` or ``-through``, so
+  they may be tighter than the chip on the bounds between asynchronous
+  clocks.
+* BIST covers the SRAMs through their BIST pins only, with solid data words,
+  and no retention pause (``doc/integration.rst``).
+* The tree builder may clone a clock mux; the flow joins the clone to the
+  trunk, and run 18 showed that a clone can carry a small subtree that is
+  early in shift.

@@ -11,23 +11,27 @@ one flat level, `lamoni`, with top `lamoni_chip` (91 pads around `u_core`).
 
 <img src="runs/layout.png" alt="routed chip" width="400">
 
-**Status: not signed off.** The chip is routed, sealed and filled. On the
-layout of commit 851b4bc (`runs/16-make-signoff.rst`) the sign-off command
-has passed 24 checks so far, among them setup and hold in every mode and
-corner under the specified shift budgets (slack 57 of 57), clocks, parasitics,
-gate simulation (18 of 18), equivalence, crossings, routing, power, IR drop
-and DRC (3 of 3), and the own clock check passes (insertion 3.232 ns, skew 0.590 ns). Electrical stays open
-with 57 slew pins at the slow corner, 32 of them on the link_tx board nets,
-which the sign-off command will not take as board-facing pad pins. Mutants
-stand at 23 of 30 (26 needed). LVS had not ended on this layout when it was
-recorded. It last passed (22 of 22) with the same sign-off configuration on
-the layout of commit ce4fdcf, and the
-previous whole run (`runs/15-make-signoff.rst`, commit 098aae1) was killed
-for want of memory after 18 checks. `signoff/pending` holds every open item
-with its figure.
+**Status: not signed off.** The chip is routed, sealed and filled.
+`make signoff` ran on a clean checkout of commit f835d55 with an empty build
+folder (run 19, `runs/19-make-signoff.rst`). The flow reached the filled GDS
+in 22 minutes and every own check of `make signoff` passed. The sign-off
+command passed 22 checks, among them setup and hold in every mode and corner
+under the specified shift budgets (slack 57 of 57), clocks (21 of 21),
+equivalence, crossings, parasitics and power, before the kernel killed it
+for want of memory (19.8 GB) while DRC and LVS ran. It was started again in
+the same build with four cores, and its verdict is recorded in run 19 when it
+ends. Electrical fails only on the 32 link_tx bond pads, which the sign-off
+command will not take as facing the board: that row in `signoff/pending`
+begins with `tool:`, and `make board-nets` stands in. Mutants stand in their
+own row.
 
-**RTL freeze:** declared at commit 2261b61 (the last RTL change, after the
-`hdr_unit` liveness fix of c2d2b38). Later work changes the flow,
+**Release 1.0** is to be commit f835d55; `doc/release.rst` gives what it
+contains and where its verdicts stand.
+
+**RTL freeze:** declared at commit 2261b61. One change came after it: commit
+4cf669e mends a fault that the search backlog test found in `hdr_unit` (the
+search of a deferred packet could start on the previous packet's header and
+send the packet to the wrong output). Other later work changes the flow,
 constraints, bench and documents only.
 
 ## Targets and results
@@ -38,34 +42,39 @@ typical corner only, SRAMs from their abstract Liberty (runs/power_estimate.rst)
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock, func and bist | 120 MHz (8.333 ns) | setup +0.103 ns at the slow corner (out_ctrl ready to crossbar), hold +0.083 ns at the fast corner (run 15); met in every mode and corner under the specified shift budgets in runs 15 and 16 | sign-off slack, runs 15 and 16 |
-| scan shift | 50 ns shift clock, link_rx 2 to 12 ns, SPI 0 to 40 ns | setup +3.175 ns, hold +0.256 ns (slow), +0.083 ns (fast) | same |
-| token period at full load | at most 32 core cycles | 31.78 | bench, run 15 |
-| header latency, uncontended | at most 24 core cycles | 22 | bench, run 15 |
-| idle standard-cell power | at most 15% of full load | 8.41% (10.0 of 118.7 mW, estimate) | `make power-estimate` on the layout of run 16 |
-| eight busy links | at most 40% of full load | 35.61% (42.3 mW) | same |
-| flops behind clock gates | at least 85% | 93.28% (final netlist) | `make gate-share` on the layout of run 16 |
-| SRAM enables while idle | none | none (final netlist) | `make sram-idle` on the layout of run 16 |
-| core clock insertion, routed | at most 3.5 ns | 3.232 ns (2.871 at the tree stage); 3.315 ns in run 15 | `make clock-check`, run 16 |
-| core clock skew, routed | at most 0.6 ns | 0.590 ns (0.301 at the tree stage); 0.679 ns in run 15 | same |
+| core clock, func and bist | 120 MHz (8.333 ns) | setup +0.371 ns at the slow corner (lookup result to hdr_unit), hold +0.091 ns at the fast corner; met in every mode and corner | sign-off slack (57 of 57), run 19 |
+| scan shift | 50 ns shift clock, link_rx 2 to 12 ns, SPI 0 to 40 ns | setup +2.350 ns (slow), hold +0.091 ns (fast) | same |
+| token period at full load | at most 32 core cycles | 31.78 | `make bench` on the RTL of commit 4cf669e (bench 15 of 15 in run 19) |
+| header latency, uncontended | at most 24 core cycles | 22 | same |
+| idle standard-cell power | at most 15% of full load | 8.39% (9.93 of 118.3 mW, estimate) | `make power-estimate`, run 19 |
+| eight busy links | at most 40% of full load | 35.59% (42.1 mW) | same |
+| flops behind clock gates | at least 85% | 93.28% (final netlist) | `make gate-share`, run 19 |
+| SRAM enables while idle | none | none (final netlist) | `make sram-idle`, run 19 |
+| core clock insertion, routed | at most 3.5 ns | 3.204 ns (3.062 at the tree stage) | `make clock-check`, run 19 |
+| core clock skew, routed | at most 0.6 ns | 0.448 ns (0.365 at the tree stage) | same |
 | clock-path slew | SDC max transition 1.5 ns | 0.867 ns | same |
-| die area, fixed at RTL freeze | at most 11,055,625 um2 | 3,325 x 3,325 um; 52.98% utilization at the first floorplan | sign-off goals, `make check-floorplan`, run 15 |
-| size | 300,000 cells (twice the corrected 150,000) | passes (2 of 2); 151,812 cells at synthesis | sign-off size, runs 15 and 16 |
-| signal layers | Metal1 to Metal5 | no signal wire above Metal5 | `make check-signal-layers`, run 15 |
-| static IR drop | 1.6% | passes (2 of 2): VDD 0.74%, VSS 0.59% | sign-off ir, run 16; `make ir-drop` |
-| BIST and all bench runs on the final netlist | pass | pass (18 of 18) | sign-off gatesim, run 15 |
-| RTL coverage | 90% lines and branches | passes (3 of 3); 96.8% lines, 93.6% branches on commit 3f4c137 | sign-off coverage, run 15 |
-| mutants caught | 85% of all, 70% in control | **23 of 30 (76.7%), missed**; 19 of 20 in control | sign-off mutants, run 16 |
-| slew, capacitance, fanout | Liberty and SDC limits | **57 pins over 1.5 ns at the slow corner, missed** (32 on the link_tx board nets) | sign-off electrical, run 16 |
-| DRC, antennas, sealed and filled GDS | clean | DRC passes (3 of 3), antennas pass, seal ring and fill in the top cell | sign-off drc and antenna, run 16 |
-| LVS | clean | not ended in run 16; passed (22 of 22) with the same configuration on the layout of commit ce4fdcf | sign-off lvs |
+| port registers' clock skew | 1.5 ns in shift | passes (clocks 21 of 21) | sign-off clocks, run 19 |
+| die area, fixed at RTL freeze | at most 11,055,625 um2 | 3,325 x 3,325 um; 52.98% utilization at the first floorplan | `make check-floorplan`, run 19 |
+| size | 300,000 cells (twice the corrected 150,000) | passes (2 of 2); 151,711 cells at synthesis | sign-off size, run 19 |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5 | `make check-signal-layers`, run 19 |
+| pinout | the plan's edge table | 91 pads, 23, 23, 22 and 23 by edge, as `doc/pinout.rst` | `make pinout`, run 19 |
+| static IR drop | 1.6% | VDD 0.74%, VSS 0.59% on the layout of 851b4bc; not yet measured on run 19 | sign-off ir, run 16; `make ir-drop` |
+| BIST and all bench runs on the final netlist | pass | gatesim 20 of 20 on the layout of b77ab5a (run 18); bist with planted faults passes on the RTL and the final netlist | sign-off gatesim, run 18; `make bist-fault`, run 19 |
+| scan shift through every chain | pass | 32 chains, 717 to 718 flops, on the placed and the final netlist | `make scan-shift scan-shift-final`, run 19 |
+| RTL coverage | 90% lines and branches | passes (3 of 3) | sign-off coverage, run 19 |
+| mutants caught | 85% of all, 70% in control | **missed**: 24 of 30 (80%), 20 of 20 in control | sign-off mutants in the CI run of commit beab783 |
+| slew, capacitance, fanout | Liberty and SDC limits | **open (tool)**: 32 link_tx bond pads at 1.909 ns into 10 pF; no pin inside the chip over | sign-off electrical, run 19; `make board-nets` |
+| DRC, antennas, sealed and filled GDS | clean | antennas pass; DRC passed (3 of 3) on the layout of 851b4bc, not yet ended on run 19 | sign-off antenna, run 19; drc, run 16 |
+| LVS | clean | passed (22 of 22) on the layout of ce4fdcf; not yet ended on run 19 | sign-off lvs |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench and coverage checks, the mutants (open in `signoff/pending`), synthesis, floorplan and placement with their checks, every mode's SDC on the placed design, equivalence of the placed netlist to the RTL, the early sign-off of the placed design |
-| `make signoff` | the whole rebuild from synthesis to the filled GDS, the whole sign-off run in every mode and corner (about 30 minutes to the GDS on 8 threads, then over two hours of sign-off, mostly LVS), then the project's own checks, each gathered in `build/lamoni-back/reports/own_checks.txt` |
+| `make signoff` | the whole rebuild from synthesis to the filled GDS (about 25 minutes on 8 threads), then the whole sign-off run in every mode and corner (about three hours, mostly LVS) with the project's own checks beside it, each gathered in `build/lamoni-back/reports/own_checks.txt`. The sign-off run alone reaches 20 GB, and with DRC and LVS beside it on 8 cores it went over the 47 GB of this machine in runs 18 and 19: run nothing else beside it |
+| `make views` | the hand-off views of the final layout in `build/lamoni-back/views` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC; `doc/integration.rst`) |
+| `make pinout-doc` | writes `doc/pinout.rst` from the final DEF; `make pinout` checks it |
 | `make model` | the two protocol models (not in CI) |
 
 `.ci/run` runs `make ci` on a clean checkout. The project needs these
