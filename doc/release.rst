@@ -63,7 +63,7 @@ Figures of run 19
 Verdicts
 --------
 
-* ``make signoff``: every own check passed. The sign-off command passed 22
+* ``make signoff``: every own check passed. The sign-off command passed 19
   checks and left electrical open (its ``tool:`` row) before the kernel
   killed it for want of memory, with DRC, LVS, mutants, gate simulation,
   routing, macros, IR drop, RTL, levels and goals not reached. It was started

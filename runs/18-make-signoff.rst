@@ -11,7 +11,7 @@ of b77ab5a, run to the final DEF at the same thread count, gave the same
 bcebe555...), so the flow repeats exactly.
 
 The sign-off run was killed by the kernel's out-of-memory killer at 19.7 GB
-after 23 checks, while the next run's flow shared the machine. The own
+after 21 checks had ended, while the next run's flow shared the machine. The own
 checks, which run beside it, all ended.
 
 Flow figures

@@ -7,8 +7,8 @@ muxes to the trunk at its fourth buffer, after run 18's shift port skew miss.
 The flow ran from synthesis to the sealed and filled GDS in 22 minutes, and
 the own checks, which run beside the sign-off run, all passed. The sign-off
 run itself was killed by the kernel's out-of-memory killer at 19.8 GB after
-23 checks, while DRC and LVS ran beside the mutants (no other job was on the
-machine then but a CI run, which was stopped as memory ran short). It was
+20 checks had ended, while DRC, LVS and the mutants ran. A CI run that had
+shared the machine was stopped some minutes before, as memory ran short. It was
 started again in the same build folder with four cores
 (``make signoff-run THREADS=4 SIGNOFF_RECORD=--record``); every stage's stamp
 matched, so only the sign-off run started again.

@@ -169,7 +169,7 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - not recorded
    * - 18 ``make signoff`` of commit b77ab5a (``18-make-signoff.rst``)
      - 151,711 at synthesis (RTL with the hdr_unit fix), 22,959
-     - GDS, sign-off killed for want of memory after 23 checks, own checks all pass
+     - GDS, sign-off killed for want of memory after 21 checks, own checks all pass
      - slack passed in sign-off (57 of 57); clocks failed (shift port skew 1.69 ns)
      - 0.0 (sign-off)
      - met in every mode and corner (sign-off)
@@ -178,7 +178,7 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - not recorded
    * - 19 ``make signoff`` of commit f835d55 (``19-make-signoff.rst``)
      - 151,711 at synthesis, 22,959
-     - GDS, own checks all pass; sign-off killed for want of memory after 23 checks and started again with four cores
+     - GDS, own checks all pass; sign-off killed for want of memory after 20 checks and started again with four cores
      - +0.371 (sign-off, func slow)
      - 0.0 (sign-off)
      - +0.091 (fast, every mode)

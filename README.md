@@ -15,7 +15,7 @@ one flat level, `lamoni`, with top `lamoni_chip` (91 pads around `u_core`).
 `make signoff` ran on a clean checkout of commit f835d55 with an empty build
 folder (run 19, `runs/19-make-signoff.rst`). The flow reached the filled GDS
 in 22 minutes and every own check of `make signoff` passed. The sign-off
-command passed 22 checks, among them setup and hold in every mode and corner
+command passed 19 checks, among them setup and hold in every mode and corner
 under the specified shift budgets (slack 57 of 57), clocks (21 of 21),
 equivalence, crossings, parasitics and power, before the kernel killed it
 for want of memory (19.8 GB) while DRC and LVS ran. It was started again in
