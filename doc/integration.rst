@@ -115,7 +115,7 @@ analysed, so the per-pad figure is the even share.
 The core supply pads feed TopMetal1 and TopMetal2 straps across the whole
 core. We hold static IR drop to 1.6% per rail at full-load power, which is
 the 2% limit at 1.25 times that power. The sign-off's IR-drop run on the
-layout of commit 851b4bc found 0.74% on VDD and 0.59% on VSS. The board must
+layout of run 19 (commit f835d55) found 0.78% on VDD and 0.61% on VSS. The board must
 deliver the core supply to all ten core pads, because the drop is computed
 with every pad connected.
 

@@ -141,3 +141,18 @@ into the SDC's board loads, zero-delay activity)::
 ``make views-write`` on this layout wrote every hand-off view (manifest in
 ``build/lamoni-back/views``): GDS 417.6 MB, LEF 39 kB, SPEF 504 to 505 MB at
 each corner, Liberty about 191 kB at each corner.
+
+Sign-off checks (second start)
+------------------------------
+
+The second start, with four cores, has so far passed lock, design, size,
+structure, placement, bench, antenna, equiv, crossings, coverage, grid,
+parasitics, slack, corners, power, drc (3 of 3), ir (2 of 2), constrained,
+clocks, exceptions, sdc and rtl, with electrical open as before.
+``make ir-drop`` reads its grid reports::
+
+  rail   power (W)   worst drop (mV)   average drop (mV)   worst drop (%)
+  VDD       0.1620              9.38                7.13             0.78
+  VSS       0.1620              7.35                5.51             0.61
+
+against the 1.6% limit, which is the 2% budget at 1.25 times full-load power.

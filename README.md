@@ -58,13 +58,13 @@ typical corner only, SRAMs from their abstract Liberty (runs/power_estimate.rst)
 | size | 300,000 cells (twice the corrected 150,000) | passes (2 of 2); 151,711 cells at synthesis | sign-off size, run 19 |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5 | `make check-signal-layers`, run 19 |
 | pinout | the plan's edge table | 91 pads, 23, 23, 22 and 23 by edge, as `doc/pinout.rst` | `make pinout`, run 19 |
-| static IR drop | 1.6% | VDD 0.74%, VSS 0.59% on the layout of 851b4bc; not yet measured on run 19 | sign-off ir, run 16; `make ir-drop` |
+| static IR drop | 1.6% | VDD 0.78% (9.38 mV), VSS 0.61% (7.35 mV) at 0.162 W | sign-off ir (2 of 2), run 19; `make ir-drop` |
 | BIST and all bench runs on the final netlist | pass | gatesim 20 of 20 on the layout of b77ab5a (run 18); bist with planted faults passes on the RTL and the final netlist | sign-off gatesim, run 18; `make bist-fault`, run 19 |
 | scan shift through every chain | pass | 32 chains, 717 to 718 flops, on the placed and the final netlist | `make scan-shift scan-shift-final`, run 19 |
 | RTL coverage | 90% lines and branches | passes (3 of 3) | sign-off coverage, run 19 |
 | mutants caught | 85% of all, 70% in control | **missed**: 24 of 30 (80%), 20 of 20 in control | sign-off mutants in the CI run of commit beab783 |
 | slew, capacitance, fanout | Liberty and SDC limits | **open (tool)**: 32 link_tx bond pads at 1.909 ns into 10 pF; no pin inside the chip over | sign-off electrical, run 19; `make board-nets` |
-| DRC, antennas, sealed and filled GDS | clean | antennas pass; DRC passed (3 of 3) on the layout of 851b4bc, not yet ended on run 19 | sign-off antenna, run 19; drc, run 16 |
+| DRC, antennas, sealed and filled GDS | clean | DRC passes (3 of 3), antennas pass, seal ring and fill in the top cell | sign-off drc and antenna, run 19 |
 | LVS | clean | passed (22 of 22) on the layout of ce4fdcf; not yet ended on run 19 | sign-off lvs |
 
 ## Using the repository
