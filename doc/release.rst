@@ -1,11 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 of Lamoni-PRS is to be commit f835d55, the commit that ``make
+Release 1.0 of Lamoni-PRS is commit f835d55, the commit that ``make
 signoff`` ran on from a clean checkout with an empty build folder, at eight
 threads (run 19, ``runs/19-make-signoff.rst``). Later commits add run records
-and documents only. The release is not complete: its sign-off run had not
-ended when this was written (see Verdicts).
+and documents only.
 
 What it contains
 ----------------
@@ -63,13 +62,12 @@ Figures of run 19
 Verdicts
 --------
 
-* ``make signoff``: every own check passed. The sign-off command passed 19
-  checks and left electrical open (its ``tool:`` row) before the kernel
-  killed it for want of memory, with DRC, LVS, mutants, gate simulation,
-  routing, macros, IR drop, RTL, levels and goals not reached. It was started
-  again in the same build with four cores; run 19's record gives its verdict
-  once it ends. Until then release 1.0 has no verdict of the sign-off
-  command.
+* ``make signoff``: every own check passed, and the sign-off command ended
+  ``SIGNOFF OPEN lamoni (not signed off): 27 passed; open: mutants,
+  electrical``. Its first start was killed by the kernel for want of memory
+  after 20 checks; it was started again in the same build with four cores
+  and ran whole (DRC 3 of 3, LVS 22 of 22, gate simulation 20 of 20, slack
+  57 of 57, clocks 21 of 21).
 * ``signoff run signoff/lamoni.toml --release``: not run on this layout,
   since the machine's memory does not hold two sign-off runs (each reaches
   20 GB). With two open rows it cannot pass, since an open item fails under
@@ -88,12 +86,12 @@ Open rows
   output pad's board node has its load within the pad's transition tables
   (2 to 30 pF) and its slews within their values (5.98 ns at the slow
   corner). No pin inside the chip is over a limit.
-* ``lamoni:mutants``: 24 of 30 caught over all modules (26 needed) and 20
-  of 20 in control logic on commit beab783, the RTL with the ``hdr_unit``
-  fix. Five survivors look unobservable at the chip's pins by reading the RTL
-  against the specification, which is not proven; the sixth,
-  ``buf_ctrl.sv:444`` (``hd_in_tail`` stuck at 0), came with the fix's draw
-  and has no test yet (``runs/09-mutants.rst``).
+* ``lamoni:mutants``: 25 of 30 caught over all modules (26 needed), control
+  logic passing, in run 19. The five survivors look unobservable at the
+  chip's pins by reading the RTL against the specification, which is not
+  proven. The CI run of commit beab783, with the same RTL and bench, caught
+  24: there ``buf_ctrl.sv:444`` (``hd_in_tail`` stuck at 0) survived, which
+  run 19 proved equivalent, and it has no test yet (``runs/09-mutants.rst``).
 
 Known weaknesses
 ----------------

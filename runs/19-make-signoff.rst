@@ -142,14 +142,31 @@ into the SDC's board loads, zero-delay activity)::
 ``build/lamoni-back/views``): GDS 417.6 MB, LEF 39 kB, SPEF 504 to 505 MB at
 each corner, Liberty about 191 kB at each corner.
 
-Sign-off checks (second start)
-------------------------------
+Sign-off verdict (second start)
+-------------------------------
 
-The second start, with four cores, has so far passed lock, design, size,
-structure, placement, bench, antenna, equiv, crossings, coverage, grid,
-parasitics, slack, corners, power, drc (3 of 3), ir (2 of 2), constrained,
-clocks, exceptions, sdc and rtl, with electrical open as before.
-``make ir-drop`` reads its grid reports::
+The second start, with four cores, ran whole in 8,428 seconds::
+
+  PASS lock, design, size, structure, placement, bench (15 of 15), antenna,
+       equiv (6 of 6), crossings (15 of 15), coverage, grid, parasitics,
+       slack (57 of 57), corners (15 of 15), power (5 of 5), drc (3 of 3),
+       ir (2 of 2), constrained, clocks (21 of 21), exceptions, sdc,
+       rtl (6 of 6), lvs (22 of 22), gatesim (20 of 20), macros (39 of 39),
+       routing (5 of 5), goals (3 of 3)
+  OPEN electrical   25 of 28 items passed
+       slew/func/slow_1p08V_125C: 32 pins over; worst IO_BOND_u_pad_link_tx_2/pad 1.909 ns (at most 1.5)
+  OPEN mutants      1 of 2 items passed
+       fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+  N/A  frozen, rebuilt, levels, faults, record (22 figures written to runs/signoff.csv)
+  SIGNOFF OPEN lamoni (not signed off): 27 passed; open: mutants, electrical
+
+The mutant survivors are the five that the pending row argues unobservable
+(2, 9, 17, 19, 22). Mutant 26 (``buf_ctrl.sv:444``), a survivor in the CI
+run of commit beab783 with the same RTL and bench, was proved equivalent
+here, so the two runs differ by that one proof (24 and 25 of 30 caught).
+``runs/signoff.csv`` holds this run's figures.
+
+``make ir-drop`` reads the grid reports of this run::
 
   rail   power (W)   worst drop (mV)   average drop (mV)   worst drop (%)
   VDD       0.1620              9.38                7.13             0.78

@@ -178,10 +178,10 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - not recorded
    * - 19 ``make signoff`` of commit f835d55 (``19-make-signoff.rst``)
      - 151,711 at synthesis, 22,959
-     - GDS, own checks all pass; sign-off killed for want of memory after 20 checks and started again with four cores
+     - GDS, own checks all pass; sign-off killed for want of memory after 20 checks, started again with four cores: SIGNOFF OPEN (27 passed; open electrical, mutants)
      - +0.371 (sign-off, func slow)
      - 0.0 (sign-off)
      - +0.091 (fast, every mode)
      - as run 15
-     - 0 router violations
+     - 0 router violations; sign-off DRC (3 of 3) and LVS (22 of 22) pass
      - not recorded

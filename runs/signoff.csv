@@ -8,16 +8,16 @@ lamoni,bench_idle_to_ns,77252
 lamoni,bench_token_period,31.783
 lamoni,bench_token_period_from_ns,294913
 lamoni,bench_token_period_to_ns,324838
-lamoni,cell_area_um2,3.10147e+06
+lamoni,cell_area_um2,3.09292e+06
 lamoni,core_area_um2,6.78316e+06
 lamoni,die_area_um2,1.10556e+07
-lamoni,excepted_endpoints,44557
+lamoni,excepted_endpoints,44515
 lamoni,exceptions,36
-lamoni,hold_slack_ns,0.134875
+lamoni,hold_slack_ns,0.091278
 lamoni,max_delays_ns,8.333
 lamoni,period_ns,8.333
-lamoni,power_mw,215.963
-lamoni,setup_slack_ns,0.231145
-lamoni,synth_cells,151711
-lamoni,timed_endpoints,188341
-lamoni,wire_length_um,1.98235e+07
+lamoni,power_mw,213.156
+lamoni,setup_slack_ns,0.370924
+lamoni,synth_cells,151735
+lamoni,timed_endpoints,188338
+lamoni,wire_length_um,1.92268e+07

@@ -11,22 +11,21 @@ one flat level, `lamoni`, with top `lamoni_chip` (91 pads around `u_core`).
 
 <img src="runs/layout.png" alt="routed chip" width="400">
 
-**Status: not signed off.** The chip is routed, sealed and filled.
-`make signoff` ran on a clean checkout of commit f835d55 with an empty build
-folder (run 19, `runs/19-make-signoff.rst`). The flow reached the filled GDS
-in 22 minutes and every own check of `make signoff` passed. The sign-off
-command passed 19 checks, among them setup and hold in every mode and corner
-under the specified shift budgets (slack 57 of 57), clocks (21 of 21),
-equivalence, crossings, parasitics and power, before the kernel killed it
-for want of memory (19.8 GB) while DRC and LVS ran. It was started again in
-the same build with four cores, and its verdict is recorded in run 19 when it
-ends. Electrical fails only on the 32 link_tx bond pads, which the sign-off
-command will not take as facing the board: that row in `signoff/pending`
-begins with `tool:`, and `make board-nets` stands in. Mutants stand in their
-own row.
+**Status: SIGNOFF OPEN, not signed off.** The chip is routed, sealed and
+filled. `make signoff` ran on a clean checkout of commit f835d55 with an
+empty build folder (run 19, `runs/19-make-signoff.rst`): the flow reached the
+filled GDS in 22 minutes, every own check passed, and the sign-off command,
+started again in the same build with four cores after the kernel killed its
+first start for want of memory, ended SIGNOFF OPEN: 27 checks passed (among
+them slack 57 of 57 in every mode and corner, clocks, DRC 3 of 3, LVS 22 of
+22, gate simulation 20 of 20, IR drop and goals), and two are open on
+`signoff/pending`. Electrical fails only on the 32 link_tx bond pads, which
+the sign-off command will not take as facing the board: that row begins with
+`tool:`, and `make board-nets` stands in. Mutants stand at 25 of 30 (26
+needed), with five survivors argued unobservable at the pins.
 
-**Release 1.0** is to be commit f835d55; `doc/release.rst` gives what it
-contains and where its verdicts stand.
+**Release 1.0** is commit f835d55, the commit of run 19; `doc/release.rst`
+gives what it contains and its verdicts.
 
 **RTL freeze:** declared at commit 2261b61. One change came after it: commit
 4cf669e mends a fault that the search backlog test found in `hdr_unit` (the
@@ -44,7 +43,7 @@ typical corner only, SRAMs from their abstract Liberty (runs/power_estimate.rst)
 |---|---|---|---|
 | core clock, func and bist | 120 MHz (8.333 ns) | setup +0.371 ns at the slow corner (lookup result to hdr_unit), hold +0.091 ns at the fast corner; met in every mode and corner | sign-off slack (57 of 57), run 19 |
 | scan shift | 50 ns shift clock, link_rx 2 to 12 ns, SPI 0 to 40 ns | setup +2.350 ns (slow), hold +0.091 ns (fast) | same |
-| token period at full load | at most 32 core cycles | 31.78 | `make bench` on the RTL of commit 4cf669e (bench 15 of 15 in run 19) |
+| token period at full load | at most 32 core cycles | 31.78 | sign-off bench, run 19 |
 | header latency, uncontended | at most 24 core cycles | 22 | same |
 | idle standard-cell power | at most 15% of full load | 8.39% (9.93 of 118.3 mW, estimate) | `make power-estimate`, run 19 |
 | eight busy links | at most 40% of full load | 35.59% (42.1 mW) | same |
@@ -59,13 +58,13 @@ typical corner only, SRAMs from their abstract Liberty (runs/power_estimate.rst)
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5 | `make check-signal-layers`, run 19 |
 | pinout | the plan's edge table | 91 pads, 23, 23, 22 and 23 by edge, as `doc/pinout.rst` | `make pinout`, run 19 |
 | static IR drop | 1.6% | VDD 0.78% (9.38 mV), VSS 0.61% (7.35 mV) at 0.162 W | sign-off ir (2 of 2), run 19; `make ir-drop` |
-| BIST and all bench runs on the final netlist | pass | gatesim 20 of 20 on the layout of b77ab5a (run 18); bist with planted faults passes on the RTL and the final netlist | sign-off gatesim, run 18; `make bist-fault`, run 19 |
+| BIST and all bench runs on the final netlist | pass | gatesim 20 of 20; bist with planted faults passes on the RTL and the final netlist | sign-off gatesim and `make bist-fault`, run 19 |
 | scan shift through every chain | pass | 32 chains, 717 to 718 flops, on the placed and the final netlist | `make scan-shift scan-shift-final`, run 19 |
 | RTL coverage | 90% lines and branches | passes (3 of 3) | sign-off coverage, run 19 |
-| mutants caught | 85% of all, 70% in control | **missed**: 24 of 30 (80%), 20 of 20 in control | sign-off mutants in the CI run of commit beab783 |
+| mutants caught | 85% of all, 70% in control | **missed**: 25 of 30 (83.3%), control passes; 24 of 30 in the CI run of beab783 | sign-off mutants, run 19 |
 | slew, capacitance, fanout | Liberty and SDC limits | **open (tool)**: 32 link_tx bond pads at 1.909 ns into 10 pF; no pin inside the chip over | sign-off electrical, run 19; `make board-nets` |
 | DRC, antennas, sealed and filled GDS | clean | DRC passes (3 of 3), antennas pass, seal ring and fill in the top cell | sign-off drc and antenna, run 19 |
-| LVS | clean | passed (22 of 22) on the layout of ce4fdcf; not yet ended on run 19 | sign-off lvs |
+| LVS | clean | passes (22 of 22) | sign-off lvs, run 19 |
 
 ## Using the repository
 
