@@ -228,7 +228,10 @@ timing-corners:
 # feed points are printed again from this layout, since they move with the die.
 # Time-outs are tripled for the size of the chip, and the kit's extra rules
 # are left out as at a release, which the run prints. SIGNOFF_RECORD=--record
-# writes the run's figures to runs/signoff.csv.
+# writes the run's figures to runs/signoff.csv. The sign-off run has its own
+# thread count: at eight, with DRC, LVS and the mutants side by side and another
+# job on the machine, it went past its 47 GB three times, and at four it ended in
+# 2.3 hours.
 # The project's own checks run beside it, each even when another fails:
 # clock insertion, skew and clock slew on the routed layout, the board nodes
 # of the output pads, every mode's SDC on the placed design, signal layers of
@@ -239,6 +242,7 @@ timing-corners:
 # are gathered in $(BACK_REPORTS)/own_checks.txt.
 SIGNOFF_COPY   := $(BACK)/$(DESIGN).toml
 SIGNOFF_RECORD ?=
+SIGNOFF_THREADS ?= 4
 OWN_CHECKS     := clock-check board-nets check-sdc check-signal-layers check-floorplan pinout gate-share power-estimate \
                   sram-idle xcheck scan-shift scan-shift-final bist-fault
 signoff: $(GDS_STAMP)
@@ -260,7 +264,7 @@ signoff-run: $(GDS_STAMP)
 	    -e 's|^design = .*|&\npatience = 3|' -e '/^sources\.VDD/r $(BACK)/sources.txt' -e '/^sources\./d' \
 	    $(SIGNOFF) > $(SIGNOFF_COPY)
 	printf '\n[decks]\nextra_rules = false\n' >> $(SIGNOFF_COPY)
-	signoff run $(SIGNOFF_COPY) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(BACK_REPORTS)/signoff.log
+	signoff run $(SIGNOFF_COPY) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) 2>&1 | tee $(BACK_REPORTS)/signoff.log
 
 # LAYOUT PICTURE
 # The committed picture of the routed chip, from the final DEF without fill.
