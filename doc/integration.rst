@@ -82,8 +82,8 @@ Supplies
 --------
 
 The currents below are for the typical corner under full load, from the
-power run of the final routed netlist with its extracted wires (run 19,
-``make power-estimate``). Full load is all 32 inputs streaming 64-byte
+power run of the final routed netlist with its extracted wires (run 20,
+``make power-estimate``; run 19 gave the same). Full load is all 32 inputs streaming 64-byte
 packets in a permutation with random routing on, over the window of 294,913
 to 324,838 ns (3,591 core cycles). Standard cells took 118.3 mW and the SRAMs
 0.27 mW from VDD, and the pads 56.2 mW, which we count on IOVDD. These are
@@ -115,7 +115,7 @@ analysed, so the per-pad figure is the even share.
 The core supply pads feed TopMetal1 and TopMetal2 straps across the whole
 core. We hold static IR drop to 1.6% per rail at full-load power, which is
 the 2% limit at 1.25 times that power. The sign-off's IR-drop run on the
-layout of run 19 (commit f835d55) found 0.78% on VDD and 0.61% on VSS. The board must
+layout of run 20 (commit 2b702ff) found 0.78% on VDD and 0.61% on VSS. The board must
 deliver the core supply to all ten core pads, because the drop is computed
 with every pad connected.
 
@@ -504,8 +504,8 @@ seconds with these steps.
      - about 5 s
      - 4 kB each
 
-On the layout of run 19 (commit f835d55) the same target wrote the same
-files: the GDS at 417.6 MB, the LEF at 39 kB, netlists of 27 and 33 MB, SPEF
+On the layout of run 19 (commit f835d55), whose final DEF run 20 repeats,
+the same target wrote the same files: the GDS at 417.6 MB, the LEF at 39 kB, netlists of 27 and 33 MB, SPEF
 of 504 to 505 MB and Liberty of about 191 kB at each corner.
 
 The slack that each timing model session reports, in ``func`` with the

@@ -656,7 +656,7 @@ At the first floorplan of the frozen RTL the cells took 2.288 mm2, so 53%
 gave a core of 2,604.48 x 2,604.42 um and a die of 3,325 um (11.06 mm2). That
 outline is now fixed. The flow takes die and core from its configuration
 (``DIE_AREA``, ``CORE_AREA``), and ``make check-floorplan`` reports the
-utilization that the netlist gives in it (52.98%).
+utilization that the netlist gives in it (52.92% in run 20).
 
 Each edge holds eight link ports in port order, counter-clockwise from the
 lower-left corner.

@@ -1,10 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 of Lamoni-PRS is commit f835d55, the commit that ``make
-signoff`` ran on from a clean checkout with an empty build folder, at eight
-threads (run 19, ``runs/19-make-signoff.rst``). Later commits add run records
-and documents only.
+Release 1.0 of Lamoni-PRS is commit 2b702ff, the commit that ``make
+signoff`` ran on whole from a clean checkout with an empty build folder, with
+the flow at eight threads and the sign-off run at four (run 20,
+``runs/20-make-signoff.rst``). Its RTL, constraints and flow are those of
+commit f835d55 (run 19), and its final DEF is run 19's byte for byte. Later
+commits add run records and documents only.
 
 What it contains
 ----------------
@@ -42,7 +44,7 @@ hand-off below into ``build/``, and ``make views`` adds the integration views.
      - ``doc/integration.rst``
      -
 
-Figures of run 19
+Figures of run 20
 -----------------
 
 * Flow to the sealed and filled GDS in 22 minutes; detailed routing and
@@ -62,16 +64,16 @@ Figures of run 19
 Verdicts
 --------
 
-* ``make signoff``: every own check passed, and the sign-off command ended
-  ``SIGNOFF OPEN lamoni (not signed off): 27 passed; open: mutants,
-  electrical``. Its first start was killed by the kernel for want of memory
-  after 20 checks; it was started again in the same build with four cores
-  and ran whole (DRC 3 of 3, LVS 22 of 22, gate simulation 20 of 20, slack
-  57 of 57, clocks 21 of 21).
-* ``signoff run signoff/lamoni.toml --release``: not run on this layout,
-  since the machine's memory does not hold two sign-off runs (each reaches
-  20 GB). With two open rows it cannot pass, since an open item fails under
-  the release bars.
+* ``make signoff`` (run 20): every own check passed, and the sign-off
+  command ended ``SIGNOFF OPEN lamoni (not signed off): 27 passed; open:
+  mutants, electrical`` in 7,053 seconds at four cores, with no restart (DRC
+  3 of 3, LVS 22 of 22, gate simulation 20 of 20, slack 57 of 57, clocks 21
+  of 21).
+* ``signoff run build/lamoni-back/lamoni.toml --release``, on the
+  configuration copy that ``make signoff`` writes for this layout: started
+  after run 20 on the same build, not yet ended when this was written. With
+  two open rows it cannot pass, since an open item fails under the release
+  bars.
 
 Open rows
 ---------
@@ -85,19 +87,26 @@ Open rows
   slow corner. ``make board-nets`` stands in, inside ``make signoff``: each
   output pad's board node has its load within the pad's transition tables
   (2 to 30 pF) and its slews within their values (5.98 ns at the slow
-  corner). No pin inside the chip is over a limit.
+  corner). No pin inside the chip is over a limit. Named exactly, one by
+  one, the bond pads were refused in the same way.
 * ``lamoni:mutants``: 25 of 30 caught over all modules (26 needed), control
-  logic passing, in run 19. The five survivors look unobservable at the
-  chip's pins by reading the RTL against the specification, which is not
-  proven. The CI run of commit beab783, with the same RTL and bench, caught
-  24: there ``buf_ctrl.sv:444`` (``hd_in_tail`` stuck at 0) survived, which
-  run 19 proved equivalent, and it has no test yet (``runs/09-mutants.rst``).
+  logic passing, in runs 19 and 20. Three bench changes were made against
+  the survivors (20 to 22, 22 to 23 and 23 to 24 of 30, then 25 on the draw
+  of the fixed RTL). The five survivors look unobservable at the chip's pins
+  by reading the RTL against the specification, which is not proven. The CI
+  run of commit beab783, with the same RTL and bench, caught 24: there
+  ``buf_ctrl.sv:444`` (``hd_in_tail`` stuck at 0) was left undecided, which
+  runs 19 and 20 proved equivalent (``runs/09-mutants.rst``).
 
 Known weaknesses
 ----------------
 
-* The sign-off run does not fit in this machine's memory at eight cores,
-  and runs 15, 18 and 19 were each killed once.
+* At eight cores, with another job beside it, the sign-off run went past
+  this machine's memory in runs 15, 18 and 19, so ``make signoff`` now runs
+  it at four (``SIGNOFF_THREADS``). Run 20 left 14 GB of 47 free.
+* The filled GDS differs in byte order between runs 19 and 20, since the
+  metal fill runs in tiles on four threads. The layouts were not compared
+  shape by shape.
 * The power figures are estimates at the typical corner only.
 * The pinout check takes the plan's north row to spread ``rst_n`` among the
   ports like the supplies; read literally, the row puts it after port 23.

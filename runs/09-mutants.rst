@@ -218,3 +218,29 @@ Survivors: 2 (``bist_data_q``), 9 (``fct_req``), 17 (``loaded``), 19
 of port 14 stuck at 0 in ``if (pw_word[PW_DROP] || pw_word[PW_DEL1])``. The
 link_rx ``state_time_q`` mutant is no longer drawn. Mutant 26 has not been
 read against the specification or given a test yet.
+
+Runs 19 and 20
+--------------
+
+``make signoff`` of commits f835d55 and 2b702ff (same RTL and bench) drew
+the same set, and both caught 25 of 30, control logic 20 of 20 passing,
+with ``buf_ctrl.sv:444`` proved equivalent. The survivors are 2, 9, 17, 19
+and 22. The three bench changes made against survivors (the per-port
+checks, the draws and credits, the search backlog) raised the count from 20
+to 25 of 30. What is left, read against the specification:
+
+* 2: the inverted BIST data bit is written and expected alike, and every
+  functional write of a buffer word sets all of its bits before the word is
+  read, so the BIST's leftover data never shows.
+* 9: the FCT goes out one core cycle late. It would be lost only if the
+  input-side clock stopped in the cycle right after a request. A request
+  that follows a link start or a token comes while the receiver is awake,
+  and one that follows a word leaving the queue (credit held back for want
+  of space) leaves at least 70 words queued, which hold the clock gate open.
+* 17: the same registered answer is loaded again during the dummy bits.
+* 19: the term is loaded with zero on the first core edge of the specified
+  reset, since the byte counts ahead of it are reset.
+* 22: the input clock gate of port 20 stays open in the functional modes,
+  which costs power only.
+
+None of these is proved. The row stays open in ``signoff/pending``.

@@ -185,3 +185,12 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - as run 15
      - 0 router violations; sign-off DRC (3 of 3) and LVS (22 of 22) pass
      - not recorded
+   * - 20 ``make signoff`` of commit 2b702ff, sign-off at four cores (``20-make-signoff.rst``)
+     - 151,735 at synthesis (sign-off count), 22,959
+     - GDS (final DEF equal to run 19's), own checks all pass; sign-off whole, no restart: SIGNOFF OPEN (27 passed; open electrical, mutants)
+     - +0.371 (sign-off, func slow)
+     - 0.0 (sign-off)
+     - +0.091 (fast, every mode)
+     - as run 15
+     - 0 router violations; sign-off DRC (3 of 3) and LVS (22 of 22) pass
+     - not recorded
