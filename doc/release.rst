@@ -105,8 +105,8 @@ Known weaknesses
   this machine's memory in runs 15, 18 and 19, so ``make signoff`` now runs
   it at four (``SIGNOFF_THREADS``). Run 20 left 14 GB of 47 free.
 * The filled GDS differs in byte order between runs 19 and 20, since the
-  metal fill runs in tiles on four threads. The layouts were not compared
-  shape by shape.
+  metal fill runs in tiles on four threads. As layouts the two are equal
+  (``scripts/gds_compare.py``).
 * The power figures are estimates at the typical corner only.
 * The pinout check takes the plan's north row to spread ``rst_n`` among the
   ports like the supplies; read literally, the row puts it after port 23.

@@ -24,7 +24,14 @@ The final DEF and the routed GDS before seal ring and fill are those of run
 19, byte for byte (the GDS with its date fields set aside). The filled GDS
 has the same size (417,646,926 bytes) but its bytes differ beyond the dates.
 The metal fill runs in tiles on four threads, which can write shapes in a
-different order; the two filled layouts were not compared shape by shape.
+different order. ``scripts/gds_compare.py``, which sorts the shapes of each
+layer and the instances of each cell before it compares them, finds the two
+filled layouts equal::
+
+  gds_compare: entries 2718 and 2718, differing 0
+
+Given run 20's filled GDS and its GDS before the fill of the lower layers,
+it reports ``entries 2718 and 2721, differing 55`` and exits with 1.
 Every sign-off figure in ``runs/signoff.csv`` is equal to run 19's, and the
 setup and hold reports of every mode and corner give the same paths and
 slacks, so the path tables of ``runs/19-make-signoff.rst`` stand for this

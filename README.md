@@ -112,6 +112,6 @@ runs on the final DEF, holds that requirement.
 | `model/` | Murphi models of the link protocol and the input buffer |
 | `flow/` | constraints by mode, floorplan, pad ring, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan, gate share, power ratios, SRAM idle, X check, scan shift, clock check) |
+| `scripts/` | the project's own checks (floorplan, gate share, power ratios, SRAM idle, X check, scan shift, clock check) and a comparison of two GDS files as layouts |
 | `runs/` | run table, run records and report excerpts |
 | `tools/` | everything that names the team's tools |
