@@ -70,10 +70,11 @@ Verdicts
   3 of 3, LVS 22 of 22, gate simulation 20 of 20, slack 57 of 57, clocks 21
   of 21).
 * ``signoff run build/lamoni-back/lamoni.toml --release``, on the
-  configuration copy that ``make signoff`` writes for this layout: started
-  after run 20 on the same build, not yet ended when this was written. With
-  two open rows it cannot pass, since an open item fails under the release
-  bars.
+  configuration copy that ``make signoff`` writes for this layout, run after
+  run 20 on the same build: ``SIGNOFF FAIL lamoni (not signed off): 28
+  passed; failed: mutants, electrical``. The two open rows fail under the
+  release bars, and nothing else does; the record check passes (24 of 24)
+  against run 20's ``runs/signoff.csv``.
 
 Open rows
 ---------

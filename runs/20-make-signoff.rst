@@ -131,6 +131,18 @@ Release run
 -----------
 
 ``signoff run build/lamoni-back/lamoni.toml --release`` (the configuration
-copy that ``make signoff`` wrote, four cores, its own output folder) on this
-layout, after the run above had ended: not yet ended when this record was
-written.
+copy that ``make signoff`` wrote, four cores, its own output folder) ran on
+this layout after the run above had ended, alone on the machine, in 7,665
+seconds::
+
+  FAIL  electrical   25 of 28 items passed, 1761 s
+        fail slew/func/slow_1p08V_125C: 32 pins over; worst IO_BOND_u_pad_link_tx_2/pad 1.909 ns (at most 1.5)
+        (the same in shift and bist)
+  FAIL  mutants      1 of 2 items passed, 7665 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+  PASS  record       24 of 24 items passed
+  SIGNOFF FAIL lamoni (not signed off): 28 passed; failed: mutants, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Under the release bars the two open rows fail, as expected, and nothing
+else does. The record check compares the run's figures with
+``runs/signoff.csv`` of the run above and passes.

@@ -25,7 +25,9 @@ unobservable at the pins after three bench changes made against them.
 
 **Release 1.0** is commit 2b702ff, the commit of run 20; `doc/release.rst`
 gives what it contains and its verdicts. Its layout is run 19's (commit
-f835d55): the final DEF is the same byte for byte.
+f835d55): the final DEF is the same byte for byte. `signoff run --release` on
+it ends SIGNOFF FAIL with 28 checks passed, failing only on the two open
+rows, as the release bars fail every open item.
 
 **RTL freeze:** declared at commit 2261b61. One change came after it: commit
 4cf669e mends a fault that the search backlog test found in `hdr_unit` (the
