@@ -146,3 +146,11 @@ seconds::
 Under the release bars the two open rows fail, as expected, and nothing
 else does. The record check compares the run's figures with
 ``runs/signoff.csv`` of the run above and passes.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit dfc8f75 (documents after 2b702ff),
+with an empty home folder and four threads, passed in 23 minutes. Its
+mutant run caught 25 of 30, with ``buf_ctrl.sv:444`` proved equivalent, as
+in runs 19 and 20.

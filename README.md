@@ -63,7 +63,7 @@ typical corner only, SRAMs from their abstract Liberty (runs/power_estimate.rst)
 | BIST and all bench runs on the final netlist | pass | gatesim 20 of 20; bist with planted faults passes on the RTL and the final netlist | sign-off gatesim and `make bist-fault`, run 20 |
 | scan shift through every chain | pass | 32 chains, 717 to 718 flops, on the placed and the final netlist | `make scan-shift scan-shift-final`, run 20 |
 | RTL coverage | 90% lines and branches | passes (3 of 3) | sign-off coverage, run 20 |
-| mutants caught | 85% of all, 70% in control | **missed**: 25 of 30 (83.3%), control passes; 24 of 30 in the CI run of beab783 | sign-off mutants, run 20 |
+| mutants caught | 85% of all, 70% in control | **missed**: 25 of 30 (83.3%), control passes; 25 of 30 in the CI run of dfc8f75 too | sign-off mutants, run 20 |
 | slew, capacitance, fanout | Liberty and SDC limits | **open (tool)**: 32 link_tx bond pads at 1.909 ns into 10 pF; no pin inside the chip over | sign-off electrical, run 20; `make board-nets` |
 | DRC, antennas, sealed and filled GDS | clean | DRC passes (3 of 3), antennas pass, seal ring and fill in the top cell | sign-off drc and antenna, run 20 |
 | LVS | clean | passes (22 of 22) | sign-off lvs, run 20 |
