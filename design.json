@@ -6,6 +6,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/metal_revision.sv",
     "rtl/cdc_fifo.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/sram_1p_64x64.sv",

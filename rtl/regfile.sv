@@ -54,6 +54,7 @@ module regfile
   localparam logic [14:0] ADDR_RANDOM       = 15'h003;
   localparam logic [14:0] ADDR_CONFIG       = 15'h004;
   localparam logic [14:0] ADDR_RANDOM_RANGE = 15'h005;
+  localparam logic [14:0] ADDR_CHIP_ID      = 15'h006;
   localparam logic [14:0] ADDR_LINK_STATUS  = 15'h008;
   localparam logic [14:0] ADDR_BIST         = 15'h009;
   localparam logic [14:0] ADDR_ERRORS       = 15'h00A;
@@ -333,6 +334,13 @@ module regfile
     end
   end
 
+  // METAL REVISION
+  logic [3:0] metal_bits;
+
+  metal_revision #(.REVISION(METAL_REVISION)) u_metal_revision (
+    .revision (metal_bits)
+  );
+
   // READ MULTIPLEXER
   logic bist_pass;
 
@@ -347,6 +355,7 @@ module regfile
       ADDR_RANDOM:       read_value = random_en;
       ADDR_CONFIG:       read_value = {31'd0, hdr_two_byte};
       ADDR_RANDOM_RANGE: read_value = {random_hi, random_lo};
+      ADDR_CHIP_ID:      read_value = {PART_NUMBER, BASE_REVISION, 4'd0, metal_bits};
       ADDR_LINK_STATUS:  read_value = link_up;
       ADDR_BIST:         read_value = {18'd0, bist_fail, bist_refused, bist_pass, bist_done, bist_busy};
       ADDR_ERRORS:       read_value = {16'd0, errors};

@@ -44,10 +44,11 @@ run_bench() {
 }
 
 run_bench arb_tb rtl/lamoni_pkg.sv rtl/prefix_or.sv rtl/round_robin.sv rtl/out_arb.sv rtl/xbar.sv
-# The SPI bench takes the kit mux behind clock_mux from the cell models.
+# The SPI bench takes the kit mux behind clock_mux and the tie cells behind
+# metal_revision from the cell models.
 CELLS=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 run_bench spi_tb -Wno-SPECIFYIGN -Wno-TIMESCALEMOD rtl/lamoni_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
-  rtl/clock_mux.sv rtl/event_counter.sv rtl/spi_port.sv rtl/regfile.sv \
+  rtl/clock_mux.sv rtl/metal_revision.sv rtl/event_counter.sv rtl/spi_port.sv rtl/regfile.sv \
   -v "$CELLS/sg13g2_udp.v" -v "$CELLS/sg13g2_stdcell.v"
 run_bench mbist_tb rtl/mbist.sv
 

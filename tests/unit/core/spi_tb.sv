@@ -355,9 +355,9 @@ module spi_tb;
     expect_read(15'h005, 32'h00F0_0010, "RANDOM_RANGE");
 
     // Unlisted addresses.
-    spi_write(15'h006, 32'hFFFF_FFFF);
+    spi_write(15'h007, 32'hFFFF_FFFF);
     spi_write(15'h7FFF, 32'hFFFF_FFFF);
-    expect_read(15'h006, 32'h0, "unlisted 0x006");
+    expect_read(15'h007, 32'h0, "unlisted 0x007");
     expect_read(15'h00D, 32'h0, "unlisted 0x00D");
     expect_read(15'h040, 32'h0, "unlisted 0x040");
     expect_read(15'h180, 32'h0, "unlisted 0x180");
