@@ -65,10 +65,20 @@ if {$::env(LAMONI_UNITS) ne ""} {
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(LAMONI_SDC)
 
-# Kit cells that the RTL places (pads, clock gates, clock muxes) stay as placed.
+# Kit cells that the RTL places (pads, clock gates, clock muxes, the metal
+# revision's tie pairs) stay as placed, the unused tie cells included.
 set placed [get_cells -hierarchical -filter "ref_name =~ sg13g2_*"]
 puts "synth: keeping [llength $placed] kit cells that the RTL places"
 set_dont_touch $placed
+
+# The metal revision bits keep their nets' names, which a metal-only change
+# list names when it moves a bit to the other tie cell of its pair.
+set revision [get_nets -hierarchical *.u_metal_revision.revision*]
+if {[llength $revision] != 4} {
+  error "synth: found [llength $revision] metal revision nets where there are 4"
+}
+puts "synth: keeping [llength $revision] metal revision nets"
+set_dont_touch $revision
 
 # The outputs of the reset synchronizers and port resets keep their form.
 # Merged, the test-mode choices let the pad's rst_n gate every port reset
