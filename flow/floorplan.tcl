@@ -52,3 +52,27 @@ set report [open $::env(REPORTS_DIR)/floorplan_size.txt w]
 puts $report [format "cell_area %.3f macro_area %.3f core_width %.3f core_height %.3f die %.0f" \
   $cell_area $macro_area $core_width $core_height $die]
 close $report
+
+# METAL REVISION
+# The tie pairs of the metal revision are kept as synthesis left them. The
+# dead-logic removal would drop each unused cell, and the tie fanout repair
+# would replace each used one by a new cell at its load. The unused cell's
+# output is left open, without the one-pin net that synthesis gave it.
+set revision_cells {}
+foreach inst [$block getInsts] {
+  if {[string match *u_metal_revision.g_bit* [$inst getName]]} {
+    lappend revision_cells $inst
+  }
+}
+if {[llength $revision_cells] != 8} {
+  utl::error FLW 1022 "floorplan: found [llength $revision_cells] metal revision tie cells where there are 8"
+}
+foreach inst $revision_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $inst setDoNotTouch 1
+}
