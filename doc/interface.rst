@@ -434,6 +434,12 @@ Registers
      - rw
      - 0
      - [15:0] random_lo, [31:16] random_hi
+   * - 0x006
+     - ``CHIP_ID``
+     - r
+     - 
+     - [31:16] part number, [15:8] base-layer revision, [3:0] metal
+       revision (see Chip ID)
    * - 0x008
      - ``LINK_STATUS``
      - r
@@ -536,6 +542,42 @@ BIST
   defined value, both at once.
 * BIST leaves both tables cleared (every entry 0), and software writes them
   again before it sets a link enable.
+
+Chip ID
+~~~~~~~
+
+``CHIP_ID`` tells software which part it runs on and which masks it was made
+from. It is a constant, and writes to it are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 50
+
+   * - bits
+     - field
+     - value
+   * - [31:16]
+     - part number
+     - 0x4C32
+   * - [15:8]
+     - base-layer revision
+     - 0x02. The base layers of release 1.0 count as revision 1.
+   * - [7:4]
+     - reserved
+     - 0
+   * - [3:0]
+     - metal revision
+     - 0 at release 1.1
+
+Release 1.1 therefore reads 0x4C320200.
+
+The base-layer revision changes with every new set of base masks. The metal
+revision can be changed on metal and vias alone. Each of its bits is driven by
+one cell of a pair of kit tie cells, an ``sg13g2_tiehi`` and an
+``sg13g2_tielo`` placed side by side, and the other cell's output is left
+open. Moving the bit's net to the other cell's output flips the bit, so a
+metal-only change also sets the revision that software reads. Both cells of
+every pair are kept in every netlist and layout.
 
 Resets
 ------
