@@ -11,6 +11,7 @@ module lamoni_tb;
   localparam int A_RANDOM      = 'h003;
   localparam int A_CONFIG      = 'h004;
   localparam int A_RANGE       = 'h005;
+  localparam int A_CHIP_ID     = 'h006;
   localparam int A_LINK_STATUS = 'h008;
   localparam int A_BIST        = 'h009;
   localparam int A_ERRORS      = 'h00A;
@@ -20,6 +21,8 @@ module lamoni_tb;
   localparam int A_TABLE0      = 'h100;
   localparam int A_TABLE1      = 'h140;
   localparam bit [31:0] ID_VALUE = 32'h4C505253;
+  localparam bit [15:0] PART_NUMBER = 16'h4C32;
+  localparam bit [7:0]  BASE_REVISION = 8'h02;
 
   // RESET AND SPI TIMING FROM THE SPECIFICATION
   localparam real RESET_MIN_NS    = 100.0;   // chip reset, both clocks running
@@ -95,6 +98,7 @@ module lamoni_tb;
   int         draw_steps;
   real        worst_latency;
   string      worst_latency_where;
+  int         metal_revision;   // CHIP_ID[3:0], set by tie cells on metal
 
   // CLOCKS
   // Edges are placed from a running sum, so the mean period is exact at 1 ps resolution.
@@ -431,8 +435,29 @@ module lamoni_tb;
     model.random_hi = 0;
   endtask
 
+  // CHIP_ID, each field on its own
+  function automatic bit [31:0] chip_id_value();
+    return {PART_NUMBER, BASE_REVISION, 4'h0, 4'(metal_revision)};
+  endfunction
+
+  task automatic chip_id_check(string where);
+    bit [31:0] v;
+    spi.read(A_CHIP_ID, v);
+    if (v[31:16] != PART_NUMBER)
+      fail($sformatf("%s: CHIP_ID part number reads %04x, expected %04x (CHIP_ID %08x)", where, v[31:16], PART_NUMBER, v));
+    if (v[15:8] != BASE_REVISION)
+      fail($sformatf("%s: CHIP_ID base-layer revision reads %02x, expected %02x (CHIP_ID %08x)", where, v[15:8],
+                     BASE_REVISION, v));
+    if (v[7:4] != 0)
+      fail($sformatf("%s: CHIP_ID reserved bits [7:4] read %x, expected 0 (CHIP_ID %08x)", where, v[7:4], v));
+    if (v[3:0] != 4'(metal_revision))
+      fail($sformatf("%s: CHIP_ID metal revision reads %0d, expected %0d from +metal_revision (CHIP_ID %08x)", where,
+                     v[3:0], metal_revision, v));
+  endtask
+
   task automatic reset_values_check(string where);
     reg_check(A_ID, 32'hFFFF_FFFF, ID_VALUE, {where, ": ID"});
+    chip_id_check(where);
     reg_check(A_LINK_ENABLE, 32'hFFFF_FFFF, 0, {where, ": LINK_ENABLE after reset"});
     reg_check(A_TERMINAL, 32'hFFFF_FFFF, 0, {where, ": TERMINAL after reset"});
     reg_check(A_RANDOM, 32'hFFFF_FFFF, 0, {where, ": RANDOM after reset"});
@@ -972,7 +997,9 @@ module lamoni_tb;
 
     // registers, unlisted addresses and aliases in the upper address bits
     spi.check(A_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    chip_id_check("bist: register sweep");
     spi.write(A_ID, 32'h1234_5678);
+    spi.write(A_CHIP_ID, ~chip_id_value());
     spi.write(A_TERMINAL, 32'hA5C3_9E71);
     spi.write(A_RANDOM, 32'h5A3C_618E);
     spi.write(A_CONFIG, 32'hFFFF_FFFF);
@@ -983,12 +1010,15 @@ module lamoni_tb;
     spi.write(A_TERMINAL | 'h4000, 32'h0000_0000);
     spi.write(A_RANDOM | 'h0200, 32'h0000_0000);
     spi.check(A_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    chip_id_check("bist: CHIP_ID after a write of its inverse");
     spi.check(A_TERMINAL, 32'hFFFF_FFFF, 32'hA5C3_9E71, "TERMINAL");
     spi.check(A_RANDOM, 32'hFFFF_FFFF, 32'h5A3C_618E, "RANDOM");
     spi.check(A_CONFIG, 32'hFFFF_FFFF, 32'h1, "CONFIG, unused bits read 0");
     spi.check(A_RANGE, 32'hFFFF_FFFF, 32'hC33C_0FF1, "RANDOM_RANGE");
     spi.check(A_LINK_STATUS, 32'hFFFF_FFFF, 0, "LINK_STATUS after a write");
     spi.check('h7FFF, 32'hFFFF_FFFF, 0, "unlisted address 7FFF");
+    spi.check(A_CHIP_ID | 'h1, 32'hFFFF_FFFF, 0, "unlisted address 007 beside CHIP_ID");
+    spi.check(A_CHIP_ID | 'h4000, 32'hFFFF_FFFF, 0, "unlisted address 4006, CHIP_ID with address bit 14 set");
     spi.check(A_TABLE1 + 63, 32'hFFFF_FFFF, 0, "table 1 entry 63 after writes elsewhere");
   endtask
 
@@ -1176,6 +1206,8 @@ module lamoni_tb;
     spi.check(A_TERMINAL, 32'hFFFF_FFFF, 32'h1357_9BDF, "TERMINAL after writes cut at bits 1 to 47");
     spi.read_cut(A_ID, 20);
     spi.check(A_ID, 32'hFFFF_FFFF, ID_VALUE, "read after a cut read");
+    spi.read_cut(A_CHIP_ID, 30);
+    chip_id_check("resets: CHIP_ID after a read cut in its data bits");
 
     // rst_n asserted during an SPI write: the write has no effect
     for (int b = 0; b < 4; b++) begin
@@ -1828,6 +1860,8 @@ module lamoni_tb;
     if (!$value$plusargs("trace=%d", trace_port)) trace_port = -1;
     if (!$value$plusargs("draw_release_ns=%f", draw_release_ns)) draw_release_ns = 4525.0;
     if (!$value$plusargs("draw_steps=%d", draw_steps)) draw_steps = 12;
+    if (!$value$plusargs("metal_revision=%d", metal_revision)) metal_revision = 0;
+    if (metal_revision < 0 || metal_revision > 15) fail($sformatf("+metal_revision=%0d is outside 0 to 15", metal_revision));
     trace_in = "";
     trace_out = "";
     core_period_ns = period_ns;
@@ -1860,8 +1894,8 @@ module lamoni_tb;
       "backlog":  watchdog_ns = 1.0e6;
       default:    watchdog_ns = 1.0e6;
     endcase
-    $display("lamoni_tb: test %s seed %0d core %0.3f ns phases core %0.3f link %0.3f drive %0.3f sample %0.3f",
-             test_name, seed, period_ns, core_phase_ns, link_phase_ns, drive_ns, sample_ns);
+    $display("lamoni_tb: test %s seed %0d core %0.3f ns phases core %0.3f link %0.3f drive %0.3f sample %0.3f metal revision %0d",
+             test_name, seed, period_ns, core_phase_ns, link_phase_ns, drive_ns, sample_ns, metal_revision);
     #(1.0);
     clocks_go = 1;
     power_up();
