@@ -6,6 +6,8 @@ below is a fault shown by a failing case, with the fix now in the
 specification and the run that covers it. Rows R1 to R13 are the review of the
 plan. Rows L1 to L11 came up later, while the ports were specified and the link
 protocol and the input buffer were modelled, and were treated the same way.
+Rows B1 to B3 come from a review of the base layers of release 1.0, read as a
+chip about to go to masks, and each is answered in release 1.1.
 
 .. list-table::
    :header-rows: 1

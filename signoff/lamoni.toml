@@ -1,9 +1,5 @@
 include = "signoff/lamoni.limits.toml"
 design = "design.json"
-# Twice the tools' time-outs. One mutant's equivalence proof ended within the
-# time-out in two runs and was cut off in two others, where it counted as a
-# survivor.
-patience = 2
 
 # PAD CELLS
 [[corner]]

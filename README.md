@@ -32,8 +32,13 @@ rows, as the release bars fail every open item.
 **RTL freeze:** declared at commit 2261b61. One change came after it: commit
 4cf669e mends a fault that the search backlog test found in `hdr_unit` (the
 search of a deferred packet could start on the previous packet's header and
-send the packet to the wrong output). Other later work changes the flow,
-constraints, bench and documents only.
+send the packet to the wrong output). A second is functional and came with
+release 1.1: commit c5e6378 adds the read-only register `CHIP_ID` (part
+number, base-layer revision and a four-bit metal revision set by tie cells),
+because a review of the base layers before masks found that a metal-only fix
+would leave no trace that software can read (`doc/design_review.rst`, row
+B3). Other later work changes the flow, constraints, bench and documents
+only.
 
 ## Targets and results
 
