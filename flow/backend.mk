@@ -155,6 +155,21 @@ $(BACK_STAMPS)/gds.%: | $(ROUTE_STAMP)
 	  2>&1 | tee $(BACK_REPORTS)/fill.log
 	rm -f $(BACK_STAMPS)/gds.* && touch $@
 
+# CLOCK TRUNK
+# Rule, widths, gaps, currents and coupling of the clk_core trunk nets on the
+# routed layout, at the slow and typical corners. It fails where a net's
+# average current is over the kit's limit for its narrowest upper-layer wire.
+clock-trunk: $(ROUTE_STAMP)
+	mkdir -p $(BACK_REPORTS)
+	for corner in slow typ; do \
+	  libs="$(SLOW_LIBS)"; factor=1.12; volts=1.08; [ $$corner = typ ] && { libs="$(TYP_LIBS)"; factor=1.0; volts=1.2; }; \
+	  LAMONI_LIBS="$$libs" LAMONI_RC_FACTOR=$$factor LAMONI_MODE_SDC=flow/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LAMONI_ODB=$(BACK_RESULTS)/5_route.odb LAMONI_SPEF_DIR=$(BACK_REPORTS)/spef_trunk_$$corner \
+	    $(PNR_RUN) scripts/clock_trunk.tcl > $(BACK_REPORTS)/clock_trunk_$$corner.txt 2>&1 || { tail -3 $(BACK_REPORTS)/clock_trunk_$$corner.txt; exit 1; }; \
+	  python3 scripts/trunk_currents.py $(BACK_REPORTS)/clock_trunk_$$corner.txt $(BACK_REPORTS)/spef_trunk_$$corner/single.spef $$volts 120 \
+	    | tee $(BACK_REPORTS)/trunk_currents_$$corner.txt; \
+	done
+
 # CLOCK CHECK
 # Insertion and skew of clk_core on the routed, extracted layout.
 clock-check: $(ROUTE_STAMP)
@@ -243,7 +258,7 @@ timing-corners:
 SIGNOFF_COPY   := $(BACK)/$(DESIGN).toml
 SIGNOFF_RECORD ?=
 SIGNOFF_THREADS ?= 4
-OWN_CHECKS     := clock-check board-nets check-sdc check-signal-layers check-floorplan pinout gate-share power-estimate \
+OWN_CHECKS     := clock-check clock-trunk board-nets check-sdc check-signal-layers check-floorplan pinout gate-share power-estimate \
                   sram-idle xcheck scan-shift scan-shift-final bist-fault
 signoff: $(GDS_STAMP)
 	mkdir -p $(BACK_REPORTS)
@@ -272,4 +287,4 @@ layout-picture: $(GDS_STAMP)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd routed=$(FINAL)/$(DESIGN).def -rd lefs="$(LEFS)" \
 	  -rd size=600 -rd out=runs/layout.png
 
-.PHONY: cts route gds signoff signoff-run layout-picture board-nets board-nets-fails check-signal-layers check-signal-layers-fails clock-check clock-check-fails timing-corners
+.PHONY: cts route gds clock-trunk signoff signoff-run layout-picture board-nets board-nets-fails check-signal-layers check-signal-layers-fails clock-check clock-check-fails timing-corners

@@ -120,6 +120,7 @@ def main(argv):
         'net', 'rule', 'wire um', 'width um', 'gap um', 'wire pF', 'cc pF', 'pins pF', 'C pF',
         'slew', 'avg mA', 'rms mA', 'peak mA', 'lim mA'))
     worst = None
+    over = []
     for net in nets:
         capacitance = spef[net['name']]
         coupling = sum(capacitance['neighbours'].values())
@@ -139,6 +140,8 @@ def main(argv):
         print('%-24s %-12s %7.0f %-10s %-11s %7.4f %7.4f %7.4f %7.4f %6.3f %7.4f %7.4f %7.3f %7.2f' % (
             net['name'], net['rule'], length, widths, net['gaps'], capacitance['total'], coupling, net['pins'], total,
             net['slew'], average, rms, peak, limit))
+        if average > limit:
+            over.append(net['name'])
         if worst is None or total > worst[1]:
             worst = (net, total, capacitance, coupling, average, rms, peak, main_width, min(upper))
 
@@ -158,6 +161,8 @@ def main(argv):
     print('worst %s: %d neighbours, largest %s' % (
         net['name'], len(neighbours),
         ', '.join('%s %.2f fF' % (name, value * 1e3) for name, value in neighbours[:5])))
+    if over:
+        sys.exit('FAIL trunk_currents: average current over the limit on %s' % ' '.join(over))
 
 
 if __name__ == '__main__':
