@@ -84,6 +84,8 @@ proc repair_round {round} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  # The legalizer takes the decap cells for fillers and asks for remove_fillers
+  # first. They are FIXED and stay where they are; remove_fillers would delete them.
   detailed_placement
   check_placement -verbose
 
