@@ -171,7 +171,13 @@ How the figures are made
   routed layout). The report fails where the parasitics were not read, or
   where they name a pin of a cell other than an antenna diode or bond pad
   that the netlist lacks.
-* The final netlist and its two companions are copied into the check folder
+* Decap cells, antenna diodes and fill cells stand in the final DEF but not
+  in the netlist. For each cell the DEF's count less the netlist's, times the
+  typical Liberty's cell leakage, is added to the standard-cell power of every
+  run (column ``layout only``). Cells without Liberty leakage (bond pads, pad
+  fillers and corners) are listed by name. The report fails where the DEF has
+  no component section.
+* The final netlist and its three companions are copied into the check folder
   and copied again when the path, size or date of one of them changes, so a
   ``BACK`` of another layout is never mixed with an older copy. Each target
   fails with the missing file's name when the layout is not there.
@@ -216,8 +222,9 @@ target                 bad input                                                
 =====================  ==========================================================  ======================================
 gate-share-fails       final netlist copy with the 32 port input gates made        35.44%, FAIL
                        buffers
-power-estimate-fails   full-load report given as the idle one, no full load, and   idle/full 100.00%, FAIL; missing run;
-                       a full-load report without its parasitics                   no parasitics, FAIL
+power-estimate-fails   full-load report given as the idle one, no full load,       idle/full 100.00%, FAIL; missing run;
+                       a full-load report without its parasitics, and a final      no parasitics, FAIL; no COMPONENTS
+                       DEF without its component section (run 20's files)          section, FAIL
 sram-idle-fails        the full-load trace                                         A_MEN and A_REN of both tables high
                                                                                    1,333.3 ns, FAIL
 xcheck-fails           netlist copy, ``link_tx[5]`` flop with its reset tied off   X at 212.5 ns, FAIL

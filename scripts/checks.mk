@@ -55,9 +55,10 @@ $(BACK_RESULTS)/6_final.v:
 # corner. They are taken by file, not by the back end's stamps, and copied
 # again whenever the path, size or date of one of them changes, so that a
 # BACK of another layout is never mixed with an older copy. The final netlist
-# holds no fill, tap or decap cells, so it simulates as written.
+# holds no fill, tap or decap cells, so it simulates as written. The final
+# DEF holds them, and gives the leakage of the cells that the netlist lacks.
 ROUTED        := $(CHECKS)/routed
-ROUTED_NAMES  := 6_final.v 6_final.sdc 6_final.spef
+ROUTED_NAMES  := 6_final.v 6_final.sdc 6_final.spef 6_final.def
 ROUTED_FILES  := $(addprefix $(ROUTED)/,$(ROUTED_NAMES))
 FINAL_NETLIST := $(ROUTED)/6_final.v
 
@@ -100,7 +101,8 @@ gate-share-fails: $(FINAL_NETLIST)
 # run's window. A first run of the same netlist in the four-state simulator
 # with the kit's models gives the window, and the traced run must print the
 # same one. The router then reads the netlist, the SDC and the parasitics,
-# and reports power by group at the typical corner.
+# and reports power by group at the typical corner. The decap cells are in
+# the final DEF only: their Liberty leakage is added to every run.
 POWER_RUNS := idle busy8 workload
 run_args    = $(shell python3 -c "import json,sys; r=[p for p in json.load(open('design.json'))['bench']['plusargs'] if p.split()[0]=='+test=$(1)']; print(r[0] if r else '')")
 run_window  = $(if $(filter workload,$(1)),token_period,$(if $(filter busy8,$(1)),busy8_token_period,idle))
@@ -146,21 +148,27 @@ $(CHECKS)/power_%.txt: $(CHECKS)/net_%.saif $(ROUTED_FILES) scripts/power_ratio.
 	LAMONI_WINDOW="$$(python3 scripts/power_ratio.py window $(CHECKS)/window_$*.log $(call run_window,$*))" \
 	  $(PNR_RUN) scripts/power_ratio.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
 
-power-estimate: $(foreach run,$(POWER_RUNS),$(CHECKS)/power_$(run).txt)
-	python3 scripts/power_ratio.py report $(CHECKS)/power_estimate.txt \
-	  $(foreach run,$(POWER_RUNS),$(run)=$(CHECKS)/power_$(run).txt)
+LAYOUT_CELLS = layout=$(ROUTED)/6_final.def netlist=$(FINAL_NETLIST) liberty=$(filter %stdcell_typ_1p20V_25C.lib,$(TYP_LIBS))
 
-# The full-load report given as the idle one, a missing run, and a full-load
-# report without its parasitics must each fail.
-power-estimate-fails: $(foreach run,$(POWER_RUNS),$(CHECKS)/power_$(run).txt)
+power-estimate: $(foreach run,$(POWER_RUNS),$(CHECKS)/power_$(run).txt) $(ROUTED)/6_final.def $(FINAL_NETLIST)
+	python3 scripts/power_ratio.py report $(CHECKS)/power_estimate.txt \
+	  $(foreach run,$(POWER_RUNS),$(run)=$(CHECKS)/power_$(run).txt) $(LAYOUT_CELLS)
+
+# The full-load report given as the idle one, a missing run, a full-load
+# report without its parasitics, and a final DEF without its cells must each
+# fail.
+power-estimate-fails: $(foreach run,$(POWER_RUNS),$(CHECKS)/power_$(run).txt) $(ROUTED)/6_final.def $(FINAL_NETLIST)
 	! python3 scripts/power_ratio.py report $(CHECKS)/power_estimate_fails.txt idle=$(CHECKS)/power_workload.txt \
-	  busy8=$(CHECKS)/power_busy8.txt workload=$(CHECKS)/power_workload.txt
+	  busy8=$(CHECKS)/power_busy8.txt workload=$(CHECKS)/power_workload.txt $(LAYOUT_CELLS)
 	! python3 scripts/power_ratio.py report $(CHECKS)/power_estimate_fails.txt idle=$(CHECKS)/power_idle.txt \
-	  busy8=$(CHECKS)/power_busy8.txt
+	  busy8=$(CHECKS)/power_busy8.txt $(LAYOUT_CELLS)
 	grep -v '^Found .* unannotated drivers' $(CHECKS)/power_workload.txt > $(CHECKS)/power_workload_unwired.txt
 	! python3 scripts/power_ratio.py report $(CHECKS)/power_estimate_fails.txt idle=$(CHECKS)/power_idle.txt \
-	  busy8=$(CHECKS)/power_busy8.txt workload=$(CHECKS)/power_workload_unwired.txt
-	@echo "power-estimate failed on full-load activity as idle, a missing run and no parasitics, as it must"
+	  busy8=$(CHECKS)/power_busy8.txt workload=$(CHECKS)/power_workload_unwired.txt $(LAYOUT_CELLS)
+	sed '/^COMPONENTS /,/^END COMPONENTS/d' $(ROUTED)/6_final.def > $(CHECKS)/final_without_cells.def
+	! python3 scripts/power_ratio.py report $(CHECKS)/power_estimate_fails.txt \
+	  $(foreach run,$(POWER_RUNS),$(run)=$(CHECKS)/power_$(run).txt) $(LAYOUT_CELLS:$(ROUTED)/6_final.def=$(CHECKS)/final_without_cells.def)
+	@echo "power-estimate failed on full-load activity as idle, a missing run, no parasitics and no layout cells, as it must"
 
 # SRAM ENABLES WHILE IDLE
 sram-idle: $(CHECKS)/net_idle.saif

@@ -4,7 +4,7 @@
   power_ratio.py models LIB... -o CELLS.v
   power_ratio.py window RUN.log FIGURE_PREFIX
   power_ratio.py saif RUN.log IN.saif OUT.saif
-  power_ratio.py report OUT.txt idle=RPT busy8=RPT workload=RPT
+  power_ratio.py report OUT.txt idle=RPT busy8=RPT workload=RPT layout=DEF netlist=V liberty=LIB
 """
 import re
 import sys
@@ -321,9 +321,60 @@ def read_report(path):
     return groups, facts
 
 
+# CELLS OUTSIDE THE NETLIST
+def master_counts(text, pattern):
+    counts = {}
+    for match in re.finditer(pattern, text, re.M):
+        counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts
+
+
+def layout_leakage(def_path, netlist_path, liberty_path):
+    """Leakage in mW of the cells that the layout holds and the netlist lacks, such as decap cells."""
+    try:
+        text = open(def_path).read()
+        netlist = open(netlist_path).read()
+    except OSError as error:
+        fail(f"layout cells: {error}")
+    start, end = text.find('\nCOMPONENTS '), text.find('\nEND COMPONENTS')
+    if start < 0 or end < start:
+        fail(f"{def_path}: no COMPONENTS section")
+    placed = master_counts(text[start:end], r'^\s*-\s+\S+\s+(\S+)')
+    listed = master_counts(netlist, r'^\s*(\w+)\s+\\?\S+\s*\(')
+    leakage = {}
+    for library in parse_liberty(liberty_path).find('library'):
+        unit = library.attrs.get('leakage_power_unit', '')
+        scale = {'1pW': 1e-9, '1nW': 1e-6, '1uW': 1e-3, '1mW': 1.0}.get(unit)
+        if scale is None:
+            fail(f"{liberty_path}: leakage unit '{unit}' not known")
+        for cell in library.find('cell'):
+            if 'cell_leakage_power' in cell.attrs:
+                leakage[cell.args[0]] = float(cell.attrs['cell_leakage_power']) * scale
+    if not leakage:
+        fail(f"{liberty_path}: no cell leakage read")
+    milliwatts = 0.0
+    counted = []
+    left_out = []
+    for master in sorted(placed):
+        extra = placed[master] - listed.get(master, 0)
+        if extra <= 0:
+            continue
+        if master in leakage:
+            milliwatts += extra * leakage[master]
+            if leakage[master] > 0:
+                counted.append(f"{extra} {master}")
+        else:
+            left_out.append(f"{extra} {master}")
+    return milliwatts, counted, left_out
+
+
 def report(out_path, runs):
     cells = {}
-    lines = ["run        window (ns)          cycles  sequential  combinational   clock  standard cells"
+    for key in ('layout', 'netlist', 'liberty'):
+        if key not in runs:
+            fail(f"no {key} given for the cells outside the netlist")
+    layout_mw, counted, left_out = layout_leakage(runs['layout'], runs['netlist'], runs['liberty'])
+    lines = ["run        window (ns)          cycles  sequential  combinational   clock  layout only  standard cells"
              "     SRAM    pads    total  (mW)"]
     notes = []
     for name in ('idle', 'busy8', 'workload'):
@@ -331,7 +382,7 @@ def report(out_path, runs):
             fail(f"no power report given for {name}")
         groups, facts = read_report(runs[name])
         milliwatts = {group: values[3] * 1e3 for group, values in groups.items()}
-        cells[name] = milliwatts['Sequential'] + milliwatts['Combinational'] + milliwatts['Clock']
+        cells[name] = milliwatts['Sequential'] + milliwatts['Combinational'] + milliwatts['Clock'] + layout_mw
         window_text = facts.get('window', '')
         try:
             start, end = (float(word) for word in window_text.split())
@@ -339,7 +390,8 @@ def report(out_path, runs):
             fail(f"{runs[name]}: no window in the report")
         lines.append(f"{name:9s}  {start:8.0f} to {end:8.0f}  {(end - start) / CORE_PERIOD_NS:7.0f}  "
                      f"{milliwatts['Sequential']:10.3f}  {milliwatts['Combinational']:13.3f}  {milliwatts['Clock']:6.3f}  "
-                     f"{cells[name]:14.3f}  {milliwatts['Macro']:7.3f}  {milliwatts['Pad']:6.3f}  {milliwatts['Total']:7.3f}")
+                     f"{layout_mw:11.3f}  {cells[name]:14.3f}  {milliwatts['Macro']:7.3f}  {milliwatts['Pad']:6.3f}  "
+                     f"{milliwatts['Total'] + layout_mw:7.3f}")
         notes.append(f"{name}: {facts['annotated']} of the pins annotated from the trace, "
                      f"{facts['wireless']} drivers without parasitics, "
                      f"{facts.get('physical', 0)} pins of antenna diodes and bond pads left out")
@@ -350,6 +402,8 @@ def report(out_path, runs):
     verdict_idle = 'PASS' if idle <= IDLE_MAX else 'FAIL'
     verdict_busy8 = 'PASS' if busy8 <= BUSY8_MAX else 'FAIL'
     lines.extend(notes)
+    lines.append(f"layout only: leakage of {', '.join(counted) or 'no cell'} that the layout holds outside the "
+                 f"netlist, added to standard cells; no Liberty leakage for {', '.join(left_out) or 'none'}")
     lines.append(f"{verdict_idle} idle/full  {idle * 100:6.2f} % of full-load standard-cell power (limit {IDLE_MAX * 100:.0f} %)")
     lines.append(f"{verdict_busy8} busy8/full {busy8 * 100:6.2f} % of full-load standard-cell power (limit {BUSY8_MAX * 100:.0f} %)")
     lines.append("estimates: typical corner only; SRAM power from the macros' abstract typical Liberty; "
