@@ -38,11 +38,14 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Free spans are cut every DECAP_PIECE um along the row, so that the sites
+# kept free recur along it and a piece's centre tells where it lies.
 set gaps {}
 set free_sites 0
 foreach row [$block getRows] {
   set row_box [$row getBBox]
   set site [$row getSpacing]
+  set piece [expr {max(1, int($::env(DECAP_PIECE) * $dbu / $site))}]
   set x0 [$row_box xMin]
   set x1 [$row_box xMax]
   set y [$row_box yMin]
@@ -50,23 +53,23 @@ foreach row [$block getRows] {
   if {[dict exists $occupied $y]} {
     set cells [lsort -integer -index 0 [dict get $occupied $y]]
   }
+  lappend cells [list $x1 $x1]
   set x $x0
   foreach cell $cells {
     lassign $cell left right
-    if {$right <= $x0 || $left >= $x1} continue
-    set left [expr {$x0 + (($left - $x0) / $site) * $site}]
-    if {$left > $x} {
-      lappend gaps [list $row $x [expr {($left - $x) / $site}]]
-      incr free_sites [expr {($left - $x) / $site}]
+    if {$right < $x0 || $left > $x1} continue
+    set first [expr {($x - $x0) / $site}]
+    set last [expr {($left - $x0) / $site}]
+    while {$first < $last} {
+      set end [expr {min($last, ($first / $piece + 1) * $piece)}]
+      lappend gaps [list $row [expr {$x0 + $first * $site}] [expr {$end - $first}]]
+      incr free_sites [expr {$end - $first}]
+      set first $end
     }
     set x [expr {max($x, $x0 + (($right - $x0 + $site - 1) / $site) * $site)}]
   }
-  if {$x < $x1} {
-    lappend gaps [list $row $x [expr {($x1 - $x) / $site}]]
-    incr free_sites [expr {($x1 - $x) / $site}]
-  }
 }
-puts "decap: [llength $gaps] gaps, $free_sites free sites"
+puts "decap: $free_sites free sites in [llength $gaps] pieces"
 
 # GAP FILL
 # Cells are packed from the widest, centred in the part of the gap that is
