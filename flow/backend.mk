@@ -31,8 +31,9 @@ CTS_SETTINGS := PRE_CTS_TCL=$(CURDIR)/flow/cts.tcl POST_CTS_TCL=$(CURDIR)/flow/c
 MODE_SETTINGS := MODE_SETUP_MARGIN=0.1 MODE_HOLD_MARGIN=0.1
 
 # Routing: the kit's layer adjustments of 5% (flow/global_route_layers.tcl),
-# a second antenna round with margin, fill cells without decap. At 15% and
-# above, global routing of this floorplan ended over its adjusted capacity.
+# a second antenna round with margin, fill cells only, since the decap cells
+# go in before detailed routing. At 15% and above, global routing of this
+# floorplan ended over its adjusted capacity.
 # Detailed routing runs in flow/detail_route.tcl and can be ended by hand
 # (touch $(BACK)/route.stop), after which its violations are listed.
 # Global routing may end with a few hundred tracks over the adjusted
@@ -40,6 +41,13 @@ MODE_SETTINGS := MODE_SETUP_MARGIN=0.1 MODE_HOLD_MARGIN=0.1
 # count is printed before it starts.
 # Timing repair after global routing keeps 0.4 ns of setup slack in hand:
 # the extracted layout read 0.7 ns worse than the global-route estimate.
+# Decap cells before detailed routing (flow/decap.tcl), to the budget in
+# doc/plan.rst: capacitance at the slow corner from scripts/decap_cap.sh; a
+# fifth of every 20 um piece of free row, and at least two sites, stay free
+# for the ECO.
+DECAP_SETTINGS := DECAP_CELLS="sg13g2_decap_8 33.8 sg13g2_decap_4 17.1" DECAP_BUDGET_PF=3350 DECAP_PIECE=20 \
+                  DECAP_KEEP_SHARE=0.2 DECAP_KEEP_SITES=2 DECAP_CLOCK_DISTANCE=50 DECAP_SRAM_DISTANCE=15 \
+                  DECAP_BIN=50 DECAP_DENSE_SHARE=0.1
 GLOBAL_ROUTE_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SETUP_SLACK_MARGIN=0.4 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route_layers.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/route.tcl ROUTE_STOP=$(CURDIR)/$(BACK)/route.stop \
                   FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
@@ -74,7 +82,7 @@ CLOCK_CHECK = LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_MODE_SDC=flow/constraints/f
 
 # CONTENT KEYS
 CTS_INPUTS   := flow/backend.mk flow/cts.tcl flow/cts_repair.tcl flow/mode_repair.tcl flow/constraints/shift.sdc
-ROUTE_INPUTS := flow/global_route_layers.tcl flow/route.tcl flow/detail_route.tcl flow/eco.tcl flow/join_wires.tcl flow/extract_corners.tcl \
+ROUTE_INPUTS := flow/global_route_layers.tcl flow/route.tcl flow/decap.tcl flow/detail_route.tcl flow/eco.tcl flow/join_wires.tcl flow/extract_corners.tcl \
                 flow/spef_scale.py flow/constraints/shift.sdc
 GDS_INPUTS   := flow/seal_fill.py
 
@@ -122,7 +130,8 @@ $(BACK_STAMPS)/route.%: | $(CTS_STAMP)
 	$(BACK_FLOW) do-5_1_grt
 	grep -E 'GRT-90(12|14|16)|^Total ' $(BACK_LOGS)/5_1_grt.log | tail -4
 	rm -f $(BACK)/route.stop
-	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	$(BACK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route $(DECAP_SETTINGS)
+	grep '^decap:' $(BACK_LOGS)/5_2_route.log
 	grep -E 'Number of violations' $(BACK_LOGS)/5_2_route.log | tail -1
 	cp $(BACK_RESULTS)/5_2_route.odb $(BACK_RESULTS)/5_2_detail.odb
 	cp flow/constraints/shift.sdc $(BACK_RESULTS)/5_2_eco_shift.sdc

@@ -8,6 +8,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
+# DECAP
+source $::env(FLOW_DIR)/decap.tcl
+check_placement -verbose
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_stop_file $::env(ROUTE_STOP) -verbose 1
 
 # A route that stops with violations left starts again from its own wires
