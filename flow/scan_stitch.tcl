@@ -245,3 +245,7 @@ for {set k 0} {$k < $chains} {incr k} {
 
 puts "scan_stitch: $total flops in $chains chains of [tcl::mathfunc::min {*}$report] to [tcl::mathfunc::max {*}$report], $latches lockup latches"
 set ::env(SCAN_CHAIN_LENGTHS) $report
+
+# SPARE CELLS
+# Made once the chains stand, so that no spare flop joins one.
+source $::env(FLOW_DIR)/spare_cells.tcl
