@@ -17,7 +17,41 @@ set file [open $report]
 set text [read $file]
 close $file
 puts $text
-if {[regexp {Warning} $text]} {
+
+# TIED-OFF CLOCKS
+# A register whose clock pin a tie cell holds, as on the spare flops, has no
+# clock by design and is left out. Any other unclocked register still fails.
+proc tied_off {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { return 0 }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return 0 }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_property [get_lib_cells -of_objects [get_cells -of_objects $driver]] name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set rest {}
+set tied 0
+set listing 0
+foreach line [split $text \n] {
+  if {[string match "Warning: There are * unclocked register/latch pins." $line]} {
+    set listing 1
+    continue
+  }
+  if {$listing && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+    if {[tied_off $name]} { incr tied; continue }
+    lappend rest "Warning: unclocked register pin $name"
+    continue
+  }
+  set listing 0
+  lappend rest $line
+}
+puts "check_sdc: $tied register clock pins held by tie cells"
+if {[regexp {Warning} [join $rest \n]]} {
   utl::error FLW 950 "check_sdc: $::env(LAMONI_MODE_SDC) leaves endpoints or clocks unconstrained"
 }
 puts "check_sdc: [file tail $::env(LAMONI_MODE_SDC)] constrains every endpoint"
