@@ -1,19 +1,14 @@
-# SPARE CELL GROUPS
-# One group at the middle of each tile of a regular grid over the core, for
-# fixes on the metal layers alone. A group whose tile middle falls on an SRAM,
-# its halo or a ring opening goes to the nearest rows that are free. The
-# groups are placed FIXED, so that placement, the clock tree, repairs and
-# filler placement all work round them. Their inputs are tied low and their
-# outputs left open. Sourced after the scan chains are stitched, so that no
-# spare flop joins a chain.
+# GRID
+# One group at the middle of each tile. A group whose tile middle falls on an
+# SRAM, its halo or a ring opening goes to the nearest free rows.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-
 set spare_columns 12
 set spare_rows 12
 
+# MIX
 # Name, cell and tie net of each cell in a group. A tie-low cell drives its
 # net, and every input of a cell on that net is held low by it; each net stays
 # within the library's fanout limit of 8. The spare flop's reset is held
@@ -49,12 +44,12 @@ foreach {name cell tie} $spare_mix {
 set ::spare_site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set ::spare_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set ::spare_site_x [[$block getCoreArea] xMin]
-proc row_width {cells} {
+proc spare_row_width {cells} {
   set width 0
   foreach {name cell} $cells { incr width [[[ord::get_db] findMaster $cell] getWidth] }
   return $width
 }
-set ::spare_group_width [expr {max([row_width $first_row], [row_width $second_row])}]
+set ::spare_group_width [expr {max([spare_row_width $first_row], [spare_row_width $second_row])}]
 
 # FREE ROWS
 # Rows already stop short of every SRAM by its halo. Ring openings and any
@@ -78,7 +73,7 @@ foreach row [$block getRows] {
   dict set ::spare_row_orient [$box yMin] [$row getOrient]
 }
 
-proc free_spans {y} {
+proc spare_free_spans {y} {
   set spans [lsort -integer -index 0 [dict get $::spare_row_spans $y]]
   set top [expr {$y + $::spare_row_height}]
   foreach box $::spare_taken {
@@ -96,7 +91,7 @@ proc free_spans {y} {
   return $spans
 }
 
-proc overlap {first second} {
+proc spare_overlap {first second} {
   set spans {}
   foreach one $first {
     foreach two $second {
@@ -109,7 +104,7 @@ proc overlap {first second} {
 }
 
 # Lower left corner of the free two-row place nearest to a group middle.
-proc nearest_place {x y} {
+proc spare_nearest_place {x y} {
   set width $::spare_group_width
   set height [expr {2 * $::spare_row_height}]
   set best {}
@@ -117,7 +112,7 @@ proc nearest_place {x y} {
     if {![dict exists $::spare_row_spans [expr {$row_y + $::spare_row_height}]]} continue
     set distance_y [expr {abs($row_y + $::spare_row_height - $y)}]
     if {$best ne "" && $distance_y >= [lindex $best 0]} continue
-    set spans [overlap [free_spans $row_y] [free_spans [expr {$row_y + $::spare_row_height}]]]
+    set spans [spare_overlap [spare_free_spans $row_y] [spare_free_spans [expr {$row_y + $::spare_row_height}]]]
     foreach span $spans {
       lassign $span a b
       if {$b - $a < $width} continue
@@ -144,7 +139,7 @@ for {set column 0} {$column < $spare_columns} {incr column} {
     set prefix [format "spare_%02d_%02d" $column $row]
     set x [expr {round([$core xMin] + ($column + 0.5) * $step_x)}]
     set y [expr {round([$core yMin] + ($row + 0.5) * $step_y)}]
-    lassign [nearest_place $x $y] left bottom
+    lassign [spare_nearest_place $x $y] left bottom
     set offset [expr {abs($left + $::spare_group_width / 2 - $x) + abs($bottom + $::spare_row_height - $y)}]
     if {$offset > 10 * $dbu} { incr moved }
     set farthest [expr {max($farthest, $offset)}]
@@ -168,6 +163,8 @@ for {set column 0} {$column < $spare_columns} {incr column} {
       set inst [odb::dbInst_create $block $master "${prefix}_$name"]
       $inst setOrient [dict get $::spare_row_orient $line_y]
       $inst setLocation $line_x $line_y
+      # Fixed, so that placement, the clock tree, repairs and the fillers all
+      # work round the groups.
       $inst setPlacementStatus FIRM
       incr line_x [$master getWidth]
       incr cells
