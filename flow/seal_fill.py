@@ -113,6 +113,28 @@ print("seal_fill: %d cell outlines, %.3f mm2 free of %.3f mm2 inside the seal ri
 scratch = layout.create_cell("lamoni_fill_scratch")
 activ_fill = layer(ACTIV_FILL)
 gatpoly_fill = layer(GATPOLY_FILL)
+
+# A metal-only change (base=GDS) takes this fill from the release's GDS
+# instead, every filler shape of its top cell on a layer below Metal1, so
+# that no base mask changes.
+BACK_END = {8, 19, 10, 29, 30, 49, 50, 66, 67, 36, 129, 125, 126, 133, 134}
+FILLER = 22
+base = globals().get("base")
+if base:
+    release = pya.Layout()
+    release.read(base)
+    if len(release.top_cells()) != 1 or release.top_cell().name != top.name or release.dbu != dbu:
+        raise RuntimeError("seal_fill: %s is not a layout of %s in the same units" % (base, top.name))
+    for index in release.layer_indexes():
+        info = release.get_info(index)
+        if info.datatype != FILLER or info.layer in BACK_END:
+            continue
+        shapes = release.top_cell().shapes(index)
+        scratch.shapes(layer((info.layer, info.datatype))).insert(shapes)
+        print("seal_fill: layer %d/%d, %d shapes taken from %s, %.0f s"
+              % (info.layer, info.datatype, shapes.size(), base, time.time() - started))
+    TILES = []
+
 for number, (square, bar, row_pitch, column_pitch) in enumerate(TILES):
     tile = layout.create_cell("lamoni_fill_tile%d" % number)
     half = um(square) // 2
