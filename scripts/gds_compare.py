@@ -98,7 +98,10 @@ def main(argv):
             layers.add(item)
     layers = sorted(layers, key=lambda name: [int(part) if part.isdigit() else -1 for part in name.split('/')])
     if layers:
-        print(f'gds_compare: differing layers {" ".join(layers)}')
+        names = {number: name for name, number in BACK_END}
+        named = [f'{item} ({names[int(item.split("/")[0])]})' if item.split('/')[0].isdigit()
+                 and int(item.split('/')[0]) in names else item for item in layers]
+        print(f'gds_compare: differing layers {" ".join(named)}')
     for key in differing[:20]:
         print(f'gds_compare: differs {key[0]} {key[1]}')
     return 1 if differing else 0
