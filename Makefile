@@ -37,7 +37,7 @@ key = $(firstword $(shell (cat $(2) 2>/dev/null; echo '$(1)') | sha256sum))
 SYNTH_INPUTS := $(FILELIST) $(RTL_FILES) rtl/lamoni_pkg.sv tools/synth.tcl tools/tools.mk $(SYNTH_SDC)
 FLOOR_INPUTS := flow/config.mk flow/floorplan.tcl flow/padring.tcl flow/scan_swap.tcl flow/macros.tcl \
                 flow/check_macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/check_supplies.tcl
-PLACE_INPUTS := flow/scan_stitch.tcl flow/write_placed.tcl flow/metal_revision.tcl
+PLACE_INPUTS := flow/scan_stitch.tcl flow/spare_cells.tcl flow/write_placed.tcl flow/metal_revision.tcl
 MODE_INPUTS  := flow/check_sdc.tcl $(foreach mode,$(MODES),flow/constraints/$(mode).sdc)
 
 SYNTH_KEY := $(call key,synth,$(SYNTH_INPUTS))
@@ -213,6 +213,8 @@ include flow/views.mk
 # After the back end, whose routed netlist and layout several of them read.
 include scripts/checks.mk
 include scripts/pinout.mk
+include scripts/spare_cells.mk
+include eco/eco.mk
 
 .PHONY: help synth synth-units floorplan place timing check-floorplan check-floorplan-fails check-flow-fails eqcheck \
         power-sources early bench mutants picture ci model route gds signoff views

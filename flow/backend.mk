@@ -268,7 +268,7 @@ SIGNOFF_COPY   := $(BACK)/$(DESIGN).toml
 SIGNOFF_RECORD ?=
 SIGNOFF_THREADS ?= 4
 OWN_CHECKS     := clock-check clock-trunk board-nets check-sdc check-signal-layers check-floorplan pinout gate-share power-estimate \
-                  sram-idle xcheck scan-shift scan-shift-final bist-fault
+                  sram-idle xcheck scan-shift scan-shift-final bist-fault spare-cells
 signoff: $(GDS_STAMP)
 	mkdir -p $(BACK_REPORTS)
 	( for check in $(OWN_CHECKS); do \
