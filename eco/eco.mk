@@ -11,6 +11,7 @@ ECO          ?= build/eco-metal
 ECO_FROM     ?= $(BACK)
 ECO_CHANGES  ?= eco/metal_revision_3.changes
 ECO_PATCH    ?= eco/metal_revision_3.patch
+ECO_REVISION ?= 3
 ECO_THREADS  ?= 3
 ECO_SIGNOFF  := signoff/eco/$(DESIGN).toml
 ECO_CHECKS   := drc,lvs,antenna,equiv,slack,electrical,frozen
@@ -49,7 +50,8 @@ ECO_GDS_STAMP    := $(ECO_STAMPS)/gds.$(ECO_GDS_KEY)
 
 # SOURCES
 # A copy of the RTL, bench and design description with the patch applied;
-# the file list and design.json of the copy name its own files.
+# the file list and design.json of the copy name its own files, and every
+# bench run of the copy expects the new metal revision in CHIP_ID.
 eco-sources:
 	test -s $(ECO_PATCH) || { echo "eco: no RTL patch $(ECO_PATCH)"; exit 1; }
 	rm -rf $(ECO_SOURCES) $(ECO_TIMES) && mkdir -p $(ECO_SOURCES) $(ECO_REPORTS)
@@ -60,7 +62,8 @@ eco-sources:
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  f = lambda v: [sys.argv[2] + "/" + x if x.startswith(("rtl/", "tb/")) else x for x in v]; \
 	  d["files"] = f(d["files"]); d["bench"]["files"] = f(d["bench"]["files"]); \
-	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_SOURCES)/design.json $(ECO_SOURCES)
+	  d["bench"]["plusargs"] = [p + " +metal_revision=" + sys.argv[3] for p in d["bench"]["plusargs"]]; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO_SOURCES)/design.json $(ECO_SOURCES) $(ECO_REVISION)
 
 # SYNTHESIS
 # The project's own synthesis of the patched copy, the reference netlist of
