@@ -5,4 +5,4 @@ tie    u_core.u_regfile.u_metal_revision.revision[0]  u_core.u_regfile.u_metal_r
 
 # Bit 1: the nearest spare inverter drives the bit's net, its input held low
 # by the tie-low cell of the bit's pair.
-spare  spare_07_05_inv0  A=u_core.u_regfile.u_metal_revision.g_bit[1].u_low/L_LO  Y=u_core.u_regfile.u_metal_revision.revision[1]
+spare  spare_06_05_inv1  A=u_core.u_regfile.u_metal_revision.g_bit[1].u_low/L_LO  Y=u_core.u_regfile.u_metal_revision.revision[1]
