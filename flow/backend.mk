@@ -62,17 +62,22 @@ ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SETUP_SLACK_MARGIN=0.
 # 2 over five rounds of 8,257, 121, 64, 20 and 18 nets. On release 1.1's
 # first layout the inner slew and capacitance misses went 384, 105, 41, 49,
 # 22 and 18 over five rounds of 2,090, 708, 593, 180 and 43 nets, and six of
-# those nets stayed over the limit, so up to eight rounds run. Design repair
-# works on the router's estimates, which read some nets up to 10% lighter
-# than extraction, so it keeps that margin. Straight runs through crowded wire
-# points are joined after each route (flow/join_wires.tcl).
+# those nets stayed over the limit. At eight rounds the misses were gone but
+# setup read -0.19 ns, since each reroute of a few nets through the crowded
+# spot east of the core's middle could cost a path up to 2 ns; a ninth round
+# of 16 nets, run on that database, ended with neither. So up to twelve
+# rounds run, the loop ending at the first round that leaves no miss.
+# Design repair works on the router's estimates, which read some nets up to
+# 10% lighter than extraction, so it keeps that margin. Straight runs
+# through crowded wire points are joined after each route
+# (flow/join_wires.tcl).
 # Setup repair there prices 1% of period at 30% of area (the tool's advice
 # for a core with room), not at the default 1.2%. Its hold margin lies below
 # that of the repairs before routing, which read on estimates: at the same
 # 0.1 ns the shift round padded again thousands of ends that had come out of
 # extraction a few picoseconds short of it, and their rerouting cost func
 # setup 1.5 ns.
-ECO_SETTINGS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_AREA_PER_PERIOD=30 ECO_ROUNDS=8 ECO_SLEW_MARGIN=10
+ECO_SETTINGS := ECO_SETUP_MARGIN=0.15 ECO_HOLD_MARGIN=0.05 ECO_AREA_PER_PERIOD=30 ECO_ROUNDS=12 ECO_SLEW_MARGIN=10
 
 BACK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             WORK_HOME=$(CURDIR)/$(BACK_WORK) LAMONI_NETLIST=$(CURDIR)/$(BACK_RESULTS)/1_2_yosys.v \
