@@ -13,6 +13,7 @@ ECO_CHANGES  ?= eco/metal_revision_3.changes
 ECO_PATCH    ?= eco/metal_revision_3.patch
 ECO_REVISION ?= 3
 ECO_THREADS  ?= 3
+ECO_SIGNOFF_THREADS ?= 2
 ECO_SIGNOFF  := signoff/eco/$(DESIGN).toml
 ECO_CHECKS   := drc,lvs,antenna,equiv,slack,electrical,frozen
 
@@ -165,7 +166,7 @@ eco-proofs-fails: $(ECO_GDS_STAMP)
 # and the clock tree to the release's final DEF.
 eco-metal: eco-proofs
 	$(call timed,sign-off,signoff run $(ECO_SIGNOFF) -D eco=$(ECO) -D release=$(ECO_FROM) --only $(ECO_CHECKS) \
-	  --out $(ECO)/signoff -j 2 2>&1 | tee $(ECO_REPORTS)/signoff.log)
+	  --out $(ECO)/signoff -j $(ECO_SIGNOFF_THREADS) 2>&1 | tee $(ECO_REPORTS)/signoff.log)
 
 # MACHINERY TEST
 # The ECO on release 1.0, which has no spare or free tie cells: stand-in
