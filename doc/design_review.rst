@@ -280,3 +280,39 @@ chip about to go to masks, and each is answered in release 1.1.
      - The bench runs such a pair one packet at a time; the core's own share
        is 20 cycles by trace on 30 seeds.
      - ``+test=latency``
+   * - B1
+     - The clock gates take the core from idle (9.9 mW) to full load
+       (118 mW) within a few cycles, a step of 90 mA. The whitespace held
+       fill cells alone, so until the supply loop's current rose the charge
+       came from the logic cells' own capacitance, about 1.2 nF, which on a
+       2 nH loop lets the core supply droop by about 120 mV, twice the 5%
+       that the slow corner leaves.
+     - serious
+     - 3.35 nF of decap cells placed before detailed routing, first beside
+       the clock trunk and H-tree, along the SRAMs and in the densest bins,
+       to the budget in the design plan; the package loop is limited to 2 nH
+       in the integration notes.
+     - run 23: 3.35 nF placed (flow log), sign-off drc, lvs, ir and power
+       with the cells in, ``make power-estimate`` counting their leakage
+   * - B2
+     - A logic fault found after the masks could be fixed only with new base
+       layers, since no spare gate existed and every free site held a fill
+       cell.
+     - serious
+     - 144 spare-cell groups of 14 cells on a 217 um grid, inputs tied,
+       placed fixed after scan stitching, so any point of the core is within
+       253 um of one.
+     - ``make spare-cells`` on run 23's final DEF; sign-off structure,
+       equiv, rtl and lvs of run 23; the metal-only rehearsal (run 24)
+       wires one spare inverter
+   * - B3
+     - A metal-only fix would leave no trace that software can read: the only
+       identification was the fixed ``ID`` register, so boards could not tell
+       a fixed die from a faulty one.
+     - minor
+     - ``CHIP_ID`` at 0x006 with part number, base-layer revision and a
+       metal revision of four tie pairs that a change on metal and vias alone
+       flips.
+     - ``+test=bist`` and ``+test=resets`` (every field of ``CHIP_ID``, on
+       the RTL and the final netlist, run 23); the metal-only rehearsal from
+       revision 0 to 3 (run 24)

@@ -82,10 +82,11 @@ Supplies
 --------
 
 The currents below are for the typical corner under full load, from the
-power run of the final routed netlist with its extracted wires (run 20,
-``make power-estimate``; run 19 gave the same). Full load is all 32 inputs streaming 64-byte
+power run of the final routed netlist with its extracted wires (run 23,
+release 1.1, ``make power-estimate``), with the leakage of the decap cells
+that the layout holds outside the netlist. Full load is all 32 inputs streaming 64-byte
 packets in a permutation with random routing on, over the window of 294,913
-to 324,838 ns (3,591 core cycles). Standard cells took 118.3 mW and the SRAMs
+to 324,838 ns (3,591 core cycles). Standard cells took 117.2 mW and the SRAMs
 0.27 mW from VDD, and the pads 56.2 mW, which we count on IOVDD. These are
 estimates: typical corner only, SRAMs from their abstract Liberty, pads from
 the I/O Liberty into the SDC's board loads. The share of each pad was not
@@ -103,7 +104,7 @@ analysed, so the per-pad figure is the even share.
    * - VDD, VSS
      - 5 + 5
      - 1.2 V
-     - 98.8 mA in all, 19.8 mA a pad if shared evenly
+     - 97.9 mA in all, 19.6 mA a pad if shared evenly
      - core logic and SRAMs, timed from 1.08 V (slow corner) to 1.32 V
        (fast corner)
    * - IOVDD, IOVSS
@@ -115,9 +116,15 @@ analysed, so the per-pad figure is the even share.
 The core supply pads feed TopMetal1 and TopMetal2 straps across the whole
 core. We hold static IR drop to 1.6% per rail at full-load power, which is
 the 2% limit at 1.25 times that power. The sign-off's IR-drop run on the
-layout of run 20 (commit 2b702ff) found 0.78% on VDD and 0.61% on VSS. The board must
+layout of run 23 (commit 6798b09) found 0.79% on VDD and 0.59% on VSS. The board must
 deliver the core supply to all ten core pads, because the drop is computed
 with every pad connected.
+
+The decoupling capacitance on the die is sized for a core supply loop of at
+most 2 nH, out through the five VDD pads and back through the five VSS pads
+to the board's capacitors. The package and board must stay within that loop
+inductance, or a step from idle to full load droops the core supply by more
+than the 5% that the plan allows (Decoupling capacitance in the design plan).
 
 Clocks
 ------
@@ -401,6 +408,18 @@ Every chain inverts. The bit shifted in on ``link_rx[k]`` comes out of
 the inverse of the line. A full load or unload takes 718 shift cycles
 (35.9 us at 20 MHz).
 
+Spare cells and metal revision
+------------------------------
+
+The base layers carry 144 groups of spare cells for fixes on metal alone, and
+four tie pairs that set the metal revision read in ``CHIP_ID`` (the
+interface description gives the register). Each revision bit has an
+``sg13g2_tielo`` and an ``sg13g2_tiehi`` abutting, and a metal-only change
+moves the bit's net from one to the other. ``make eco-metal`` is the scripted
+stage for such a change; the rehearsal from revision 0 to 3 is in ``runs/``.
+
+.. include:: spare_cells.inc
+
 Hand-off views
 --------------
 
@@ -504,13 +523,16 @@ seconds with these steps.
      - about 5 s
      - 4 kB each
 
-On the layout of run 19 (commit f835d55), whose final DEF run 20 repeats,
-the same target wrote the same files: the GDS at 417.6 MB, the LEF at 39 kB, netlists of 27 and 33 MB, SPEF
-of 504 to 505 MB and Liberty of about 191 kB at each corner.
+On the layout of release 1.1 (run 23, commit 6798b09) the same target wrote
+the same files in about three minutes: the GDS at 416.4 MB, the LEF at 39 kB,
+netlists of 31 and 39 MB, SPEF of 506 MB and Liberty of 189 to 197 kB at each
+corner. The netlists hold the spare cells and the metal revision tie pairs,
+and the netlist with supply pins holds the decap cells as well.
 
 The slack that each timing model session reports, in ``func`` with the
-derate, is 0.125 ns setup and 0.285 ns hold at the slow corner, 2.738 ns and
-0.169 ns at the typical corner, and 3.294 ns and 0.094 ns at the fast corner.
+derate, is 0.160 ns setup and 0.271 ns hold at the slow corner, 2.247 ns and
+0.167 ns at the typical corner, and 2.972 ns and 0.096 ns at the fast corner
+(run 23).
 
 Open items
 ----------

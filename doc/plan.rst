@@ -753,6 +753,439 @@ full-load standard-cell power. Idle, eight-busy and full-load power are
 computed at the typical corner from netlist simulations of the testbench's
 runs.
 
+Decoupling capacitance
+----------------------
+
+The clock gates can take the core from idle to full load within a few
+cycles. Until the current in the supply loop (the ten core supply pads,
+their bond wires, the package and the board's capacitors) has risen to meet
+the new load, the charge comes from the capacitance on the die. We size that
+capacitance from the power figures of run 20 (``make power-estimate``,
+typical corner, 1.2 V, 120 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - standard cells, run 20
+     - idle
+     - full load
+     - step
+   * - power
+     - 9.93 mW
+     - 118.33 mW
+     - 108.40 mW
+   * - supply current
+     - 8.27 mA
+     - 98.61 mA
+     - 90.33 mA
+   * - charge per core cycle (8.333 ns)
+     - 69 pC
+     - 822 pC
+     - 753 pC
+
+At full load the cells switch 822 pC a cycle, which is 685 pF charged to
+1.2 V in every cycle.
+
+Droop
+~~~~~
+
+We accept a droop of 5% (60 mV) on a step from idle to full load.
+
+* The cells are timed down to 1.08 V, the slow corner, 10% under the
+  nominal supply. We leave the other 5% to the board's regulation at the
+  pads, since the specification names no supply tolerance.
+* The static drop does not add to the step's droop. The specification holds
+  it to 1.6% per rail at full load (run 20: 0.78% on VDD, 0.61% on VSS), but
+  during the first cycles of a step the grid still carries the idle current,
+  a twelfth of that. By the time the grid carries full load the droop has
+  rung out, and the 5% left after the regulator covers the static drop of
+  both rails (3.2% at most) with room to spare.
+* The worst setup path at the slow corner keeps 0.371 ns of slack over about
+  7.8 ns of launch clock, logic and setup that a droop slows down. The
+  kit's slow Liberty at 1.08 V against 1.35 V gives the cells 1.4% to 1.9%
+  more delay per 1% less supply, so that slack is worth about 3% of supply
+  (35 mV), a margin that the budget does not use.
+
+Capacitance needed
+~~~~~~~~~~~~~~~~~~
+
+If the die alone had to carry the whole step for a full core cycle, it would
+need 753 pC / 60 mV = 12.5 nF. The core cannot hold that: its free sites,
+filled completely, would take 5.0 nF of decap cells. The supply loop takes
+over sooner than that. With loop inductance L and capacitance C on the die,
+the first droop on an abrupt step of 90.33 mA is 90.33 mA x sqrt(L / C), so
+60 mV asks for C = L x (90.33 mA / 60 mV)^2 = 2.27 nF for every nH of loop.
+
+The specification names no package. We design for a core supply loop of at
+most 2 nH, out through the five VDD pads and back through the five VSS pads
+to the board's capacitors, and state it as a requirement in the integration
+notes. Ten bond wires of about 1 nH each take 0.4 nH of it. The die then
+needs 4.53 nF. The loop rings at about 53 MHz, below the core clock, and its
+first droop peaks about 4.7 ns after the step.
+
+The logic cells give part of it. A cell whose inputs stand still holds
+capacitance between the rails: the gate of each transistor that is on, and
+the junctions of the nodes that it drives. We measured that capacitance on
+the six most common cells of the final netlist (``inv_1``, ``buf_1``,
+``nand2_1``, ``o21ai_1``, ``a22oi_1``, ``sdfrbpq_1``, 121,412 of its 201,875
+cells), with every input at one rail and then at the other. Weighted by their
+counts it is 1.11 times their Liberty input pin capacitance. The typical
+Liberty gives 1,695 pF of input pin capacitance over the whole netlist, so
+the cells hold about 1.88 nF (``scripts/decap_intrinsic.py`` on run 20's
+final netlist). We
+count 1.19 nF of it, taking off the 685 pF that switches in a full-load
+cycle. The decap cells must bring the other 3.34 nF, and the budget is
+3.35 nF at the slow corner.
+
+Decap cells
+~~~~~~~~~~~
+
+The kit's ``sg13g2_decap_4`` and ``sg13g2_decap_8`` are one NMOS and one
+PMOS of 1 um gate length, each with its gate on the opposite rail. The kit's
+standard-cell SPICE netlist gives gate widths of 0.42 and 1.0 um for the
+decap_4, and twice that in two fingers for the decap_8. We measured their
+capacitance between the rails with ngspice on the kit's PSP compact models for
+the low-voltage devices, at 120 MHz, and their leakage at DC.
+``scripts/decap_cap.sh`` writes and runs the deck and prints the figures
+below. The 12.6 fF per um2 of gate that they give lies a little under the
+14.1 fF per um2 of the thin gate oxide, 2.45 nm in the SG13G2 Process
+Specification (section 2.16, Layer Thickness Values), as poly depletion and
+the inversion layer take their share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - ``sg13g2_decap_4``
+     - ``sg13g2_decap_8``
+     - models
+     - Liberty
+   * - width (sites of 0.48 um)
+     - 4
+     - 7
+     -
+     -
+   * - capacitance, typical, 1.2 V, 25 C
+     - 17.9 fF
+     - 35.5 fF
+     - tt
+     -
+   * - capacitance, slow, 1.2 V, 125 C
+     - 17.1 fF
+     - 33.9 fF
+     - ss
+     -
+   * - capacitance, slow, 1.08 V, 125 C
+     - 17.1 fF
+     - 33.8 fF
+     - ss
+     -
+   * - leakage, typical, 1.2 V, 25 C
+     - 396 pW
+     - 803 pW
+     - tt
+     - 396 and 791 pW
+   * - leakage, slow, 1.08 V, 125 C
+     - 99 pW
+     - 200 pW
+     - ss
+     - 99 and 197 pW
+
+The decap_8 gives 2.8 fF per um2 of core and the decap_4 2.5, so the
+placement takes decap_8 wherever seven sites are free. The budget uses the
+slow figures at 1.08 V. The leakage is gate tunnelling, and it agrees with
+the kit's Liberty within 1.5%.
+
+Placement
+~~~~~~~~~
+
+``flow/decap.tcl`` places the cells FIXED after global routing and before
+detailed routing, so that the router sees their Metal1 (placed after routing,
+as fill, they break the kit's Metal1 spacing). It cuts the free sites of every
+row into pieces of at most 20 um and keeps a fifth of each piece, and at
+least two sites, free for the routed ECO's buffers and resizing and for the
+router's antenna diodes. It fills in this order until the budget is reached.
+
+#. Within 50 um of the twelve ``sg13g2_buf_16`` of the ``clk_core`` trunk
+   and H-tree.
+#. Along the SRAMs, in the 15 um beyond each macro's halo. The rows stop at
+   the 20 um halo, so no decap cell can stand inside it.
+#. In the densest tenth of the 50 um bins that are mostly rows (71% to 85%
+   of their rows taken by cells).
+#. Evenly over the rest of the free sites, each piece taking the same share.
+
+On the release 1.1 layout (run 23, the same in run 21):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - category
+     - ``decap_8``
+     - ``decap_4``
+     - capacitance (slow, 1.08 V)
+   * - clock trunk and H-tree
+     - 1,117
+     - 447
+     - 45 pF
+   * - SRAM edges
+     - 3,738
+     - 1,607
+     - 154 pF
+   * - densest bins
+     - 4,941
+     - 2,382
+     - 208 pF
+   * - rest of the core
+     - 73,019
+     - 27,777
+     - 2,943 pF
+   * - total
+     - 82,815
+     - 32,213
+     - 3,350 pF
+
+The chip then carries 3.35 nF of decap cells and about 1.19 nF of its own,
+4.54 nF against the 4.53 nF that a 2 nH loop asks, and 6.6 times the
+capacitance switched in a full-load cycle. The 115,028 cells leave 446,506 of
+the 1,155,063 free sites free (38.7%); run 20's routed ECO used about 69,600
+sites. Their leakage at the typical corner is in the power figures of the
+README, which count every cell of the final DEF.
+
+A trial of the same script on a copy of run 20's global-route database
+(runs/21) routed with no violation and no antenna fault on run 20's wire
+length, and its routed ECO closed in five rounds with every decap cell in
+place. The power estimate counts the leakage of the cells that the final DEF
+holds and the final netlist lacks, and the sign-off's power reads the final
+layout, which holds them.
+
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a logic fix found after the masks
+are made can be wired on the metal layers alone. We place them in small
+groups on a regular grid over the core, so that a fix anywhere in the logic
+finds a group close by, and every group holds the same mix.
+
+The mix covers the usual small fixes: a lost or extra inversion, an added
+condition on an enable, a select or bypass, a slow or long net, and a missing
+state bit. Every group holds two inverters, since most fixes need one and the
+metal revision of the chip ID takes one near the register file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 48
+
+   * - cell
+     - count
+     - use in a fix
+   * - sg13g2_nand2_1
+     - 2
+     - any two-input function with the inverters, a gated enable
+   * - sg13g2_nor2_1
+     - 2
+     - the same in the other polarity, a forced clear
+   * - sg13g2_inv_2
+     - 2
+     - a lost or wrong inversion; the drive of 2 takes a new wire as long as
+       the distance bound below
+   * - sg13g2_mux2_1
+     - 1
+     - a select, or a bypass of a wrong path
+   * - sg13g2_a21o_1
+     - 1
+     - an AND-OR term added to an existing condition
+   * - sg13g2_buf_2
+     - 1
+     - a long or slow net split, or a hold delay
+   * - sg13g2_dfrbp_1
+     - 1
+     - a missing state or pipeline bit, with the asynchronous reset of the
+       registers round it
+   * - sg13g2_tielo
+     - 3
+     - hold the inputs low, at most 8 each, the library's fanout limit
+   * - sg13g2_tiehi
+     - 1
+     - drives nothing; a constant one for a fix
+
+A group is 14 cells and 165.1 um2 in two rows of 23.52 um, so that its cells
+and the ties that hold them sit together.
+
+Grid and distance
+~~~~~~~~~~~~~~~~~
+
+The core of 2,604.48 x 2,604.42 um is cut into a 12 x 12 grid of tiles of
+217.0 um, and a group is placed at the middle of each tile. Every point of a
+tile then lies within 217 um of its group's centre, measured along x plus y as
+a wire runs. Where the middle of a tile falls on an SRAM, its halo or a ring
+opening, the group moves to the nearest free rows. The SRAM ring lies under
+the grid's outer two rows and columns, so 72 groups moved by more than 10 um,
+none by more than 52.4 um. Measured on the final DEF with a 2 um lattice,
+every point of the core, the SRAMs included, lies within 253 um of a group's
+centre, and we take that as the bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40
+
+   * - figure
+     - value
+   * - groups
+     - 144 (12 x 12)
+   * - spare cells
+     - 2,016, 14 a group
+   * - spacing
+     - 217.0 um in x and in y
+   * - distance bound, x plus y
+     - 253 um from any point of the core
+   * - share of standard cells
+     - 1.05% of the 192,312 logic cells of run 23's final layout (decap,
+       fill, tap and antenna cells not counted); synthesis, whose count the
+       specification's size limit reads, does not hold them
+   * - share of standard-cell area
+     - 0.79% (23,776 of 2,998,318 um2)
+   * - leakage at the typical corner
+     - about 0.28 uW in all, from the library's cell leakage
+
+Ties and open pins
+~~~~~~~~~~~~~~~~~~
+
+Every input of a spare cell is held low by a tie cell of its own group, on
+the nets ``spare_<column>_<row>_low0`` to ``low2``, and every output is left
+open. The spare flop's clock and data are held low, and so is its active-low
+reset, so the flop stays in reset with its output at 0 from power-up. Gate
+simulation therefore sees no unknown on a spare, and since no spare input
+ever switches, the spares add leakage and no switching power. A fix cuts the
+tie of each input that it uses and wires its own nets in its place.
+
+Cells are named ``spare_<column>_<row>_<cell>``, with the column counted from
+the west and the row from the south edge of the core (``spare_05_06_inv0``).
+The integration notes list every group with its centre, written from the
+final DEF by ``make spare-doc``. The same script fails on a group that lacks a
+cell, a tie or its fixed place.
+
+What keeps them
+~~~~~~~~~~~~~~~
+
+The groups are made by ``flow/spare_cells.tcl`` at the end of the scan
+stitching that follows the first placement. From there on they are kept as
+follows.
+
+* Every spare cell is placed fixed. Global and detailed placement, the clock
+  tree's legalization, the repairs, the routed ECO and the filler placement
+  all work round them, and none of them moves.
+* Every spare cell but the flop, and every tie net, is set dont_touch, so
+  that buffer removal, resizing and repair leave them alone. A dont_touch flop
+  stops the clock tree builder, so the flop is kept by its fixed place alone.
+  It lies on no timing path, since its clock is constant.
+* The chains are stitched before the spares exist, so no spare flop joins
+  one, and the chains are as before (32 chains of 717 to 718 flops).
+* The flop's clock pin is on its group's tie net, so the clock tree never
+  reaches it. The constraint check of every mode leaves out register clock
+  pins that a tie cell holds, and still fails on any other unclocked
+  register.
+* The equivalence check proves the placed netlist equal to the RTL with the
+  spares in it. There the spare flops are 144 extra registers that reach no
+  output.
+* The spare flops count as ungated flops in the share behind clock gates.
+
+Clock trunk routing rule
+------------------------
+
+Every core clock edge passes through the trunk and H-tree, so a wire fault
+there stops the whole core. Their 13 nets are routed with a rule of their
+own, ``clock_trunk``, of twice the width (0.40 um) and twice the spacing
+(0.42 um) on Metal3 to Metal5: the pad's output net, ``clk_core_trunk_1_clk``
+to ``_4_clk``, ``clk_core_half0_clk`` to ``_3_clk`` and
+``clk_core_quarter0_clk`` to ``_3_clk``, the roots of the tree builder. Each
+is driven by an sg13g2_buf_16 (the first by the pad) and carries 0.1 to
+1.8 mm of wire. ``flow/route.tcl`` finds them by walking from the
+``clk_core`` pad through the trunk, half and quarter buffers, stops the flow
+if a trunk buffer is not reached that way, and gives them the rule after
+global routing. Given before global routing, the rule made the global router
+keep every upper-layer wire of the die on its track, and detailed routing took
+eight times as long in a trial on run 20's clock tree (runs/21).
+
+The trunk's long runs lie on Metal4 and Metal5, with short stubs on Metal3.
+Metal1 and Metal2 keep the default rule, because Metal2 carries the pin
+access of the rows, where a wider wire would crowd the pins round the
+buffers. Metal2 to Metal5 share one thickness and one current density, so
+the limits below hold on every layer that the trunk uses.
+
+Currents
+~~~~~~~~
+
+Each rising edge charges a trunk net's wire and input pins, Q = C x V, and
+each falling edge takes the charge back, so the wire at the driver carries
+Q x f on average in each direction. We take the current of each edge as a
+triangle over the whole swing, whose length T is the 20 to 80% transition at
+the driver divided by 0.6. The peak is then 2Q / T and the RMS current
+Q x sqrt(8f / 3T), 15% above that of a square pulse. ``make clock-trunk``
+reads widths and gaps back from the routed database, extracts the nets at
+the slow corner (capacitance +12%) and the typical one, and computes the
+currents at 120 MHz (``scripts/trunk_currents.py``). It fails where a net's
+average current is over the limit of its narrowest wire. On run 23 the worst
+net is ``clk_core_quarter1_clk``, 1.75 mm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - ``clk_core_quarter1_clk``, run 23
+     - C (pF)
+     - transition (ns)
+     - average (mA)
+     - RMS (mA)
+     - peak (mA)
+   * - slow, 1.08 V, 125 C, C +12%
+     - 0.380
+     - 0.162
+     - 0.049
+     - 0.45
+     - 3.0
+   * - typical, 1.2 V, 25 C
+     - 0.351
+     - 0.102
+     - 0.051
+     - 0.58
+     - 4.9
+
+The SG13G2 Process Specification (section 2.15, Maximum Current Densities)
+allows Metal2 to Metal5 0.6 mA on a line of 0.20 to 0.30 um and 2 mA/um
+above, so 0.80 mA at the rule's 0.40 um. The kit's technology LEF gives
+2 mA/um at every width, 0.40 mA at the minimum width. Both hold for 11 years
+at 105 C, below the slow corner's 125 C, and the kit gives no derating for
+temperature and no RMS or peak limit, so we hold the RMS current to the same
+figures for margin.
+
+* The average current is 6% of the limit at 0.40 um, and 8% and 13% of the
+  two limits on the net's narrowest wire, a Metal2 stub of 0.20 um.
+* The RMS current is highest at the typical corner, where the edges are
+  fastest: 72% of the limit at 0.40 um. On the 0.20 um stubs it is 96% of
+  the process specification's 0.6 mA and 144% of the LEF's 0.40 mA. Without
+  the rule the whole net would be at that width.
+* The trunk's vias are single cuts with a limit of 0.4 mA each. The average
+  current is 13% of it, and the RMS current at the typical corner is above
+  it. The rule does not widen vias.
+
+Coupling
+~~~~~~~~
+
+The double spacing takes away sidewall coupling to the wires alongside, and
+the double width adds area toward the wires that cross above and below. In
+the trial on run 20's clock tree, with the rule given after global routing
+and everything else as in run 20, the coupling of ``clk_core_trunk_4_clk``,
+the worst net there, fell from 98.4 to 88.9 fF (-10%) at nominal extraction,
+and its current figures were those of run 20 within 3%. The rule is kept for
+its current margin first. On run 23, 99.6% of the 11.65 mm of trunk wire is
+at 0.40 um (``make clock-trunk``); the rest is stubs of 0.20 um at the pins
+and 20 um of ``clk_core_trunk_4_clk`` on Metal5, and the router gave way to
+less than the rule's spacing on short stretches of four nets (0.215 um at
+the least, on ``clk_core_trunk_4_clk``).
+
 Crossing FIFO depth
 -------------------
 

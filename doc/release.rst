@@ -1,15 +1,115 @@
+Releases
+========
+
+Each release is the commit that ``make signoff`` ran on whole from a clean
+checkout with an empty build folder. Later commits add run records and
+documents only, and each release stays buildable from its commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 6798b09, the commit of run 23
+(``runs/23-make-signoff.rst``). It adds to release 1.0's base layers what a
+production die carries and cannot gain once the base masks exist, and it
+rehearses a fix on metal alone. No target of the specification changed.
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+* ``CHIP_ID`` at SPI address 0x006, read-only: part number 0x4C32,
+  base-layer revision 2 and a four-bit metal revision, 0 at this release
+  (reads 0x4C320200). Each revision bit comes from a tie-low and a tie-high
+  cell placed side by side, so a change on metal and vias alone can flip it.
+  This is a functional change after the RTL freeze (commit c5e6378,
+  ``doc/design_review.rst`` row B3); the bench checks every field in the RTL
+  and on the final netlist.
+* Decap cells, 3.35 nF at the slow corner in 115,028 cells, placed before
+  detailed routing: first beside the clock trunk and H-tree, along the SRAMs
+  and in the densest bins, then over the rest of the whitespace, with a fifth
+  of every free piece of row kept for the routed ECO (the budget is in
+  ``doc/plan.rst``, row B1).
+* 144 spare-cell groups of 14 cells on a 217 um grid, placed fixed after scan
+  stitching, inputs tied, outputs open; every point of the core is within
+  253 um of a group (row B2). ``doc/integration.rst`` lists them.
+* The clock trunk and H-tree route at twice the width and spacing on Metal3
+  to Metal5 (``make clock-trunk`` gives their currents against the kit's
+  limits).
+* The routed ECO runs up to twelve rounds, since on the new layout reroutes
+  through a crowded spot kept undoing the repairs (runs 21 and 22).
+* ``make eco-metal``: a metal-only ECO stage on the release's routed
+  database, with its own sign-off configuration (``signoff/eco/lamoni.toml``),
+  rehearsed from metal revision 0 to 3 (run 24). ``make signoff`` stays at
+  revision 0.
+
+Figures of run 23
+~~~~~~~~~~~~~~~~~
+
+* Flow to the sealed and filled GDS in 47 minutes; detailed routing and the
+  routed ECO end with no violation, the ECO after nine rounds.
+* Setup +0.220 ns (func and bist, slow corner) and hold +0.092 ns (fast
+  corner) in sign-off, every mode and corner; shift setup +2.765 ns.
+* Core clock insertion 3.137 ns and skew 0.510 ns, clock-path slew 0.867 ns.
+* Idle 8.08% and eight busy links 35.21% of the full-load standard-cell power
+  of 117.2 mW, decap leakage counted (typical corner, estimates); 92.70% of
+  the flops behind clock gates; no SRAM enable while idle.
+* IR drop 0.79% on VDD and 0.59% on VSS; 3.35 nF of decap cells; 144 spare
+  groups; the clock trunk's worst net at 6% (average) and 72% (RMS) of the
+  kit's current limit for its width.
+* ``CHIP_ID`` reads 0x4C320200 in the RTL and on the final netlist.
+
+Verdicts
+~~~~~~~~
+
+* ``make signoff`` (run 23): every own check passed (15 of 15), and the
+  sign-off command ended ``SIGNOFF OPEN lamoni (not signed off): 27 passed;
+  open: mutants, electrical`` in 7,101 seconds at four cores, with no
+  restart (DRC 3 of 3, LVS 22 of 22, gate simulation 20 of 20, slack 57 of
+  57, clocks 21 of 21).
+* ``signoff run --release`` was not run on release 1.1: it takes about two
+  hours, and the sign-off of the metal-only rehearsal took the machine after
+  run 23. On release 1.0 it failed on the two open rows alone.
+* Metal-only rehearsal (run 24): base layers and placement equal to the
+  release's and the netlist equivalent to the RTL at revision 3; its own
+  sign-off run is recorded in ``runs/24-eco-rehearsal.rst``.
+
+Open rows
+~~~~~~~~~
+
+* ``lamoni:electrical`` (``tool:``): as in release 1.0, the 32 link_tx bond
+  pads at 1.909 ns; no pin inside the chip is over a limit.
+* ``lamoni:mutants``: 24 of 30 on the same draw as release 1.0. The five
+  survivors of release 1.0 remain, and ``buf_ctrl.sv:444``, which run 20
+  proved equivalent, was left undecided within the proof's 75 CPU seconds.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The decap budget rests on a core supply loop of at most 2 nH, a
+  requirement on the package and board, and on a 5% droop allowance, since
+  the specification names neither; within-cycle ripple is not budgeted and
+  no dynamic drop analysis was run.
+* Global routing leaves a crowded spot near (2116.8, 1684.8) um at up to
+  146%, where reroutes in the routed ECO can take nets a long way round;
+  the ECO needed nine rounds.
+* On the clock trunk's 0.20 um stubs and single vias the RMS current at the
+  typical corner is above the technology LEF's average-current limit; the
+  kit gives no RMS limit.
+* The filled GDS is not repeatable byte for byte (fill in tiles on four
+  threads), though equal as a layout.
+* The weaknesses of release 1.0 below still hold.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Lamoni-PRS is commit 2b702ff, the commit that ``make
 signoff`` ran on whole from a clean checkout with an empty build folder, with
 the flow at eight threads and the sign-off run at four (run 20,
 ``runs/20-make-signoff.rst``). Its RTL, constraints and flow are those of
-commit f835d55 (run 19), and its final DEF is run 19's byte for byte. Later
-commits add run records and documents only.
+commit f835d55 (run 19), and its final DEF is run 19's byte for byte. The
+commits after it up to 4850b25 add run records and documents only.
 
 What it contains
-----------------
+~~~~~~~~~~~~~~~~
 
 The repository holds everything that rebuilds the chip: the RTL, the bench,
 the constraints of the three modes, the flow from synthesis to the sealed and
@@ -45,7 +145,7 @@ hand-off below into ``build/``, and ``make views`` adds the integration views.
      -
 
 Figures of run 20
------------------
+~~~~~~~~~~~~~~~~~
 
 * Flow to the sealed and filled GDS in 22 minutes; detailed routing and
   every ECO round end with no violation.
@@ -62,7 +162,7 @@ Figures of run 20
   on the RTL and the final netlist.
 
 Verdicts
---------
+~~~~~~~~
 
 * ``make signoff`` (run 20): every own check passed, and the sign-off
   command ended ``SIGNOFF OPEN lamoni (not signed off): 27 passed; open:
@@ -77,7 +177,7 @@ Verdicts
   against run 20's ``runs/signoff.csv``.
 
 Open rows
----------
+~~~~~~~~~
 
 ``signoff/pending`` holds two rows.
 
@@ -95,12 +195,16 @@ Open rows
   the survivors (20 to 22, 22 to 23 and 23 to 24 of 30, then 25 on the draw
   of the fixed RTL). The five survivors look unobservable at the chip's pins
   by reading the RTL against the specification, which is not proven. The CI
-  run of commit beab783, with the same RTL and bench, caught 24: there
+  run of commit beab783 and a later ``make signoff`` of commit 4850b25 on a
+  clean checkout, with the same RTL and bench, caught 24: there
   ``buf_ctrl.sv:444`` (``hd_in_tail`` stuck at 0) was left undecided, which
-  runs 19 and 20 proved equivalent (``runs/09-mutants.rst``).
+  runs 19 and 20 proved equivalent (``runs/09-mutants.rst``). So release
+  1.0's figure is 24 or 25 of 30. The sign-off gives that proof 75 seconds
+  of CPU time, so machine load bears on it only through the speed of each
+  core; its search also changes with the netlist it reads.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * At eight cores, with another job beside it, the sign-off run went past
   this machine's memory in runs 15, 18 and 19, so ``make signoff`` now runs

@@ -194,3 +194,39 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - as run 15
      - 0 router violations; sign-off DRC (3 of 3) and LVS (22 of 22) pass
      - not recorded
+   * - 21 first layout of release 1.1, commit 4cf0867, and trials on run 20's databases (``21-release-1.1-trials.rst``)
+     - 151,571 at synthesis, 22,959 (and 144 spare flops)
+     - GDS; own checks all pass; sign-off subset: electrical failed on 18 pins inside the chip left by the routed ECO's fifth round
+     - +0.00 after the ECO's fifth round; slack passed in sign-off (57 of 57)
+     - 0.0
+     - met (sign-off)
+     - 693 tracks over the adjusted capacity (run 20: 298)
+     - 0 router violations
+     - not recorded
+   * - 22 ``make signoff`` of commit 2111e4b, up to eight ECO rounds (``22-eight-eco-rounds.rst``)
+     - as run 21
+     - GDS with setup at -0.19 ns after the eighth ECO round; sign-off stopped after five checks
+     - -0.19 (ECO extraction)
+     - not recorded
+     - +0.10 (ECO)
+     - as run 21
+     - 0 router violations
+     - not recorded
+   * - 23 ``make signoff`` of commit 6798b09, release 1.1 (``23-make-signoff.rst``)
+     - 151,470 at synthesis (sign-off count), 22,959 (and 144 spare flops)
+     - GDS, own checks all pass (15 of 15); sign-off whole, no restart: SIGNOFF OPEN (27 passed; open electrical, mutants)
+     - +0.220 (sign-off, func slow)
+     - 0.0 (sign-off)
+     - +0.092 (fast, every mode)
+     - 693, as run 21
+     - 0 router violations; sign-off DRC (3 of 3) and LVS (22 of 22) pass
+     - not recorded
+   * - 24 metal-only ECO rehearsal on run 23's database, commit f48c1b3 (``24-eco-rehearsal.rst``)
+     - as run 23; no cell added or removed
+     - ECO GDS, base layers and placement equal, equivalent to the patched RTL; its sign-off in the record
+     - +0.160 before and after (ECO extraction)
+     - not recorded
+     - +0.096 (fast) before and after
+     - n/a
+     - 0 router violations on the four nets
+     - not recorded
