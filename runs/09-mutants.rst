@@ -244,3 +244,17 @@ to 25 of 30. What is left, read against the specification:
   which costs power only.
 
 None of these is proved. The row stays open in ``signoff/pending``.
+
+Release 1.1
+-----------
+
+The ``CHIP_ID`` register and its ``metal_revision`` unit left the draw as it
+was: a mutants run on commit 9add873 and ``make signoff`` of commit 6798b09
+(run 23) drew the same 33 mutants as runs 19 and 20. Both caught 24 of 30,
+control logic passing. The survivors are the five above and
+``buf_ctrl.sv:444``, whose proof of equivalence did not end within its 75
+CPU seconds. Run 20's proof of it took 28.5 s; on the release 1.1 netlist
+the property-directed reachability search was still at its second frame
+after 35 s, and a tool time-out scale (``patience``) leaves that limit as it
+is. The mutant changes no output (run 20's proof), so no test can catch it.
+The new register's fields are checked in the bist and resets runs.
