@@ -114,10 +114,53 @@ times. The ECO netlist is equivalent to the RTL patched to metal revision 3
 Sign-off of the ECO
 -------------------
 
-``make eco-metal ECO_SIGNOFF_THREADS=6`` runs ``signoff run
+``make eco-metal ECO_SIGNOFF_THREADS=6`` ran ``signoff run
 signoff/eco/lamoni.toml -D eco=build/eco-metal -D release=build/lamoni-back
---only drc,lvs,antenna,equiv,slack,electrical,frozen``. Its verdicts were
-not in when this record was first written.
+--only drc,lvs,antenna,equiv,slack,electrical,frozen`` after run 23's
+sign-off run had ended, beside the CI run of commit bdbc8dd for twenty
+minutes::
+
+  PASS  antenna      1 of 1 items passed, 195 s
+  PASS  equiv        6 of 6 items passed, 210 s
+  PASS  frozen       11 of 11 items passed, 412 s
+  OPEN  electrical   25 of 28 items passed, 654 s
+  PASS  slack        57 of 57 items passed, 657 s
+  PASS  drc          3 of 3 items passed, 2884 s
+  (lvs still running when this was written)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - check
+     - release 1.1 (run 23)
+     - ECO (run 24)
+   * - drc
+     - PASS, 3 of 3
+     - PASS, 3 of 3
+   * - lvs
+     - PASS, 22 of 22
+     - running when this was written
+   * - antenna
+     - PASS
+     - PASS
+   * - equiv
+     - PASS, 6 of 6
+     - PASS, 6 of 6, against the patched RTL's synthesis
+   * - slack
+     - PASS, 57 of 57
+     - PASS, 57 of 57
+   * - electrical
+     - OPEN, the 32 link_tx bond pads of the ``tool:`` row
+     - OPEN, the same 32 pins and nothing else
+   * - frozen
+     - not applicable
+     - PASS, 11 of 11: base layers, placement, clock tree, ports, pins,
+       pin order, outline and the top metals unchanged
+
+Every check that has ended gives the release's verdict: the layout of the
+metal-only change passes DRC with the release's fill below Metal1, and
+electrical is open on the ``tool:`` row alone.
 
 Machinery test on release 1.0
 -----------------------------
@@ -225,12 +268,13 @@ What was not run
 ----------------
 
 * drc, lvs, antenna and equiv of the sign-off command on the machinery
-  test's layout: left to the rehearsal, as they take up to an hour and much
-  memory.
-* The router moved one wire of a net outside the change list. A metal-only
-  change allows it, but it is not the change list's alone; holding every
-  other wire would need them made special in a scratch session, which was
-  not tried.
+  test's layout: left to the rehearsal, which ran them.
+* In the machinery test the router moved one wire of a net outside the
+  change list; in the rehearsal it moved none. Nothing holds the other wires
+  if it does: that would need them made special in a scratch session, which
+  was not tried.
+* The sign-off's bench, gate simulation and mutants are not in the ECO's
+  check list.
 * No bench or gate simulation runs on the ECO's netlist, so the CHIP_ID
   read of 0x4C320203 that the patched RTL gives rests on the equivalence
   proof alone.
