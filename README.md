@@ -31,7 +31,9 @@ run 20 but not in run 23.
 is commit 2b702ff (run 20); `doc/release.rst` gives what each contains and
 its verdicts. The metal-only ECO was rehearsed on release 1.1 from metal
 revision 0 to 3 (run 24, `runs/24-eco-rehearsal.rst`). The figures below are
-release 1.1's unless a row says otherwise.
+release 1.1's unless a row says otherwise. `.ci/run` on a clean clone of commit
+bdbc8dd, with an empty HOME and four threads, passed in 19 minutes (its
+mutants 24 of 30, as run 23's).
 
 **RTL freeze:** declared at commit 2261b61. One change came after it: commit
 4cf669e mends a fault that the search backlog test found in `hdr_unit` (the
