@@ -69,8 +69,10 @@ Verdicts
   hours, and the sign-off of the metal-only rehearsal took the machine after
   run 23. On release 1.0 it failed on the two open rows alone.
 * Metal-only rehearsal (run 24): base layers and placement equal to the
-  release's and the netlist equivalent to the RTL at revision 3; its own
-  sign-off run is recorded in ``runs/24-eco-rehearsal.rst``.
+  release's, the netlist equivalent to the RTL at revision 3, and its own
+  sign-off run (drc, lvs, antenna, equiv, slack, electrical, frozen) ended
+  ``SIGNOFF PARTIAL lamoni (not signed off): 6 passed; open: electrical``,
+  electrical open on the ``tool:`` row alone, as the release's.
 
 Open rows
 ~~~~~~~~~

@@ -109,7 +109,7 @@ times. The ECO netlist is equivalent to the RTL patched to metal revision 3
    * - equivalence
      - 21 s
    * - sign-off run
-     - started after run 23's sign-off, at six cores; see below
+     - 5,705 s at six cores
 
 Sign-off of the ECO
 -------------------
@@ -126,7 +126,8 @@ minutes::
   OPEN  electrical   25 of 28 items passed, 654 s
   PASS  slack        57 of 57 items passed, 657 s
   PASS  drc          3 of 3 items passed, 2884 s
-  (lvs still running when this was written)
+  PASS  lvs          22 of 22 items passed, 5705 s
+  SIGNOFF PARTIAL lamoni (not signed off): 6 passed; open: electrical; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, routing, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +141,7 @@ minutes::
      - PASS, 3 of 3
    * - lvs
      - PASS, 22 of 22
-     - running when this was written
+     - PASS, 22 of 22
    * - antenna
      - PASS
      - PASS
@@ -158,9 +159,11 @@ minutes::
      - PASS, 11 of 11: base layers, placement, clock tree, ports, pins,
        pin order, outline and the top metals unchanged
 
-Every check that has ended gives the release's verdict: the layout of the
-metal-only change passes DRC with the release's fill below Metal1, and
-electrical is open on the ``tool:`` row alone.
+Every check gives the release's verdict: the layout of the metal-only change
+passes DRC and LVS with the release's fill below Metal1, is equivalent to the
+resynthesized RTL at revision 3, keeps its base layers, placement and clock
+tree (frozen), and electrical is open on the ``tool:`` row alone. The run
+took 5,705 seconds, most of it in LVS extraction.
 
 Machinery test on release 1.0
 -----------------------------

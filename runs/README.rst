@@ -223,7 +223,7 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - not recorded
    * - 24 metal-only ECO rehearsal on run 23's database, commit f48c1b3 (``24-eco-rehearsal.rst``)
      - as run 23; no cell added or removed
-     - ECO GDS, base layers and placement equal, equivalent to the patched RTL; its sign-off in the record
+     - ECO GDS, base layers and placement equal, equivalent to the patched RTL; its sign-off subset passes drc, lvs, antenna, equiv, slack and frozen, electrical open on the tool: row alone
      - +0.160 before and after (ECO extraction)
      - not recorded
      - +0.096 (fast) before and after
