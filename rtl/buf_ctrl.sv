@@ -37,6 +37,8 @@ module buf_ctrl
   output logic        back_take,
   output logic        back_valid,
   output logic [31:0] back_data,
+  input  logic        hold_valid,
+  input  logic [6:0]  hold_addr,
 
   input  logic        hdr_busy,
 
@@ -183,15 +185,20 @@ module buf_ctrl
   // closing or open in the tail has been fetched, so that word is the next to fetch.
   logic       head_free;
   logic       head_wait_read;
+  logic       held_next;
+  logic       held_head;
   logic       bypass_close;
   logic       copy_close;
   logic       enter_tail;
 
+  // The header unit's held word is neither taken past SRAM nor released, so its read can land.
+  assign held_next      = hold_valid & (hold_addr == fetch_addr);
+  assign held_head      = hold_valid & (hold_addr == hd_addr);
   assign head_wait_read = rd_busy & ~rd_kind_back;
   assign head_free      = ~hd_valid & ~hd_in_tail & ~head_wait_read & ~flush_mode;
-  assign bypass_close   = head_free & (sram_words == 8'd0) & ~wq_valid[0] & close_valid;
+  assign bypass_close   = head_free & (sram_words == 8'd0) & ~wq_valid[0] & close_valid & ~held_next;
   assign copy_close     = hd_in_tail & tok_closes;
-  assign enter_tail     = head_free & (sram_words == 8'd0) & ~wq_valid[0] & ~close_valid & tail_open;
+  assign enter_tail     = head_free & (sram_words == 8'd0) & ~wq_valid[0] & ~close_valid & tail_open & ~held_next;
 
   // HEAD READ LANDING
   // A route for a word being read is held back from port A until the word has landed, and then
@@ -239,7 +246,7 @@ module buf_ctrl
   end
 
   assign head_is_end = is_end(head_tok);
-  assign pw_ready    = hd_valid & hd_pw & pw_word[PW_FILLED] & ~flush_mode;
+  assign pw_ready    = hd_valid & hd_pw & pw_word[PW_FILLED] & ~flush_mode & ~held_head;
   assign eep_send    = flush_mode & grant & ready & ~just_ended & ~eep_sent;
 
   always_comb begin
@@ -284,7 +291,7 @@ module buf_ctrl
   logic       back_read;
 
   assign back_offset = back_addr - fetch_addr;
-  assign fetch_ok    = head_free & (sram_words != 8'd0) & ~(route_valid & (route_addr == fetch_addr));
+  assign fetch_ok    = head_free & (sram_words != 8'd0) & ~(route_valid & (route_addr == fetch_addr)) & ~held_next;
   // A deferred packet word may already wait in the head register; its SRAM copy is kept current.
   assign back_ok     = back_req & (({1'b0, back_offset} < sram_words) | (hd_valid & hd_pw & (hd_addr == back_addr)))
                      & ~(route_valid & (route_addr == back_addr));

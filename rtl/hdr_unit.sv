@@ -53,6 +53,8 @@ module hdr_unit
   input  logic        back_take,
   input  logic        back_valid,
   input  logic [31:0] back_data,
+  output logic        hold_valid,            // keep the word at hold_addr and every later one readable
+  output logic [6:0]  hold_addr,
 
   // STATUS
   output logic        hdr_busy,
@@ -225,6 +227,14 @@ module hdr_unit
   logic [6:0]  push_route_addr;
   logic [25:0] push_route_data;
   logic        push_route_header;
+
+  // READ HOLD
+  // The fill and the walk read words that may already be routed, and a routed word can leave the
+  // queue, so the queue keeps the next word they read until the read has landed. A header read
+  // needs no hold, since its entry's packet word is not routed yet, and neither does a deferred
+  // word before its address is known, since both entries ahead of it are then still unrouted.
+  assign hold_valid = walk_active | defer_next_valid;
+  assign hold_addr  = scan_addr;
 
   assign route_valid = rt_valid;
   assign route_addr  = rt_addr;

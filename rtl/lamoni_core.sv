@@ -284,6 +284,8 @@ module lamoni_core
     logic        back_take;
     logic        back_valid;
     logic [31:0] back_data;
+    logic        hold_valid;
+    logic [6:0]  hold_addr;
     logic        hdr_busy;
     logic        fct_req;
 
@@ -325,6 +327,8 @@ module lamoni_core
       .back_take      (back_take),
       .back_valid     (back_valid),
       .back_data      (back_data),
+      .hold_valid     (hold_valid),
+      .hold_addr      (hold_addr),
       .hdr_busy       (hdr_busy),
       .ev_drop        (ev_drop[k])
     );
@@ -353,6 +357,8 @@ module lamoni_core
       .back_take     (back_take),
       .back_valid    (back_valid),
       .back_data     (back_data),
+      .hold_valid    (hold_valid),
+      .hold_addr     (hold_addr),
       .hdr_busy      (hdr_busy),
       .fct_req       (fct_req),
       .link_up       (status_link_up[k]),

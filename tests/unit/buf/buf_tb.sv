@@ -120,6 +120,8 @@ module buf_tb;
     logic        back_take;
     logic        back_valid;
     logic [31:0] back_data;
+    logic        hold_valid;
+    logic [6:0]  hold_addr;
     logic        hdr_busy;
 
     hdr_unit u_hdr (
@@ -160,6 +162,8 @@ module buf_tb;
       .back_take      (back_take),
       .back_valid     (back_valid),
       .back_data      (back_data),
+      .hold_valid     (hold_valid),
+      .hold_addr      (hold_addr),
       .hdr_busy       (hdr_busy),
       .ev_drop        (ev_drop[i])
     );
@@ -188,6 +192,8 @@ module buf_tb;
       .back_take     (back_take),
       .back_valid    (back_valid),
       .back_data     (back_data),
+      .hold_valid    (hold_valid),
+      .hold_addr     (hold_addr),
       .hdr_busy      (hdr_busy),
       .fct_req       (fct_req[i]),
       .link_up       (link_up[i]),
