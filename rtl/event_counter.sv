@@ -4,7 +4,7 @@ module event_counter
 (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic [NPORTS-1:0] event_rise,          // one-cycle event per port
+  input  logic [NPORTS-1:0] events,              // one event per port and cycle
   input  logic              clear,
   output logic [15:0]       count
 );
@@ -25,7 +25,7 @@ module event_counter
         logic [3:0] sum;
         sum = '0;
         for (int j = 0; j < 8; j++) begin
-          sum = sum + 4'(event_rise[8 * b + j]);
+          sum = sum + 4'(events[8 * b + j]);
         end
         byte_count[b] <= sum;
       end

@@ -254,35 +254,10 @@ module regfile
     end
   end
 
-  // STATUS EVENTS
-  // Events are taken on their rising edge, because a pulse from a gated
-  // unit can stay high while its gate is closed. Events of one port are
-  // always at least two cycles apart.
-  logic [NPORTS-1:0] error_last;
-  logic [NPORTS-1:0] drop_last;
-  logic [NPORTS-1:0] discard_last;
-  logic [NPORTS-1:0] error_rise;
-  logic [NPORTS-1:0] drop_rise;
-  logic [NPORTS-1:0] discard_rise;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      error_last   <= '0;
-      drop_last    <= '0;
-      discard_last <= '0;
-    end
-    else begin
-      error_last   <= ev_link_error;
-      drop_last    <= ev_drop;
-      discard_last <= discard_event;
-    end
-  end
-
-  assign error_rise   = ev_link_error & ~error_last;
-  assign drop_rise    = ev_drop & ~drop_last;
-  assign discard_rise = discard_event & ~discard_last;
-
   // COUNTERS
+  // Every cycle that an event line is high is one event. Each source clears its event register at
+  // the next edge, since its clock gate stays open while the register is set, and sends a second
+  // event of one cycle in the cycle after.
   logic [15:0] errors;
   logic [15:0] drops;
   logic [15:0] discards;
@@ -290,7 +265,7 @@ module regfile
   event_counter u_errors (
     .clk        (clk),
     .rst_n      (rst_n),
-    .event_rise (error_rise),
+    .events     (ev_link_error),
     .clear      (reg_write && (cmd_addr == ADDR_ERRORS)),
     .count      (errors)
   );
@@ -298,7 +273,7 @@ module regfile
   event_counter u_drops (
     .clk        (clk),
     .rst_n      (rst_n),
-    .event_rise (drop_rise),
+    .events     (ev_drop),
     .clear      (reg_write && (cmd_addr == ADDR_DROPS)),
     .count      (drops)
   );
@@ -306,7 +281,7 @@ module regfile
   event_counter u_discards (
     .clk        (clk),
     .rst_n      (rst_n),
-    .event_rise (discard_rise),
+    .events     (discard_event),
     .clear      (reg_write && (cmd_addr == ADDR_DISCARDS)),
     .count      (discards)
   );
@@ -328,7 +303,7 @@ module regfile
         logic [3:0] clear;
         logic [3:0] set;
         clear = (status_write && (cmd_addr[4:0] == PORT_W'(k))) ? cmd_wdata[3:0] : 4'd0;
-        set   = {discard_rise[k], drop_rise[k], error_rise[k], link_up[k]};
+        set   = {discard_event[k], ev_drop[k], ev_link_error[k], link_up[k]};
         port_status[k] <= (port_status[k] & ~clear) | set;
       end
     end
