@@ -164,7 +164,11 @@ check-flow-fails: $(PLACE_STAMP)
 	  $(PNR_RUN) flow/check_sdc.tcl > $(FAULT_LOG)_sdc.txt 2>&1 \
 	  && { echo "check_sdc passed an unconstrained output"; exit 1; } || grep -q 'FLW-0950' $(FAULT_LOG)_sdc.txt
 	grep -Eq '$(UNMATCHED)' $(FAULT_LOG)_sdc.txt || { echo "a constraint that names nothing went unseen"; exit 1; }
-	@echo "the flow's checks stopped an illegal macro, an unconnected SRAM, an unconstrained output and an unmatched name"
+	LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb LAMONI_MODE_SDC=flow/constraints/func.sdc \
+	LAMONI_EXTRA_SDC=tests/cases/mosi_rise.sdc LAMONI_REPORT=$(FAULT_LOG)_mosi_setup.txt \
+	  $(PNR_RUN) flow/check_sdc.tcl > $(FAULT_LOG)_mosi.txt 2>&1 \
+	  && { echo "check_sdc passed spi_mosi timed from the rising edge"; exit 1; } || grep -q 'FLW-0952' $(FAULT_LOG)_mosi.txt
+	@echo "the flow's checks stopped an illegal macro, an unconnected SRAM, an unconstrained output, an unmatched name and spi_mosi timed from the rising edge"
 
 FLOW_SETTINGS = $(foreach name,CORE_UTILIZATION_TARGET MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
                   $(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/config.mk))

@@ -51,6 +51,24 @@ foreach line [split $text \n] {
   lappend rest $line
 }
 puts "check_sdc: $tied register clock pins held by tie cells"
+
+# SPI DATA INPUT
+# A mode 0 host drives spi_mosi after the falling edge of spi_sck, so wherever spi_sck is a clock
+# the path from spi_mosi must be launched by that edge. The first clock line of the report is the
+# launch.
+if {[get_clocks -quiet spi_sck] ne ""} {
+  with_output_to_variable mosi_report {
+    report_checks -from [get_ports spi_mosi] -path_delay max -format full
+  }
+  if {![regexp {clock spi_sck \((rise|fall) edge\)} $mosi_report -> mosi_edge]} {
+    utl::error FLW 951 "check_sdc: no path from spi_mosi clocked by spi_sck in $::env(LAMONI_MODE_SDC)"
+  }
+  if {$mosi_edge ne "fall"} {
+    utl::error FLW 952 "check_sdc: spi_mosi is launched by the $mosi_edge edge of spi_sck in $::env(LAMONI_MODE_SDC), not the falling edge"
+  }
+  regexp {(-?[0-9.]+)\s+slack} $mosi_report -> mosi_slack
+  puts "check_sdc: spi_mosi launched by the falling edge of spi_sck, slack $mosi_slack ns"
+}
 if {[regexp {Warning} [join $rest \n]]} {
   utl::error FLW 950 "check_sdc: $::env(LAMONI_MODE_SDC) leaves endpoints or clocks unconstrained"
 }

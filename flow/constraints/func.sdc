@@ -41,8 +41,10 @@ set_output_delay {*}$link_clock -min 0.0 [get_ports link_tx*]
 
 # SPI PORTS
 set spi_clock [list -clock spi_sck]
-set_input_delay {*}$spi_clock -max 40.0 [get_ports spi_mosi]
-set_input_delay {*}$spi_clock -min 0.0 [get_ports spi_mosi]
+# A mode 0 host drives spi_mosi after the falling edge of spi_sck, and the
+# slave samples it on the rising edge.
+set_input_delay {*}$spi_clock -clock_fall -max 40.0 [get_ports spi_mosi]
+set_input_delay {*}$spi_clock -clock_fall -min 0.0 [get_ports spi_mosi]
 set_output_delay {*}$spi_clock -max 40.0 [get_ports spi_miso]
 set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
 
