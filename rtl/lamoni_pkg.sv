@@ -27,9 +27,9 @@ package lamoni_pkg;
   localparam int ENTRY_W = 22;     // limit[15:0], port[20:16], discard[21]
 
   // CHIP ID
-  // Release 1.0's base layers count as base revision 1.
+  // Releases 1.0 and 1.1 have base revisions 1 and 2.
   localparam logic [15:0] PART_NUMBER    = 16'h4C32;
-  localparam logic [7:0]  BASE_REVISION  = 8'h02;
+  localparam logic [7:0]  BASE_REVISION  = 8'h03;
   localparam logic [3:0]  METAL_REVISION = 4'h0;   // set by a metal-only change
 
 endpackage

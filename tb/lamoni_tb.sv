@@ -22,7 +22,7 @@ module lamoni_tb;
   localparam int A_TABLE1      = 'h140;
   localparam bit [31:0] ID_VALUE = 32'h4C505253;
   localparam bit [15:0] PART_NUMBER = 16'h4C32;
-  localparam bit [7:0]  BASE_REVISION = 8'h02;
+  localparam bit [7:0]  BASE_REVISION = 8'h03;
 
   // RESET AND SPI TIMING FROM THE SPECIFICATION
   localparam real RESET_MIN_NS    = 100.0;   // chip reset, both clocks running
