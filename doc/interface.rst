@@ -89,7 +89,8 @@ assumed anywhere in the chip.
    * - ``spi_sck``
      - up to 10 MHz
      - 100 ns or more
-     - ``spi_cs_n`` and ``spi_mosi`` arrive up to 40 ns after an edge.
+     - ``spi_mosi`` arrives up to 40 ns after the falling edge, as a mode 0
+       host drives it, and ``spi_cs_n`` up to 40 ns after an edge.
        ``spi_miso`` must be valid 40 ns before the sampling edge, into 5 pF.
 
 ``clk_core`` and ``clk_link`` must run whenever the chip is used, reset
@@ -158,7 +159,7 @@ Header rules
   counted.
 * A packet whose end token comes before a complete routing header (an empty
   packet, a packet of one byte with two-byte headers, a packet that ends right
-  after its discarded header) is dropped and counted.
+  after its discarded header) is dropped and counted, also on a random input.
 * Terminal output: a packet routed to an output whose ``TERMINAL`` bit is set
   leaves without the header that routed it. The bit is taken when the packet's
   route is found.
@@ -340,6 +341,9 @@ is void. The input ends any packet in progress (from its first data token to
 its end token) with EEP and then marks the link down, behind every token
 received before the error. The output discards the rest of any packet it was
 sending, up to and including its end token, and counts it in ``DISCARDS``.
+A packet whose end token had already entered the transmit FIFO is not counted.
+The FIFO is drained without sending its tail, and the far end closes the
+packet with EEP.
 Packets that wait for that output stay queued until the link runs again. The
 line high in ``HIGH`` makes the far end see 16 ones, so both ends restart.
 
@@ -522,6 +526,18 @@ Counters and status
 * The counters count every event exactly and saturate at 0xFFFF. Several
   events in one cycle are all counted, and a count shows in its register at
   most 64 core cycles after its event.
+* A drop for an invalid header, a second discard or a disabled output is made
+  when the packet's search returns. A packet with an incomplete header is
+  dropped when its end token leaves the receive FIFO, or at the result of the
+  search that discarded its header if that comes later. On a random input
+  whose held draw drops the packet, the drop is made when the packet's first
+  token leaves the receive FIFO.
+* Only the oldest unrouted packet of an input is searched, and an engine
+  serves its 16 inputs in turn at 13 core cycles a search, plus a cycle for
+  each rejected random candidate. A packet needs at most two searches and a
+  queue holds at most 64 packets, so every drop is made within 32,000 core
+  cycles (267 us at 120 MHz) of its end token leaving the receive FIFO. Once
+  no packet has arrived for that long, the counters are final.
 * An event that has not yet been counted when a clear lands is counted after
   the clear.
 * A sticky bit that is set and cleared in one cycle stays set.
@@ -638,7 +654,8 @@ Clearing bit k of ``LINK_ENABLE`` resets port k alone:
   queue. Its packets are lost and not counted.
 * The output discards every token that reaches it, up to and including each
   end token, and its transmit FIFO is cleared. Each packet so cut counts in
-  ``DISCARDS``.
+  ``DISCARDS``. A packet whose end token had already entered the transmit FIFO
+  is not counted, and the far end closes it with EEP.
 * Both sides of the port's two FIFOs and its link side are reset and the line
   goes high.
 * Packets of other inputs that are routed to output k from then on are
@@ -652,7 +669,9 @@ The hardware holds the port in reset until the flush and the link side's
 reset are done, and for at least 8 core cycles. Setting the bit again releases
 the port only then, so a clear followed by a set in the next SPI write is a
 complete port reset. The port then starts in ``HIGH``. The flush ends when the
-held output has taken its EEP, which can wait for that output's credit.
+held output has taken its EEP, which can wait for that output's credit. Until
+the port is released, packets that reach output k are discarded and counted in
+``DISCARDS``, even once its enable is set again.
 
 SPI reset
 ~~~~~~~~~
@@ -742,7 +761,9 @@ Figures the testbench measures
      - limit
    * - ``token_period``
      - worst average core cycles per data token over the 32 inputs and the
-       32 outputs at full load
+       32 outputs at full load, averaged in steady state from the 16th packet
+       of each input on. The first packets after all inputs start together
+       can be slower.
      - 32
    * - ``header_latency``
      - worst uncontended core cycles from the last token of the routing
@@ -757,6 +778,13 @@ permutation. Where the header is deleted at a terminal output, the latency is
 taken from the exit of the packet's next token from the receive FIFO. With
 random routing on, the latency is taken from the packet's own header, since
 its random header is searched ahead.
+
+At the pins, uncontended and with the header kept, the packet's first bit is
+launched on ``link_tx`` at most 24 core cycles plus 3 core cycles and 8 link
+cycles after the ``clk_link`` edge that samples the routing header's last bit
+on ``link_rx``, 425 ns at 120 MHz and 40 MHz. The receive crossing takes one
+link cycle and up to three core cycles. The transmit crossing from a quiet
+line takes up to six link cycles, and the wake bit one more.
 
 Scan
 ----

@@ -336,10 +336,12 @@ smaller than one QUIET and wake (9 bits) per packet, which would give
 its FIFO holds a token and it has credit.
 
 A header waits for its lookup, so the first token of every packet reaches the
-output about a lookup time later than its data tokens would. After the first
-packet the outputs therefore run from a backlog of about one lookup time, the
-next packet is routed while the previous one drains, and no output goes quiet
-between packets.
+output about a lookup time later than its data tokens would. Once an input has
+a backlog of about one lookup time, the next packet is routed while the
+previous one drains. When all inputs start together, their headers meet at the
+engines, and the outputs go quiet between packets for about the first 15
+packets while the backlog builds. Even in steady state an output can go quiet
+now and then.
 
 The 56 credits are far more than one credit round trip, which is a token time
 plus the pipeline of a few link and core cycles, so credit does not throttle a
@@ -1190,8 +1192,8 @@ Crossing FIFO depth
 -------------------
 
 ``FIFO_DEPTH`` moves the size more than any other parameter (64 FIFOs of
-9-bit tokens). It is planned at 4 and may be set from 2 to 6 with throughput
-unchanged.
+9-bit tokens). It may be set from 2 to 6 with throughput unchanged, and the
+chip is delivered with ``FIFO_DEPTH`` 2, the smallest size.
 
 * Receive side: the core pops every token within two cycles of seeing it,
   and tokens arrive no closer than one 4-bit control token, 12 core cycles.
