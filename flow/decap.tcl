@@ -195,7 +195,9 @@ foreach gap $gaps {
 # PLACEMENT
 # The first three categories take every usable site while the budget lasts.
 # The rest takes the same share of each gap's usable sites, as much as the
-# budget still asks, with what a gap could not take carried to the next.
+# budget still asks, with what a gap could not take carried to the next. The
+# share is asked 2% over the remainder and the fill stops at the budget, so
+# gaps too small for a cell cannot leave it short.
 set placed 0.0
 set capacitance [dict create]
 foreach category {clock sram dense} {
@@ -214,7 +216,7 @@ foreach gap [dict get $by_category rest] {
 }
 lassign [lindex $::decap_masters 0] master width best
 set per_site [expr {$best / ($width / double([[lindex [$block getRows] 0] getSpacing]))}]
-set share [expr {$rest_sites > 0 ? min(1.0, max(0.0, $budget - $placed) / ($rest_sites * $per_site)) : 0.0}]
+set share [expr {$rest_sites > 0 ? min(1.0, 1.02 * max(0.0, $budget - $placed) / ($rest_sites * $per_site)) : 0.0}]
 set carry 0.0
 set added 0.0
 foreach gap [dict get $by_category rest] {
