@@ -109,6 +109,7 @@ package lamoni_ref;
     int      wild_lo;
     int      wild_hi;
     bit      optional;        // may be lost (reset, disable, cut before routing)
+    bit      alternative;     // one of several outcomes of a random header, sharing one id
     bit      may_cut;         // may leave as a prefix ended by EEP
     bit      sent;            // its first token has left the bench
     int      latency_mark;    // tx mark whose last bit starts the latency measurement
@@ -137,6 +138,7 @@ package lamoni_ref;
     bit        checking = 1;
     int        last_src[NPORTS];          // source of the last packet taken at each output
     int        order_log[NPORTS][$];      // sources in arrival order at each output
+    int        alternatives_left[int];    // queued outcomes of a packet with several
 
     function new();
       for (int e = 0; e < 2; e++)
@@ -162,7 +164,8 @@ package lamoni_ref;
       return two_byte ? 2 : 1;
     endfunction
 
-    // Result kinds: 0 deliver, 1 drop, 2 outcome not fixed by the configuration (a test fault).
+    // Result kinds: 0 deliver, 1 drop, 2 outcome not fixed by the configuration (a test fault),
+    // 3 a random range whose headers have different routes, each valid.
     function int route(int src, tok_q_t pkt, output int out, output tok_q_t toks,
                        output int wild_bytes, output int wild_lo, output int wild_hi,
                        output string why);
@@ -204,7 +207,7 @@ package lamoni_ref;
             if (tables[engine][entry].discard != tables[engine][first_entry].discard ||
                 (!tables[engine][entry].discard && tables[engine][entry].port != tables[engine][first_entry].port)) begin
               why = "random range has more than one outcome";
-              return 2;
+              return 3;
             end
           end
         end
@@ -287,6 +290,7 @@ package lamoni_ref;
       string why;
       ExpPacket e;
       kind = route(src, pkt, out, toks, wb, wlo, whi, why);
+      if (kind == 3) return expect_alternatives(src, pkt, optional);
       if (kind == 2) begin
         fail($sformatf("bench: input %0d packet %s has no fixed outcome (%s)", src, pkt_str(pkt), why));
         return 0;
@@ -314,6 +318,97 @@ package lamoni_ref;
       return e.id;
     endfunction
 
+    // A random header whose range holds several routes: the packet is expected once at each
+    // distinct outcome under one id, and the first that it reaches takes the others out.
+    // Every header of the range must give a delivery, or every one a drop.
+    function int expect_alternatives(int src, tok_q_t pkt, bit optional);
+      int lo;
+      int hi;
+      int first_kind;
+      int kind;
+      int out;
+      tok_q_t toks;
+      int wb;
+      int wlo;
+      int whi;
+      string why;
+      bit seen;
+      ExpPacket found[$];
+      ExpPacket e;
+      int id;
+      lo = random_lo;
+      hi = random_hi;
+      if (hi - lo > 255) begin
+        fail($sformatf("bench: input %0d random range %0d to %0d too wide for several outcomes", src, lo, hi));
+        return 0;
+      end
+      first_kind = -1;
+      for (int h = lo; h <= hi; h++) begin
+        random_lo = h;
+        random_hi = h;
+        kind = route(src, pkt, out, toks, wb, wlo, whi, why);
+        if (kind >= 2 || (first_kind >= 0 && kind != first_kind)) begin
+          random_lo = lo;
+          random_hi = hi;
+          fail($sformatf("bench: input %0d packet %s has no fixed outcome (random header %0d: %s)", src,
+                         pkt_str(pkt), h, (kind >= 2) ? why : "a drop and a delivery both possible"));
+          return 0;
+        end
+        first_kind = kind;
+        if (kind == 0) begin
+          seen = 0;
+          foreach (found[i]) if (found[i].out == out && same_tokens(found[i].toks, toks)) seen = 1;
+          if (!seen) begin
+            e = new();
+            e.out = out;
+            e.toks = toks;
+            found.push_back(e);
+          end
+        end
+      end
+      random_lo = lo;
+      random_hi = hi;
+      if (first_kind == 1) begin
+        if (!optional) exp_drops++;
+        return 0;
+      end
+      id = next_id++;
+      foreach (found[i]) begin
+        e = found[i];
+        e.id = id;
+        e.src = src;
+        e.wild_bytes = 0;
+        e.optional = optional;
+        e.alternative = found.size() > 1;
+        e.may_cut = 0;
+        e.sent = 0;
+        e.latency_mark = 0;
+        e.delivered = 0;
+        expq[e.out][src].push_back(e);
+      end
+      by_id[id] = found[0];
+      if (found.size() > 1) alternatives_left[id] = found.size();
+      return id;
+    endfunction
+
+    function bit same_tokens(tok_q_t a, tok_q_t b);
+      if (a.size() != b.size()) return 0;
+      foreach (a[i]) if (a[i] != b[i]) return 0;
+      return 1;
+    endfunction
+
+    // the outcomes of a delivered packet that it did not take
+    function void drop_alternatives(int src, int id);
+      ExpPacket keep[$];
+      for (int o = 0; o < np; o++) begin
+        keep.delete();
+        for (int i = 0; i < expq[o][src].size(); i++)
+          if (expq[o][src][i].id != id) keep.push_back(expq[o][src][i]);
+        expq[o][src] = keep;
+      end
+      alternatives_left.delete(id);
+    endfunction
+
     // An expectation given whole by the test (a packet cut by an injected error).
     function int expect_exact(int src, int out, tok_q_t toks, bit optional = 0);
       ExpPacket e;
@@ -331,14 +426,28 @@ package lamoni_ref;
     endfunction
 
     function void mark_sent(int id);
-      if (id > 0 && by_id.exists(id)) by_id[id].sent = 1;
+      ExpPacket e;
+      if (!(id > 0 && by_id.exists(id))) return;
+      e = by_id[id];
+      e.sent = 1;
+      if (e.alternative)
+        for (int o = 0; o < np; o++)
+          for (int i = 0; i < expq[o][e.src].size(); i++) if (expq[o][e.src][i].id == id) expq[o][e.src][i].sent = 1;
     endfunction
 
     function void void_packet(int id);
-      if (id > 0 && by_id.exists(id)) begin
-        by_id[id].optional = 1;
-        by_id[id].may_cut = 1;
-      end
+      ExpPacket e;
+      if (!(id > 0 && by_id.exists(id))) return;
+      e = by_id[id];
+      e.optional = 1;
+      e.may_cut = 1;
+      if (e.alternative)
+        for (int o = 0; o < np; o++)
+          for (int i = 0; i < expq[o][e.src].size(); i++)
+            if (expq[o][e.src][i].id == id) begin
+              expq[o][e.src][i].optional = 1;
+              expq[o][e.src][i].may_cut = 1;
+            end
     endfunction
 
     // everything from src that has started to enter the switch
@@ -427,7 +536,7 @@ package lamoni_ref;
             best_kind = kind;
             break;
           end
-          if (!expq[out][s][i].optional) break;
+          if (!expq[out][s][i].optional && !expq[out][s][i].alternative) break;
         end
       end
       if (best_src < 0) begin
@@ -438,10 +547,24 @@ package lamoni_ref;
       end
       for (int i = 0; i < best_idx; i++) begin
         e = expq[out][best_src].pop_front();
+        if (e.alternative) begin
+          // a later packet passed this outcome, so the packet must take another
+          if (alternatives_left.exists(e.id)) alternatives_left[e.id] = alternatives_left[e.id] - 1;
+          if (alternatives_left.exists(e.id) && alternatives_left[e.id] == 0 && !e.optional)
+            fail($sformatf("output %0d: packet %0d from input %0d overtaken on every output it may take: %s",
+                           out, e.id, e.src, pkt_str(e.toks)));
+          continue;
+        end
         lost_count++;
         if (verbose) note($sformatf("model: optional packet %0d from input %0d to output %0d lost", e.id, e.src, out));
       end
       e = expq[out][best_src].pop_front();
+      if (e.alternative) begin
+        drop_alternatives(best_src, e.id);
+        e.delivered = 1;
+        by_id[e.id].delivered = 1;
+        by_id[e.id].t_out = t_first;
+      end
       if (best_kind != 1) cut_count++;
       if (best_kind == 2 && !e.may_cut) fail("model: cut accepted without may_cut");
       e.delivered = 1;
@@ -480,16 +603,30 @@ package lamoni_ref;
       return n;
     endfunction
 
+    // packets of one input not yet delivered, each counted once
+    function int pending_from(int src);
+      int ids[int];
+      for (int o = 0; o < np; o++)
+        for (int i = 0; i < expq[o][src].size(); i++)
+          if (!expq[o][src][i].optional) ids[expq[o][src][i].id] = 1;
+      return ids.num();
+    endfunction
+
     function void report_missing(string where);
       int shown;
+      bit listed[int];
+      string place;
       shown = 0;
       for (int o = 0; o < np; o++)
         for (int s = 0; s < np; s++)
           foreach (expq[o][s][i])
-            if (!expq[o][s][i].optional) begin
+            if (!expq[o][s][i].optional && !listed.exists(expq[o][s][i].id)) begin
+              listed[expq[o][s][i].id] = 1;
+              place = "output";
+              if (expq[o][s][i].alternative) place = "any of its outputs, such as";
               if (shown < 12)
-                fail($sformatf("%s: packet %0d from input %0d never left output %0d: %s", where,
-                               expq[o][s][i].id, s, o, pkt_str(expq[o][s][i].toks)));
+                fail($sformatf("%s: packet %0d from input %0d never left %s %0d: %s", where, expq[o][s][i].id, s,
+                               place, o, pkt_str(expq[o][s][i].toks)));
               shown++;
             end
       if (shown > 12) fail($sformatf("%s: %0d packets missing in all", where, shown));
