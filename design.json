@@ -74,7 +74,8 @@
       "+test=errors +seed=8",
       "+test=flow +seed=9",
       "+test=models +seed=11",
-      "+test=backlog +seed=12"
+      "+test=backlog +seed=12",
+      "+test=random_burst +seed=32"
     ]
   },
   "spec": "doc/interface.rst",

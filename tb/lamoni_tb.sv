@@ -1848,6 +1848,117 @@ module lamoni_tb;
   endtask
 
   // ============================================================================================
+  // RANDOM BURSTS
+  // ============================================================================================
+
+  // both tables alike, one SPI write per entry
+  task automatic tables_write(int limit[64], int port[64], bit discard[64]);
+    for (int j = 0; j < nentries; j++) begin
+      table_write(0, j, limit[j], port[j], discard[j]);
+      table_write(1, j, limit[j], port[j], discard[j]);
+    end
+  endtask
+
+  // Wait for a burst to leave the switch. An input that still holds packets at the time-out
+  // has stopped, and the run ends there, since later bursts would only queue behind it.
+  task automatic burst_drain(real timeout_ns, string where, output bit stopped);
+    real t_start;
+    real t_end;
+    int left;
+    t_start = $realtime;
+    t_end = t_start + timeout_ns;
+    while ($realtime < t_end && (!all_idle() || model.pending_mandatory() > 0)) #(500.0);
+    stopped = !all_idle() || model.pending_mandatory() > 0;
+    if (!stopped) begin
+      note($sformatf("%s: drained in %0.1f us", where, ($realtime - t_start) / 1000.0));
+      #(800.0);
+      credit_check(where);
+      return;
+    end
+    for (int k = 0; k < np; k++) begin
+      left = model.pending_from(k);
+      if (left == 0 && link[k].idle()) continue;
+      if (link[k].idle())
+        fail($sformatf("%s: input %0d stopped: %0d of its packets never left the switch in %0.0f us, though its far end has sent them all and holds %0d credits",
+                       where, k, left, timeout_ns / 1000.0, link[k].tx_credit));
+      else
+        fail($sformatf("%s: input %0d stopped: %0d of its packets never left the switch in %0.0f us, and its far end still holds %0d items with %0d credits",
+                       where, k, left, timeout_ns / 1000.0, link[k].txq.size(), link[k].tx_credit));
+    end
+    model.report_missing(where);
+    model.void_all();
+    model.flush_optional();
+  endtask
+
+  // Every input is random and draws in [lo, lo+5], one value for each of entries 32 to 37.
+  // Entry 33 discards in the first bursts, so those packets are routed again by their own
+  // header k to output k. All 32 inputs start ten packets of six tokens in one link cycle,
+  // so both engines run behind the arriving headers and packet words are deferred while
+  // their draws are still searched. A packet lost in the queue shows as an input that never
+  // drains, so each burst has a time-out of about three drain times.
+  int random_bursts;
+  int discard_bursts;
+  int burst_packets;
+
+  task automatic test_random_burst();
+    int limit[64];
+    int port[64];
+    bit discard[64];
+    int targets_of_range[32];
+    int random_low;
+    bit stopped;
+    string where;
+    tok_q_t p;
+    if (!$value$plusargs("random_bursts=%d", random_bursts)) random_bursts = 9;
+    if (!$value$plusargs("discard_bursts=%d", discard_bursts)) discard_bursts = 7;
+    burst_packets = 10;
+    random_low = 48;
+    permutation(targets_of_range, 0);
+
+    // tables and random range
+    for (int j = 0; j < nentries; j++) begin
+      limit[j] = (j < 32) ? j : (j < 38) ? random_low + j - 32 : 255;
+      port[j] = (j < 32) ? j : (j < 38) ? targets_of_range[j - 32] : 0;
+      discard[j] = (j == 33);
+    end
+    expect_restarts(all_ports());
+    reg_write(A_LINK_ENABLE, 0);
+    reg_write(A_CONFIG, 0);
+    tables_write(limit, port, discard);
+    reg_write(A_RANGE, {16'(random_low + 5), 16'(random_low)});
+    reg_write(A_RANDOM, all_ports());
+    reg_write(A_LINK_ENABLE, all_ports());
+    wait_links_up(all_ports(), 40000.0, "random burst");
+    counters_clear();
+
+    for (int burst = 0; burst < random_bursts; burst++) begin
+      // later bursts without a discard entry
+      if (burst == discard_bursts) begin
+        table_write(0, 33, limit[33], port[33], 0);
+        table_write(1, 33, limit[33], port[33], 0);
+        #(3000.0);
+      end
+      where = $sformatf("random burst %0d, entry 33 discard bit %0d", burst, model.tables[0][33].discard);
+      hold_all(1);
+      for (int i = 0; i < burst_packets; i++)
+        for (int k = 0; k < np; k++) begin
+          p = {};
+          p.push_back(tok_t'(k));
+          p.push_back(tok_t'(k));
+          p.push_back(tok_t'(burst * burst_packets + i));
+          p.push_back(tok_t'(rng.next() & 8'hff));
+          p.push_back(tok_t'(rng.next() & 8'hff));
+          p.push_back(TOK_EOP);
+          void'(send_packet(k, p));
+        end
+      hold_all(0);
+      burst_drain(400000.0, where, stopped);
+      if (stopped) break;
+    end
+    counters_check(0, 0, 0, "random bursts");
+  endtask
+
+  // ============================================================================================
   // MAIN
   // ============================================================================================
 
@@ -1892,6 +2003,7 @@ module lamoni_tb;
       "flow":     watchdog_ns = 8.0e6;
       "models":   watchdog_ns = 3.0e6;
       "backlog":  watchdog_ns = 1.0e6;
+      "random_burst": watchdog_ns = 3.0e6;
       default:    watchdog_ns = 1.0e6;
     endcase
     $display("lamoni_tb: test %s seed %0d core %0.3f ns phases core %0.3f link %0.3f drive %0.3f sample %0.3f metal revision %0d",
@@ -1914,6 +2026,7 @@ module lamoni_tb;
       "flow":     test_flow();
       "models":   test_models();
       "backlog":  test_backlog();
+      "random_burst": test_random_burst();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     model.report_missing({test_name, " end"});
