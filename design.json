@@ -75,7 +75,8 @@
       "+test=flow +seed=9",
       "+test=models +seed=11",
       "+test=backlog +seed=12",
-      "+test=random_burst +seed=32"
+      "+test=random_burst +seed=32",
+      "+test=drop_count +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

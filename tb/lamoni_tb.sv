@@ -1959,6 +1959,80 @@ module lamoni_tb;
   endtask
 
   // ============================================================================================
+  // DROP COUNT
+  // ============================================================================================
+
+  // Inputs 0 to 30 each send twelve packets back to back, every one dropped: either an empty
+  // packet, or header 55, which entry 33 routes to the disabled port 31. Drops of one input
+  // then come in consecutive cycles and, from a search result and the stream, in one cycle.
+  task automatic test_drop_count();
+    int limit[64];
+    int port[64];
+    bit discard[64];
+    bit [31:0] enables;
+    int senders;
+    int packets_each;
+    int drops;
+    real t_end;
+    bit quiet;
+    tok_q_t p;
+    for (int j = 0; j < nentries; j++) begin
+      limit[j] = (j < 31) ? j : (j == 31) ? 39 : (j == 32) ? 49 : 59;
+      port[j] = (j < 31) ? j : (j == 31) ? 0 : (j == 32) ? 5 : (j == 33) ? 31 : 1;
+      discard[j] = (j == 32);
+    end
+    enables = all_ports() & ~(32'h1 << 31);
+    expect_restarts(all_ports());
+    reg_write(A_LINK_ENABLE, 0);
+    reg_write(A_CONFIG, 0);
+    tables_write(limit, port, discard);
+    reg_write(A_LINK_ENABLE, enables);
+    wait_links_up(enables, 40000.0, "drop count");
+    counters_clear();
+
+    senders = 31;
+    packets_each = 12;
+    hold_all(1);
+    for (int i = 0; i < packets_each; i++)
+      for (int k = 0; k < senders; k++) begin
+        p = {};
+        if (rng.next() & 1) begin
+          p.push_back(tok_t'(55));
+          p.push_back(tok_t'(k));
+          p.push_back(tok_t'(rng.next() & 8'hff));
+          p.push_back(tok_t'(1));
+          p.push_back(tok_t'(2));
+        end
+        p.push_back(TOK_EOP);
+        void'(send_packet(k, p));
+      end
+    hold_all(0);
+    drops = model.exp_drops;
+    if (drops != senders * packets_each)
+      fail($sformatf("drop count: the model expects %0d drops, not %0d", drops, senders * packets_each));
+    wait_drain(100000.0, "drop count");
+    counters_check(0, drops, 0, "drop count after the drain");
+
+    // nothing late: the count holds for 20,000 more link cycles
+    #(20000 * LINK_NS);
+    counters_check(0, drops, 0, "drop count 20,000 link cycles later");
+
+    // link errors on eight quiet inputs in one link cycle, each counted
+    t_end = $realtime + 20000.0;
+    do begin
+      quiet = 1;
+      for (int k = 0; k < 8; k++) if (!quiet_pair(k, k)) quiet = 0;
+      if (!quiet) #(100.0);
+    end while (!quiet && $realtime < t_end);
+    if (!quiet) fail("errors together: links 0 to 7 not quiet after 20 us");
+    for (int k = 0; k < 8; k++) inject_parity_error(k);
+    t_end = $realtime + 10000.0;
+    while (link[7].state == L_RUN && $realtime < t_end) #(25.0);
+    wait_links_up(32'h0000_00FF, 40000.0, "errors together");
+    counters_check(8, drops, 0, "errors together");
+  endtask
+
+  // ============================================================================================
   // MAIN
   // ============================================================================================
 
@@ -2004,6 +2078,7 @@ module lamoni_tb;
       "models":   watchdog_ns = 3.0e6;
       "backlog":  watchdog_ns = 1.0e6;
       "random_burst": watchdog_ns = 3.0e6;
+      "drop_count": watchdog_ns = 2.0e6;
       default:    watchdog_ns = 1.0e6;
     endcase
     $display("lamoni_tb: test %s seed %0d core %0.3f ns phases core %0.3f link %0.3f drive %0.3f sample %0.3f metal revision %0d",
@@ -2027,6 +2102,7 @@ module lamoni_tb;
       "models":   test_models();
       "backlog":  test_backlog();
       "random_burst": test_random_burst();
+      "drop_count": test_drop_count();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     model.report_missing({test_name, " end"});
