@@ -63,13 +63,33 @@ proc misses {} {
 }
 
 # REPAIR ROUND
-# Every instance's master and place is noted first, to find what the
-# repair touched. Nets of new, resized or moved instances lose their wires
-# and are routed again.
+# Every instance's master and place and every net's pins are noted first, to
+# find what the repair touched. Nets of new, resized or moved instances, and
+# nets whose pins changed, lose their wires and are routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lsort $pins
+}
+
 proc repair_round {round} {
   set before [dict create]
   foreach inst [$::block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+
+  # The repairs strip the wires of every net that they try to change, most
+  # of them taken back, so the wires are kept apart meanwhile and given back
+  # to each net whose pins and cells are unchanged.
+  set kept [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    dict set kept [$net getName] [list $wire [net_pins $net]]
+    odb::dbWire_detach $wire
   }
 
   global_route -start_incremental
@@ -100,11 +120,25 @@ proc repair_round {round} {
       dict set touched [$net getName] $net
     }
   }
+  set given 0
+  dict for {name entry} $kept {
+    lassign $entry wire pins
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && ![dict exists $touched $name] && [$net getWire] eq "NULL" && [net_pins $net] eq $pins} {
+      odb::dbWire_attach $wire $net
+      incr given
+    } else {
+      dict set touched $name 1
+      odb::dbWire_destroy $wire
+    }
+  }
   dict for {name net} $touched {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "eco: round $round, [dict size $touched] nets routed again"
+  puts "eco: round $round, [dict size $touched] nets routed again, $given kept their wires"
   set stem [file rootname $::env(ECO_OUTPUT)]_$round
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${stem}_congestion.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_stop_file $::env(ROUTE_STOP) -verbose 1
