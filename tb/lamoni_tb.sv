@@ -1309,6 +1309,21 @@ module lamoni_tb;
     if (link[k].tx_credit == 0) fail($sformatf("%s: input %0d got no FCT after its queue drained", where, k));
   endtask
 
+  // every link in mask leaves RUN and starts again
+  task automatic wait_restarts(bit [31:0] mask, string where);
+    bit [31:0] down;
+    real t_end;
+    down = 0;
+    t_end = $realtime + 20000.0;
+    while ((down & mask) != mask && $realtime < t_end) begin
+      for (int k = 0; k < np; k++) if (link[k].state != L_RUN) down[k] = 1;
+      #(25.0);
+    end
+    for (int k = 0; k < np; k++)
+      if (mask[k] && !down[k]) fail($sformatf("%s: link %0d did not restart after its link error", where, k));
+    wait_links_up(mask, 40000.0, where);
+  endtask
+
   // the far end of output k restarts its link and then grants only allowance credits
   task automatic block_output(int k, int allowance);
     link[k].allowance = allowance;
@@ -1965,6 +1980,7 @@ module lamoni_tb;
   // Inputs 0 to 30 each send twelve packets back to back, every one dropped: either an empty
   // packet, or header 55, which entry 33 routes to the disabled port 31. Drops of one input
   // then come in consecutive cycles and, from a search result and the stream, in one cycle.
+  // Link errors follow, on eight inputs and then on all 32 ports, together and apart.
   task automatic test_drop_count();
     int limit[64];
     int port[64];
@@ -1973,6 +1989,8 @@ module lamoni_tb;
     int senders;
     int packets_each;
     int drops;
+    int errors;
+    int order[32];
     real t_end;
     bit quiet;
     tok_q_t p;
@@ -2030,6 +2048,39 @@ module lamoni_tb;
     while (link[7].state == L_RUN && $realtime < t_end) #(25.0);
     wait_links_up(32'h0000_00FF, 40000.0, "errors together");
     counters_check(8, drops, 0, "errors together");
+    errors = 8;
+
+    // port 31 up, sticky error bits clear
+    reg_write(A_LINK_ENABLE, all_ports());
+    wait_links_up(32'h8000_0000, 40000.0, "errors on every port");
+    for (int k = 0; k < 8; k++) reg_write(A_PORT_STATUS + k, 32'h2);
+    for (int k = 0; k < np; k++)
+      reg_check(A_PORT_STATUS + k, 32'h2, 32'h0, $sformatf("errors on every port: port %0d error seen before its error", k));
+
+    // every port in one link cycle
+    wait_quiet("errors on every port together");
+    fork
+      for (int k = 0; k < np; k++) inject_parity_error(k);
+      wait_restarts(all_ports(), "errors on every port together");
+    join
+    errors += np;
+    counters_check(errors, drops, 0, "errors on every port together");
+
+    // every port again, in random order and 2 to 9 link cycles apart
+    wait_quiet("errors on every port apart");
+    permutation(order, 0);
+    fork
+      for (int i = 0; i < np; i++) begin
+        inject_parity_error(order[i]);
+        #(LINK_NS * rng.range(2, 9));
+      end
+      wait_restarts(all_ports(), "errors on every port apart");
+    join
+    errors += np;
+    counters_check(errors, drops, 0, "errors on every port apart");
+
+    for (int k = 0; k < np; k++)
+      reg_check(A_PORT_STATUS + k, 32'h2, 32'h2, $sformatf("errors on every port: port %0d error seen", k));
   endtask
 
   // ============================================================================================
@@ -2078,7 +2129,7 @@ module lamoni_tb;
       "models":   watchdog_ns = 3.0e6;
       "backlog":  watchdog_ns = 1.0e6;
       "random_burst": watchdog_ns = 3.0e6;
-      "drop_count": watchdog_ns = 2.0e6;
+      "drop_count": watchdog_ns = 3.0e6;
       default:    watchdog_ns = 1.0e6;
     endcase
     $display("lamoni_tb: test %s seed %0d core %0.3f ns phases core %0.3f link %0.3f drive %0.3f sample %0.3f metal revision %0d",
