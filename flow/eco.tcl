@@ -100,8 +100,12 @@ proc repair_round {round} {
     # The core has room (53% utilization at the first floorplan), so setup
     # repair may spend area: at the default price it stopped at -0.51 ns on
     # the extracted layout, judging the rest of its repairs not worth their area.
+    # On a routed layout it changes only a few cells at a time and moves none:
+    # its steps that size every cell together, or buffer widely, changed up
+    # to 6,500 cells in one round, and the router could not clear the shorts
+    # with the kept wires around them.
     set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -few_cells -skip_cell_moves
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   # The legalizer takes the decap cells for fillers and asks for remove_fillers
