@@ -577,15 +577,15 @@ from. It is a constant, and writes to it are ignored.
      - 0x4C32
    * - [15:8]
      - base-layer revision
-     - 0x02. The base layers of release 1.0 count as revision 1.
+     - 0x03. Releases 1.0 and 1.1 have base revisions 1 and 2.
    * - [7:4]
      - reserved
      - 0
    * - [3:0]
      - metal revision
-     - 0 at release 1.1
+     - 0 at release 1.2
 
-Release 1.1 therefore reads 0x4C320200.
+Release 1.2 therefore reads 0x4C320300.
 
 The base-layer revision changes with every new set of base masks. The metal
 revision can be changed on metal and vias alone. Each of its bits is driven by

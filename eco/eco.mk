@@ -3,7 +3,9 @@
 # by flow/eco_metal.tcl from a change list, with its RTL patch applied to a
 # copy of the sources, which is synthesized as the reference. It writes
 # under ECO alone and changes no released file. Not part of CI or make
-# signoff.
+# signoff. The change list and patch below were made for release 1.1's
+# layout and run at commit f48c1b3 on it; the patch does not apply to the
+# RTL of later releases.
 ifndef ECO_MK
 ECO_MK := 1
 

@@ -230,3 +230,21 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - n/a
      - 0 router violations on the four nets
      - not recorded
+   * - 25 trial layout of the release 1.2 RTL, commit f5ced4f, and routed ECO trials (``25-eco-wires.rst``)
+     - not recorded
+     - GDS of the trial; ECO trials on two databases
+     - -0.09 after 12 ECO rounds as in release 1.1; met after four rounds with kept wires and few-cell steps (ECO extraction)
+     - -0.14; 0.00
+     - +0.10 (ECO)
+     - 603
+     - 0 router violations with few-cell steps; 529 to 682 with the steps that change thousands of cells
+     - not recorded
+   * - 26 ``make signoff`` of commit 95c7020, stopped (``26-make-signoff-stopped.rst``)
+     - not recorded
+     - routed ECO; the final report's extraction refused 600 shorts, no sign-off run
+     - met by the ECO's extraction
+     - 0.0 (ECO)
+     - +0.10 (ECO)
+     - 603
+     - 611 router violations left
+     - not recorded
