@@ -22,6 +22,12 @@ set label "$::env(LAMONI_LABEL)"
 puts [format "timing %s: setup wns %.3f ns, tns %.3f ns, failing %d; hold wns %.3f ns, tns %.3f ns, failing %d" $label \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::endpoint_violation_count max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::endpoint_violation_count min]]
+if {[get_clocks -quiet spi_sck] ne ""} {
+  set mosi [get_ports spi_mosi]
+  puts [format "timing %s: spi_mosi setup %.3f ns, hold %.3f ns" $label \
+    [get_property [lindex [find_timing_paths -from $mosi -path_delay max] 0] slack] \
+    [get_property [lindex [find_timing_paths -from $mosi -path_delay min] 0] slack]]
+}
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 3
