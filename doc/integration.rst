@@ -82,11 +82,11 @@ Supplies
 --------
 
 The currents below are for the typical corner under full load, from the
-power run of the final routed netlist with its extracted wires (run 23,
-release 1.1, ``make power-estimate``), with the leakage of the decap cells
+power run of the final routed netlist with its extracted wires (run 27,
+release 1.2, ``make power-estimate``), with the leakage of the decap cells
 that the layout holds outside the netlist. Full load is all 32 inputs streaming 64-byte
 packets in a permutation with random routing on, over the window of 294,913
-to 324,838 ns (3,591 core cycles). Standard cells took 117.2 mW and the SRAMs
+to 324,838 ns (3,591 core cycles). Standard cells took 118.3 mW and the SRAMs
 0.27 mW from VDD, and the pads 56.2 mW, which we count on IOVDD. These are
 estimates: typical corner only, SRAMs from their abstract Liberty, pads from
 the I/O Liberty into the SDC's board loads. The share of each pad was not
@@ -104,7 +104,7 @@ analysed, so the per-pad figure is the even share.
    * - VDD, VSS
      - 5 + 5
      - 1.2 V
-     - 97.9 mA in all, 19.6 mA a pad if shared evenly
+     - 98.8 mA in all, 19.8 mA a pad if shared evenly
      - core logic and SRAMs, timed from 1.08 V (slow corner) to 1.32 V
        (fast corner)
    * - IOVDD, IOVSS

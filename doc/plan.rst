@@ -918,7 +918,7 @@ router's antenna diodes. It fills in this order until the budget is reached.
    of their rows taken by cells).
 #. Evenly over the rest of the free sites, each piece taking the same share.
 
-On the release 1.1 layout (run 23, the same in run 21):
+On the release 1.2 layout (run 27):
 
 .. list-table::
    :header-rows: 1
@@ -929,30 +929,30 @@ On the release 1.1 layout (run 23, the same in run 21):
      - ``decap_4``
      - capacitance (slow, 1.08 V)
    * - clock trunk and H-tree
-     - 1,117
-     - 447
-     - 45 pF
+     - 1,339
+     - 564
+     - 55 pF
    * - SRAM edges
-     - 3,738
-     - 1,607
-     - 154 pF
+     - 3,527
+     - 1,627
+     - 147 pF
    * - densest bins
-     - 4,941
-     - 2,382
-     - 208 pF
+     - 5,125
+     - 2,465
+     - 215 pF
    * - rest of the core
-     - 73,019
-     - 27,777
-     - 2,943 pF
+     - 72,533
+     - 28,134
+     - 2,933 pF
    * - total
-     - 82,815
-     - 32,213
+     - 82,524
+     - 32,790
      - 3,350 pF
 
 The chip then carries 3.35 nF of decap cells and about 1.19 nF of its own,
 4.54 nF against the 4.53 nF that a 2 nH loop asks, and 6.6 times the
-capacitance switched in a full-load cycle. The 115,028 cells leave 446,506 of
-the 1,155,063 free sites free (38.7%); run 20's routed ECO used about 69,600
+capacitance switched in a full-load cycle. The 115,314 cells leave 443,506 of
+the 1,152,334 free sites free (38.5%); run 20's routed ECO used about 69,600
 sites. Their leakage at the typical corner is in the power figures of the
 README, which count every cell of the final DEF.
 
@@ -1044,11 +1044,11 @@ centre, and we take that as the bound.
    * - distance bound, x plus y
      - 253 um from any point of the core
    * - share of standard cells
-     - 1.05% of the 192,312 logic cells of run 23's final layout (decap,
+     - 1.04% of the 193,590 logic cells of run 27's final layout (decap,
        fill, tap and antenna cells not counted); synthesis, whose count the
        specification's size limit reads, does not hold them
    * - share of standard-cell area
-     - 0.79% (23,776 of 2,998,318 um2)
+     - 0.79% (23,776 of 3,000,789 um2)
    * - leakage at the typical corner
      - about 0.28 uW in all, from the library's cell leakage
 
@@ -1129,31 +1129,31 @@ Q x sqrt(8f / 3T), 15% above that of a square pulse. ``make clock-trunk``
 reads widths and gaps back from the routed database, extracts the nets at
 the slow corner (capacitance +12%) and the typical one, and computes the
 currents at 120 MHz (``scripts/trunk_currents.py``). It fails where a net's
-average current is over the limit of its narrowest wire. On run 23 the worst
-net is ``clk_core_quarter1_clk``, 1.75 mm.
+average current is over the limit of its narrowest wire. On run 27 the worst
+net is ``clk_core_quarter0_clk``, 2.25 mm.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 13 13 13 13 14
 
-   * - ``clk_core_quarter1_clk``, run 23
+   * - ``clk_core_quarter0_clk``, run 27
      - C (pF)
      - transition (ns)
      - average (mA)
      - RMS (mA)
      - peak (mA)
    * - slow, 1.08 V, 125 C, C +12%
-     - 0.380
-     - 0.162
-     - 0.049
-     - 0.45
-     - 3.0
+     - 0.403
+     - 0.152
+     - 0.052
+     - 0.49
+     - 3.4
    * - typical, 1.2 V, 25 C
-     - 0.351
-     - 0.102
-     - 0.051
-     - 0.58
-     - 4.9
+     - 0.367
+     - 0.084
+     - 0.053
+     - 0.66
+     - 6.3
 
 The SG13G2 Process Specification (section 2.15, Maximum Current Densities)
 allows Metal2 to Metal5 0.6 mA on a line of 0.20 to 0.30 um and 2 mA/um
@@ -1163,11 +1163,11 @@ at 105 C, below the slow corner's 125 C, and the kit gives no derating for
 temperature and no RMS or peak limit, so we hold the RMS current to the same
 figures for margin.
 
-* The average current is 6% of the limit at 0.40 um, and 8% and 13% of the
-  two limits on the net's narrowest wire, a Metal2 stub of 0.20 um.
+* The average current is 7% of the limit at 0.40 um, and 9% and 13% of the
+  two limits on the net's narrowest wire, a stub of 0.20 um.
 * The RMS current is highest at the typical corner, where the edges are
-  fastest: 72% of the limit at 0.40 um. On the 0.20 um stubs it is 96% of
-  the process specification's 0.6 mA and 144% of the LEF's 0.40 mA. Without
+  fastest: 83% of the limit at 0.40 um. On the 0.20 um stubs it is 111% of
+  the process specification's 0.6 mA and 166% of the LEF's 0.40 mA. Without
   the rule the whole net would be at that width.
 * The trunk's vias are single cuts with a limit of 0.4 mA each. The average
   current is 13% of it, and the RMS current at the typical corner is above
@@ -1182,11 +1182,11 @@ the trial on run 20's clock tree, with the rule given after global routing
 and everything else as in run 20, the coupling of ``clk_core_trunk_4_clk``,
 the worst net there, fell from 98.4 to 88.9 fF (-10%) at nominal extraction,
 and its current figures were those of run 20 within 3%. The rule is kept for
-its current margin first. On run 23, 99.6% of the 11.65 mm of trunk wire is
-at 0.40 um (``make clock-trunk``); the rest is stubs of 0.20 um at the pins
-and 20 um of ``clk_core_trunk_4_clk`` on Metal5, and the router gave way to
-less than the rule's spacing on short stretches of four nets (0.215 um at
-the least, on ``clk_core_trunk_4_clk``).
+its current margin first. On run 27, 98.7% of the 10.70 mm of trunk wire is
+at 0.40 um (``make clock-trunk``); the rest is stubs and short pieces of
+0.20 um near the pins, and the router gave way to less than the rule's
+spacing on short stretches of five nets (0.215 um at the least, on
+``clk_core_trunk_4_clk``).
 
 Crossing FIFO depth
 -------------------
