@@ -5,6 +5,115 @@ Each release is the commit that ``make signoff`` ran on whole from a clean
 checkout with an empty build folder. Later commits add run records and
 documents only, and each release stays buildable from its commit.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit a3a5797, the commit of run 27
+(``runs/27-make-signoff.rst``). It mends two faults of the RTL and one of
+the constraints that were found in release 1.1, on new base layers, and
+reads ``CHIP_ID`` 0x4C320300. No target of the specification changed. Its
+sign-off failed on the parasitics of one net (see Verdicts), so the layout
+is not signed off.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+* An input with its ``RANDOM`` bit set could stop for good under lookup
+  contention. A random packet whose draw came back while its packet word was
+  deferred was routed through the queue's head register and left the queue
+  before the header unit's read of that word was taken, and the input then
+  waited on that read forever. ``hdr_unit`` now gives ``buf_ctrl`` the
+  address of the next word that its fill or walk reads, and ``buf_ctrl``
+  keeps that word until the read has landed (commit f5eb740). The header
+  reads need no such hold, since their entry's word is not routed yet. The
+  bench's ``random_burst`` run stopped an input on release 1.1's RTL and
+  passes now.
+* ``DROPS`` missed drops that came in one cycle or in consecutive cycles,
+  since the counters took only the rising edge of each event line. Every
+  counter now counts each cycle that an event line is high (commit 3bcdabd).
+  The bench's ``drop_count`` run read 370 for 372 drops on release 1.1's RTL;
+  it now also checks ``ERRORS`` for a link error on every port, together and
+  apart.
+* ``spi_mosi``'s input delay counts from the falling edge of ``spi_sck`` in
+  ``func`` and ``bist``, and so in the hand-off SDCs, as a mode 0 host drives
+  it: 10 ns of the 100 ns period in place of 60 (commit d7c5125).
+  ``make check-sdc`` fails where another edge launches it. On run 27's
+  layout the path has 5.302 ns of setup slack at the slow corner.
+* ``CHIP_ID`` base-layer revision 3 (commit 4639772).
+* The decap fill meets its budget exactly (3,350 pF), where small gaps had
+  left it 2.5 pF short.
+* The routed ECO keeps the wires of every net that its repairs leave
+  unchanged, and its setup repair changes a few cells at a time and moves
+  none (runs 25 and 26). On release 1.1's ECO, setup repair had stripped
+  the wires of thousands of nets a round, and the loop oscillated; run 27's
+  ECO converged after four rounds.
+* The metal-only ECO's change list and patch (``eco/metal_revision_3.*``)
+  were made for release 1.1's layout and run at commit f48c1b3 on it (run
+  24). They stay in the tree, outside the build and CI; the patch does not
+  apply to this release's RTL.
+
+Figures of run 27
+~~~~~~~~~~~~~~~~~
+
+* Flow to the sealed and filled GDS in 33 minutes; detailed routing and the
+  routed ECO end with no violation, the ECO after four rounds.
+* Setup +0.187 ns (func and bist, slow corner) and hold +0.094 ns (fast
+  corner) in sign-off, every mode and corner; shift setup +2.469 ns;
+  ``spi_mosi`` setup 5.302 ns from the falling edge (slow).
+* Core clock insertion 3.149 ns and skew 0.481 ns, clock-path slew 0.867 ns.
+* Idle 7.87% and eight busy links 35.38% of the full-load standard-cell power
+  of 118.3 mW, decap leakage counted (typical corner, estimates); 93.08% of
+  the flops behind clock gates; no SRAM enable while idle.
+* IR drop 0.76% on VDD and 0.58% on VSS; 3.35 nF of decap cells in 115,314 cells; 144 spare groups; the
+  clock trunk's worst net at 7% (average) and 83% (RMS) of the kit's current
+  limit for its width.
+* ``CHIP_ID`` reads 0x4C320300 in the RTL and on the final netlist.
+
+Verdicts
+~~~~~~~~
+
+* ``make signoff`` (run 27): every own check passed (15 of 15), and the
+  sign-off command ended FAIL on parasitics, at four cores, with no restart: one net
+  (``net36849``) has no parasitics at any corner. Slack 57 of 57, clocks 21 of
+  21, DRC 3 of 3, IR, power, antenna, equiv, bench 17 of 17 and the other
+  checks of the report passed, and electrical is open on its ``tool:`` row
+  alone. LVS, gate simulation, the mutants and the record were still running
+  when these notes were written.
+* ``signoff run --release`` was not run on release 1.2: it takes about two
+  hours more, and the session's time went to the two make signoff runs.
+* The CI run of commit bc71692 (``.ci/run``, empty HOME, four threads)
+  passed in 29 minutes, against 19 for release 1.1: the bench's runs now take
+  about 80 s of CPU time, and the mutants check repeats them for each mutant.
+
+Open rows
+~~~~~~~~~
+
+* ``lamoni:electrical`` (``tool:``): as in releases 1.0 and 1.1, the 32 link_tx bond pads at 1.908 ns; no pin inside the chip is over a limit.
+* ``lamoni:mutants``: 25 of 30 on the draw of this RTL (CI run of commit bc71692); the
+  five survivors are argued unobservable at the pins in ``signoff/pending``.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The ``random_burst`` run finds release 1.1's fault with its seed: on the
+  old RTL an input stopped in about one burst in ten with the discard entry
+  (seven of thirteen seeds within 12 to 16 bursts), and in none of 48 bursts
+  without it. Its two bursts without the discard entry check delivery and
+  order but would not have caught that form.
+* The bench's ``token_period`` is the mean over packets 2 to 3 of a
+  four-packet stream, not over the steady state from the 16th packet that
+  the specification now defines.
+* The bound on when a drop is made (32,000 core cycles) and the header
+  latency at the pins (425 ns) are derived from the RTL and the bench's
+  crossing minima, not measured.
+* Order is checked for each pair of input and output; packets of one input
+  that leave by different outputs are not compared with each other.
+* The routed ECO's first round on the trial layout read -1.47 ns with kept
+  wires, which was not traced (run 25).
+* Global routing still leaves crowded spots (121% at (2131.2, 1238.4) um on
+  run 27's layout, 6.3% of the die above 100%).
+* The weaknesses of releases 1.1 and 1.0 below still hold.
+
 Release 1.1
 -----------
 
