@@ -68,9 +68,9 @@ ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS)" SETUP_SLACK_MARGIN=0.
 # of 16 nets, run on that database, ended with neither. So up to twelve
 # rounds run, the loop ending at the first round that leaves no miss.
 # Design repair works on the router's estimates, which read some nets up to
-# 10% lighter than extraction, so it keeps that margin. Straight runs
-# through crowded wire points are joined after each route
-# (flow/join_wires.tcl).
+# 10% lighter than extraction, so it keeps that margin. Nets with a crowded
+# wire point are written again as chains from their driver after each route
+# (flow/order_wires.tcl).
 # Setup repair there prices 1% of period at 30% of area (the tool's advice
 # for a core with room), not at the default 1.2%. Its hold margin lies below
 # that of the repairs before routing, which read on estimates: at the same
@@ -90,7 +90,7 @@ CLOCK_CHECK = LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_MODE_SDC=flow/constraints/f
 
 # CONTENT KEYS
 CTS_INPUTS   := flow/backend.mk flow/cts.tcl flow/cts_repair.tcl flow/mode_repair.tcl flow/constraints/shift.sdc
-ROUTE_INPUTS := flow/global_route_layers.tcl flow/route.tcl flow/decap.tcl flow/detail_route.tcl flow/eco.tcl flow/join_wires.tcl flow/extract_corners.tcl \
+ROUTE_INPUTS := flow/global_route_layers.tcl flow/route.tcl flow/decap.tcl flow/detail_route.tcl flow/eco.tcl flow/order_wires.tcl flow/extract_corners.tcl \
                 flow/spef_scale.py flow/constraints/shift.sdc
 GDS_INPUTS   := flow/seal_fill.py
 

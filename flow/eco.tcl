@@ -164,7 +164,7 @@ report_state before
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {$round > 1 && ![misses]} break
   repair_round $round
-  source $::env(FLOW_DIR)/join_wires.tcl
+  source $::env(FLOW_DIR)/order_wires.tcl
   extract_wires
   report_state "after round $round"
 }
