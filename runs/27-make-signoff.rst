@@ -93,7 +93,10 @@ of its report:
    * - parasitics
      - **fail**: ``net36849`` without parasitics at every corner
    * - lvs, gatesim, mutants, rtl, levels, goals, faults, record
-     - still running when this record was written (LVS extraction in Magic since 15:40, gate simulation and the mutants); the verdict is FAIL in any case, since parasitics failed, and ``runs/signoff.csv`` is not yet this run's
+     - not finished: the sign-off run was stopped at about 17:45 with the
+       session (LVS had been extracting in Magic since 15:40); no verdict line
+       was written, and ``runs/signoff.csv`` is not this run's. The verdict
+       would have been FAIL, since parasitics failed
 
 Parasitics
 ----------
@@ -105,26 +108,36 @@ The parasitics check failed at every corner on one net::
 
 ``net36849`` is a reset buffer net of seven pins (``rebuffer36849`` drives
 ``rebuffer36198`` and five ``RESET_B`` pins of port 9's and port 5's
-``buf_ctrl``), routed on Metal2 and Metal3 within 25 um. The sign-off's
-SPEF has no ``*D_NET`` for it, nor has the flow's own ``6_final.spef``,
-whose final report did not flag it. We extracted the flow's databases
-again: the net has no parasitics after the first detailed route
-(``5_2_detail.odb``), after the hold ECO and after the func ECO alike, so
-neither ECO change of this release made it. In the hold ECO
-``flow/join_wires.tcl`` rewrote it::
+``buf_ctrl``), routed on Metal2 and Metal3 within 25 um. The sign-off's SPEF
+has a ``*D_NET`` for it with its capacitances but no ``*RES`` section: its
+extraction of the DEF built two RC trees for the net, one from the driver
+and one from the ``RESET_B`` pin at (2379360 1026060), ten resistors for
+twelve nodes, so no resistor path joins the driver to four of its loads.
+The flow's own extraction (router's database, not the DEF) joined it whole,
+so the flow's ``6_final.spef`` and its final report showed nothing.
+
+The two trees meet at Metal2 (2379360 1015140). After the first detailed
+route (``5_2_detail.odb``) five path ends met there (two halves of a
+horizontal Metal2 run, a vertical Metal2 run, a Via1 and a Via2), and in the
+hold ECO ``flow/join_wires.tcl`` rewrote the net::
 
   join_wires: net36849 at Metal2 (2379360 1015140), 0 crowded points left
 
-At that point five ends met (two halves of a horizontal Metal2 run, a
-vertical Metal2 run, a Via1 and a Via2), and the script joined the
-horizontal halves into one segment. That did not give the net parasitics,
-and neither did routing it again: in a scratch session on ``5_2_route.odb``
-its wire was destroyed and routed anew (no router violation), and the
-extraction again wrote no ``*D_NET`` for it. So the cause is not the shape
-of this wire alone, and it was not traced further. The flow's own extraction
-(``flow/extract_corners.tcl``) runs with ``-allow_connection_faults`` and
-counts no net left without parasitics, so the flow passed it on. LVS is the check that says
-whether the net is connected.
+It joined the horizontal halves into one segment, so that the run passed
+through the junction where the vertical run ends, and the extraction of the
+DEF saw no junction there. (A probe in the session of this run, which
+rerouted the net alone, was noted as giving no ``*D_NET``; that note does
+not agree with the extractions above, and the probe was not repeated.) The other net rewritten so, ``_100889_``, extracted whole.
+
+Cause and mend, traced after this run: the same extraction on this run's
+final DEF, with the net written again as chains from its driver's pin (each
+branch a path of its own that starts where it meets a chain; the metal
+unchanged), built one tree of ten resistors for eleven nodes; on
+``5_2_detail.odb`` written so, no net of the DEF had a split RC graph. The
+flow does that since commit f1156b5 (``flow/order_wires.tcl``), and fails
+if a net keeps five path ends at one point. The flow's extraction runs with
+``-allow_connection_faults`` and reads the router's database, so the flow
+itself still does not see a split that only the DEF shows.
 
 Own checks
 ----------
