@@ -8,12 +8,13 @@ documents only, and each release stays buildable from its commit.
 Release 1.2
 -----------
 
-Release 1.2 is commit a3a5797, the commit of run 27
-(``runs/27-make-signoff.rst``). It mends two faults of the RTL and one of
+Release 1.2 is commit f1156b5, the commit of run 28
+(``runs/28-make-signoff.rst``). It mends two faults of the RTL and one of
 the constraints that were found in release 1.1, on new base layers, and
-reads ``CHIP_ID`` 0x4C320300. No target of the specification changed. Its
-sign-off failed on the parasitics of one net (see Verdicts), so the layout
-is not signed off.
+reads ``CHIP_ID`` 0x4C320300. No target of the specification changed.
+Its sign-off failed on one check, ``rtl`` (see Verdicts), so the layout is
+not signed off. Run 27, at commit a3a5797 with the same RTL, bench and
+constraints, had failed on the parasitics of one net.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -47,16 +48,24 @@ What changed from 1.1
   none (runs 25 and 26). On release 1.1's ECO, setup repair had stripped
   the wires of thousands of nets a round, and the loop oscillated; run 27's
   ECO converged after four rounds.
+* The routed ECO writes each net that has a crowded wire point (five path
+  ends at one point of a layer) again as chains from its driver's pin,
+  with the metal unchanged (commit f1156b5, ``flow/order_wires.tcl``). Run
+  27, at commit a3a5797, had joined the straight run through such a point
+  instead, and the sign-off's extraction of the DEF then split
+  ``net36849`` into two RC trees and failed parasitics.
 * The metal-only ECO's change list and patch (``eco/metal_revision_3.*``)
   were made for release 1.1's layout and run at commit f48c1b3 on it (run
   24). They stay in the tree, outside the build and CI; the patch does not
   apply to this release's RTL.
 
-Figures of run 27
+Figures of run 28
 ~~~~~~~~~~~~~~~~~
 
-* Flow to the sealed and filled GDS in 33 minutes; detailed routing and the
-  routed ECO end with no violation, the ECO after four rounds.
+* Flow to the sealed and filled GDS in 40 minutes, with the CI run beside
+  it (33 alone in run 27, whose layout differs in the wiring statements of
+  two nets only); detailed routing and the routed ECO end with no
+  violation, the ECO after four rounds.
 * Setup +0.187 ns (func and bist, slow corner) and hold +0.094 ns (fast
   corner) in sign-off, every mode and corner; shift setup +2.469 ns;
   ``spi_mosi`` setup 5.302 ns from the falling edge (slow).
@@ -72,24 +81,35 @@ Figures of run 27
 Verdicts
 ~~~~~~~~
 
-* ``make signoff`` (run 27): every own check passed (15 of 15), and the
-  sign-off command ended FAIL on parasitics, at four cores, with no restart: one net
-  (``net36849``) has no parasitics at any corner. Slack 57 of 57, clocks 21 of
-  21, DRC 3 of 3, IR, power, antenna, equiv, bench 17 of 17 and the other
-  checks of the report passed, and electrical is open on its ``tool:`` row
-  alone. LVS, gate simulation, the mutants and the record were still running
-  when these notes were written.
-* ``signoff run --release`` was not run on release 1.2: it takes about two
-  hours more, and the session's time went to the two make signoff runs.
-* The CI run of commit bc71692 (``.ci/run``, empty HOME, four threads)
-  passed in 29 minutes, against 19 for release 1.1: the bench's runs now take
-  about 80 s of CPU time, and the mutants check repeats them for each mutant.
+* ``make signoff`` (run 28, commit f1156b5): every own check passed (15 of
+  15), and the sign-off command ended FAIL on ``rtl``, at four cores in
+  12,444 s, with no restart. Its second reading of the RTL named the bits of
+  the RTL's two-dimensional arrays flat, where the netlist names them by
+  both indices, and left 4,032 registers on each side without a partner
+  and 31 event-counter registers undecided; the 8,677 registers that it
+  counts as different are those fed by the unpaired ones. The cause inside
+  the check was not found. Parasitics, LVS (22 of 22), slack (57 of 57),
+  DRC (3 of 3), IR drop, power, clocks (21 of 21), gate simulation (24 of
+  24), the bench (17 of 17), equivalence with the synthesised netlist (6 of
+  6) and 16 more checks passed; electrical and mutants are open on their
+  pending rows.
+* ``make signoff`` (run 27, commit a3a5797): every own check passed, and the
+  sign-off failed on parasitics: ``net36849`` got no resistors, since the
+  extraction of the DEF split its wiring in two where a joined Metal2 run
+  passed through a junction. The run was stopped with the session before
+  LVS, gate simulation, the mutants and ``rtl`` ended.
+* ``signoff run --release`` was not run on release 1.2: the failed check and
+  the two open rows fail it.
+* The CI run of commit f1156b5 (``.ci/run``, empty HOME, four threads)
+  passed in 34 minutes beside run 28's flow, and that of commit bc71692 in
+  29 alone, against 19 for release 1.1: the bench's runs now take about 80
+  s of CPU time, and the mutants check repeats them for each mutant.
 
 Open rows
 ~~~~~~~~~
 
 * ``lamoni:electrical`` (``tool:``): as in releases 1.0 and 1.1, the 32 link_tx bond pads at 1.908 ns; no pin inside the chip is over a limit.
-* ``lamoni:mutants``: 25 of 30 on the draw of this RTL (CI run of commit bc71692); the
+* ``lamoni:mutants``: 25 of 30 on the draw of this RTL (run 28 and the CI runs of commits bc71692 and f1156b5); the
   five survivors are argued unobservable at the pins in ``signoff/pending``.
 
 Known weaknesses
@@ -111,7 +131,10 @@ Known weaknesses
 * The routed ECO's first round on the trial layout read -1.47 ns with kept
   wires, which was not traced (run 25).
 * Global routing still leaves crowded spots (121% at (2131.2, 1238.4) um on
-  run 27's layout, 6.3% of the die above 100%).
+  run 27's layout, which run 28 repeated, 6.3% of the die above 100%).
+* The flow does not see a net whose RC graph splits only in the extraction
+  of the DEF, since its own extraction reads the router's database; the
+  routed ECO's guard is that no net keeps five path ends at one point.
 * The weaknesses of releases 1.1 and 1.0 below still hold.
 
 Release 1.1

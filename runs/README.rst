@@ -250,10 +250,19 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - not recorded
    * - 27 ``make signoff`` of commit a3a5797, release 1.2 (``27-make-signoff.rst``)
      - 152,754, 22,863 at synthesis (sign-off count)
-     - GDS, own checks all pass (15 of 15); sign-off whole, no restart: SIGNOFF FAIL (parasitics, one net); LVS, gatesim and mutants still running when recorded
+     - GDS, own checks all pass (15 of 15); sign-off FAIL (parasitics, one net); the sign-off run was stopped with the session before LVS, gatesim, mutants and rtl ended
      - +0.187 (sign-off, func slow)
      - 0.0 (sign-off)
      - +0.094 (fast, every mode)
      - 603
      - 0 router violations; sign-off DRC passes (3 of 3); parasitics fail on one net
      - not recorded
+   * - 28 ``make signoff`` of commit f1156b5, release 1.2 (``28-make-signoff.rst``)
+     - 152,653 at synthesis (sign-off count), 22,863
+     - GDS, own checks all pass (15 of 15); sign-off whole, no restart: SIGNOFF FAIL (rtl; open electrical, mutants); parasitics and LVS pass
+     - +0.187 (sign-off, func slow)
+     - 0.0 (sign-off)
+     - +0.094 (fast, every mode)
+     - 603
+     - 0 router violations; sign-off DRC passes (3 of 3)
+     - 3,000,950 (sign-off cell area)
