@@ -87,8 +87,11 @@ Verdicts
   the RTL's two-dimensional arrays flat, where the netlist names them by
   both indices, and left 4,032 registers on each side without a partner
   and 31 event-counter registers undecided; the 8,677 registers that it
-  counts as different are those fed by the unpaired ones. The cause inside
-  the check was not found. Parasitics, LVS (22 of 22), slack (57 of 57),
+  counts as different are those fed by the unpaired ones. On the same
+  build, ``signoff run --only rtl`` with the three event counters listed
+  under ``[[retimed]]`` passed 6 of 6 in 745 s on its first reading; that
+  entry is in ``signoff/lamoni.toml`` since the commit after run 28, and no
+  whole sign-off has been run with it. Parasitics, LVS (22 of 22), slack (57 of 57),
   DRC (3 of 3), IR drop, power, clocks (21 of 21), gate simulation (24 of
   24), the bench (17 of 17), equivalence with the synthesised netlist (6 of
   6) and 16 more checks passed; electrical and mutants are open on their

@@ -113,10 +113,21 @@ registers not paired one to one (``make ci``, equivalence step). The final
 netlist itself was compared with the RTL by this check alone. So nothing
 here shows the layout's logic to differ from the RTL, but the check that
 says so failed, and the layout is not signed off. The cause inside the check was not found in this
-session. A trial (``--only rtl``, with the three counters listed under
-``[[retimed]]``, which the check offers for registers that synthesis
-restructured) was started on this build after the run; its result is not
-in this record.
+session.
+
+Trial after the run: ``signoff run --only rtl`` on this build, with the
+three event counters (``u_core.u_regfile.u_drops.*``, ``u_discards.*`` and
+``u_errors.*``) listed under ``[[retimed]]``, the setting that the check
+offers for registers whose logic synthesis restructured::
+
+  PASS  rtl          6 of 6 items passed, 745 s
+          note: compared only with scan_en = 0
+
+It passed on the first reading of the RTL in 12 minutes, with no register
+left unproved (``points.txt`` empty), so the two-dimensional arrays pair
+there, and the counters were what sent the check to its second reading.
+The entry is in ``signoff/lamoni.toml`` since the commit after this record;
+no whole sign-off run has been made with it.
 
 
 Not checked here

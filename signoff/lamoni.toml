@@ -48,6 +48,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, open while the clock of the flop ahead is low; they feed scan data inputs only, which scan_en low holds off"
 
+# EVENT COUNTERS
+# The register-by-register comparison with the RTL leaves 31 registers of the
+# three event counters' population count (byte_count and added) undecided
+# within its effort (run 28), and then fails on a second reading of the RTL.
+# Their logic is compared as a whole instead: make ci proves the placed
+# netlist equivalent to the RTL, and the bench's drop_count run checks DROPS
+# and ERRORS exactly on the final netlist.
+[[retimed]]
+registers = ["u_core.u_regfile.u_drops.*", "u_core.u_regfile.u_discards.*", "u_core.u_regfile.u_errors.*"]
+reason = "the population count of 32 event lines over two register stages, whose synthesised adder trees the register-by-register proof leaves undecided; the whole netlist is proved equivalent to the RTL in make ci, and drop_count checks the counts exactly on the final netlist"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -28,7 +28,10 @@ the event counters undecided (`runs/28-make-signoff.rst`). Parasitics
 gate simulation (24 of 24), the bench (17 of 17), equivalence with the
 synthesised netlist and 16 more checks passed; electrical and mutants are
 open on their pending rows. `runs/signoff.csv` is this run's. The fixes are
-therefore in release 1.2, but no signed-off layout carries them.
+therefore in release 1.2, but no signed-off layout carries them. On the same
+build, `signoff run --only rtl` with the three event counters listed under
+`[[retimed]]` (now in `signoff/lamoni.toml`) passed 6 of 6 in 745 s; the
+whole sign-off has not been run again with that entry.
 
 **Release 1.2** is commit f1156b5, the commit of run 28; **release 1.1** is
 commit 6798b09 (run 23) and **release 1.0** commit 2b702ff (run 20). Run 27
@@ -92,7 +95,7 @@ typical corner only, SRAMs from their abstract Liberty (runs/power_estimate.rst)
 | slew, capacitance, fanout | Liberty and SDC limits | **open (tool)**: 32 link_tx bond pads at 1.908 ns into 10 pF; no pin inside the chip over | sign-off electrical, run 28; `make board-nets` |
 | DRC, antennas, sealed and filled GDS | clean | DRC passes (3 of 3) with the decap cells in, antennas pass, seal ring and fill in the top cell | sign-off drc and antenna, run 28 |
 | LVS | clean | passes (22 of 22) | sign-off lvs, run 28 |
-| final netlist equal to the RTL | every register | **failed** in the sign-off's `rtl` check: 4,032 array bits on each side without a partner and 31 event-counter registers undecided (`runs/28-make-signoff.rst`); equivalence with the synthesised netlist passes (6 of 6), and the placed netlist is proved equivalent to the RTL in CI | sign-off rtl and equiv, run 28 |
+| final netlist equal to the RTL | every register | **failed** in the sign-off's `rtl` check: 4,032 array bits on each side without a partner and 31 event-counter registers undecided (`runs/28-make-signoff.rst`); with the event counters under `[[retimed]]`, `--only rtl` on the same layout passes (6 of 6); equivalence with the synthesised netlist passes (6 of 6), and the placed netlist is proved equivalent to the RTL in CI | sign-off rtl and equiv, run 28; `--only rtl` after it |
 | parasitics of every net | every loaded net extracted | passes (3 of 3); run 27 had failed on `net36849`, whose wiring the extraction of the DEF split in two (`runs/27-make-signoff.rst`) | sign-off parasitics, run 28 |
 | decoupling capacitance | the budget in `doc/plan.rst`, 3.35 nF at the slow corner | 3.35 nF in 115,314 decap cells, 38.5% of the free sites left free | flow log, run 28 |
 | spare cells | every point of the core near a group | 144 groups of 14 cells, every point within 253 um of one | `make spare-cells`, run 28 |
