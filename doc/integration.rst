@@ -82,7 +82,7 @@ Supplies
 --------
 
 The currents below are for the typical corner under full load, from the
-power run of the final routed netlist with its extracted wires (run 28,
+power run of the final routed netlist with its extracted wires (run 29,
 release 1.2, ``make power-estimate``), with the leakage of the decap cells
 that the layout holds outside the netlist. Full load is all 32 inputs streaming 64-byte
 packets in a permutation with random routing on, over the window of 294,913
@@ -523,7 +523,7 @@ seconds with these steps.
      - about 5 s
      - 4 kB each
 
-On the layout of release 1.2 (run 28, commit f1156b5) the same target wrote
+On the layout of release 1.2 (run 29, commit 611c45c) the same target wrote
 the same files in about five minutes: the GDS at 404.4 MB, the LEF at 39 kB,
 netlists of 31 and 39 MB, SPEF of 482 MB and Liberty of 190 to 198 kB at each
 corner. The netlists hold the spare cells and the metal revision tie pairs,
@@ -532,7 +532,7 @@ and the netlist with supply pins holds the decap cells as well.
 The slack that each timing model session reports, in ``func`` with the
 derate, is 0.147 ns setup and 0.236 ns hold at the slow corner, 2.426 ns and
 0.152 ns at the typical corner, and 3.089 ns and 0.100 ns at the fast corner
-(run 28). The ``func`` and ``bist`` SDCs count ``spi_mosi`` from the falling
+(run 29). The ``func`` and ``bist`` SDCs count ``spi_mosi`` from the falling
 edge of ``spi_sck``; on that layout its path has 5.302 ns of setup slack at
 the slow corner and 7.706 ns at the fast one (``make timing-corners``).
 

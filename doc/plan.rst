@@ -918,7 +918,7 @@ router's antenna diodes. It fills in this order until the budget is reached.
    of their rows taken by cells).
 #. Evenly over the rest of the free sites, each piece taking the same share.
 
-On the release 1.2 layout (run 28):
+On the release 1.2 layout (run 29):
 
 .. list-table::
    :header-rows: 1
@@ -1044,7 +1044,7 @@ centre, and we take that as the bound.
    * - distance bound, x plus y
      - 253 um from any point of the core
    * - share of standard cells
-     - 1.04% of the 193,590 logic cells of run 28's final layout (decap,
+     - 1.04% of the 193,590 logic cells of run 29's final layout (decap,
        fill, tap and antenna cells not counted); synthesis, whose count the
        specification's size limit reads, does not hold them
    * - share of standard-cell area
@@ -1129,14 +1129,14 @@ Q x sqrt(8f / 3T), 15% above that of a square pulse. ``make clock-trunk``
 reads widths and gaps back from the routed database, extracts the nets at
 the slow corner (capacitance +12%) and the typical one, and computes the
 currents at 120 MHz (``scripts/trunk_currents.py``). It fails where a net's
-average current is over the limit of its narrowest wire. On run 28 the worst
+average current is over the limit of its narrowest wire. On run 29 the worst
 net is ``clk_core_quarter0_clk``, 2.25 mm.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 13 13 13 13 14
 
-   * - ``clk_core_quarter0_clk``, run 28
+   * - ``clk_core_quarter0_clk``, run 29
      - C (pF)
      - transition (ns)
      - average (mA)
@@ -1182,7 +1182,7 @@ the trial on run 20's clock tree, with the rule given after global routing
 and everything else as in run 20, the coupling of ``clk_core_trunk_4_clk``,
 the worst net there, fell from 98.4 to 88.9 fF (-10%) at nominal extraction,
 and its current figures were those of run 20 within 3%. The rule is kept for
-its current margin first. On run 28, 98.7% of the 10.70 mm of trunk wire is
+its current margin first. On run 29, 98.7% of the 10.70 mm of trunk wire is
 at 0.40 um (``make clock-trunk``); the rest is stubs and short pieces of
 0.20 um near the pins, and the router gave way to less than the rule's
 spacing on short stretches of five nets (0.215 um at the least, on

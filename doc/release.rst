@@ -8,13 +8,16 @@ documents only, and each release stays buildable from its commit.
 Release 1.2
 -----------
 
-Release 1.2 is commit f1156b5, the commit of run 28
-(``runs/28-make-signoff.rst``). It mends two faults of the RTL and one of
+Release 1.2 is commit 611c45c, the commit of run 29
+(``runs/29-make-signoff.rst``). It mends two faults of the RTL and one of
 the constraints that were found in release 1.1, on new base layers, and
 reads ``CHIP_ID`` 0x4C320300. No target of the specification changed.
 Its sign-off failed on one check, ``rtl`` (see Verdicts), so the layout is
-not signed off. Run 27, at commit a3a5797 with the same RTL, bench and
-constraints, had failed on the parasitics of one net.
+not signed off. The layout is that of run 28 (commit f1156b5), whose final
+DEF run 29 made again byte for byte; commit 611c45c adds only the
+``[[retimed]]`` entry of the event counters to the sign-off configuration.
+Run 27, at commit a3a5797 with the same RTL, bench and constraints, had
+failed on the parasitics of one net.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -59,8 +62,11 @@ What changed from 1.1
   24). They stay in the tree, outside the build and CI; the patch does not
   apply to this release's RTL.
 
-Figures of run 28
-~~~~~~~~~~~~~~~~~
+Figures of runs 28 and 29
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 29 repeated every figure of run 28.
+
 
 * Flow to the sealed and filled GDS in 40 minutes, with the CI run beside
   it (33 alone in run 27, whose layout differs in the wiring statements of
@@ -81,6 +87,19 @@ Figures of run 28
 Verdicts
 ~~~~~~~~
 
+* ``make signoff`` (run 29, commit 611c45c): every own check passed (15 of
+  15), and the sign-off command ended FAIL on ``rtl`` again, at four cores
+  in 13,911 s, with no restart. With the event counters under
+  ``[[retimed]]``, the check's first reading of the RTL still left
+  registers unproved, among them the lookup engines' ``addr_q``,
+  ``decided``, ``en_q`` and ``header_q``, and its second reading left
+  4,146 array bits on each side without a partner. The same check alone on
+  run 28's build, with the same configuration, had passed in 745 s, and
+  passed again on run 29's build after the run (777 s). Parasitics, LVS (22 of 22), slack (57 of 57), DRC, IR
+  drop, power, clocks, gate simulation (24 of 24), the bench (17 of 17),
+  equivalence (6 of 6) and 16 more checks passed; electrical and mutants
+  are open on their pending rows. ``runs/signoff.csv`` is this run's, with
+  run 28's figures.
 * ``make signoff`` (run 28, commit f1156b5): every own check passed (15 of
   15), and the sign-off command ended FAIL on ``rtl``, at four cores in
   12,444 s, with no restart. Its second reading of the RTL named the bits of
@@ -103,6 +122,8 @@ Verdicts
   LVS, gate simulation, the mutants and ``rtl`` ended.
 * ``signoff run --release`` was not run on release 1.2: the failed check and
   the two open rows fail it.
+* The CI run of commit 611c45c (``.ci/run``, empty HOME, four threads)
+  passed in 35 minutes.
 * The CI run of commit f1156b5 (``.ci/run``, empty HOME, four threads)
   passed in 34 minutes beside run 28's flow, and that of commit bc71692 in
   29 alone, against 19 for release 1.1: the bench's runs now take about 80
@@ -111,8 +132,8 @@ Verdicts
 Open rows
 ~~~~~~~~~
 
-* ``lamoni:electrical`` (``tool:``): as in releases 1.0 and 1.1, the 32 link_tx bond pads at 1.908 ns; no pin inside the chip is over a limit.
-* ``lamoni:mutants``: 25 of 30 on the draw of this RTL (run 28 and the CI runs of commits bc71692 and f1156b5); the
+* ``lamoni:electrical`` (``tool:``): as in releases 1.0 and 1.1, the 32 link_tx bond pads at 1.908 ns; no pin inside the chip is over a limit. Tried again on run 28's layout beside run 29, with the same refusal.
+* ``lamoni:mutants``: 25 of 30 on the draw of this RTL (runs 28 and 29 and the CI runs of commits bc71692 and f1156b5); the
   five survivors are argued unobservable at the pins in ``signoff/pending``.
 
 Known weaknesses
@@ -138,6 +159,10 @@ Known weaknesses
 * The flow does not see a net whose RC graph splits only in the extraction
   of the DEF, since its own extraction reads the router's database; the
   routed ECO's guard is that no net keeps five path ends at one point.
+* The sign-off's ``rtl`` check decides the same netlists differently alone
+  and within the whole run (runs 28 and 29 against the trial after run
+  28, and two more on run 29's build with ``patience`` at 1 and 10); the
+  cause inside the check was not found.
 * The weaknesses of releases 1.1 and 1.0 below still hold.
 
 Release 1.1
