@@ -120,9 +120,12 @@ each through the same two comparisons: 1.69 MB at a limit of 100, then
 ``patience`` stays at 3. In the whole run the comparisons went the other
 way, from 436 kB up to 12 MB, with 2.4 MB of counterexamples at 03:28;
 only the last files of each round are kept, so the first rounds cannot be
-compared. The next whole run has to show whether fewer sign-off threads,
-or the check run with less beside it, lets it pass; no setting was
-changed for it here.
+compared. ``signoff run --only rtl,mutants -j 4`` on this build, with a CI run
+beside it, took the alone runs' path (1.69 MB at 100, then 72 kB at
+3,000) and passed ``rtl`` 6 of 6 in 1,130 s, with ``points.txt`` empty; the
+mutants part was then stopped. The mutants beside it are thus not what
+turns the check. Which neighbour in the whole run does was not found, and
+no setting was changed for the next run.
 
 Electrical row tried again
 --------------------------
