@@ -150,3 +150,10 @@ does not detect a net whose RC graph splits only in the extraction of the
 DEF; the guard is ``flow/order_wires.tcl``'s condition that no net keeps
 five path ends at one point, and the sign-off's parasitics check is the
 check.
+
+The CI run of commit df40b33 (this record's first commit; ``.ci/run``,
+empty HOME, four threads) passed in 37 minutes, with the ``--only
+rtl,mutants`` run beside it; its mutants check caught 24 of 30 with one
+other proved equivalent, where runs 28 and 29 proved two and caught 25. A
+mutant's proof that is undecided after about a minute makes it a survivor,
+so that count also moves with the load beside it.
