@@ -4,6 +4,14 @@ DESIGN    := lamoni
 FILELIST  := rtl/files.f
 BUILD     := build/$(DESIGN)
 THREADS   ?= 8
+# Cores of the sign-off run (signoff run -j), set here ahead of the back end's
+# default of four. At four, the rtl check's tool calls wait for a core behind
+# DRC, LVS and the mutants: on run 29's build, one comparison round of the rtl
+# check waited 44 minutes beside DRC and LVS, and in the whole runs 28 and 29
+# its first reading of the RTL ended unfinished 2 h 53 min after it began and
+# the check failed on its second reading. Eight went past the machine's 47 GB
+# with another job beside it (flow/backend.mk); six is in between.
+SIGNOFF_THREADS ?= 6
 KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIGNOFF   := signoff/$(DESIGN).toml
 MODES     := func shift bist
