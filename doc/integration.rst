@@ -523,7 +523,7 @@ seconds with these steps.
      - about 5 s
      - 4 kB each
 
-On the layout of release 1.2 (run 29, commit 611c45c) the same target wrote
+On the layout of release 1.2 (run 29, commit 611c45c; run 30 at commit 21a4f2a made the same final DEF) the same target wrote
 the same files in about five minutes: the GDS at 404.4 MB, the LEF at 39 kB,
 netlists of 31 and 39 MB, SPEF of 482 MB and Liberty of 190 to 198 kB at each
 corner. The netlists hold the spare cells and the metal revision tie pairs,

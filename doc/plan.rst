@@ -918,7 +918,7 @@ router's antenna diodes. It fills in this order until the budget is reached.
    of their rows taken by cells).
 #. Evenly over the rest of the free sites, each piece taking the same share.
 
-On the release 1.2 layout (run 29):
+On the release 1.2 layout (run 29; run 30 made the same final DEF):
 
 .. list-table::
    :header-rows: 1

@@ -8,16 +8,19 @@ documents only, and each release stays buildable from its commit.
 Release 1.2
 -----------
 
-Release 1.2 is commit 611c45c, the commit of run 29
-(``runs/29-make-signoff.rst``). It mends two faults of the RTL and one of
+Release 1.2 is commit 21a4f2a, the commit of run 30
+(``runs/30-make-signoff.rst``). It mends two faults of the RTL and one of
 the constraints that were found in release 1.1, on new base layers, and
 reads ``CHIP_ID`` 0x4C320300. No target of the specification changed.
-Its sign-off failed on one check, ``rtl`` (see Verdicts), so the layout is
-not signed off. The layout is that of run 28 (commit f1156b5), whose final
-DEF run 29 made again byte for byte; commit 611c45c adds only the
-``[[retimed]]`` entry of the event counters to the sign-off configuration.
-Run 27, at commit a3a5797 with the same RTL, bench and constraints, had
-failed on the parasitics of one net.
+Its sign-off ended SIGNOFF OPEN, with the electrical (``tool:``) and
+mutants rows open, so the layout is not signed off. The layout is that of
+runs 28 and 29 (commits f1156b5 and 611c45c), whose final DEF the flows of
+runs 29 and 30 made again byte for byte. Those two runs failed their
+sign-off on ``rtl`` alone, and earlier versions of these notes named commit
+611c45c as release 1.2; commit 21a4f2a adds to it only the sign-off run's
+six cores (``SIGNOFF_THREADS`` in the ``Makefile``). Run 27, at commit
+a3a5797 with the same RTL, bench and constraints, had failed on the
+parasitics of one net.
 
 What changed from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
@@ -51,6 +54,10 @@ What changed from 1.1
   none (runs 25 and 26). On release 1.1's ECO, setup repair had stripped
   the wires of thousands of nets a round, and the loop oscillated; run 27's
   ECO converged after four rounds.
+* The sign-off run uses six cores in place of four (commit 21a4f2a). At
+  four, the ``rtl`` check's tool calls waited for a core behind DRC, LVS
+  and the mutants, and in runs 28 and 29 its first reading of the RTL ran
+  out of time after 2 h 53 min.
 * The routed ECO writes each net that has a crowded wire point (five path
   ends at one point of a layer) again as chains from its driver's pin,
   with the metal unchanged (commit f1156b5, ``flow/order_wires.tcl``). Run
@@ -62,10 +69,10 @@ What changed from 1.1
   24). They stay in the tree, outside the build and CI; the patch does not
   apply to this release's RTL.
 
-Figures of runs 28 and 29
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of runs 28 to 30
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 29 repeated every figure of run 28.
+Runs 29 and 30 repeated every figure of run 28.
 
 
 * Flow to the sealed and filled GDS in 40 minutes, with the CI run beside
@@ -87,6 +94,11 @@ Run 29 repeated every figure of run 28.
 Verdicts
 ~~~~~~~~
 
+* ``make signoff`` (run 30, commit 21a4f2a): every own check passed (15 of
+  15), and the sign-off command ended SIGNOFF OPEN at six cores in
+  10,180 s: 27 checks passed, ``rtl`` 6 of 6 among them, and only
+  electrical and mutants (25 of 30) are open, on their pending rows.
+  ``runs/signoff.csv`` is this run's, with run 28's figures.
 * ``make signoff`` (run 29, commit 611c45c): every own check passed (15 of
   15), and the sign-off command ended FAIL on ``rtl`` again, at four cores
   in 13,911 s, with no restart. With the event counters under
@@ -120,8 +132,10 @@ Verdicts
   extraction of the DEF split its wiring in two where a joined Metal2 run
   passed through a junction. The run was stopped with the session before
   LVS, gate simulation, the mutants and ``rtl`` ended.
-* ``signoff run --release`` was not run on release 1.2: the failed check and
-  the two open rows fail it.
+* ``signoff run --release`` was not run on release 1.2: the two open rows
+  fail it.
+* The CI run of commit 21a4f2a (``.ci/run``, empty HOME, four threads)
+  passed in 34 minutes beside run 30's sign-off, its mutants 25 of 30.
 * The CI run of commit 611c45c (``.ci/run``, empty HOME, four threads)
   passed in 35 minutes.
 * The CI run of commit f1156b5 (``.ci/run``, empty HOME, four threads)
@@ -132,8 +146,8 @@ Verdicts
 Open rows
 ~~~~~~~~~
 
-* ``lamoni:electrical`` (``tool:``): as in releases 1.0 and 1.1, the 32 link_tx bond pads at 1.908 ns; no pin inside the chip is over a limit. Tried again on run 28's layout beside run 29, with the same refusal.
-* ``lamoni:mutants``: 25 of 30 on the draw of this RTL (runs 28 and 29 and the CI runs of commits bc71692 and f1156b5); the
+* ``lamoni:electrical`` (``tool:``): as in releases 1.0 and 1.1, the 32 link_tx bond pads at 1.908 ns; no pin inside the chip is over a limit. Tried again on run 28's layout beside run 29 and on run 29's build beside run 30, with the same refusal.
+* ``lamoni:mutants``: 25 of 30 on the draw of this RTL (runs 28, 29 and 30 and the CI runs of commits bc71692, f1156b5 and 21a4f2a); the
   five survivors are argued unobservable at the pins in ``signoff/pending``.
 
 Known weaknesses
@@ -159,10 +173,12 @@ Known weaknesses
 * The flow does not see a net whose RC graph splits only in the extraction
   of the DEF, since its own extraction reads the router's database; the
   routed ECO's guard is that no net keeps five path ends at one point.
-* The sign-off's ``rtl`` check decides the same netlists differently alone
-  and within the whole run (runs 28 and 29 against the trial after run
-  28, and two more on run 29's build with ``patience`` at 1 and 10); the
-  cause inside the check was not found.
+* The sign-off's ``rtl`` check shares the run's cores with the other
+  checks, and its first reading of the RTL ended unfinished after 2 h 53
+  min in both runs 28 and 29 (four cores), which looks like a time limit;
+  that is read off those runs, not off the check. At six cores it passed,
+  with its rounds still up to 24 minutes apart (run 30). Another job that
+  lengthens the other checks, or fewer cores, can fail it again.
 * The weaknesses of releases 1.1 and 1.0 below still hold.
 
 Release 1.1

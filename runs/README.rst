@@ -275,3 +275,12 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - 603
      - 0 router violations; sign-off DRC passes (3 of 3)
      - 3,000,950 (sign-off cell area)
+   * - 30 ``make signoff`` of commit 21a4f2a, release 1.2 (``30-make-signoff.rst``)
+     - 152,653 at synthesis (sign-off count), 22,863
+     - GDS (final DEF byte for byte run 28's), own checks all pass (15 of 15); sign-off whole at six cores, no restart: SIGNOFF OPEN (open electrical, mutants; rtl passes); parasitics and LVS pass
+     - +0.187 (sign-off, func slow)
+     - 0.0 (sign-off)
+     - +0.094 (fast, every mode)
+     - 603
+     - 0 router violations; sign-off DRC passes (3 of 3)
+     - 3,000,950 (sign-off cell area)
