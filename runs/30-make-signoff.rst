@@ -6,16 +6,16 @@ commit 21a4f2a. The checkout was cloned at commit ce4c17d, and ``make gds
 THREADS=8`` built the flow there from an empty build folder (07:14 to
 08:10 UTC). The checkout was then moved on to commit 21a4f2a (a fast
 forward with no local change), and ``make signoff`` at 09:38 redid no
-stage of the flow: commit 21a4f2a changes only the ``Makefile``, which no
-stage's content key reads, and every commit between them changes run
-records alone. The sign-off run used six cores, the new default of
-``SIGNOFF_THREADS``.
+stage of the flow: commit 21a4f2a, the child of ce4c17d, changes only the
+``Makefile``, which no stage's content key reads. The sign-off run used six
+cores, the new default of ``SIGNOFF_THREADS``.
 
-The commit differs from release 1.2 (commit 611c45c) in that default and in
+The commit differs from commit 611c45c (run 29) in that default and in
 documents: RTL, bench, constraints, every flow script and the sign-off
 configuration are the same.
 
-Beside the flow ran the trials of the ``rtl`` check below. Beside the
+Beside the flow ran the trials of the ``rtl`` check and the electrical
+retry below. Beside the
 sign-off ran, for its first 12 minutes, one DRC process left over from a
 stopped trial, and from 11:25 a CI run (``.ci/run``, four threads, 34
 minutes); nothing else did.
