@@ -44,7 +44,7 @@ key = $(firstword $(shell (cat $(2) 2>/dev/null; echo '$(1)') | sha256sum))
 
 SYNTH_INPUTS := $(FILELIST) $(RTL_FILES) rtl/lamoni_pkg.sv tools/synth.tcl tools/tools.mk $(SYNTH_SDC)
 FLOOR_INPUTS := flow/config.mk flow/floorplan.tcl flow/padring.tcl flow/scan_swap.tcl flow/macros.tcl \
-                flow/check_macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/check_supplies.tcl
+                flow/check_macros.tcl flow/tracks.tcl flow/fastroute.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/io_vias.tcl flow/check_supplies.tcl
 PLACE_INPUTS := flow/scan_stitch.tcl flow/spare_cells.tcl flow/write_placed.tcl flow/metal_revision.tcl
 MODE_INPUTS  := flow/check_sdc.tcl $(foreach mode,$(MODES),flow/constraints/$(mode).sdc)
 
@@ -167,6 +167,9 @@ check-flow-fails: $(PLACE_STAMP)
 	LAMONI_ODB=$(RESULTS)/2_4_floorplan_pdn.odb LAMONI_FAULT=supply LAMONI_CHECK=flow/check_supplies.tcl $(FLOW_SETTINGS) \
 	  $(PNR_RUN) tests/cases/apply_fault.tcl > $(FAULT_LOG)_supply.txt 2>&1 \
 	  && { echo "check_supplies passed an unconnected SRAM"; exit 1; } || grep -q 'FLW-0920' $(FAULT_LOG)_supply.txt
+	LAMONI_ODB=$(RESULTS)/2_4_floorplan_pdn.odb LAMONI_FAULT=io_via LAMONI_CHECK=flow/check_supplies.tcl $(FLOW_SETTINGS) \
+	  $(PNR_RUN) tests/cases/apply_fault.tcl > $(FAULT_LOG)_io_via.txt 2>&1 \
+	  && { echo "check_supplies passed a supply via over a bond pad's own cuts"; exit 1; } || grep -q 'FLW-0921' $(FAULT_LOG)_io_via.txt
 	LAMONI_SLOW_LIBS="$(SLOW_LIBS)" LAMONI_ODB=$(RESULTS)/3_3_place_gp.odb LAMONI_MODE_SDC=flow/constraints/func.sdc \
 	LAMONI_EXTRA_SDC=tests/cases/unmatched.sdc LAMONI_REPORT=$(FAULT_LOG)_setup.txt \
 	  $(PNR_RUN) flow/check_sdc.tcl > $(FAULT_LOG)_sdc.txt 2>&1 \
@@ -176,7 +179,7 @@ check-flow-fails: $(PLACE_STAMP)
 	LAMONI_EXTRA_SDC=tests/cases/mosi_rise.sdc LAMONI_REPORT=$(FAULT_LOG)_mosi_setup.txt \
 	  $(PNR_RUN) flow/check_sdc.tcl > $(FAULT_LOG)_mosi.txt 2>&1 \
 	  && { echo "check_sdc passed spi_mosi timed from the rising edge"; exit 1; } || grep -q 'FLW-0952' $(FAULT_LOG)_mosi.txt
-	@echo "the flow's checks stopped an illegal macro, an unconnected SRAM, an unconstrained output, an unmatched name and spi_mosi timed from the rising edge"
+	@echo "the flow's checks stopped an illegal macro, an unconnected SRAM, a supply via over a bond pad's cuts, an unconstrained output, an unmatched name and spi_mosi timed from the rising edge"
 
 FLOW_SETTINGS = $(foreach name,CORE_UTILIZATION_TARGET MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER,\
                   $(name)=$(shell sed -n 's/^export $(name) *= *//p' flow/config.mk))

@@ -268,14 +268,16 @@ timing-corners:
 # clock insertion, skew and clock slew on the routed layout, the board nodes
 # of the output pads, every mode's SDC on the placed design, signal layers of
 # the final DEF, utilization at the first floorplan, the pinout against the
-# edge table, gate share, power ratios and SRAM enables while idle on the
+# edge table, the kit's decks on cuts of the GDS round its I/O cells and
+# SRAMs (the sign-off command reads no cut inside a pad and takes the kit's
+# macros as black boxes), gate share, power ratios and SRAM enables while idle on the
 # routed netlist, unknown outputs after reset, the scan shift on the placed
 # and the routed netlist and the BIST run with planted faults. Their results
 # are gathered in $(BACK_REPORTS)/own_checks.txt.
 SIGNOFF_COPY   := $(BACK)/$(DESIGN).toml
 SIGNOFF_RECORD ?=
 SIGNOFF_THREADS ?= 4
-OWN_CHECKS     := clock-check clock-trunk board-nets check-sdc check-signal-layers check-floorplan pinout gate-share power-estimate \
+OWN_CHECKS     := clock-check clock-trunk board-nets check-sdc check-signal-layers check-floorplan pinout cut-drc gate-share power-estimate \
                   sram-idle xcheck scan-shift scan-shift-final bist-fault spare-cells
 signoff: $(GDS_STAMP)
 	mkdir -p $(BACK_REPORTS)

@@ -78,6 +78,20 @@ if {[llength $open] > 0} {
   utl::error FLW 920 "check_supplies: [llength $open] SRAM supply bars are not connected"
 }
 
+# I/O CELLS
+# No supply via of the grid over an I/O cell's or bond pad's own TopVia2 cuts
+# (flow/io_vias.tcl).
+source [file join [file dirname [info script]] io_vias.tcl]
+set over [io_vias_over [io_joined]]
+puts "check_supplies: [llength $over] supply vias over the I/O cells' own TopVia2 cuts"
+if {[llength $over] > 0} {
+  foreach entry [lrange $over 0 19] {
+    lassign $entry box net owner
+    puts "  over: $net via at ([expr {[$box xMin] / 1000.0}], [expr {[$box yMin] / 1000.0}]) um on $owner"
+  }
+  utl::error FLW 921 "check_supplies: [llength $over] supply vias lie over the own TopVia2 cuts of I/O cells"
+}
+
 # CORE SUPPLIES
 # Any cell or SRAM left off the grid stops the flow here.
 foreach net {VDD VSS} {

@@ -148,4 +148,16 @@ define_pdn_grid -name {pad_feeds} -existing
 add_pdn_connect -grid {pad_feeds} -layers {TopMetal1 TopMetal2}
 pdngen -dont_add_pins
 
+# That pass also puts vias where pins of an I/O cell or bond pad overlap on
+# the two top layers, over the cell's own TopVia2 cuts (flow/io_vias.tcl);
+# they are taken out again.
+source $::env(FLOW_DIR)/io_vias.tcl
+set removed 0
+foreach entry [io_vias_over [io_joined]] {
+  lassign $entry box net owner
+  odb::dbSBox_destroy $box
+  incr removed
+}
+puts "pad_straps: $removed supply vias over the I/O cells' own TopVia2 cuts removed"
+
 source $::env(FLOW_DIR)/check_supplies.tcl

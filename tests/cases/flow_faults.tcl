@@ -28,4 +28,21 @@ switch $::env(LAMONI_FAULT) {
       }
     }
   }
+  io_via {
+    # A via of the grid's TopMetal1 to TopMetal2 arrays put back onto the
+    # middle of the first VDD bond pad, over the bond pad's own cuts.
+    set via {}
+    foreach candidate [$block getVias] {
+      if {[[$candidate getBottomLayer] getName] eq "TopMetal1"} { set via $candidate; break }
+    }
+    set pad {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "COVER"} continue
+      set iterm [lindex [$inst getITerms] 0]
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "VDD"} { set pad $inst; break }
+    }
+    set box [$pad getBBox]
+    set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+    odb::dbSBox_create $swire $via [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] STRIPE
+  }
 }
