@@ -268,17 +268,21 @@ timing-corners:
 # clock insertion, skew and clock slew on the routed layout, the board nodes
 # of the output pads, every mode's SDC on the placed design, signal layers of
 # the final DEF, utilization at the first floorplan, the pinout against the
-# edge table, the kit's decks on cuts of the GDS round its I/O cells and
-# SRAMs (the sign-off command reads no cut inside a pad and takes the kit's
-# macros as black boxes), gate share, power ratios and SRAM enables while idle on the
+# edge table, gate share, power ratios and SRAM enables while idle on the
 # routed netlist, unknown outputs after reset, the scan shift on the placed
-# and the routed netlist and the BIST run with planted faults. Their results
-# are gathered in $(BACK_REPORTS)/own_checks.txt.
+# and the routed netlist and the BIST run with planted faults. The kit's
+# decks on cuts of the GDS round its I/O cells and SRAMs (the sign-off
+# command reads no cut inside a pad and takes the kit's macros as black
+# boxes) run after the sign-off run, not beside it: their two runs of the
+# extra rules hold about 10 GB, and the sign-off run alone peaks near 39 GB
+# of the machine's 47. Their results are gathered in
+# $(BACK_REPORTS)/own_checks.txt.
 SIGNOFF_COPY   := $(BACK)/$(DESIGN).toml
 SIGNOFF_RECORD ?=
 SIGNOFF_THREADS ?= 4
-OWN_CHECKS     := clock-check clock-trunk board-nets check-sdc check-signal-layers check-floorplan pinout cut-drc gate-share power-estimate \
+OWN_CHECKS     := clock-check clock-trunk board-nets check-sdc check-signal-layers check-floorplan pinout gate-share power-estimate \
                   sram-idle xcheck scan-shift scan-shift-final bist-fault spare-cells
+OWN_AFTER      := cut-drc
 signoff: $(GDS_STAMP)
 	mkdir -p $(BACK_REPORTS)
 	( for check in $(OWN_CHECKS); do \
@@ -287,8 +291,11 @@ signoff: $(GDS_STAMP)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	wait $$own || status=1; \
+	for check in $(OWN_AFTER); do \
+	  if $(MAKE) --no-print-directory $$check > $(BACK_REPORTS)/own_$$check.log 2>&1; then echo "PASS $$check"; else echo "FAIL $$check"; fi; \
+	done >> $(BACK_REPORTS)/own_checks.txt; \
 	cat $(BACK_REPORTS)/own_checks.txt; \
-	[ $$(grep -c '^PASS' $(BACK_REPORTS)/own_checks.txt) -eq $(words $(OWN_CHECKS)) ] || status=1; \
+	[ $$(grep -c '^PASS' $(BACK_REPORTS)/own_checks.txt) -eq $(words $(OWN_CHECKS) $(OWN_AFTER)) ] || status=1; \
 	exit $$status
 
 signoff-run: $(GDS_STAMP)

@@ -278,3 +278,24 @@ bist-fault-fails: $(BIST_FAULT)/models.f
 	@echo "bist-fault failed with no fault planted, as it must"
 
 .PHONY: bist-fault bist-fault-fails
+
+# KIT DECKS ON CUTS
+# The kit's main and extra DRC rules, through its run_drc.py, on cuts of the
+# final GDS round the I/O cells, bond pads and SRAMs (scripts/cut_drc.py):
+# the sign-off command reads no cut inside a pad and takes the kit's macros as
+# black boxes. The -fails twin plants a TopVia2 array over a bond pad and
+# cuts only the area round that pad.
+CUT_DRC      := $(BACK_REPORTS)/cut_drc
+CUT_DRC_JOBS ?= 4
+cut-drc: $(GDS_STAMP)
+	$(PYTHON_EXE) scripts/cut_drc.py $(FINAL)/$(DESIGN).gds $(CUT_DRC) $(CUT_DRC_JOBS) > $(CUT_DRC).txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) cut-drc|^cut-drc: (counted|on a|as the kit|[0-9]+ windows|only the part)' $(CUT_DRC).txt; exit $$status
+
+cut-drc-fails: $(GDS_STAMP)
+	mkdir -p $(BACK_REPORTS)
+	$(PYTHON_EXE) tests/cases/gds_via_fault.py $(FINAL)/$(DESIGN).gds $(CUT_DRC)_planted.gds > $(CUT_DRC)_planted.txt
+	! $(PYTHON_EXE) scripts/cut_drc.py $(CUT_DRC)_planted.gds $(CUT_DRC)_fault $(CUT_DRC_JOBS) $$(tail -n 1 $(CUT_DRC)_planted.txt) > $(CUT_DRC)_fault.txt 2>&1
+	grep -E '^cut-drc: counted: TV2\.b' $(CUT_DRC)_fault.txt
+	@echo "cut-drc failed on a TopVia2 array planted over a bond pad, as it must"
+
+.PHONY: cut-drc cut-drc-fails
