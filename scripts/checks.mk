@@ -283,10 +283,11 @@ bist-fault-fails: $(BIST_FAULT)/models.f
 # The kit's main and extra DRC rules, through its run_drc.py, on cuts of the
 # final GDS round the I/O cells, bond pads and SRAMs (scripts/cut_drc.py):
 # the sign-off command reads no cut inside a pad and takes the kit's macros as
-# black boxes. The -fails twin plants a TopVia2 array over a bond pad and
-# cuts only the area round that pad.
+# black boxes. The cut runs in parts, CUT_DRC_JOBS at a time (make signoff
+# runs it alone, after the sign-off run). The -fails twin plants a TopVia2
+# array over a bond pad and cuts only the area round that pad.
 CUT_DRC      := $(BACK_REPORTS)/cut_drc
-CUT_DRC_JOBS ?= 4
+CUT_DRC_JOBS ?= 14
 cut-drc: $(GDS_STAMP)
 	$(PYTHON_EXE) scripts/cut_drc.py $(FINAL)/$(DESIGN).gds $(CUT_DRC) $(CUT_DRC_JOBS) > $(CUT_DRC).txt 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) cut-drc|^cut-drc: (counted|on a|as the kit|[0-9]+ windows|only the part)' $(CUT_DRC).txt; exit $$status

@@ -14,6 +14,12 @@ edge is a fault of the cut and fails the check. The clipped wires and fill
 make markers on the edge: such a marker within EDGE of a window's edge (not
 the die's) is listed and not counted.
 
+Parts: the die is split into tiles of about TILE, and the windows inside
+each tile, grown by OVERLAP, are cut and run on their own, THREADS runs at a
+time; a part's marker counts only where its centre lies in its own tile, so
+the edges between parts, OVERLAP away, judge nothing. The counted markers are
+written in full to OUT_DIR/counted.txt.
+
 Markers: each is placed in the chip's coordinates, once for each placement
 of the cell that the deck reports it in. The same cut of a reference that
 holds only the kit's cells, as the chip places them, is run too: a marker
@@ -41,6 +47,8 @@ import klayout.db as db
 IO_GAP = 4.0
 SRAM_GAP = 10.0
 EDGE = 2.0
+TILE = 560.0
+OVERLAP = 50.0
 PLACEMENTS = 200000
 KIT_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Filler\d|sg13g2_Corner|bondpad_|RM_IHPSG13_)")
 SRAM_CELLS = re.compile(r"^RM_IHPSG13_")
@@ -125,25 +133,30 @@ if crossing:
     fail("%d cell instances cross a window's edge: %s" % (sum(crossing.values()), ", ".join(
         "%s x%d" % item for item in sorted(crossing.items())[:10])))
 
+# PARTS
+# The die is split into tiles of about TILE; each part is the windows inside
+# a tile grown by OVERLAP, and a part's markers count only where their centre
+# lies in its own tile, so that the clipped edges between parts, OVERLAP away,
+# judge nothing. The parts run side by side, each through run_drc.py on one
+# core, the chip's cut and the kit cells' cut apart.
+die_box = top.bbox()
+columns = max(1, int(round(die_box.width() * dbu / TILE)))
+rows = max(1, int(round(die_box.height() * dbu / TILE)))
+xs = [die_box.left + die_box.width() * column // columns for column in range(columns)] + [die_box.right + 1]
+ys = [die_box.bottom + die_box.height() * row // rows for row in range(rows)] + [die_box.top + 1]
+parts = []
+for column in range(columns):
+    for row in range(rows):
+        tile = db.Box(xs[column], ys[row], xs[column + 1], ys[row + 1])
+        if (windows & db.Region(tile)).is_empty():
+            continue
+        area = windows & db.Region(tile.enlarged(um(OVERLAP), um(OVERLAP)))
+        parts.append({"name": "part_%d_%d" % (column, row), "tile": tile, "area": area.area(),
+                      "boxes": [polygon.bbox() for polygon in area.decompose_trapezoids_to_region().each()]})
+
 # CUT
 # The chip's cut, and the same cut of a reference that holds the kit's cells
 # alone, placed as in the chip, without any shape or cell of the chip's own.
-boxes = [polygon.bbox() for polygon in windows.decompose_trapezoids_to_region().each()]
-
-
-def write_cut(source, source_top, name, path):
-    pieces = source.multi_clip(source_top.cell_index(), boxes)
-    cut_top = source.create_cell(name)
-    for piece in pieces:
-        cut_top.insert(db.CellInstArray(piece, db.Trans()))
-    options = db.SaveLayoutOptions()
-    options.select_cell(cut_top.cell_index())
-    source.write(path, options)
-    return cut_top
-
-
-chip_gds = os.path.join(out, "cut.gds")
-chip_top = write_cut(layout, top, top.name + "_cut", chip_gds)
 reference = db.Layout()
 reference.read(gds)
 reference_chip = reference.top_cell()
@@ -153,31 +166,66 @@ for inst in reference_chip.each_inst():
     if KIT_CELLS.search(inst.cell.name):
         reference_top.insert(inst.cell_inst)
         kit_count += 1
-reference_gds = os.path.join(out, "kit_cut.gds")
-reference_cut = write_cut(reference, reference_top, top.name + "_kit_cut", reference_gds)
-log("cuts written: %s, and %s with the %d kit cells alone; %d boxes" % (chip_gds, reference_gds, kit_count, len(boxes)))
 
 
-def start_decks(path, cell, run_dir):
-    # Both runs share the first THREADS cores of those this process may use.
+def write_cut(source, source_top, boxes, name, path):
+    pieces = source.multi_clip(source_top.cell_index(), boxes)
+    cut_top = source.create_cell(name)
+    for piece in pieces:
+        cut_top.insert(db.CellInstArray(piece, db.Trans()))
+    options = db.SaveLayoutOptions()
+    options.select_cell(cut_top.cell_index())
+    source.write(path, options)
+    # The clipped cells are used by this cut alone.
+    source.prune_cell(cut_top.cell_index(), -1)
+
+
+jobs = []
+for part in sorted(parts, key=lambda part: -part["area"]):
+    folder = os.path.join(out, part["name"])
+    os.makedirs(folder)
+    for kind, source, source_top in (("chip", layout, top), ("kit", reference, reference_top)):
+        path = os.path.join(folder, kind + ".gds")
+        cell = "%s_%s_%s" % (top.name, kind, part["name"])
+        write_cut(source, source_top, part["boxes"], cell, path)
+        jobs.append((path, cell, os.path.join(folder, kind)))
+log("%d parts of tiles %dx%d grown %.0f um, each cut of the chip and of the %d kit cells alone written"
+    % (len(parts), columns, rows, OVERLAP, kit_count))
+
+
+def run_decks(jobs):
+    """run_drc.py on each cut, THREADS at a time on the first THREADS cores that this process may use."""
     cores = ",".join(str(core) for core in sorted(os.sched_getaffinity(0))[:threads])
-    command = ["taskset", "-c", cores, sys.executable, os.path.join(DECKS, "run_drc.py"),
-               "--path=" + path, "--topcell=" + cell, "--run_dir=" + run_dir, "--no_density", "--mp=%d" % threads]
-    stream = open(run_dir + ".log", "w")
-    return subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT), stream
+    waiting, running = list(jobs), []
+    while waiting or running:
+        while waiting and len(running) < threads:
+            path, cell, run_dir = waiting.pop(0)
+            stream = open(run_dir + ".log", "w")
+            command = ["taskset", "-c", cores, sys.executable, os.path.join(DECKS, "run_drc.py"), "--path=" + path,
+                       "--topcell=" + cell, "--run_dir=" + run_dir, "--no_density", "--mp=1"]
+            running.append((subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT), stream))
+        for process, stream in list(running):
+            if process.poll() is not None:
+                stream.close()
+                running.remove((process, stream))
+        time.sleep(2)
 
 
-def read_markers(run_dir, source, cut_top):
+def read_markers(run_dir, path, cell_name):
     """The markers of a finished run as (rule, box in the chip's coordinates, cell), each placement apart."""
     names = os.listdir(run_dir) if os.path.isdir(run_dir) else []
     reports = [name for name in names if name.endswith("_full.lyrdb")]
     deck_logs = [name for name in names if name.endswith(".log") and not name.startswith("drc_run_")]
-    if len(reports) != 1 or not any(name.endswith("_sg13g2_maximal.log") for name in deck_logs):
-        sys.exit("FAIL cut-drc: no full report or no extra-rules log in %s (see %s.log)" % (run_dir, run_dir))
+    if (len(reports) != 1 or not any(name.endswith("_sg13g2_maximal.log") for name in deck_logs)
+            or not any(name.endswith("_main.log") for name in deck_logs)):
+        sys.exit("FAIL cut-drc: no full report, main log or extra-rules log in %s (see %s.log)" % (run_dir, run_dir))
     for name in deck_logs:
         with open(os.path.join(run_dir, name)) as stream:
             if not re.search(r"KLayout DRC run for .* completed in", stream.read()):
                 sys.exit("FAIL cut-drc: the deck of %s did not complete (see %s)" % (name, run_dir))
+    source = db.Layout()
+    source.read(path)
+    cut_top = source.cell(cell_name)
     root = ElementTree.parse(os.path.join(run_dir, reports[0])).getroot()
     index = {source.cell(number).name: number for number in range(source.cells())}
     placed = {}
@@ -212,15 +260,8 @@ def read_markers(run_dir, source, cut_top):
     return markers
 
 
-log("running both decks on both cuts")
-runs = [start_decks(chip_gds, chip_top.name, os.path.join(out, "chip")),
-        start_decks(reference_gds, reference_cut.name, os.path.join(out, "kit"))]
-for process, stream in runs:
-    process.wait()
-    stream.close()
-chip = read_markers(os.path.join(out, "chip"), layout, chip_top)
-kit = read_markers(os.path.join(out, "kit"), reference, reference_cut)
-log("decks ended: %d markers on the chip's cut, %d on the kit cells' alone" % (len(chip), len(kit)))
+log("running both decks on %d cuts, %d at a time" % (len(jobs), threads))
+run_decks(jobs)
 
 # The cut's edges: the windows' edges that are not the die's.
 band = db.Region()
@@ -244,21 +285,33 @@ def boxes_region(boxes):
     return region
 
 
-kit_areas = {rule: boxes_region([box.enlarged(5, 5) for box, where in entries]) for rule, entries in by_rule(kit).items()}
-for area in kit_areas.values():
-    area.merged_semantics = True
 counted, on_edge, kit_own = [], [], []
-for rule, entries in by_rule(chip).items():
-    region = boxes_region([box for box, where in entries])
-    edge_boxes = {polygon.bbox() for polygon in region.interacting(band).each()}
-    own_boxes = {polygon.bbox() for polygon in region.inside(kit_areas[rule]).each()} if rule in kit_areas else set()
-    for box, where in entries:
-        if box in edge_boxes:
-            on_edge.append((rule, where, box))
-        elif box in own_boxes:
-            kit_own.append((rule, where, box))
-        else:
-            counted.append((rule, where, box))
+chip_total = kit_total = 0
+for part in parts:
+    folder = os.path.join(out, part["name"])
+    chip = read_markers(os.path.join(folder, "chip"), os.path.join(folder, "chip.gds"), "%s_chip_%s" % (top.name, part["name"]))
+    kit = read_markers(os.path.join(folder, "kit"), os.path.join(folder, "kit.gds"), "%s_kit_%s" % (top.name, part["name"]))
+    tile = part["tile"]
+    chip = [marker for marker in chip if tile.left <= marker[1].center().x < tile.right
+            and tile.bottom <= marker[1].center().y < tile.top]
+    chip_total += len(chip)
+    kit_total += len(kit)
+    kit_areas = {rule: boxes_region([box.enlarged(5, 5) for box, where in entries])
+                 for rule, entries in by_rule(kit).items()}
+    for area in kit_areas.values():
+        area.merged_semantics = True
+    for rule, entries in by_rule(chip).items():
+        region = boxes_region([box for box, where in entries])
+        edge_boxes = {polygon.bbox() for polygon in region.interacting(band).each()}
+        own_boxes = {polygon.bbox() for polygon in region.inside(kit_areas[rule]).each()} if rule in kit_areas else set()
+        for box, where in entries:
+            if box in edge_boxes:
+                on_edge.append((rule, where, box))
+            elif box in own_boxes:
+                kit_own.append((rule, where, box))
+            else:
+                counted.append((rule, where, box))
+log("decks ended: %d markers on the chip's cuts in their own tiles, %d on the kit cells' cuts" % (chip_total, kit_total))
 
 
 def summary(entries):
@@ -271,9 +324,14 @@ def summary(entries):
 for title, entries in (("counted", counted), ("on a window's edge, not counted", on_edge),
                        ("as the kit cells alone make it, not counted", kit_own)):
     for rule, places in sorted(summary(entries).items()):
+        places.sort(key=lambda place: (place[1].center().x, place[1].center().y))
         shown = "; ".join("(%.3f, %.3f) in %s" % (box.center().x * dbu, box.center().y * dbu, where)
                           for where, box in places[:3])
         print("cut-drc: %s: %s x%d at %s%s" % (title, rule, len(places), shown, ", ..." if len(places) > 3 else ""))
+with open(os.path.join(out, "counted.txt"), "w") as stream:
+    for rule, where, box in sorted(counted, key=lambda entry: (entry[0], entry[2].left, entry[2].bottom)):
+        stream.write("%s %.3f %.3f %.3f %.3f %s\n" % (rule, box.left * dbu, box.bottom * dbu, box.right * dbu,
+                                                     box.top * dbu, where))
 if counted:
     fail("%d markers of %d rules" % (len(counted), len(summary(counted))))
 if faults:
