@@ -289,8 +289,8 @@ bist-fault-fails: $(BIST_FAULT)/models.f
 CUT_DRC      := $(BACK_REPORTS)/cut_drc
 CUT_DRC_JOBS ?= 14
 cut-drc: $(GDS_STAMP)
-	$(PYTHON_EXE) scripts/cut_drc.py $(FINAL)/$(DESIGN).gds $(CUT_DRC) $(CUT_DRC_JOBS) > $(CUT_DRC).txt 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL) cut-drc|^cut-drc: (counted|on a|as the kit|[0-9]+ windows|only the part)' $(CUT_DRC).txt; exit $$status
+	status=0; $(PYTHON_EXE) scripts/cut_drc.py $(FINAL)/$(DESIGN).gds $(CUT_DRC) $(CUT_DRC_JOBS) > $(CUT_DRC).txt 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL) cut-drc|^cut-drc: (counted|on a|as the kit|[0-9]+ windows|only the part|run again)' $(CUT_DRC).txt; exit $$status
 
 cut-drc-fails: $(GDS_STAMP)
 	mkdir -p $(BACK_REPORTS)

@@ -26,7 +26,8 @@ holds only the kit's cells, as the chip places them, is run too: a marker
 that the reference has as well (the same rule over the same place) comes of
 the kit's layout and its placement (the bond pad against its I/O cell breaks
 Pad.fR) and is listed, not counted. Every other marker counts.
-Density is left out (the cut is no die).
+Density is left out (the cut is no die). A run that ends without its full
+report is run once more (run_decks).
 
 Usage: python cut_drc.py GDS OUT_DIR THREADS [X1,Y1,X2,Y2]
 With a box (um), only the windows' part inside it is cut and run, and the
@@ -194,20 +195,35 @@ log("%d parts of tiles %dx%d grown %.0f um, each cut of the chip and of the %d k
 
 
 def run_decks(jobs):
-    """run_drc.py on each cut, THREADS at a time on the first THREADS cores that this process may use."""
+    """run_drc.py on each cut, THREADS at a time on the first THREADS cores that this process may use.
+
+    A run that ends without its full report is run once more from an empty
+    folder, its log kept before the new one: KLayout 0.30.8 has crashed
+    (signal 11, as it freed its layouts) after the extra rules had ended, in
+    one of the 72 runs, twice. A second miss is left for read_markers to fail.
+    """
     cores = ",".join(str(core) for core in sorted(os.sched_getaffinity(0))[:threads])
-    waiting, running = list(jobs), []
+    waiting, running = [(job, 1) for job in jobs], []
     while waiting or running:
         while waiting and len(running) < threads:
-            path, cell, run_dir = waiting.pop(0)
-            stream = open(run_dir + ".log", "w")
+            (path, cell, run_dir), attempt = waiting.pop(0)
+            shutil.rmtree(run_dir, ignore_errors=True)
+            stream = open(run_dir + ".log", "w" if attempt == 1 else "a")
             command = ["taskset", "-c", cores, sys.executable, os.path.join(DECKS, "run_drc.py"), "--path=" + path,
                        "--topcell=" + cell, "--run_dir=" + run_dir, "--no_density", "--mp=1"]
-            running.append((subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT), stream))
-        for process, stream in list(running):
-            if process.poll() is not None:
-                stream.close()
-                running.remove((process, stream))
+            running.append((subprocess.Popen(command, stdout=stream, stderr=subprocess.STDOUT), stream,
+                            (path, cell, run_dir), attempt))
+        for entry in list(running):
+            process, stream, job, attempt = entry
+            if process.poll() is None:
+                continue
+            stream.close()
+            running.remove(entry)
+            names = os.listdir(job[2]) if os.path.isdir(job[2]) else []
+            if attempt == 1 and not any(name.endswith("_full.lyrdb") for name in names):
+                log("run again: %s ended with exit status %d and no full report (see %s.log)"
+                    % (job[2], process.returncode, job[2]))
+                waiting.append((job, 2))
         time.sleep(2)
 
 
