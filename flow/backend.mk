@@ -273,10 +273,10 @@ timing-corners:
 # and the routed netlist and the BIST run with planted faults. The kit's
 # decks on cuts of the GDS round its I/O cells and SRAMs (the sign-off
 # command reads no cut inside a pad and takes the kit's macros as black
-# boxes) run after the sign-off run, not beside it: their two runs of the
-# extra rules hold about 10 GB, and the sign-off run alone peaks near 39 GB
-# of the machine's 47. Their results are gathered in
-# $(BACK_REPORTS)/own_checks.txt.
+# boxes) run after the sign-off run, not beside it: the sign-off run alone
+# peaks near 39 GB of the machine's 47, and four of the decks' parts beside
+# it took the machine to 41.4 GB (runs/31-make-signoff.rst). Their results
+# are gathered in $(BACK_REPORTS)/own_checks.txt.
 SIGNOFF_COPY   := $(BACK)/$(DESIGN).toml
 SIGNOFF_RECORD ?=
 SIGNOFF_THREADS ?= 4
