@@ -290,7 +290,7 @@ CUT_DRC      := $(BACK_REPORTS)/cut_drc
 CUT_DRC_JOBS ?= 14
 cut-drc: $(GDS_STAMP)
 	status=0; $(PYTHON_EXE) scripts/cut_drc.py $(FINAL)/$(DESIGN).gds $(CUT_DRC) $(CUT_DRC_JOBS) > $(CUT_DRC).txt 2>&1 || status=$$?; \
-	  grep -E '^(PASS|FAIL) cut-drc|^cut-drc: (counted|on a|as the kit|[0-9]+ windows|only the part|run again)' $(CUT_DRC).txt; exit $$status
+	  grep -E '^(PASS|FAIL) cut-drc|^cut-drc: (counted|on a|as the kit|[0-9]+ windows|only the part|run again|a rule of the whole)' $(CUT_DRC).txt; exit $$status
 
 cut-drc-fails: $(GDS_STAMP)
 	mkdir -p $(BACK_REPORTS)

@@ -25,7 +25,9 @@ of the cell that the deck reports it in. The same cut of a reference that
 holds only the kit's cells, as the chip places them, is run too: a marker
 that the reference has as well (the same rule over the same place) comes of
 the kit's layout and its placement (the bond pad against its I/O cell breaks
-Pad.fR) and is listed, not counted. Every other marker counts.
+Pad.fR) and is listed, not counted. A marker of a rule that needs the whole
+seal ring (WHOLE_RING) is listed, not counted: no part holds the ring, and
+the sign-off's drc runs those rules on the die. Every other marker counts.
 Density is left out (the cut is no die). A run that ends without its full
 report is run once more (run_decks).
 
@@ -51,6 +53,10 @@ EDGE = 2.0
 TILE = 560.0
 OVERLAP = 50.0
 PLACEMENTS = 200000
+# Rules that need the whole seal ring, which no part holds: Seal.n wants the
+# Passiv ring round it unbroken, and every part cuts it open. The sign-off's
+# drc runs them on the whole die.
+WHOLE_RING = {"Seal.n"}
 KIT_CELLS = re.compile(r"^(sg13g2_IOPad|sg13g2_Filler\d|sg13g2_Corner|bondpad_|RM_IHPSG13_)")
 SRAM_CELLS = re.compile(r"^RM_IHPSG13_")
 VIA_CELLS = re.compile(r"^(VIA_|via\d)")
@@ -301,7 +307,7 @@ def boxes_region(boxes):
     return region
 
 
-counted, on_edge, kit_own = [], [], []
+counted, on_edge, kit_own, whole_ring = [], [], [], []
 chip_total = kit_total = 0
 for part in parts:
     folder = os.path.join(out, part["name"])
@@ -321,7 +327,9 @@ for part in parts:
         edge_boxes = {polygon.bbox() for polygon in region.interacting(band).each()}
         own_boxes = {polygon.bbox() for polygon in region.inside(kit_areas[rule]).each()} if rule in kit_areas else set()
         for box, where in entries:
-            if box in edge_boxes:
+            if rule in WHOLE_RING:
+                whole_ring.append((rule, where, box))
+            elif box in edge_boxes:
                 on_edge.append((rule, where, box))
             elif box in own_boxes:
                 kit_own.append((rule, where, box))
@@ -338,7 +346,8 @@ def summary(entries):
 
 
 for title, entries in (("counted", counted), ("on a window's edge, not counted", on_edge),
-                       ("as the kit cells alone make it, not counted", kit_own)):
+                       ("as the kit cells alone make it, not counted", kit_own),
+                       ("a rule of the whole seal ring, which no part holds, not counted", whole_ring)):
     for rule, places in sorted(summary(entries).items()):
         places.sort(key=lambda place: (place[1].center().x, place[1].center().y))
         shown = "; ".join("(%.3f, %.3f) in %s" % (box.center().x * dbu, box.center().y * dbu, where)
@@ -353,5 +362,6 @@ if counted:
 if faults:
     sys.exit(1)
 print("PASS cut-drc: main and extra rules on %.3f mm2 round %d kit cells (I/O cells, bond pads, SRAMs), no marker "
-      "counted (%d on window edges, %d as the kit cells alone make them), %.0f s"
-      % (windows.area() * dbu * dbu * 1e-6, kit_count, len(on_edge), len(kit_own), time.time() - started))
+      "counted (%d on window edges, %d as the kit cells alone make them, %d of rules of the whole seal ring), %.0f s"
+      % (windows.area() * dbu * dbu * 1e-6, kit_count, len(on_edge), len(kit_own), len(whole_ring),
+         time.time() - started))
