@@ -29,7 +29,7 @@ Pad.fR) and is listed, not counted. A marker of a rule that needs the whole
 seal ring (WHOLE_RING) is listed, not counted: no part holds the ring, and
 the sign-off's drc runs those rules on the die. Every other marker counts.
 Density is left out (the cut is no die). A run that ends without its full
-report is run once more (run_decks).
+report is run again, up to RUNS times (run_decks).
 
 Usage: python cut_drc.py GDS OUT_DIR THREADS [X1,Y1,X2,Y2]
 With a box (um), only the windows' part inside it is cut and run, and the
@@ -53,6 +53,7 @@ EDGE = 2.0
 TILE = 560.0
 OVERLAP = 50.0
 PLACEMENTS = 200000
+RUNS = 3
 # Rules that need the whole seal ring, which no part holds: Seal.n wants the
 # Passiv ring round it unbroken, and every part cuts it open. The sign-off's
 # drc runs them on the whole die.
@@ -203,10 +204,12 @@ log("%d parts of tiles %dx%d grown %.0f um, each cut of the chip and of the %d k
 def run_decks(jobs):
     """run_drc.py on each cut, THREADS at a time on the first THREADS cores that this process may use.
 
-    A run that ends without its full report is run once more from an empty
-    folder, its log kept before the new one: KLayout 0.30.8 has crashed
-    (signal 11, as it freed its layouts) after the extra rules had ended, in
-    one of the 72 runs, twice. A second miss is left for read_markers to fail.
+    A run that ends without its full report is run again from an empty
+    folder, up to RUNS times in all, each log kept before the next: KLayout
+    0.30.8 has crashed (signal 11, as it freed its layouts) after the extra
+    rules had ended, in one to three of the 72 runs of each try on one
+    build, and twice in a row on one run. The last miss is left for
+    read_markers to fail.
     """
     cores = ",".join(str(core) for core in sorted(os.sched_getaffinity(0))[:threads])
     waiting, running = [(job, 1) for job in jobs], []
@@ -226,10 +229,10 @@ def run_decks(jobs):
             stream.close()
             running.remove(entry)
             names = os.listdir(job[2]) if os.path.isdir(job[2]) else []
-            if attempt == 1 and not any(name.endswith("_full.lyrdb") for name in names):
+            if attempt < RUNS and not any(name.endswith("_full.lyrdb") for name in names):
                 log("run again: %s ended with exit status %d and no full report (see %s.log)"
                     % (job[2], process.returncode, job[2]))
-                waiting.append((job, 2))
+                waiting.append((job, attempt + 1))
         time.sleep(2)
 
 
