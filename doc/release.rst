@@ -5,6 +5,136 @@ Each release is the commit that ``make signoff`` ran on whole from a clean
 checkout with an empty build folder. Later commits add run records and
 documents only, and each release stays buildable from its commit.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 5e2e3c4, the commit of run 31
+(``runs/31-make-signoff.rst``). Its RTL, bench, constraints and sign-off
+limits are release 1.2's, and it reads ``CHIP_ID`` 0x4C320300 as release
+1.2 does. Its layout is release 1.2's without 15 supply via arrays, and
+the sign-off procedure gains a check of the kit's rules inside the I/O
+cells, bond pads and SRAMs. Its sign-off ended SIGNOFF OPEN, with the
+electrical (``tool:``) and mutants rows open, so the layout is not signed
+off.
+
+What changed from 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+* The pad feeds (``flow/pad_straps.tcl``) join the straps of the supply
+  pads on TopMetal1 and TopMetal2 with the grid generator, which also puts
+  a via wherever a supply pin of an I/O cell or bond pad lies on both
+  layers. On release 1.2's layout that made 15 arrays of 0.9 um TopVia2
+  cuts at a 1.96 um pitch, over the cells' own cuts: 35 x 35 on each of
+  the ten core supply bond pads and 7 x 33 on the rail of each of the five
+  VDD pads. The flow now takes every such via out again
+  (``flow/io_vias.tcl``; the flow log reads "15 supply vias over the I/O
+  cells' own TopVia2 cuts removed"), and ``flow/check_supplies.tcl`` stops
+  the flow (FLW-0921) if one is left; ``make check-flow-fails`` plants one
+  and sees it stop. The vias added no connection: each strap touches its
+  pin on its own layer. The final DEF differs from release 1.2's only in
+  those 15 vias of the ``VDD`` and ``VSS`` special nets
+  (``scripts/def_compare.py``: placement equal, 511,627 components and all
+  192,682 nets' wires the same).
+* ``make cut-drc`` (``scripts/cut_drc.py``) runs the kit's main rule deck
+  and its extra rules (``sg13g2_maximal``), both through the kit's
+  ``run_drc.py``, on cuts of the final GDS round the I/O cells and bond
+  pads (to 4 um inside them) and round each SRAM (10 um), 5.380 mm2 of
+  the 11.056 mm2 die. The cut runs in 36 parts, one for each tile of a
+  6 x 6 grid, grown by 50 um, together with the same cut of the kit's
+  cells alone; a marker that the kit's cells alone make in the same place,
+  or one within 2 um of a cut's edge inside the die, is listed and not
+  counted. ``make signoff`` runs it after the sign-off run, since four of
+  its parts beside the sign-off run took the machine to 41.4 GB of 47; the
+  pending row ``lamoni:drc`` (``tool:``) names it. ``make cut-drc-fails``
+  plants a TopVia2 array over a bond pad and sees the check fail.
+
+Figures of run 31
+~~~~~~~~~~~~~~~~~
+
+The final DEF is release 1.2's but for the 15 vias, and every figure that
+run 31 measured is that of run 30 to the digits that run 30 recorded:
+
+* Flow to the sealed and filled GDS in 30 minutes on eight threads, with
+  another flow beside it; no violation after detailed routing, the routed
+  ECO after four rounds.
+* Setup +0.187 ns (func and bist, slow corner) and hold +0.094 ns (fast
+  corner) in sign-off, every mode and corner; shift setup +2.469 ns.
+* Core clock insertion 3.149 ns and skew 0.481 ns, clock-path slew 0.867 ns.
+* Idle 7.87% and eight busy links 35.38% of the full-load standard-cell
+  power of 118.3 mW (estimates); 93.08% of the flops behind clock gates;
+  no SRAM enable while idle.
+* IR drop 0.763% (9.16 mV) on VDD and 0.578% (6.94 mV) on VSS; 3.35 nF of
+  decap cells in 115,314 cells; 144 spare groups; the clock trunk's worst
+  net at 7% (average) and 83% (RMS) of the kit's current limit for its
+  width.
+
+Verdicts
+~~~~~~~~
+
+* ``make signoff`` (run 31, commit 5e2e3c4): the 15 own checks beside the
+  sign-off run passed, and the sign-off command ended SIGNOFF OPEN at six
+  cores in 7,485 s: 27 checks passed, and only electrical and mutants (25
+  of 30) are open, on their pending rows. Its drc check passed and noted
+  that nothing fails under the row ``lamoni:drc``. ``runs/signoff.csv`` is
+  this run's, with run 30's figures.
+* ``make cut-drc``, after the sign-off run, failed without a verdict:
+  KLayout 0.30.8 crashed (signal 11) as it closed the extra-rules deck of
+  one of the 72 runs, after the deck had ended and written its report, so
+  the kit's ``run_drc.py`` left that run's reports unmerged. Run again on
+  the same build it failed the same way on another run. In a third try,
+  with commit 635fc2b's script, which runs such a run once more, three
+  runs crashed and one of them crashed again. Read off that try's reports
+  (the twice-crashed run's two deck reports read directly, outside the
+  check), the only counted markers were 52 of Seal.n, one on each part's
+  piece of the seal ring, which the cut opens; none lay over the pads or
+  SRAMs. Commit 2c340c1 lists Seal.n, not counted (the sign-off's drc runs
+  it on the whole die, and it passed), and commit d56751c runs a crashed
+  deck run up to three times; ``make cut-drc`` with those scripts on run
+  31's build was still running when this was written (its verdict is not known here).
+* ``make cut-drc-fails`` failed on the planted TopVia2 array as it must (51
+  markers of TV2.a, TV2.b and Pad.kR counted).
+* On release 1.2's layout (commit c33721f's build), ``make cut-drc``'s
+  script, run round each of the ten core supply pads, counted 32,630
+  markers of TV2.a, TV2.b, Pad.gR and Pad.kR, all on the 15 via arrays.
+* ``signoff run --release`` was not run: the open rows fail it.
+* The CI run of commit 5e2e3c4 (``.ci/run``, empty HOME) passed in 21
+  minutes beside the sign-off run, its mutants 25 of 30.
+
+Open rows
+~~~~~~~~~
+
+* ``lamoni:electrical`` (``tool:``): as in releases 1.0 to 1.2, the 32
+  link_tx bond pads at 1.908 ns; no pin inside the chip is over a limit.
+  Tried again on this layout (``--only electrical`` with the bond pads
+  named, 668 s), with the same refusal.
+* ``lamoni:mutants``: 25 of 30 on the draw of this RTL, as release 1.2.
+* ``lamoni:drc`` (``tool:``): the sign-off command's drc reads no cut
+  inside a pad and takes the kit's macros as black boxes; ``make cut-drc``
+  stands in. On this layout, ``make cut-drc`` with commit d56751c's
+  scripts was still running when this was written (its verdict is not known here).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* ``make cut-drc`` judges only the cut: shapes more than 4 um inside the
+  core side of the I/O cells or 10 um from an SRAM are left to the
+  sign-off's drc. A marker within 2 um of a cut's edge inside the die is
+  not counted, so a fault right there would be missed; a marker that
+  coincides in rule and place (grown 5 nm) with one that the kit's cells
+  alone make is not counted either. A marker is judged in the part whose
+  tile holds its centre, so one longer than 50 um could be judged on a
+  clipped copy. Seal.n, which needs the whole seal ring, is listed and
+  not counted. Density and antenna rules are not run on the cut (the
+  sign-off's drc and antenna checks cover the die). The kit calls its
+  extra rules untested.
+* The check that no cell crosses a cut's edge, part of ``make cut-drc``,
+  has not been seen to fail on a bad input.
+* KLayout 0.30.8 crashed (signal 11) as it ended one to three of the 72
+  deck runs in each of three tries on run 31's build, once twice in a row
+  on one run; ``make cut-drc`` runs such a run up to three times, and
+  three crashes of one run fail it.
+* The weaknesses of release 1.2 below still hold.
+
 Release 1.2
 -----------
 
@@ -13,7 +143,10 @@ Release 1.2 is commit 21a4f2a, the commit of run 30
 the constraints that were found in release 1.1, on new base layers, and
 reads ``CHIP_ID`` 0x4C320300. No target of the specification changed.
 Its sign-off ended SIGNOFF OPEN, with the electrical (``tool:``) and
-mutants rows open, so the layout is not signed off. The layout is that of
+mutants rows open, so the layout is not signed off. Its layout breaks the
+kit's rules TV2.a and TV2.b (and the recommended Pad.gR and Pad.kR) at 15
+supply via arrays over the core supply bond pads and the VDD pads' rails,
+which the sign-off's drc does not read; release 1.3 takes them out (above). The layout is that of
 runs 28 and 29 (commits f1156b5 and 611c45c), whose final DEF the flows of
 runs 29 and 30 made again byte for byte. Those two runs failed their
 sign-off on ``rtl`` alone, and earlier versions of these notes named commit

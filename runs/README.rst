@@ -264,7 +264,7 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - 0.0 (sign-off)
      - +0.094 (fast, every mode)
      - 603
-     - 0 router violations; sign-off DRC passes (3 of 3)
+     - 0 router violations; sign-off DRC passes (3 of 3); the layout breaks TV2.a and TV2.b at 15 supply via arrays over the pads, which the sign-off's drc does not read (``31-make-signoff.rst``)
      - 3,000,950 (sign-off cell area)
    * - 29 ``make signoff`` of commit 611c45c, release 1.2 (``29-make-signoff.rst``)
      - 152,653 at synthesis (sign-off count), 22,863
@@ -273,7 +273,7 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - 0.0 (sign-off)
      - +0.094 (fast, every mode)
      - 603
-     - 0 router violations; sign-off DRC passes (3 of 3)
+     - 0 router violations; sign-off DRC passes (3 of 3); the layout breaks TV2.a and TV2.b at 15 supply via arrays over the pads, which the sign-off's drc does not read (``31-make-signoff.rst``)
      - 3,000,950 (sign-off cell area)
    * - 30 ``make signoff`` of commit 21a4f2a, release 1.2 (``30-make-signoff.rst``)
      - 152,653 at synthesis (sign-off count), 22,863
@@ -282,5 +282,14 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - 0.0 (sign-off)
      - +0.094 (fast, every mode)
      - 603
-     - 0 router violations; sign-off DRC passes (3 of 3)
+     - 0 router violations; sign-off DRC passes (3 of 3); the layout breaks TV2.a and TV2.b at 15 supply via arrays over the pads, which the sign-off's drc does not read (``31-make-signoff.rst``)
      - 3,000,950 (sign-off cell area)
+   * - 31 ``make signoff`` of commit 5e2e3c4, release 1.3 (``31-make-signoff.rst``)
+     - 152,653 at synthesis (sign-off count), 22,863
+     - GDS (final DEF as run 30's but for 15 vias over the pads), own checks beside the sign-off 15 of 15; sign-off whole at six cores, no restart: SIGNOFF OPEN (open electrical, mutants); cut-drc after it, and in two more tries, failed on KLayout crashes; the fourth try (commit d56751c's scripts) was still running when this was written (its verdict is not known here)
+     - +0.187 (sign-off, func slow)
+     - 0.0 (sign-off)
+     - +0.094 (fast, every mode)
+     - 603
+     - 0 router violations; sign-off DRC passes (3 of 3); kit's decks on cuts round the pads and SRAMs: see the run's record
+     - 3,000,952 (sign-off cell area)
