@@ -90,7 +90,7 @@ Verdicts
   SRAMs. Commit 2c340c1 lists Seal.n, not counted (the sign-off's drc runs
   it on the whole die, and it passed), and commit d56751c runs a crashed
   deck run up to three times; ``make cut-drc`` with those scripts on run
-  31's build was still running when this was written (its verdict is not known here).
+  31's build passed: no marker counted (8,702 within 2 um of a cut's edge, 21,206 as the kit's cells alone make them and 52 of Seal.n listed; 2 deck runs run again after a KLayout crash).
 * ``make cut-drc-fails`` failed on the planted TopVia2 array as it must (51
   markers of TV2.a, TV2.b and Pad.kR counted).
 * On release 1.2's layout (commit c33721f's build), ``make cut-drc``'s
@@ -111,7 +111,7 @@ Open rows
 * ``lamoni:drc`` (``tool:``): the sign-off command's drc reads no cut
   inside a pad and takes the kit's macros as black boxes; ``make cut-drc``
   stands in. On this layout, ``make cut-drc`` with commit d56751c's
-  scripts was still running when this was written (its verdict is not known here).
+  scripts passed: no marker counted (8,702 within 2 um of a cut's edge, 21,206 as the kit's cells alone make them and 52 of Seal.n listed; 2 deck runs run again after a KLayout crash).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~

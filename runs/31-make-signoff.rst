@@ -28,7 +28,7 @@ KLayout crashed as it closed one of its 72 deck runs, and so in two more
 tries; read off the third try's reports, outside the check, only 52
 markers of Seal.n counted, an effect of the cut's parts. ``make cut-drc``
 with commit d56751c's scripts, which list Seal.n and run a crashed deck run
-up to three times, was still running when this was written (its verdict is not known here). The layout is not signed off.
+up to three times, passed: no marker counted (8,702 within 2 um of a cut's edge, 21,206 as the kit's cells alone make them and 52 of Seal.n listed; 2 deck runs run again after a KLayout crash). The layout is not signed off.
 
 Flow
 ----
@@ -176,7 +176,10 @@ Release 1.3's layout (run 31's build):
   without its report up to three times.
 - ``make cut-drc`` with commit d56751c's ``scripts/cut_drc.py`` and
   ``scripts/checks.mk`` on the same build (the checkout at commit 635fc2b
-  with those two files from d56751c; from 04:15): still running when this was written; its verdict is not known here.
+  with those two files from d56751c; 04:15 to 05:14): PASS, in 3,551 s, 2 deck runs run again after a KLayout crash::
+
+    PASS cut-drc: main and extra rules on 5.380 mm2 round 456 kit cells (I/O cells, bond pads, SRAMs), no marker counted (8702 on window edges, 21206 as the kit cells alone make them, 52 of rules of the whole seal ring), 3551 s
+
 
 Its retry was first tried through a stand-in for ``run_drc.py``, outside
 the repository, that failed each run's first call: every run of the two

@@ -286,7 +286,7 @@ changed nothing in the flow and has no record: die 3,321 um, core 2,600 um,
      - 3,000,950 (sign-off cell area)
    * - 31 ``make signoff`` of commit 5e2e3c4, release 1.3 (``31-make-signoff.rst``)
      - 152,653 at synthesis (sign-off count), 22,863
-     - GDS (final DEF as run 30's but for 15 vias over the pads), own checks beside the sign-off 15 of 15; sign-off whole at six cores, no restart: SIGNOFF OPEN (open electrical, mutants); cut-drc after it, and in two more tries, failed on KLayout crashes; the fourth try (commit d56751c's scripts) was still running when this was written (its verdict is not known here)
+     - GDS (final DEF as run 30's but for 15 vias over the pads), own checks beside the sign-off 15 of 15; sign-off whole at six cores, no restart: SIGNOFF OPEN (open electrical, mutants); cut-drc after it, and in two more tries, failed on KLayout crashes; the fourth try (commit d56751c's scripts) passed: no marker counted (8,702 within 2 um of a cut's edge, 21,206 as the kit's cells alone make them and 52 of Seal.n listed; 2 deck runs run again after a KLayout crash)
      - +0.187 (sign-off, func slow)
      - 0.0 (sign-off)
      - +0.094 (fast, every mode)

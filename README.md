@@ -35,7 +35,7 @@ third try's reports, outside the check, the only counted markers were 52
 of Seal.n, which every part of the cut makes on its open piece of the seal
 ring; none lay over the pads or SRAMs. Commit 2c340c1 lists Seal.n, and
 commit d56751c runs a crashed deck run up to three times; `make cut-drc`
-with those scripts on run 31's build was still running when this was written (its verdict is not known here).
+with those scripts on run 31's build passed: no marker counted (8,702 within 2 um of a cut's edge, 21,206 as the kit's cells alone make them and 52 of Seal.n listed; 2 deck runs run again after a KLayout crash).
 
 **Release 1.3** is commit 5e2e3c4, the commit of run 31. Its RTL,
 bench, constraints and sign-off limits are release 1.2's; its final DEF
@@ -104,7 +104,7 @@ typical corner only, SRAMs from their abstract Liberty (runs/power_estimate.rst)
 | RTL coverage | 90% lines and branches | passes (3 of 3) | sign-off coverage, run 31 |
 | mutants caught | 85% of all, 70% in control | **missed**: 25 of 30 (83%), control passes, on the draw of the RTL of releases 1.2 and 1.3 | sign-off mutants, runs 28 to 31 (and the CI runs of f1156b5, 21a4f2a and 5e2e3c4) |
 | slew, capacitance, fanout | Liberty and SDC limits | **open (tool)**: 32 link_tx bond pads at 1.908 ns into 10 pF; no pin inside the chip over | sign-off electrical, run 31; `make board-nets` |
-| DRC, antennas, sealed and filled GDS | clean | DRC passes (3 of 3) with the decap cells in, antennas pass, seal ring and fill in the top cell; inside and over the I/O cells, bond pads and SRAMs, which the sign-off's drc does not read: `make cut-drc` with commit d56751c's scripts on run 31's build was still running when this was written (its verdict is not known here) (release 1.2's layout broke TV2.a and TV2.b there) | sign-off drc and antenna, `make cut-drc`, run 31 |
+| DRC, antennas, sealed and filled GDS | clean | DRC passes (3 of 3) with the decap cells in, antennas pass, seal ring and fill in the top cell; inside and over the I/O cells, bond pads and SRAMs, which the sign-off's drc does not read: `make cut-drc` with commit d56751c's scripts on run 31's build passed: no marker counted (8,702 within 2 um of a cut's edge, 21,206 as the kit's cells alone make them and 52 of Seal.n listed; 2 deck runs run again after a KLayout crash) (release 1.2's layout broke TV2.a and TV2.b there) | sign-off drc and antenna, `make cut-drc`, run 31 |
 | LVS | clean | passes (22 of 22) | sign-off lvs, run 31 |
 | final netlist equal to the RTL | every register | passes (6 of 6, nothing left to random runs), at six cores; it had failed in runs 28 and 29 at four, when its first reading ran out of time (`runs/30-make-signoff.rst`) | sign-off rtl, run 31 |
 | parasitics of every net | every loaded net extracted | passes (3 of 3); run 27 had failed on `net36849`, whose wiring the extraction of the DEF split in two (`runs/27-make-signoff.rst`) | sign-off parasitics, run 31 |
