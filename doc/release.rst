@@ -98,7 +98,8 @@ Verdicts
   markers of TV2.a, TV2.b, Pad.gR and Pad.kR, all on the 15 via arrays.
 * ``signoff run --release`` was not run: the open rows fail it.
 * The CI run of commit 5e2e3c4 (``.ci/run``, empty HOME) passed in 21
-  minutes beside the sign-off run, its mutants 25 of 30.
+  minutes beside the sign-off run, its mutants 25 of 30, and that of
+  commit a2db683 in 26 minutes.
 
 Open rows
 ~~~~~~~~~

@@ -56,7 +56,8 @@ change list and RTL patch (`eco/metal_revision_3.*`) were made for release
 tree, outside the build and CI, and the patch does not apply to the RTL
 of releases 1.2 and 1.3. `.ci/run` on a clean clone, with an empty HOME,
 passed in 21 minutes on commit 5e2e3c4 beside the sign-off run (its
-mutants 25 of 30, at the Makefile's eight threads).
+mutants 25 of 30, at the Makefile's eight threads), and in 26 minutes on
+commit a2db683.
 
 **RTL freeze:** declared at commit 2261b61. Changes after it: commit 4cf669e
 mends a fault that the search backlog test found in `hdr_unit` (the search
